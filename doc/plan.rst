@@ -1,0 +1,182 @@
+Canceller design plan
+=====================
+
+The canceller removes the leakage of an L-band satcom transmitter from the L1 samples of a GNSS receiver. It keeps a 2,048-sample history of the transmitter's own baseband samples, finds the coupling delay with a bank of sign-bit correlators, and subtracts the output of an adaptive memory-polynomial filter driven by the aligned history. It is built flat on sky130 HD as the level ``canceller``, with seven SRAM macros, at 81.84 MHz (12.218 ns). What is seen at the ports and registers is in the interface specification, which this plan does not repeat.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - reference capture
+     - ``reference_capture``
+     - input registers, write of each reference word at the sample count, count of written entries
+   * - history ring
+     - ``history_ring``, ``history_ram`` x 4
+     - 2,048 x 32 ring in four 512 x 32 banks, bank = count bits [10:9]; per slot one write, the basis read (phase 4) and the search read (phase 6), all on port 0
+   * - delay search
+     - ``delay_search``
+     - 32 sign-bit complex correlators, 64 passes, peak and lag
+   * - basis generator
+     - ``basis_generator``
+     - x, x|x|², x|x|⁴ with per-order scaling, the power term p2, and the tap window as one slice per lane
+   * - filter lanes
+     - ``filter_lane`` x LANES, each with ``coefficient_ram``
+     - one complex MAC and one normalized-LMS update per cycle on 8 coefficients
+   * - error and step
+     - ``error_step``
+     - lane sum, error, cleaned output, power average, reciprocal, step times error
+   * - AHB front end
+     - ``ahb_slave``, ``register_bridge``, ``control_registers``
+     - AHB-Lite protocol on ``hclk``, toggle handshake to the core, registers on ``clk``, coefficient access and clear
+   * - wrappers
+     - ``history_ram``, ``coefficient_ram``, ``clock_gate``, ``sync_bit``, ``reset_sync``
+     - macros, ``sdlclkp`` clock gates, two- and three-stage synchronizers
+
+``LANES`` is 3 (range 2 to 4). Each lane holds 8 coefficients per profile, so there are 24 at three lanes: 12 linear, 6 third-order and 6 fifth-order taps.
+
+Fixed-point formats
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - GNSS sample d
+     - 10-bit I and Q
+   * - reference sample x
+     - 12-bit I and Q
+   * - basis b1, b3, b5
+     - 16-bit I and Q (b1 = 16x)
+   * - coefficient c
+     - 16-bit I and Q, 1.0 = 32,768
+   * - filter sum y
+     - 38-bit I and Q, exact
+   * - cleaned sample e
+     - 12-bit I and Q, two fraction bits below the GNSS LSB
+   * - power average P
+     - 24 bits (accumulator 32 bits)
+   * - step
+     - 17-bit unsigned (MU x R)
+   * - step-error se
+     - 16-bit I and Q
+   * - search accumulator
+     - 18-bit I and Q per correlator
+
+The arithmetic that links them is given exactly in the interface specification, and the Python model follows it bit for bit.
+
+Slot and pipeline
+-----------------
+
+A slot is 8 cycles, and phase 0 is the cycle in which ``gnss_valid`` is high. Cycles below count from that cycle for sample n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - GNSS and reference inputs registered
+   * - 1 to 3
+     - reference word written into the ring
+   * - 4
+     - basis read at the ring (address at the macro)
+   * - 5
+     - ring data captured; profile and transmit-on known
+   * - 6 to 12
+     - p2, x·p2, p2·p2, x·p4, rounding and saturation
+   * - 13 to 15
+     - new basis entered into the tap window; power average and reciprocal start
+   * - 16 + k
+     - read of coefficient k on port 1 of every lane (k = 0 to 7)
+   * - 23
+     - read of coefficient 7, cycle 0 of the loop table below
+   * - 30
+     - e(n) registered
+   * - 32
+     - ``clean_valid`` with e(n) at the east edge
+
+The reciprocal has from cycle 13 to cycle 31 to settle, so it is computed over several cycles.
+
+The adaptation loop
+~~~~~~~~~~~~~~~~~~~
+
+The error of sample n updates the coefficients used for sample n + 3, with at most 16 cycles from sample n's last filter product to its updated coefficient being read back. Each coefficient is read once per sample on port 1. That read serves the MAC of the current sample and gives the old value for the update of the sample two slots earlier. The new value is written on port 0. Cycles count from the read of coefficient 7 of sample n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - read of coefficient 7, sample n (address at the macro)
+   * - 1
+     - read data captured next to the macro (data leaves after the falling edge)
+   * - 2, 3
+     - complex product, two register stages
+   * - 4
+     - lane sum complete
+   * - 5
+     - lane sum registered at the error unit
+   * - 6
+     - sum of the lanes
+   * - 7
+     - e(n) = d(n) - y(n); cleaned sample registered
+   * - 8, 9
+     - step(n) x e(n), two stages, rounding and saturation to se(n)
+   * - 10
+     - se(n) registered in each lane, one register per lane
+   * - 11 + k, 12 + k
+     - se(n) x conj(b_j(n)) for coefficient k, two stages, shift by E + SH
+   * - 13 + k
+     - saturating add to coefficient k as read for sample n + 2
+   * - 14 + k
+     - write of coefficient k on port 0
+   * - 17 + k
+     - read of coefficient k for sample n + 3
+
+Coefficient k of sample m is read at cycle k - 7 + 8(m - n), so its read for sample n + 2 is at cycle 9 + k and for sample n + 3 at 17 + k. The write at 14 + k lands three cycles ahead of that read. The macro leaves a read undefined when the other port writes the same address in that cycle, and the write of coefficient k meets only reads of coefficients k + 5 or k - 3, so it never meets its own word. An assertion in ``filter_lane`` checks that a port-0 write and a port-1 read of one address never share a cycle. No bypass is needed.
+
+The tap window moves by one entry per slot, and the update of coefficient k runs up to 19 cycles after the read, so the lane takes b_j(n) from two or three entries further on, as the cycle requires. Each window line therefore holds two entries beyond its taps, three where the timing needs it.
+
+Clocks
+------
+
+``clk`` drives every core register and the clock pins of all macros (one per history macro, two per coefficient macro, ten at three lanes). ``hclk`` drives only the AHB slave and its end of the bridge.
+
+Clock gates (``sdlclkp``, test enable from ``scan_en``) switch off:
+
+* the search bank while no search runs;
+* each lane's MAC and update datapath while ``ENABLE`` is 0;
+* the sample-rate input registers between strobes.
+
+The macro clock pins and both port interfaces of every macro stay on the ungated clock, so the clear and firmware access work with the canceller off.
+
+Bridge and crossings
+--------------------
+
+One request bundle (address, write data, write flag, error flags from the decode) crosses from ``hclk`` to ``clk`` and one response bundle (read data, error flag) crosses back. Each bundle is held in its source domain's registers, which have no reset, and a toggle crosses through a three-stage synchronizer. The receiving side detects the toggle's change and takes the bundle. Every crossing bound is one period of the receiving clock (``set_max_delay -ignore_clock_latency``), which keeps the bundle stable for at least two receiving cycles before the toggle is seen. The interrupt level crosses into ``hclk`` through a two-stage synchronizer.
+
+Resets
+------
+
+``rst_n`` asserts the core's registers at once and is released through ``reset_sync``, a two-stage synchronizer. ``hresetn`` drives the AHB slave's registers directly, because the fabric releases it on an ``hclk`` edge, and so a transfer in the first cycle after release is accepted. Its recovery and removal are timed at the AHB input delay.
+
+Each domain takes the other domain's reset through a plain two-stage synchronizer (``sync_bit``) and applies it as a synchronous clear of its end of the bridge: toggles, their synchronizers, the edge detectors and the busy flags. The incoming toggle has three stages, one more than that clear, so a toggle that falls because the other side was reset reaches the edge detector only after the clear has acted. Bundle data is not reset.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Either reset must be held for 160 ns. The longer path is a reset seen from the other clock: two stages of ``sync_bit`` (up to 3 cycles with the capture uncertainty) followed by the three-stage toggle synchronizer and its edge detector (4 cycles), which the clear must flush. For ``hclk`` that is 7 cycles (140 ns), and we round it to 8 cycles. In ``clk`` cycles the same 160 ns is 13 cycles, more than the 7 the core needs and more than the 2 of the core's own synchronizer.
+
+In ``shift`` mode (``test_mode`` = 1) the reset synchronizers are bypassed, so the pins control the resets, and the memories are deselected.
+
+Scan
+----
+
+Full scan uses eight chains. Chains 0 to 6 hold ``clk`` registers and chain 7 holds ``hclk`` registers, so no chain crosses a domain. Flops are swapped to scan flops after the floorplan and stitched by location after the first global placement, and no chain ends on a synchronizer's first stage. The RTL has the ports ``test_mode``, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``, with the outputs tied low until the chains are stitched.
