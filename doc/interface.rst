@@ -159,7 +159,7 @@ With ``ENABLE`` = 0, or while the coefficient clear runs, y(n) = 0 and the clean
 Power and step
 ~~~~~~~~~~~~~~
 
-The power average P is a 32-bit accumulator A, with P = A >> 8. It is zero after a core reset. For each sample whose aligned transmit-on flag is 1, A = A - (A >> 8) + p2(n), so it follows the reference power over about 256 samples and holds its value while the transmitter is off. The step of sample n is computed from P after sample n has been added:
+The power average P is a 32-bit accumulator A, with P = A >> 8. It is zero after a core reset. For each sample whose aligned transmit-on flag is 1, A = A - (A >> 8) + p2(n), so it follows the reference power over about 256 samples and holds its value while the transmitter is off. The average and the warm-up counts below run whatever ``ENABLE`` and ``ADAPT`` are. The step of sample n is computed from P after sample n has been added:
 
 * E is the position of the leading one of P (P ≥ 1), M = P >> (E - 7) for E ≥ 7 and P << (7 - E) otherwise (8 bits, 128 to 255).
 * R = floor(32768 / M) (128 to 256).
@@ -179,7 +179,7 @@ The update of sample n is dropped, and no coefficient changes, unless all of the
 
 * ``ENABLE`` and ``ADAPT`` were 1 when e(n) was formed, and no clear was running;
 * the aligned transmit-on flag of sample n is 1;
-* at sample n, at least 32 samples with transmit-on have followed the last rise of the aligned flag, counting sample n as the first after the rise (so samples 1 to 32 after a rise are dropped), and at least 256 samples with transmit-on have been averaged since the core reset;
+* at sample n, more than 32 samples with transmit-on have come since the last rise of the aligned flag, the sample of the rise being the first (so samples 1 to 32 after a rise are dropped), and at least 256 samples with transmit-on, sample n included, have been averaged since the core reset. The flag before the first sample after a core reset counts as 0;
 * P ≥ 1;
 * profile(n + 2) equals profile(n);
 * samples n + 1 and n + 2 are both continuous.

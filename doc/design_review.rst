@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - After an odd number of transfers both request toggles are 1. ``hresetn`` alone drops the AHB toggle, and the core sees a change and replays the last request. ``rst_n`` alone clears the core's copy of a write in flight, which then runs after the reset.
+     - high
+     - Either reset clears both ends of the handshake, each domain taking the other's reset through its own synchronizer; transfers end with ERROR until both sides are out of reset.
+     - ``test=reset_core``, ``test=reset_ahb``, ``test=reset_both``
+   * - R2
+     - Through a synchronizer the AHB front end leaves reset two edges after the fabric, and the first transfers complete OKAY with no effect.
+     - high
+     - The AHB side is reset by ``hresetn`` directly; only the core's copy is synchronized.
+     - ``test=reset_ahb`` (write in the first cycle, read back in the second)
+   * - R3
+     - With the canceller off every lane clock was gated, so the clear never wrote and firmware writes were lost.
+     - high
+     - Macro clock pins and both port interfaces stay on the ungated clock; the lane gate covers only the MAC and update datapath.
+     - ``test=coefficients``, ``test=ahb``
+   * - R4
+     - With the coefficient row between two macro rows the lane strips started at 89% to 103% density.
+     - high
+     - History rows centred with four corner blocks, three lane tiles with a wider middle one, spill into the corner blocks, no region above 60%.
+     - region densities of the first global placement (runs table)
+   * - R5
+     - A firmware write leaves the handshake at any phase, and one in eight lands on the cycle in which port 1 reads the same word.
+     - medium
+     - The write is held while port 1 reads that word; the interface specification states which samples use the new value.
+     - ``test=ahb`` (each active word in each phase), assertion in ``filter_lane``
+   * - R6
+     - With the error unit at the east edge the loop needs two more wire registers and loses its margin.
+     - medium
+     - The loop part of error and step sits in the middle tile, one register stage each way.
+     - ``test=workload`` and ``test=converge_levels`` against the model, assertion in ``filter_lane``
+   * - R7
+     - Reserved met4 tracks lay on 81 macro met4 pins.
+     - medium
+     - Macro x positions chosen for the fewest conflicts, and the rest reached by a via from met3.
+     - floorplan run (pins on reserved tracks), compliance report after routing
+   * - R8
+     - The history macros' port-1 tie pins face the core edge, and with the die at the core edge the ties could only leave the die.
+     - medium
+     - The die is the core plus 10 um on every side.
+     - routed run (open)
+   * - R9
+     - Flat synthesis merges the per-lane step-error registers into one flop far from two lanes.
+     - medium
+     - One step-error register group per lane, kept through synthesis.
+     - synthesis run (three groups in the netlist), placed slack of the update paths
+   * - R10
+     - One fixed 16-bit basis scale leaves the fifth-order basis below 1 LSB at -18 dBFS, and one step for all taps rounds its updates to zero.
+     - medium
+     - Per-order scaling shifts (``S3``, ``S5``) and per-order step shifts (``SH1``, ``SH3``, ``SH5``).
+     - ``test=converge_levels`` and the model's floating-point comparison
+   * - R11
+     - At the start of a pass the sign register holds the previous pass's samples, which leak a peak 32 lags away.
+     - low
+     - Each pass shifts 31 samples before it accumulates.
+     - ``test=search`` (lags 0, 31, 32, 100, 2047 with N = 1)
+   * - R12
+     - The plan's text and its loop table disagreed on the coefficient order.
+     - low
+     - The read cycle of coefficient k of sample m is k - 7 + 8(m - n).
+     - assertion in ``filter_lane`` on the port-1 address schedule
+   * - R13
+     - From a clock pin on the west edge the farthest sinks were 2.7 mm away.
+     - low
+     - Clock pin in the middle of the south edge, trunk up the central channel.
+     - clock tree run (open)
+   * - S1
+     - The power average decays to zero while the transmitter is off. At the start of the next burst the step is about 20 times too large and the loop diverges.
+     - high
+     - The average follows only samples with transmit-on, so it holds through pauses. Updates wait for 256 averaged samples after reset and 32 samples after each rise of transmit-on.
+     - ``test=hops_txoff`` (long pause, then a burst) against the model
+   * - S2
+     - A reset of one domain alone, taken asynchronously at the other end of the bridge, can load part of a register or replay a request.
+     - high
+     - The other domain's reset is synchronized and applied as a synchronous clear, the incoming toggle has three stages against two, and bundle data is not reset.
+     - ``test=reset_core``, ``test=reset_ahb``
+   * - S3
+     - The search ignored transmit-on, so a pause during the pass that holds the true lag gives a wrong peak.
+     - medium
+     - Transmit-on is shifted with the signs and a slot accumulates only while all 32 flags are high. Each pass ends after N accumulated samples, and firmware can abort.
+     - ``test=search`` (lag 5 with a pause during pass 0)
