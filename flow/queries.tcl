@@ -1,0 +1,254 @@
+# Database queries shared by the flow and its checks
+
+# Placed layout from a DEF, for the checks and pictures that run outside the flow
+proc read_layout {def} {
+  foreach lef [list $::env(TECH_LEF) $::env(CELL_LEF) {*}$::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  read_def $def
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+# Reserved met4 tracks
+# Every fifth track, counted from the first one inside the core, is kept for the chip's
+# wires over the block. Returns the first reserved track, the period and half the layer's
+# width, in DBU.
+proc reserved_tracks {} {
+  set layer [[ord::get_db_tech] findLayer $::reserved_track_layer]
+  set xs [[[block] findTrackGrid $layer] getGridX]
+  set core_x [[[block] getCoreArea] xMin]
+  set first [lsearch -exact -integer -sorted -bisect $xs $core_x]
+  if {[lindex $xs $first] < $core_x} {
+    incr first
+  }
+  set index [expr {$first + $::reserved_track_index}]
+  set pitch [expr {[lindex $xs [expr {$first + 1}]] - [lindex $xs $first]}]
+  set start [lindex $xs $index]
+  set period [expr {$pitch * $::reserved_track_period}]
+  while {$start - $period >= 0} {
+    set start [expr {$start - $period}]
+  }
+  return [list $start $period [expr {[$layer getWidth] / 2}]]
+}
+
+# A shape from x0 to x1 lies on a reserved track when a minimum-width wire on the track
+# would touch it.
+proc on_reserved_track {x0 x1 reserved} {
+  lassign $reserved start period half
+  set step [expr {int(ceil(double($x0 - $half - $start) / $period))}]
+  set track [expr {$start + $step * $period}]
+  if {$track == $x0 - $half} {
+    incr track $period
+  }
+  return [expr {$track < $x1 + $half}]
+}
+
+# Macros by master and by the index in their name
+# The index is the first number after the first of the keys found in the name.
+proc find_macros {master pattern keys} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set name [$inst getName]
+    set index ""
+    foreach key $keys {
+      if {[regexp "${key}\[^0-9\]*(\[0-9\]+)" $name -> index]} {
+        break
+      }
+    }
+    if {![string match $pattern $name] || $index eq ""} {
+      error "macro $name of $master does not match $pattern"
+    }
+    lappend found [list [scan $index %d] $inst]
+  }
+  set found [lsort -integer -index 0 $found]
+  set expected 0
+  foreach pair $found {
+    if {[lindex $pair 0] != $expected} {
+      error "$master: indices [lmap p $found {lindex $p 0}] are not 0 to [expr {[llength $found] - 1}]"
+    }
+    incr expected
+  }
+  return [lmap pair $found {lindex $pair 1}]
+}
+
+# Padded masters
+# Scan flops and cells with five or more signal pins keep one clear site on each side. The
+# masters come from the library's pin lists, so new drive strengths are covered too.
+proc padded_masters {} {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] ne "CORE"} {
+        continue
+      }
+      set signals 0
+      set scan 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        incr signals
+        if {[$mterm getName] eq "SCD"} {
+          set scan 1
+        }
+      }
+      if {$scan || $signals >= $::padding_min_signal_pins} {
+        lappend masters [$master getName]
+      }
+    }
+  }
+  return $masters
+}
+
+# Clock port behind a clock pin
+# Walks back from a net through buffers, inverters and clock gates to the port that drives
+# it; returns an empty string where the walk meets any other cell.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {CLK A}} {
+        set next [$iterm getNet]
+      } elseif {$pin ni {GATE SCE TE}} {
+        return ""
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Scan flops and their chain pins
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[block] getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc clock_pin {inst} {
+  foreach pin {CLK CLK_N} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no clock pin"
+}
+
+# Plan regions
+# Three lane tiles across the band between the history rows, four corner blocks beside the
+# history rows, and the two channels between history macros. The middle tile takes two
+# thirds of each gap between coefficient macros, since it also holds the loop part of the
+# error unit.
+proc plan_regions {} {
+  set history [find_macros $::history_master $::history_pattern $::history_keys]
+  set coefficient [find_macros $::coefficient_master $::coefficient_pattern $::coefficient_keys]
+  set core [[block] getCoreArea]
+  lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] x0 y0 x1 y1
+  lassign [lmap inst $history {$inst getBBox}] south_west south_east north_west north_east
+  set first [[lindex $coefficient 0] getBBox]
+  set last [[lindex $coefficient end] getBBox]
+  set band_y0 [$south_west yMax]
+  set band_y1 [$north_west yMin]
+  set second [[lindex $coefficient 1] getBBox]
+  set edge1 [expr {[$first xMax] + ([$second xMin] - [$first xMax]) / 3}]
+  set edge2 [expr {[$last xMin] - ([$last xMin] - [$second xMax]) / 3}]
+  return [list \
+    "lane tile 1" [list $x0 $band_y0 $edge1 $band_y1] \
+    "lane tile 2" [list $edge1 $band_y0 $edge2 $band_y1] \
+    "lane tile 3" [list $edge2 $band_y0 $x1 $band_y1] \
+    "south-west block" [list $x0 $y0 [$south_west xMin] $band_y0] \
+    "north-west block" [list $x0 $band_y1 [$north_west xMin] $y1] \
+    "south-east block" [list [$south_east xMax] $y0 $x1 $band_y0] \
+    "north-east block" [list [$north_east xMax] $band_y1 $x1 $y1] \
+    "south channel" [list [$south_west xMax] $y0 [$south_east xMin] $band_y0] \
+    "north channel" [list [$north_west xMax] $band_y1 [$north_east xMin] $y1]]
+}
+
+proc overlap {box x0 y0 x1 y1} {
+  lassign $box a0 b0 a1 b1
+  set width [expr {min($a1, $x1) - max($a0, $x0)}]
+  set height [expr {min($b1, $y1) - max($b0, $y0)}]
+  if {$width <= 0 || $height <= 0} {
+    return 0.0
+  }
+  return [expr {double($width) * $height}]
+}
+
+# Cell area, padded cell area and row area of each plan region, in square microns
+proc region_density {padded_masters} {
+  set regions [plan_regions]
+  set site [[[lindex [[block] getRows] 0] getSite] getWidth]
+  set scale [expr {1.0 / [[block] getDbUnitsPerMicron] ** 2}]
+  set result [dict create]
+  dict for {name box} $regions {
+    dict set result $name [dict create cells 0.0 padded 0.0 rows 0.0]
+  }
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    dict for {name region} $regions {
+      dict with result $name {
+        set rows [expr {$rows + $scale * [overlap $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}]
+      }
+    }
+  }
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] a0 b0 a1 b1
+    set pad [expr {[dict exists $padded_masters [[$inst getMaster] getName]] ? $site * $::padding_sites : 0}]
+    dict for {name region} $regions {
+      set area [overlap $region $a0 $b0 $a1 $b1]
+      if {$area == 0} {
+        continue
+      }
+      dict with result $name {
+        set cells [expr {$cells + $scale * $area}]
+        set padded [expr {$padded + $scale * [overlap $region [expr {$a0 - $pad}] $b0 [expr {$a1 + $pad}] $b1]}]
+      }
+    }
+  }
+  return $result
+}

@@ -1,0 +1,73 @@
+# Libraries, constraints and wire model shared by the stages
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] queries.tcl]
+
+set_thread_count $::env(FLOW_THREADS)
+set results $::env(FLOW_RESULTS)
+file mkdir $results/reports
+
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+
+# Supplies
+# The SRAMs bring their own supply names, vccd1 and vssd1, which join the core grid.
+proc connect_supplies {} {
+  add_global_connection -net VPWR -inst_pattern .* -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+  add_global_connection -net VGND -inst_pattern .* -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+  global_connect
+}
+
+# Constraints
+# A constraint that matches nothing is an error here, not a warning, so that a renamed
+# register or port stops the flow instead of dropping an exception.
+proc read_constraints {} {
+  set sdc $::env(SDC_FILE)
+  if {$sdc eq ""} {
+    puts "no SDC given: plain clocks only"
+    create_clock -name clk -period 12.218 [get_ports clk]
+    create_clock -name hclk -period 20.0 [get_ports hclk]
+    return
+  }
+  tee -variable messages [list read_sdc $sdc]
+  set missing [regexp -all -line {STA-[0-9]+.*not found} $messages]
+  if {$missing > 0} {
+    error "$missing constraint(s) in $sdc match nothing"
+  }
+}
+
+proc read_stage {name} {
+  read_db $::results/$name.odb
+  read_constraints
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc write_stage {name} {
+  write_db $::results/$name.odb
+  write_def $::results/$name.def
+}
+
+# Timing summary at the slow corner
+proc report_slack {stage} {
+  estimate_parasitics -placement
+  set file $::results/reports/$stage.timing.rpt
+  file delete $file
+  foreach command {
+    {report_worst_slack -max -digits 3}
+    {report_tns -max -digits 3}
+    {report_worst_slack -min -digits 3}
+    {report_tns -min -digits 3}
+    {report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3}
+  } {
+    tee -file $file -append $command
+  }
+}
+
+# Placement padding
+# conb_1 gets the same padding, since it breaks the npc.2 rule beside some cells.
+proc set_padding {} {
+  set masters [padded_masters]
+  set_placement_padding -masters $masters -left $::padding_sites -right $::padding_sites
+  set_placement_padding -masters $::tie_master -left $::padding_sites -right $::padding_sites
+  puts "[llength $masters] masters padded by $::padding_sites site(s), and $::tie_master"
+}

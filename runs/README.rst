@@ -1,0 +1,40 @@
+Layout runs
+===========
+
+Each row is a run that decided something. Timing is at the slow corner (ss, 1.60 V,
+100 C) with ideal clocks and placement parasitics, so every figure through an SRAM rests
+on its typical-only view and is an estimate. Overflow is from the trial global route of
+the placed design. Area is the placed cell area with taps and its share of the rows outside
+the macros and their halos. No run has been routed yet, so there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow (tracks)
+     - DRC
+     - Cell area (um²), utilization
+   * - `First netlist of the full RTL <first_rtl_netlist.rst>`_
+     - synthesis, 35,639 cells
+     - detailed placement
+     - -0.081
+     - -0.086
+     - 0.056
+     - 24,186
+     - not routed
+     - 472,700, 50.2%
+   * - `Larger outline <first_rtl_netlist.rst>`_
+     - synthesis, 35,639 cells
+     - detailed placement
+     - -0.712
+     - -17.789
+     - -0.513
+     - 18,959
+     - not routed
+     - 475,700, 41.2% (larger rows)
+
