@@ -323,7 +323,7 @@ Where requests meet
    * - firmware coefficient read while the filter runs
      - Allowed with ``ADAPT`` = 0; port 0 reads while port 1 reads.
    * - ``ALIGN``, ``BASIS_SCALE``, ``STEP``, ``CONTROL`` written while running
-     - Used from the first slot that starts after the write reaches the core. The slot in which it lands may use either value. Changing ``ALIGN`` with ``ADAPT`` = 1 leaves the tap window holding older samples aligned by the old D for up to 4L slots, and firmware should clear ``ADAPT`` first.
+     - Used from the first slot that starts after the write reaches the core. The slot in which it lands may use either value, and all fields of ``CONTROL`` and ``BASIS_SCALE`` are taken together. ``STEP`` is taken by each coefficient's update, so in that slot each coefficient may use either value. Changing ``ALIGN`` with ``ADAPT`` = 1 leaves the tap window holding older samples aligned by the old D for up to 4L slots, and firmware should clear ``ADAPT`` first.
    * - ``SEARCH_START`` while a search runs
      - The search restarts from pass 0.
    * - ``SEARCH_ABORT`` with no search running

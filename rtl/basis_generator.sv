@@ -1,7 +1,7 @@
 // Basis generator: forms x, x|x|^2 and x|x|^4 of each aligned reference sample.
 // Two multipliers (one for I, one for Q) are shared over the slot: the squares for p2,
 // then p2 times its own halves for p4, then x times p2 and x times p4. One rounding
-// shifter per part scales x|x|^2 by S3 in cycle 12 and x|x|^4 by S5 in cycle 14.
+// shifter per part scales x|x|^2 by S3 in cycle 12 and x|x|^4 in cycle 14 by the S5 taken with S3.
 // The results are held for the lanes' tap windows, which load them in cycle 15.
 
 module basis_generator #(
@@ -172,11 +172,14 @@ module basis_generator #(
     assign power_term = power_reg;
 
     // Rounding and saturation
+    // S5 is taken in cycle 12 with S3, so that a BASIS_SCALE write landing between the two
+    // roundings cannot give one sample the old S3 and the new S5.
+    logic [4:0]  fifth_scale_reg;
     logic [4:0]  scale_shift;
     logic [15:0] scaled_i;
     logic [15:0] scaled_q;
 
-    assign scale_shift = stage_reg[12] ? cfg_s3 : cfg_s5;
+    assign scale_shift = stage_reg[12] ? cfg_s3 : fifth_scale_reg;
     assign scaled_i = round_saturate(product_i_reg, scale_shift);
     assign scaled_q = round_saturate(product_q_reg, scale_shift);
 
@@ -199,6 +202,7 @@ module basis_generator #(
     end
 
     always_ff @(posedge output_clock) begin
+        fifth_scale_reg <= cfg_s5;
         basis_linear <= {aligned_q, aligned_i};
         basis_third <= {scaled_q, scaled_i};
     end

@@ -323,6 +323,18 @@ module error_step #(
     // Samples n + 1 and n + 2 both continuous, seen at the strobe of n + 2
     assign continued = sample_pulse && sample_continuous && previous_continuous_reg;
 
+    // ADAPT taken in cycle 12, the cycle in which the basis generator takes ENABLE, so that
+    // a CONTROL write cannot give one sample the new ENABLE and the old ADAPT
+    logic adapt_reg;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            adapt_reg <= 1'b0;
+        end else begin
+            adapt_reg <= cfg_adapt;
+        end
+    end
+
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             first_update_reg <= 1'b0;
@@ -333,7 +345,7 @@ module error_step #(
             third_zero_reg <= 1'b0;
         end else begin
             if (basis_valid) begin
-                first_update_reg <= basis_enable && cfg_adapt && basis_txon && !clear_busy_reg;
+                first_update_reg <= basis_enable && adapt_reg && basis_txon && !clear_busy_reg;
                 first_zero_reg <= !basis_enable || clear_busy_reg;
             end else begin
                 if (stage_reg[14]) begin
@@ -372,7 +384,7 @@ module error_step #(
     logic [5:0] drain_count_next;
 
     always_comb begin
-        if (basis_valid && basis_enable && cfg_adapt) begin
+        if (basis_valid && basis_enable && adapt_reg) begin
             drain_count_next = 6'd32;
         end else if (drain_count_reg != '0) begin
             drain_count_next = drain_count_reg - 6'd1;
