@@ -360,4 +360,4 @@ Resets
      - As ``rst_n`` alone.
      - As ``hresetn`` alone, then as ``rst_n`` alone.
 
-While ``hresetn`` is low the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low and accepts nothing.
+While ``hresetn`` is low the slave drives ``ahb_hreadyout`` high, ``ahb_hresp`` low and ``ahb_irq`` low, and accepts nothing.

@@ -105,7 +105,7 @@ def case_workload():
 
 
 def case_search():
-    case = Case("search", "delay search: single-tap coupling at lags 0, 31, 32, 100 and 2047, a restart while "
+    case = Case("search", "delay search: single-tap coupling at lags 0, 31 (half turn), 32, 100 and 2047 (quarter turn), a restart while "
                           "running, an abort, and a transmit-off period during pass 0 with the true lag 5")
     rng = np.random.default_rng(202)
     plan = []
@@ -133,8 +133,16 @@ def case_search():
     gnss_q = rng.integers(-512, 512, total)
 
     def couple(start, stop, lag):
+        # Lag 31 is coupled with a half turn of phase and lag 2047 with a quarter turn, so
+        # that their peaks lie in the negative real and in the imaginary part of the correlation
         for r in range(max(start, lag), stop):
-            if txon[r - lag]:
+            if txon[r - lag] and lag == 31:
+                gnss_i[r] = -(ref_i[r - lag] >> 2) - 1
+                gnss_q[r] = -(ref_q[r - lag] >> 2) - 1
+            elif txon[r - lag] and lag == 2047:
+                gnss_i[r] = -(ref_q[r - lag] >> 2) - 1
+                gnss_q[r] = ref_i[r - lag] >> 2
+            elif txon[r - lag]:
                 gnss_i[r] = ref_i[r - lag] >> 2
                 gnss_q[r] = ref_q[r - lag] >> 2
             else:

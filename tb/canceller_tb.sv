@@ -706,6 +706,13 @@ module canceller_tb;
     longint first_i;
     longint first_q;
     kind = config_variants(samples[index].strobe_edge, old_settings, new_settings);
+    if (kind == 2 && !old_settings.enable && !new_settings.enable) begin
+      if (got_i != 4 * samples[index].d_i || got_q != 4 * samples[index].d_q)
+        fail($sformatf("sample %0d (strobe at cycle %0d) with the canceller off: cleaned (%0d, %0d), expected (%0d, %0d).",
+                       index, samples[index].strobe_edge, got_i, got_q, 4 * samples[index].d_i, 4 * samples[index].d_q));
+      checked_samples++;
+      return;
+    end
     if (kind == 2) begin
       unchecked_samples++;
       saturated_high++;
@@ -1156,6 +1163,17 @@ module canceller_tb;
   always @(negedge hclk)
     if (fabric_reset_acted && !hresetn && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
       fail("hreadyout is not high with OKAY while hresetn is low");
+
+  // Checked once hresetn has been low at a rising hclk edge. Verilator can miss the
+  // reset's own falling edge when it meets a clock edge, and takes the reset at the next.
+  bit fabric_reset_seen = 1'b0;
+
+  always @(posedge hclk)
+    fabric_reset_seen <= !hresetn;
+
+  always @(negedge hclk)
+    if (fabric_reset_seen && !hresetn && ahb_irq !== 1'b0)
+      fail("ahb_irq is not low while hresetn is low");
 
   always @(negedge hresetn) begin
     #1.0;

@@ -95,6 +95,11 @@
     foreach (read_write[position]) begin
       reg_write(register_address(read_write[position]), 32'hFFFF_FFFF);
       reg_expect(register_address(read_write[position]), REGISTER_MASK[read_write[position]]);
+      // A write reaches only its own register
+      foreach (read_write[other])
+        if (other != position)
+          reg_expect(register_address(read_write[other]), REGISTER_RESET[read_write[other]]);
+      reg_expect(CONTROL_ADDRESS, 32'h0);
       value = $urandom();
       reg_write(register_address(read_write[position]), value);
       reg_expect(register_address(read_write[position]), value & REGISTER_MASK[read_write[position]]);
