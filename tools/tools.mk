@@ -50,3 +50,8 @@ equiv: $(EQUIV_NETLIST)
 	    --includes '$(RTL_INCLUDES)' --defines '$(RTL_DEFINES)' $(RTL_FILES)
 	cd "$$(realpath $(EQUIV_DIR))" && { $(EQUIV) job.yaml > equiv.log 2>&1 || { tail -20 equiv.log; exit 1; }; }
 	tail -1 $(EQUIV_DIR)/equiv.log
+
+# Simulation of a testbench from an unknown start
+# $(call simulate,TOP,MODEL FILES,DEFINES,SOURCES,PLUSARGS). Model files are libraries whose
+# modules are never tops, and gate-level runs leave out the cells' specify blocks.
+simulate = $(SIM) --top $(1) -nospecify $(addprefix -v ,$(2)) $(addprefix +define+,$(3)) $(4) $(5)
