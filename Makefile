@@ -31,12 +31,17 @@ export PLATFORM_DIR TECH_LEF CELL_LEF SYNTH_NETLIST SDC_FILE
 export MACRO_LEFS
 export SLOW_LIBS := $(CELL_LIB_SLOW) $(SRAM_LIBS)
 
-.PHONY: floorplan place placed-checks check-targets check-targets-selftest picture ci-flow clean-flow FORCE
+.PHONY: floorplan place cts global-route route fill placed-checks check-targets check-targets-selftest picture \
+	ci-flow clean-flow FORCE
 FORCE:
 
 floorplan: $(FLOW_DIR)/2_pdn.odb
 place: $(FLOW_DIR)/3_detail_place.odb $(FLOW_DIR)/reports/3_global_place.density.rpt \
 	$(FLOW_DIR)/reports/3_detail_place.density.rpt $(FLOW_DIR)/reports/3_detail_place.congestion.rpt
+cts: $(FLOW_DIR)/4_cts.odb
+global-route: $(FLOW_DIR)/5_global_route.odb
+route: $(FLOW_DIR)/5_route.odb
+fill: $(FLOW_DIR)/6_final.odb
 
 # Run-time SRAM views
 # The LEF copies gain antenna gate areas, and the Liberty copies lose the address and mask
@@ -90,6 +95,22 @@ $(FLOW_DIR)/3_detail_place.md5: flow/detail_place.tcl $(COMMON) $(FLOW_DIR)/3_sc
 $(FLOW_DIR)/3_detail_place.odb: $(FLOW_DIR)/3_detail_place.md5
 	$(call run,detail_place,3_detail_place)
 
+$(FLOW_DIR)/4_cts.md5: flow/clock.tcl $(COMMON) $(FLOW_DIR)/3_detail_place.odb FORCE ; @$(stamp)
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.md5
+	$(call run,clock,4_cts)
+
+$(FLOW_DIR)/5_global_route.md5: flow/global_route.tcl $(COMMON) $(FLOW_DIR)/4_cts.odb FORCE ; @$(stamp)
+$(FLOW_DIR)/5_global_route.odb: $(FLOW_DIR)/5_global_route.md5
+	$(call run,global_route,5_global_route)
+
+$(FLOW_DIR)/5_route.md5: flow/detail_route.tcl $(COMMON) $(FLOW_DIR)/5_global_route.odb FORCE ; @$(stamp)
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.md5
+	$(call run,detail_route,5_route)
+
+$(FLOW_DIR)/6_final.md5: flow/fill.tcl $(COMMON) $(FLOW_DIR)/5_route.odb FORCE ; @$(stamp)
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.md5
+	$(call run,fill,6_final)
+
 # Reports and checks on the placed design
 # These read the DEF in OpenROAD, so they do not depend on the router's database format.
 LAYOUT_QUERIES := flow/queries.tcl flow/settings.tcl
@@ -139,7 +160,7 @@ clean-flow:
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/canceller.toml
 SIGNOFF_JOBS ?= 8
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-equiv ci-early
 
@@ -165,3 +186,175 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Own checks: scan shift, four-state run, clock insertion and manufacturability rules
+# Each check fails on any miss. Each self-test builds a bad input and expects that check to
+# fail on it.
+CHECKS_DIR ?= build/checks
+CELL_MODELS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CELL_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SIM_MODELS = $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SRAMS:%=$(CHECKS_DIR)/models/%.v)
+GATE_DEFINES := FUNCTIONAL UNIT_DELAY=
+hide_tool_messages = { grep -v -E '^\[(INFO|WARNING) ' $(1) || true; }
+
+.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest clock-report clock-report-selftest \
+	compliance compliance-selftest
+
+# Run-time SRAM models
+# The copies stay silent on each access, which would otherwise fill the simulation logs.
+$(CHECKS_DIR)/models/%.v: $(SRAM_DIR)/verilog/%.v
+	@mkdir -p $(@D)
+	{ echo "// Made by the Makefile from $(<F) with VERBOSE set to 0"; \
+	  sed -E 's/^(\s*parameter VERBOSE = )1/\10/' $<; } > $@
+	grep -q 'parameter VERBOSE = 0' $@
+
+# Scan shift through every chain of a stitched netlist
+# The chains are traced in the netlist and held to the stitching report, then the
+# simulation shifts a pattern through each at the planned length. Netlists and layouts are
+# order-only inputs here, so a check never starts a flow stage that is merely out of date.
+SCAN_NETLIST ?= $(FLOW_DIR)/3_detail_place.v
+SCAN_REPORT ?= $(dir $(SCAN_NETLIST))reports/3_scan_stitch.chains.rpt
+SCAN_DIR ?= $(CHECKS_DIR)/scan
+SCAN_INPUTS = flow/scan_chains.tcl flow/queries.tcl flow/settings.tcl tb/scan_shift_tb.sv $(MACRO_LEFS) $(SIM_MODELS)
+
+scan-shift: $(SCAN_INPUTS) | $(SCAN_NETLIST)
+	mkdir -p $(SCAN_DIR)
+	rm -f $(SCAN_DIR)/chains.args
+	status=0; \
+	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_REPORT=$(SCAN_REPORT) SCAN_PLUSARGS=$(SCAN_DIR)/chains.args \
+	  $(OPENROAD) -exit -no_splash flow/scan_chains.tcl > $(SCAN_DIR)/chains.log 2>&1 || status=1; \
+	$(call hide_tool_messages,$(SCAN_DIR)/chains.log); \
+	test -s $(SCAN_DIR)/chains.args; \
+	$(call simulate,scan_shift_tb,$(SIM_MODELS),$(GATE_DEFINES),$(SCAN_NETLIST) tb/scan_shift_tb.sv,$$(cat $(SCAN_DIR)/chains.args)) \
+	  > $(SCAN_DIR)/shift.log 2>&1 || status=1; \
+	grep -E '^(chain [0-9]|scan shift|ERROR)' $(SCAN_DIR)/shift.log || status=1; \
+	grep -q -E '^scan shift: 8 passed, 0 failed' $(SCAN_DIR)/shift.log || status=1; \
+	exit $$status
+
+scan-shift-selftest: $(SCAN_INPUTS) flow/scan_faults.tcl | $(SCAN_NETLIST)
+	mkdir -p $(SCAN_DIR)/selftest
+	$(TCLSH) flow/scan_faults.tcl $(SCAN_NETLIST) $(SCAN_DIR)/selftest
+	for fault in swapped cut; do \
+	  if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_DIR)/selftest/$$fault.v SCAN_REPORT=$(SCAN_REPORT) \
+	      SCAN_DIR=$(SCAN_DIR)/selftest/$$fault > $(SCAN_DIR)/selftest/$$fault.log 2>&1; then \
+	    echo "$$fault netlist passed the scan shift"; exit 1; \
+	  fi; \
+	  echo "== $$fault netlist"; \
+	  grep -E '^FAIL' $(SCAN_DIR)/selftest/$$fault/chains.log | head -4; \
+	  grep -E '^chain [0-9].*FAIL' $(SCAN_DIR)/selftest/$$fault/shift.log; \
+	  grep -E '^scan shift: [0-9]+ passed, [1-9][0-9]* failed' $(SCAN_DIR)/selftest/$$fault/shift.log; \
+	done
+
+# Four-state run from an unknown start: the RTL, the synthesized netlist and the stitched one
+FOUR_STATE_DIR ?= $(CHECKS_DIR)/four_state
+FOUR_STATE_NETLISTS ?= $(SYNTH_NETLIST) $(SCAN_NETLIST)
+FOUR_STATE_ARGS ?=
+
+four-state: tb/four_state_tb.sv $(RTL_FILES) $(SIM_MODELS) | $(FOUR_STATE_NETLISTS)
+	mkdir -p $(FOUR_STATE_DIR)
+	status=0; \
+	for design in rtl $(FOUR_STATE_NETLISTS); do \
+	  if [ $$design = rtl ]; then sources='$(RTL_FILES)'; log=$(FOUR_STATE_DIR)/rtl.log; \
+	  else sources=$$design; log=$(FOUR_STATE_DIR)/$$(basename $$design .v).log; fi; \
+	  echo "== $$design"; \
+	  $(call simulate,four_state_tb,$(SIM_MODELS),$(GATE_DEFINES) $(RTL_DEFINES),$$sources tb/four_state_tb.sv,$(FOUR_STATE_ARGS)) \
+	    > $$log 2>&1 || status=1; \
+	  grep -E 'is unknown|unknown at|cleaned samples|^ID|^four-state|^ERROR' $$log || true; \
+	  grep -q '^four-state: 1 passed, 0 failed' $$log || status=1; \
+	done; \
+	exit $$status
+
+# Without reset the state stays unknown, so the run must fail.
+four-state-selftest: tb/four_state_tb.sv $(RTL_FILES) $(SIM_MODELS)
+	mkdir -p $(FOUR_STATE_DIR)/selftest
+	if $(MAKE) --no-print-directory four-state FOUR_STATE_NETLISTS= FOUR_STATE_ARGS=+skip_reset \
+	    FOUR_STATE_DIR=$(FOUR_STATE_DIR)/selftest > $(FOUR_STATE_DIR)/selftest/make.log 2>&1; then \
+	  echo "the run without reset passed"; exit 1; \
+	fi
+	grep -E 'unknown at' $(FOUR_STATE_DIR)/selftest/rtl.log
+	grep -E '^four-state: 0 passed, 1 failed' $(FOUR_STATE_DIR)/selftest/rtl.log
+
+# Clock insertion delay and skew at every corner and mode
+# CLOCK_PARASITICS is placement, global_route or spef; with spef, %CORNER% in CLOCK_SPEF
+# stands for the corner. The SRAM views are typical only, so their pin loads are estimates.
+CLOCK_DEF ?= $(FLOW_DIR)/3_detail_place.def
+CLOCK_DIR ?= $(CHECKS_DIR)/clock
+CLOCK_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_MODES ?= func shift
+CLOCK_PARASITICS ?= placement
+CLOCK_SPEF ?=
+CLOCK_IDEAL ?= 0
+CLOCK_INPUTS = flow/clock_report.tcl $(LAYOUT_QUERIES) $(MACRO_LEFS) $(SRAM_LIBS) $(CLOCK_MODES:%=constraints/%.sdc)
+
+clock-report: $(CLOCK_INPUTS) | $(CLOCK_DEF)
+	mkdir -p $(CLOCK_DIR)
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  for mode in $(CLOCK_MODES); do \
+	    rm -f $(CLOCK_DIR)/$$corner.$$mode.rpt; \
+	    CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SDC=constraints/$$mode.sdc CLOCK_DEF=$(CLOCK_DEF) \
+	    CLOCK_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
+	    CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SPEF="$$(echo '$(CLOCK_SPEF)' | sed "s/%CORNER%/$$corner/g")" \
+	    CLOCK_IDEAL=$(CLOCK_IDEAL) CLOCK_REPORT=$(CLOCK_DIR)/$$corner.$$mode.rpt \
+	      $(PNR) flow/clock_report.tcl > $(CLOCK_DIR)/$$corner.$$mode.log 2>&1 || status=1; \
+	    if [ ! -s $(CLOCK_DIR)/$$corner.$$mode.rpt ]; then \
+	      echo "FAIL  $$corner $$mode gave no figures"; tail -5 $(CLOCK_DIR)/$$corner.$$mode.log; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	printf '%-13s %-5s %-5s %5s %3s %8s %8s %7s %7s  %s\n' corner mode clock sinks mac "max ns" "min ns" skew slew result; \
+	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	  cat $(CLOCK_DIR)/$$corner.$$mode.rpt 2>/dev/null || true; \
+	done; done; \
+	grep -h -E '^FAIL' $(CLOCK_DIR)/*.log | sort -u || true; \
+	echo "latest and earliest pins of each run: $(CLOCK_DIR)/CORNER.MODE.log"; \
+	exit $$status
+
+# The clean layout's hclk row must pass and the one with a far hclk register must fail.
+clock-report-selftest: $(CLOCK_INPUTS) flow/clock_faults.tcl | $(CLOCK_DEF)
+	mkdir -p $(CLOCK_DIR)/selftest
+	CLOCK_DEF=$(CLOCK_DEF) FAULT_DEF=$(CLOCK_DIR)/selftest/moved.def $(OPENROAD) -exit -no_splash flow/clock_faults.tcl \
+	  > $(CLOCK_DIR)/selftest/faults.log 2>&1 || { tail -5 $(CLOCK_DIR)/selftest/faults.log; exit 1; }
+	grep '^moved ' $(CLOCK_DIR)/selftest/faults.log
+	for layout in clean moved; do \
+	  def=$$([ $$layout = clean ] && echo $(CLOCK_DEF) || echo $(CLOCK_DIR)/selftest/moved.def); \
+	  $(MAKE) --no-print-directory clock-report CLOCK_DEF=$$def CLOCK_CORNERS=ss_100C_1v60 CLOCK_MODES=func \
+	    CLOCK_DIR=$(CLOCK_DIR)/selftest/$$layout > $(CLOCK_DIR)/selftest/$$layout.log 2>&1 || true; \
+	  echo "== $$layout layout"; grep -E '^ss_100C_1v60 +func +hclk' $(CLOCK_DIR)/selftest/$$layout.log; \
+	done
+	grep -q -E '^ss_100C_1v60 +func +hclk .* pass$$' $(CLOCK_DIR)/selftest/clean.log
+	grep -q -E '^ss_100C_1v60 +func +hclk .* FAIL' $(CLOCK_DIR)/selftest/moved.log
+	grep -F "$$(sed -n 's/^moved //p' $(CLOCK_DIR)/selftest/faults.log)" $(CLOCK_DIR)/selftest/moved/ss_100C_1v60.func.log
+
+# Manufacturability rules on a layout, to run after every ECO
+COMPLIANCE_DEF ?= $(FLOW_DIR)/3_detail_place.def
+COMPLIANCE_DIR ?= $(CHECKS_DIR)/compliance
+COMPLIANCE_INPUTS = flow/compliance.tcl $(LAYOUT_QUERIES) $(MACRO_LEFS)
+
+compliance: $(COMPLIANCE_INPUTS) | $(COMPLIANCE_DEF)
+	mkdir -p $(COMPLIANCE_DIR)
+	status=0; \
+	COMPLIANCE_DEF=$(COMPLIANCE_DEF) COMPLIANCE_OFFENDERS=$(COMPLIANCE_DIR)/offenders.txt \
+	  $(OPENROAD) -exit -no_splash flow/compliance.tcl > $(COMPLIANCE_DIR)/compliance.log 2>&1 || status=1; \
+	$(call hide_tool_messages,$(COMPLIANCE_DIR)/compliance.log) | tee $(COMPLIANCE_DIR)/compliance.rpt; \
+	grep -q '^compliance: 0 violation(s)' $(COMPLIANCE_DIR)/compliance.log || status=1; \
+	exit $$status
+
+# Three layouts with one known violation each: two padded cells abutting, a signal wire on
+# a reserved met4 track, and a clock trunk with a long met2 run.
+compliance-selftest: $(COMPLIANCE_INPUTS) flow/compliance_faults.tcl | $(COMPLIANCE_DEF)
+	mkdir -p $(COMPLIANCE_DIR)/selftest
+	COMPLIANCE_DEF=$(COMPLIANCE_DEF) FAULT_DIR=$(COMPLIANCE_DIR)/selftest $(OPENROAD) -exit -no_splash flow/compliance_faults.tcl \
+	  > $(COMPLIANCE_DIR)/selftest/faults.log 2>&1 || { tail -5 $(COMPLIANCE_DIR)/selftest/faults.log; exit 1; }
+	while read -r fault first second; do \
+	  if $(MAKE) --no-print-directory compliance COMPLIANCE_DEF=$(COMPLIANCE_DIR)/selftest/$$fault.def \
+	      COMPLIANCE_DIR=$(COMPLIANCE_DIR)/selftest/$$fault > $(COMPLIANCE_DIR)/selftest/$$fault.log 2>&1; then \
+	    echo "$$fault layout passed the compliance report"; exit 1; \
+	  fi; \
+	  case $$fault in \
+	    abut) rule='(b) clear site';; reserved) rule='(c) empty met4 tracks: signal';; trunk) rule='(a) trunk wire on';; \
+	  esac; \
+	  echo "== $$fault layout"; \
+	  grep -F "$$rule" $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt; \
+	  grep -F "$$rule" $(COMPLIANCE_DIR)/selftest/$$fault/offenders.txt | grep -F "$$first"; \
+	done < $(COMPLIANCE_DIR)/selftest/faults.txt

@@ -1,0 +1,439 @@
+# Manufacturability rules measured on a layout
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] queries.tcl]
+read_layout $::env(COMPLIANCE_DEF)
+
+# Rule figures
+set trunk_layers {met3 met4}
+set trunk_spacing_factor 2.0
+# Reaching a cell pin from met3 can take a short met1 or met2 jog below the via stack, so
+# lower-layer segments up to this length are pin access and not trunk wire.
+set access_allowance 1.0
+set clear_sites 1
+set crowded_signal_pins 5
+set empty_track_layer met4
+set empty_track_period 5
+set empty_track_index 4
+set shown 4
+
+set tech [ord::get_db_tech]
+set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+set rows {}
+set offenders {}
+
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc first_names {names} {
+  set text [join [lrange $names 0 [expr {$::shown - 1}]] ", "]
+  if {[llength $names] > $::shown} {
+    append text ", ..."
+  }
+  return $text
+}
+
+proc add_row {rule checked violations names} {
+  lappend ::rows [list $rule $checked $violations [first_names $names]]
+  foreach name $names {
+    lappend ::offenders "$rule\t$name"
+  }
+}
+
+proc add_note {rule checked count names} {
+  lappend ::rows [list $rule $checked "($count)" [first_names $names]]
+}
+
+# Wire segments and via shapes of a net
+# Each item is {layer x0 y0 x1 y1} in DBU, the footprint of a segment with its width
+# and end extensions, or of one via layer.
+proc net_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set width 0
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      set width [$layer getWidth]
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      set width [[$decoder getRule] getWidth]
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne {} && $previous ne $point} {
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        set half [expr {$width / 2}]
+        lappend shapes [list [$layer getName] [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+          [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+      }
+      set previous $point
+    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      if {$previous ne {}} {
+        lassign $previous x y
+        foreach box [$via getBoxes] {
+          set box_layer [$box getTechLayer]
+          if {$box_layer ne "NULL" && [$box_layer getType] eq "ROUTING"} {
+            lappend shapes [list [$box_layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      }
+      set layer [$decoder getLayer]
+    }
+  }
+  return $shapes
+}
+
+# (a) Clock trunks
+# Clock nets are found by walking from each input port through buffers, inverters and
+# clock gates; a port is a clock root when the walk reaches a register or macro clock pin.
+# A trunk net is the port's own net or a net driven by a tree cell that drives another
+# tree cell.
+proc tree_output {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set pin [[$iterm getMTerm] getName]
+  set name [$master getName]
+  if {[$master findMTerm GCLK] ne "NULL" && $pin eq "CLK"} {
+    return [$inst findITerm GCLK]
+  }
+  if {[regexp {__(clkbuf|buf|clkinv|inv|clkinvlp|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|bufinv|bufbuf)_} $name]} {
+    set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+    if {[llength $outputs] == 1} {
+      return [lindex $outputs 0]
+    }
+  }
+  return ""
+}
+
+set trunks {}
+set clock_ports {}
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set root [$bterm getNet]
+  set pending [list $root]
+  set seen [dict create]
+  set nets {}
+  set sinks 0
+  while {$pending ne {}} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set drives_tree 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set output [tree_output $iterm]
+      if {$output ne ""} {
+        set drives_tree 1
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[[$iterm getMTerm] getName] in {CLK CLK_N clk0 clk1}} {
+        incr sinks
+      }
+    }
+    if {$net eq $root || $drives_tree} {
+      lappend nets $net
+    }
+  }
+  if {$sinks > 0} {
+    lappend clock_ports [$bterm getName]
+    lappend trunks {*}$nets
+  }
+}
+
+set unrouted {}
+set no_rule {}
+set off_layers {}
+foreach net $trunks {
+  set name [plain [$net getName]]
+  set rule [$net getNonDefaultRule]
+  set doubled 1
+  foreach layer_name $trunk_layers {
+    set layer [$tech findLayer $layer_name]
+    set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
+    if {$layer_rule eq "NULL" || [$layer_rule getSpacing] < $trunk_spacing_factor * [$layer getSpacing]} {
+      set doubled 0
+    }
+  }
+  if {!$doubled} {
+    lappend no_rule $name
+  }
+  set shapes [net_shapes $net]
+  if {$shapes eq {}} {
+    lappend unrouted $name
+    continue
+  }
+  set stray 0
+  foreach shape $shapes {
+    lassign $shape layer x0 y0 x1 y1
+    set length [um [expr {max($x1 - $x0, $y1 - $y0)}]]
+    if {$layer ni $trunk_layers && $length > $access_allowance} {
+      set stray 1
+    }
+  }
+  if {$stray} {
+    lappend off_layers $name
+  }
+}
+set trunk_count "[llength $trunks] nets"
+add_row "(a) clock trunks routed" $trunk_count [llength $unrouted] $unrouted
+add_row "(a) trunk rule with [format %g $trunk_spacing_factor]x spacing" $trunk_count [llength $no_rule] $no_rule
+add_row "(a) trunk wire on [join $trunk_layers /] only" $trunk_count [llength $off_layers] $off_layers
+puts "clock ports: $clock_ports"
+
+# (b) Clear sites beside scan flops and crowded cells
+# Every other instance counts as a neighbour, taps, fill and decap included, since the
+# rule asks for a clear site.
+set padded_masters [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock]} {
+      continue
+    }
+    set signals 0
+    set scan 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr signals
+      if {[$mterm getName] eq "SCD"} {
+        set scan 1
+      }
+    }
+    if {$scan || $signals >= $crowded_signal_pins} {
+      dict set padded_masters [$master getName] 1
+    }
+  }
+}
+
+set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+set row_cells [dict create]
+set row_span [dict create]
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  dict lappend row_span [$box yMin] [list [$box xMin] [$box xMax]]
+}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    dict lappend row_cells $y [list [$box xMin] [$box xMax] $inst]
+  }
+}
+
+proc kind {inst} {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {$type eq "CORE_WELLTAP"} {
+    return tap
+  }
+  if {$type in {CORE_SPACER CORE_ANTENNACELL} || [regexp {__(fill|decap|fakediode|diode)} [$master getName]]} {
+    return "fill or decap"
+  }
+  return standard
+}
+
+set padded_count 0
+set crowded {}
+set kinds [dict create standard 0 tap 0 "fill or decap" 0]
+set row_end 0
+set clear [expr {$site_width * $clear_sites}]
+dict for {y cells} $row_cells {
+  set cells [lsort -integer -index 0 $cells]
+  set count [llength $cells]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $cells $index] x0 x1 inst
+    if {![dict exists $padded_masters [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr padded_count
+    set neighbours {}
+    for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+      lassign [lindex $cells $other] a0 a1 neighbour
+      if {$a1 > $x0 - $clear} {
+        lappend neighbours $neighbour
+      }
+      if {$a1 <= $x0 - $clear || $a0 < $x0 - 4 * $clear} {
+        break
+      }
+    }
+    for {set other [expr {$index + 1}]} {$other < $count} {incr other} {
+      lassign [lindex $cells $other] a0 a1 neighbour
+      if {$a0 < $x1 + $clear} {
+        lappend neighbours $neighbour
+      }
+      if {$a0 >= $x1 + $clear} {
+        break
+      }
+    }
+    if {[dict exists $row_span $y]} {
+      foreach span [dict get $row_span $y] {
+        lassign $span row_x0 row_x1
+        if {$x0 >= $row_x0 && $x1 <= $row_x1 && ($x0 - $clear < $row_x0 || $x1 + $clear > $row_x1)} {
+          incr row_end
+        }
+      }
+    }
+    if {$neighbours ne {}} {
+      set names [lmap neighbour $neighbours {plain [$neighbour getName]}]
+      lappend crowded "[plain [$inst getName]] ([join $names { }])"
+      foreach neighbour $neighbours {
+        dict incr kinds [kind $neighbour]
+      }
+    }
+  }
+}
+add_row "(b) clear site each side of padded cells" "$padded_count cells" [llength $crowded] $crowded
+dict for {what count} $kinds {
+  lappend rows [list "    neighbours that are $what cells" "" $count ""]
+}
+add_note "    at a row end, clear of cells (not counted)" "" $row_end {}
+
+# (c) Empty met4 tracks
+# Track index 0 is the first track of the DEF's grid at or right of the core origin.
+set layer [$tech findLayer $empty_track_layer]
+set grid [[block] findTrackGrid $layer]
+if {$grid eq "NULL"} {
+  error "the DEF has no TRACKS for $empty_track_layer"
+}
+set tracks [lsort -integer -unique [$grid getGridX]]
+set core_x [tcl::mathfunc::min {*}[lmap row [[block] getRows] {[$row getBBox] xMin}]]
+set origin [lsearch -exact -integer -sorted -bisect $tracks $core_x]
+if {$origin < 0 || [lindex $tracks $origin] < $core_x} {
+  incr origin
+}
+set half [expr {[$layer getWidth] / 2}]
+set macro_boxes [lmap inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set reserved_count 0
+for {set index 0} {$index < [llength $tracks]} {incr index} {
+  if {($index - $origin) % $empty_track_period == $empty_track_index} {
+    incr reserved_count
+  }
+}
+
+# Returns "" for a shape off every reserved track, "macro" for one that lies on reserved
+# tracks only inside macros, and "open" for one that meets a reserved track outside them.
+proc on_empty_track {x0 y0 x1 y1} {
+  set first [lsearch -exact -integer -sorted -bisect $::tracks [expr {$x0 - $::half}]]
+  set result ""
+  for {set index [expr {max($first, 0)}]} {$index < [llength $::tracks]} {incr index} {
+    set track [lindex $::tracks $index]
+    if {$track - $::half >= $x1} {
+      break
+    }
+    if {$track + $::half <= $x0 || ($index - $::origin) % $::empty_track_period != $::empty_track_index} {
+      continue
+    }
+    set covered {}
+    foreach box $::macro_boxes {
+      lassign $box a0 b0 a1 b1
+      if {$a0 <= $track - $::half && $a1 >= $track + $::half && $b1 > $y0 && $b0 < $y1} {
+        lappend covered [list [expr {max($b0, $y0)}] [expr {min($b1, $y1)}]]
+      }
+    }
+    set reach $y0
+    foreach span [lsort -integer -index 0 $covered] {
+      lassign $span from to
+      if {$from > $reach} {
+        break
+      }
+      set reach [expr {max($reach, $to)}]
+    }
+    if {$reach < $y1} {
+      return open
+    }
+    set result macro
+  }
+  return $result
+}
+
+set signal_open {}
+set signal_macro {}
+set power_open {}
+set met4_shapes 0
+foreach net [[block] getNets] {
+  set name [plain [$net getName]]
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          continue
+        }
+        set box_layer [$sbox getTechLayer]
+        if {$box_layer eq "NULL" || [$box_layer getName] ne $empty_track_layer} {
+          continue
+        }
+        if {[on_empty_track [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] eq "open"} {
+          lappend power_open "$name at x [um [$sbox xMin]]"
+        }
+      }
+    }
+  }
+  foreach shape [net_shapes $net] {
+    lassign $shape shape_layer x0 y0 x1 y1
+    if {$shape_layer ne $empty_track_layer} {
+      continue
+    }
+    incr met4_shapes
+    set where [on_empty_track $x0 $y0 $x1 $y1]
+    if {$where eq "open"} {
+      lappend signal_open "$name at x [um $x0] y [um $y0]"
+    } elseif {$where eq "macro"} {
+      lappend signal_macro "$name at x [um $x0] y [um $y0]"
+    }
+  }
+}
+add_row "(c) empty $empty_track_layer tracks: signal and clock wire" "$reserved_count tracks" [llength $signal_open] $signal_open
+add_row "(c) empty $empty_track_layer tracks: power shapes" "$reserved_count tracks" [llength $power_open] $power_open
+add_note "    wire on reserved tracks inside macros (not counted)" "" [llength $signal_macro] $signal_macro
+puts "$met4_shapes signal and clock shapes on $empty_track_layer"
+
+# Report
+set line [string repeat - 112]
+puts $line
+puts [format "%-52s %-12s %10s  %s" rule checked violations "first offenders"]
+puts $line
+set violations 0
+foreach row $rows {
+  lassign $row rule checked count names
+  puts [format "%-52s %-12s %10s  %s" $rule $checked $count $names]
+  if {[string match (?)* $rule] && [string is integer -strict $count]} {
+    incr violations $count
+  }
+}
+puts $line
+if {[info exists ::env(COMPLIANCE_OFFENDERS)]} {
+  set handle [open $::env(COMPLIANCE_OFFENDERS) w]
+  puts -nonewline $handle [join [lmap item $offenders {string cat $item "\n"}] ""]
+  close $handle
+}
+puts "compliance: $violations violation(s)"
+exit [expr {$violations > 0}]

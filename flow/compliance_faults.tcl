@@ -1,0 +1,105 @@
+# Layouts with one known rule violation each, for the compliance report's self-test
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] queries.tcl]
+
+set folder $::env(FAULT_DIR)
+file mkdir $folder
+set faults [open $folder/faults.txt w]
+
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+# Two padded cells made to abut
+# A scan flop's right-hand neighbour in its row, itself a padded cell, is moved left
+# against it.
+read_layout $::env(COMPLIANCE_DEF)
+set tech [ord::get_db_tech]
+set padded [dict create]
+foreach master [padded_masters] {
+  dict set padded $master 1
+}
+set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+set by_row [dict create]
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set moved ""
+dict for {y cells} $by_row {
+  set cells [lsort -integer -index 0 $cells]
+  for {set index 0} {$index < [llength $cells] - 1} {incr index} {
+    lassign [lindex $cells $index] x0 x1 flop
+    lassign [lindex $cells [expr {$index + 1}]] n0 n1 neighbour
+    if {[$flop findITerm SCD] ne "NULL" && [dict exists $padded [[$neighbour getMaster] getName]]
+        && [$neighbour getPlacementStatus] eq "PLACED" && $n0 - $x1 >= $site_width} {
+      lassign [$neighbour getLocation] nx ny
+      $neighbour setLocation [expr {$nx - ($n0 - $x1)}] $ny
+      set moved [list [plain [$flop getName]] [plain [$neighbour getName]]]
+      break
+    }
+  }
+  if {$moved ne ""} {
+    break
+  }
+}
+if {$moved eq ""} {
+  error "no scan flop with a movable neighbour"
+}
+write_def $folder/abut.def
+$neighbour setLocation $nx $ny
+puts $faults "abut [join $moved { }]"
+puts "abut: [lindex $moved 1] moved against [lindex $moved 0]"
+
+# A signal wire on a reserved met4 track
+# The track is the first reserved one 50 um inside the core, in the south-west block.
+lassign [reserved_tracks] start period half
+set core [[block] getCoreArea]
+set x $start
+while {$x < [$core xMin] + [dbu 50.0]} {
+  incr x $period
+}
+set y [expr {[$core yMin] + [dbu 50.0]}]
+set net [[[block] findBTerm rst_n] getNet]
+set encoder [odb::dbWireEncoder]
+set wire [odb::dbWire_create $net]
+$encoder begin $wire
+$encoder newPath [$tech findLayer met4] ROUTED
+$encoder addPoint $x $y
+$encoder addPoint $x [expr {$y + [dbu 20.0]}]
+$encoder end
+write_def $folder/reserved.def
+odb::dbWire_destroy $wire
+puts $faults "reserved [plain [$net getName]] [um $x]"
+puts "reserved: [plain [$net getName]] on met4 at x [um $x] um"
+
+# A clock trunk with the double-spacing rule but a long met2 run
+set rule [odb::dbTechNonDefaultRule_create [block] trunk_double_space]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+  $layer_rule setWidth [$layer getWidth]
+  $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+}
+set net [[[block] findBTerm hclk] getNet]
+$net setNonDefaultRule $rule
+set pin [[lindex [[[block] findBTerm hclk] getBPins] 0] getBBox]
+set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath [$tech findLayer met3] ROUTED
+$encoder addPoint $px $py
+$encoder addPoint $px [expr {$py - [dbu 10.0]}]
+$encoder addTechVia [$tech findVia M2M3_PR]
+$encoder addPoint [expr {$px - [dbu 20.0]}] [expr {$py - [dbu 10.0]}]
+$encoder end
+write_def $folder/trunk.def
+puts $faults "trunk [plain [$net getName]]"
+puts "trunk: [plain [$net getName]] with [$rule getName] and 20 um of met2"
+
+close $faults
