@@ -22,6 +22,31 @@ proc plain {name} {
 # The walk follows buffers and inverters from a net and collects every scan input and
 # scan output port that it reaches; hold buffers on chain nets are expected after the
 # clock tree. Returns {kind object inverted} for each sink.
+# Whether a net is scan_en itself or scan_en through buffers
+proc from_scan_enable {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {__(buf|clkbuf)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
 proc chain_sinks {start} {
   set pending [list [list $start 0]]
   set seen [dict create]
@@ -51,6 +76,18 @@ proc chain_sinks {start} {
       set master [[$inst getMaster] getName]
       set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
       set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+      # The gate at each scan output passes the chain while scan_en is high
+      if {[llength $outputs] == 1 && [regexp {__and2_} $master] && [llength $inputs] == 2} {
+        set other [lindex [lmap term $inputs {expr {$term eq $iterm ? [continue] : $term}}] 0]
+        set enable [$other getNet]
+        if {$enable ne "NULL" && [from_scan_enable $enable]} {
+          set next [[lindex $outputs 0] getNet]
+          if {$next ne "NULL"} {
+            lappend pending [list $next $inverted]
+          }
+        }
+        continue
+      }
       if {[llength $inputs] != 1 || [llength $outputs] != 1} {
         continue
       }

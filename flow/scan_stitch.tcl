@@ -155,7 +155,8 @@ proc port_net {name} {
 }
 
 # Stitch
-set buffer_master [[ord::get_db] findMaster $scan_out_buffer]
+set gate_master [[ord::get_db] findMaster $scan_out_gate]
+set scan_enable [port_net scan_en]
 set report [open $results/reports/3_scan_stitch.chains.rpt w]
 puts $report [format "%-5s %-6s %6s %10s  %-40s %s" chain domain flops "wire (um)" first last]
 set index 0
@@ -183,11 +184,12 @@ foreach chain $chains domain $domain_of {
       remove_dead $driver
     }
   }
-  set buffer [odb::dbInst_create [block] $buffer_master "scan_out_buffer_$index"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm X] connect $out
-  $buffer setLocation {*}$from
-  $buffer setPlacementStatus PLACED
+  set gate [odb::dbInst_create [block] $gate_master "scan_out_gate_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm X] connect $out
+  $gate setLocation {*}$from
+  $gate setPlacementStatus PLACED
 
   set line [format "%-5d %-6s %6d %10.0f  %-40s %s" $index $domain [llength $chain] [um $wire] \
     [[lindex $chain 0] getName] [[lindex $chain end] getName]]

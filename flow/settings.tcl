@@ -50,7 +50,9 @@ set tie_master sky130_fd_sc_hd__conb_1
 set scan_chains 8
 set scan_clock_chains {clk 7 hclk 1}
 set sync_first_patterns {*sync*stage_reg[0]* *sync*first*}
-set scan_out_buffer sky130_fd_sc_hd__buf_2
+# Each scan output is the last flop of its chain ANDed with scan_en, so that in functional
+# mode it reads 0 as the RTL's tie does, and never an unreset flop's unknown.
+set scan_out_gate sky130_fd_sc_hd__and2_2
 set scan_band 20.0
 
 # Routing
