@@ -175,7 +175,7 @@ ci-early: $(FLOW_DIR)/3_detail_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/3_detail_place.def --out build/signoff/early
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS ?= ci-function ci-flow ci-equiv ci-early check-targets-selftest
+CI_STEPS ?= ci-function ci-flow ci-equiv ci-early check-targets-selftest scan-shift four-state
 
 ci:
 	@passed=0; failed=0; \
