@@ -261,7 +261,7 @@ dict for {y cells} $rows {
 check [expr {$crowded == 0}] "padded cells keep $padding_sites clear site each side ($crowded pairs too close)"
 
 # Scan chains
-# Each chain is traced from its scan input port through buffers to the scan output port.
+# Each chain is traced from its scan input port through buffers to the gate at its scan output port.
 proc chain_sink {net} {
   set pending [list $net]
   set seen [dict create]
@@ -284,7 +284,9 @@ proc chain_sink {net} {
       }
       set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
       set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
-      if {[llength $inputs] == 1 && [llength $outputs] == 1 && [$iterm isInputSignal]} {
+      # A scan output's gate passes the chain on its A pin, with scan_en on B
+      set scan_gate [expr {[regexp {__and2_} [[$inst getMaster] getName]] && $pin eq "A"}]
+      if {([llength $inputs] == 1 || $scan_gate) && [llength $outputs] == 1 && [$iterm isInputSignal]} {
         set next [[lindex $outputs 0] getNet]
         if {$next ne "NULL"} {
           lappend pending $next
