@@ -42,6 +42,8 @@ set mesh_offset 5.0
 
 # Placement
 set place_density 0.56
+# Highest plain cell density in each corner block during global placement, in percent
+set corner_max_density 80
 set padding_sites 1
 set padding_min_signal_pins 5
 set tie_master sky130_fd_sc_hd__conb_1
