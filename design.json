@@ -66,7 +66,8 @@
       "+test=ahb",
       "+test=reset_core +seed=3",
       "+test=reset_ahb +seed=1",
-      "+test=reset_both +seed=7"
+      "+test=reset_both +seed=7",
+      "+test=reset_both +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -142,6 +142,12 @@ module canceller_tb;
     end
   endfunction
 
+  function automatic string direction(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
   function automatic void note(string message);
     $display("[%0.3f ns] %s", $realtime, message);
   endfunction
@@ -326,10 +332,15 @@ module canceller_tb;
   // Strobe acceptance, as the interface specification defines it
   event sample_accepted;
 
+  // Strobes seen in cycles 1 to 8 after rst_n rose
+  int strobes_after_rise [1:8] = '{default: 0};
+
   function automatic void observe_strobe();
     ring_word_t word;
     sample_t sample;
     longint spacing;
+    if (rst_n && gnss_valid && clk_edges - core_rise_edge >= 1 && clk_edges - core_rise_edge <= 8)
+      strobes_after_rise[int'(clk_edges - core_rise_edge)]++;
     if (!rst_n || clk_edges - core_rise_edge <= 3)
       return;
     if (ref_valid) begin
@@ -1021,14 +1032,6 @@ module canceller_tb;
     end
   endtask
 
-  task automatic ahb_single(bit write, logic [12:0] address, logic [31:0] data, output transfer_t result);
-    bus.delete();
-    bus.push_back(make_transfer(write, address, data));
-    @(negedge hclk);
-    ahb_run();
-    result = bus[0];
-  endtask
-
   function automatic int register_index(logic [12:0] address);
     return address < 13'h03C && address[1:0] == 2'b00 ? int'(address[12:2]) : -1;
   endfunction
@@ -1043,46 +1046,116 @@ module canceller_tb;
     return COEFFICIENT_ADDRESS | 13'(lane * 1024) | 13'(word * 4);
   endfunction
 
-  task automatic reg_write(logic [12:0] address, logic [31:0] data, bit expect_error = 1'b0);
-    transfer_t result;
-    int id;
+  // One process drives the bus, and the tests hand it either a list of
+  // transfers in bus or a single register access. A timed task is inlined at
+  // every call, so the master's work stands here once.
+  localparam int ACCESS_LIST = 0;
+  localparam int ACCESS_SINGLE = 1;
+  localparam int ACCESS_WRITE = 2;
+  localparam int ACCESS_READ = 3;
+  localparam int ACCESS_EXPECT = 4;
+
+  bit bus_request = 1'b0;
+  bit bus_start_now = 1'b0;
+  int access_kind = ACCESS_LIST;
+  bit access_write = 1'b0;
+  logic [12:0] access_address = '0;
+  logic [31:0] access_data = '0;
+  logic [31:0] access_mask = '1;
+  bit access_expect_error = 1'b0;
+  int access_event = 0;
+  transfer_t access_result;
+
+  function automatic void access_begin();
     int index;
     int coefficient;
-    id = 0;
-    index = register_index(address);
-    coefficient = coefficient_address(address);
-    if (index == CONTROL_INDEX || index == ALIGN_INDEX || index == BASIS_SCALE_INDEX)
-      id = register_event_begin(index, data & REGISTER_MASK[index]);
-    else if (coefficient >= 0)
-      id = coefficient_event_begin(coefficient, data);
-    ahb_single(1'b1, address, data, result);
-    if (id != 0)
-      event_end(id, result.error || result.aborted);
-    if (result.aborted)
+    access_event = 0;
+    if (access_kind == ACCESS_LIST)
       return;
-    if (result.error != expect_error)
-      fail($sformatf("write of %08h to %04h ended with %s, expected %s", data, address,
-                     result.error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
-    if (!result.error && index >= 0 && REGISTER_READ_WRITE[index])
-      shadow[index] = data & REGISTER_MASK[index];
+    bus.delete();
+    bus.push_back(make_transfer(access_kind == ACCESS_WRITE || (access_kind == ACCESS_SINGLE && access_write),
+                                access_address, access_data));
+    if (access_kind != ACCESS_WRITE)
+      return;
+    index = register_index(access_address);
+    coefficient = coefficient_address(access_address);
+    if (index == CONTROL_INDEX || index == ALIGN_INDEX || index == BASIS_SCALE_INDEX)
+      access_event = register_event_begin(index, access_data & REGISTER_MASK[index]);
+    else if (coefficient >= 0)
+      access_event = coefficient_event_begin(coefficient, access_data);
+  endfunction
+
+  function automatic void access_end();
+    int index;
+    if (access_kind == ACCESS_LIST)
+      return;
+    access_result = bus[0];
+    if (access_event != 0)
+      event_end(access_event, access_result.error || access_result.aborted);
+    if (access_kind == ACCESS_SINGLE || access_result.aborted)
+      return;
+    if (access_result.error != access_expect_error) begin
+      fail($sformatf("%s %04h ended with %s, expected %s", access_kind == ACCESS_WRITE ? "write to" : "read of",
+                     access_address, access_result.error ? "ERROR" : "OKAY", access_expect_error ? "ERROR" : "OKAY"));
+      return;
+    end
+    index = register_index(access_address);
+    if (access_kind == ACCESS_WRITE && !access_result.error && index >= 0 && REGISTER_READ_WRITE[index])
+      shadow[index] = access_data & REGISTER_MASK[index];
+    if (access_kind == ACCESS_EXPECT && (access_result.read_data & access_mask) !== (access_data & access_mask))
+      fail($sformatf("register %04h reads %08h, expected %08h (mask %08h)", access_address,
+                     access_result.read_data, access_data, access_mask));
+  endfunction
+
+  initial begin : bus_master
+    forever begin
+      wait (bus_request);
+      access_begin();
+      if (!bus_start_now)
+        @(negedge hclk);
+      ahb_run();
+      access_end();
+      bus_request = 1'b0;
+    end
+  end
+
+  // With start_now the caller stands at a falling edge of hclk and the first
+  // address phase goes out in that cycle.
+  task automatic bus_execute(bit start_now);
+    access_kind = ACCESS_LIST;
+    bus_start_now = start_now;
+    bus_request = 1'b1;
+    wait (!bus_request);
+  endtask
+
+  task automatic bus_access(int kind, logic [12:0] address, logic [31:0] data, logic [31:0] mask, bit expect_error);
+    access_kind = kind;
+    access_address = address;
+    access_data = data;
+    access_mask = mask;
+    access_expect_error = expect_error;
+    bus_start_now = 1'b0;
+    bus_request = 1'b1;
+    wait (!bus_request);
+  endtask
+
+  task automatic ahb_single(bit write, logic [12:0] address, logic [31:0] data, output transfer_t result);
+    access_write = write;
+    bus_access(ACCESS_SINGLE, address, data, '1, 1'b0);
+    result = access_result;
+  endtask
+
+  task automatic reg_write(logic [12:0] address, logic [31:0] data, bit expect_error = 1'b0);
+    bus_access(ACCESS_WRITE, address, data, '1, expect_error);
   endtask
 
   task automatic reg_read(logic [12:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
-    transfer_t result;
-    ahb_single(1'b0, address, 32'h0, result);
-    data = result.read_data;
-    if (result.aborted)
-      return;
-    if (result.error != expect_error)
-      fail($sformatf("read of %04h ended with %s, expected %s", address,
-                     result.error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+    bus_access(ACCESS_READ, address, 32'h0, '1, expect_error);
+    data = access_result.read_data;
   endtask
 
   task automatic reg_expect(logic [12:0] address, logic [31:0] value, logic [31:0] mask = 32'hFFFF_FFFF);
-    logic [31:0] data;
-    reg_read(address, data);
-    if ((data & mask) !== (value & mask))
-      fail($sformatf("register %04h reads %08h, expected %08h (mask %08h)", address, data, value, mask));
+    bus_access(ACCESS_EXPECT, address, value, mask, 1'b0);
   endtask
 
   // Every access ends with ERROR until the core is out of reset and its

@@ -128,11 +128,10 @@
     bus.delete();
     bus.push_back(make_transfer(write, address, 32'hFFFF_FFFF));
     bus[0].size = size;
-    @(negedge hclk);
-    ahb_run();
+    bus_execute(1'b0);
     result = bus[0];
     if (!result.error)
-      fail($sformatf("%s: %s of %04h with size %0d ended with OKAY", what, write ? "write" : "read", address, size));
+      fail($sformatf("%s: %s of %04h with size %0d ended with OKAY", what, direction(write), address, size));
   endtask
 
   task automatic test_error_responses();
@@ -197,8 +196,7 @@
     bus[2].select = 1'b0;
     bus.push_back(make_transfer(1'b0, CONTROL_ADDRESS, 32'h0));
     bus[3].trans = BUSY;
-    @(negedge hclk);
-    ahb_run();
+    bus_execute(1'b0);
     foreach (bus[position])
       if (!bus[position].done || bus[position].error)
         fail($sformatf("bus cycle %0d without a transfer did not end with OKAY", position));
@@ -239,8 +237,7 @@
     bus.push_back(make_transfer(1'b1, ALIGN_ADDRESS + 13'h2, 32'h0));
     bus.push_back(make_transfer(1'b1, ALIGN_ADDRESS, 32'h0AA));
     bus.push_back(make_transfer(1'b0, ALIGN_ADDRESS, 32'h0));
-    @(negedge hclk);
-    ahb_run();
+    bus_execute(1'b0);
     if (bus[0].error || bus[2].error || bus[7].error)
       fail("a back-to-back write ended with ERROR");
     if (bus[1].error || bus[1].read_data !== 32'h155)
@@ -259,8 +256,7 @@
     bus.push_back(make_transfer(1'b0, 13'h044, 32'h0));
     bus.push_back(make_transfer(1'b1, ALIGN_ADDRESS, 32'h3FF));
     bus.push_back(make_transfer(1'b0, ALIGN_ADDRESS, 32'h0));
-    @(negedge hclk);
-    ahb_run();
+    bus_execute(1'b0);
     cancel_after_error = 1'b0;
     if (!bus[0].error || !bus[1].cancelled || bus[2].error || bus[2].read_data !== 32'h0AA)
       fail("a transfer cancelled after the first ERROR cycle had an effect");

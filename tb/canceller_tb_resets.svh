@@ -3,6 +3,7 @@
   real read_duration = 300.0;
   real write_duration = 300.0;
   bit trial_core_asserted = 1'b0;
+  real trial_reset_time = 0.0;
   transfer_t inflight;
   int start_state_words[$];
   logic [31:0] fabric_step_value = '0;
@@ -78,6 +79,8 @@
     wait_until(time_low);
     rst_n = 1'b0;
     trial_core_asserted = 1'b1;
+    if (trial_reset_time == 0.0 || $realtime < trial_reset_time)
+      trial_reset_time = $realtime;
     wait_until(clear_of_edges(time_low + length));
     rst_n = 1'b1;
     stream_next_edge = clk_edges + strobe_cycle;
@@ -91,6 +94,8 @@
     time_low = clear_of_edges(assert_time);
     wait_until(time_low);
     hresetn = 1'b0;
+    if (trial_reset_time == 0.0 || $realtime < trial_reset_time)
+      trial_reset_time = $realtime;
     wait_until(time_low + length);
     @(negedge hclk);
     hresetn = 1'b1;
@@ -98,7 +103,7 @@
     bus.delete();
     bus.push_back(make_transfer(1'b1, STEP_ADDRESS, value));
     bus.push_back(make_transfer(1'b0, STEP_ADDRESS, 32'h0));
-    ahb_run();
+    bus_execute(1'b1);
     fabric_step_written = 1'b0;
     for (int position = 0; position < 2; position++) begin
       if (!bus[position].done) begin
@@ -123,10 +128,31 @@
                      bus[1].read_data, value));
   endtask
 
+  // How the swept transfers ended: done before the reset, cut by hresetn,
+  // ERROR, OKAY across the reset
+  int ended_before = 0;
+  int ended_aborted = 0;
+  int ended_error = 0;
+  int ended_across = 0;
+
+  function automatic void count_outcome();
+    if (inflight.aborted)
+      ended_aborted++;
+    else if (inflight.time_done < trial_reset_time)
+      ended_before++;
+    else if (inflight.error)
+      ended_error++;
+    else
+      ended_across++;
+  endfunction
+
   task automatic check_inflight(int kind, bit write, logic [31:0] previous, logic [31:0] target);
     string what;
     logic [31:0] data;
-    what = write ? "write" : "read";
+    if (write)
+      what = "write";
+    else
+      what = "read";
     if (kind == 1 || (kind == 2 && inflight.aborted)) begin
       if (!inflight.aborted) begin
         if (inflight.error)
@@ -175,7 +201,7 @@
     real skew;
     int strobe_cycle;
     string where;
-    where = $sformatf("trial %0d (%s, %s count, offset %0.1f ns)", trial, write ? "write" : "read", odd ? "odd" : "even", offset);
+    where = $sformatf("trial %0d (%0s, %0s count, offset %0.1f ns)", trial, direction(write), odd ? "odd" : "even", offset);
 
     // Random start state
     if (kind != 1)
@@ -199,6 +225,7 @@
     skew = kind == 2 && $urandom_range(3, 0) != 0 ? real'($urandom_range(200, 0)) - 100.0 : 0.0;
     strobe_cycle = trial % 6 + 1;
     trial_core_asserted = 1'b0;
+    trial_reset_time = 0.0;
 
     @(negedge hclk);
     start_time = $realtime + 2.0 * hclk_period;
@@ -208,7 +235,7 @@
           @(negedge hclk);
         bus.delete();
         bus.push_back(make_transfer(write, SEARCH_LENGTH_ADDRESS, target));
-        ahb_run();
+        bus_execute(1'b1);
         inflight = bus[0];
         if (kind == 0) begin
           wait (trial_core_asserted);
@@ -230,6 +257,7 @@
     if (kind == 2)
       poll_until_ready(where);
     check_inflight(kind, write, previous, target);
+    count_outcome();
 
     // No register or coefficient changes without a request
     if (kind == 1) begin
@@ -272,7 +300,7 @@
     int trial;
     int planned;
     string names [3] = '{"rst_n alone", "hresetn alone", "both resets"};
-    step = 10.0;
+    step = 6.0;
     void'($value$plusargs("step_ns=%f", step));
     stream_channels.delete();
     stream_channels.push_back(0);
@@ -318,5 +346,10 @@
     stream_stop();
     wait_core_cycles(64);
     expect_counters("after the reset trials");
-    note($sformatf("%s: %0d trials", names[kind], trial));
+    note($sformatf("%s: %0d trials; the transfer ended before the reset %0d times, was cut by hresetn %0d, ended with ERROR %0d, with OKAY across the reset %0d",
+                   names[kind], trial, ended_before, ended_aborted, ended_error, ended_across));
+    if (kind != 1)
+      note($sformatf("strobes in cycles 1 to 8 after rst_n rose: %0d %0d %0d (not accepted), %0d %0d %0d %0d %0d",
+                     strobes_after_rise[1], strobes_after_rise[2], strobes_after_rise[3], strobes_after_rise[4],
+                     strobes_after_rise[5], strobes_after_rise[6], strobes_after_rise[7], strobes_after_rise[8]));
   endtask
