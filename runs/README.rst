@@ -37,4 +37,14 @@ the macros and their halos. No run has been routed yet, so there is no DRC count
      - 18,959
      - not routed
      - 475,700, 41.2% (larger rows)
+   * - `Corner block density ceiling <corner_density.rst>`_
+     - synthesis, 35,653 cells
+     - detailed placement
+     - -0.075
+     - -0.075
+     - -0.493
+     - not run
+     - not routed
+     - 469,700 (regions), 49.1%
 
+The synthesized and placed cell counts, and the choice of three lanes, are in `Size and lane count <size.rst>`_.
