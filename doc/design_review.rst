@@ -31,12 +31,12 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - With the coefficient row between two macro rows the lane strips started at 89% to 103% density.
      - high
      - History rows centred with four corner blocks, three lane tiles with a wider middle one, spill into the corner blocks, no region above 60%.
-     - region densities of the first global placement (runs table)
+     - region densities at global placement: every region 59.0% or less (run: corner block density ceiling)
    * - R5
      - A firmware write leaves the handshake at any phase, and one in eight lands on the cycle in which port 1 reads the same word.
      - medium
      - The write is held while port 1 reads that word; the interface specification states which samples use the new value.
-     - ``test=ahb`` (each active word in each phase), assertion in ``filter_lane``
+     - ``test=ahb`` (each of the 8 words of lanes 0 and 2 in each of the 8 slot phases), assertion in ``filter_lane``
    * - R6
      - With the error unit at the east edge the loop needs two more wire registers and loses its margin.
      - medium
@@ -46,17 +46,17 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - Reserved met4 tracks lay on 81 macro met4 pins.
      - medium
      - Macro x positions chosen for the fewest conflicts, and the rest reached by a via from met3.
-     - floorplan run (pins on reserved tracks), compliance report after routing
+     - floorplan macro report: 10 or 11 met4 pins per macro on reserved tracks, against 14 to 22 at the planned x; the compliance report after routing is open
    * - R8
      - The history macros' port-1 tie pins face the core edge, and with the die at the core edge the ties could only leave the die.
      - medium
      - The die is the core plus 10 um on every side.
-     - routed run (open)
+     - open: no routed database yet
    * - R9
      - Flat synthesis merges the per-lane step-error registers into one flop far from two lanes.
      - medium
      - One step-error register group per lane, kept through synthesis.
-     - synthesis run (three groups in the netlist), placed slack of the update paths
+     - synthesis: 32 step-error flops in each of the three lanes; placed slack of the update paths is in the runs table
    * - R10
      - One fixed 16-bit basis scale leaves the fifth-order basis below 1 LSB at -18 dBFS, and one step for all taps rounds its updates to zero.
      - medium
@@ -76,7 +76,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - From a clock pin on the west edge the farthest sinks were 2.7 mm away.
      - low
      - Clock pin in the middle of the south edge, trunk up the central channel.
-     - clock tree run (open)
+     - open: no clock tree committed yet
    * - S1
      - The power average decays to zero while the transmitter is off. At the start of the next burst the step is about 20 times too large and the loop diverges.
      - high

@@ -180,3 +180,106 @@ Scan
 ----
 
 Full scan uses eight chains. Chains 0 to 6 hold ``clk`` registers and chain 7 holds ``hclk`` registers, so no chain crosses a domain. Flops are swapped to scan flops after the floorplan and stitched by location after the first global placement, and no chain ends on a synchronizer's first stage. The RTL has the ports ``test_mode``, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``, with the outputs tied low until the chains are stitched.
+
+Floorplan
+---------
+
+The macros take about two thirds of the die, and their metal blocks met1 to met4, so every signal runs in the channels between them. The history banks sit in two rows on the south and north edges, centred, which leaves a logic block in each corner. The coefficient macros sit in a row across the middle band, and each lane's logic surrounds its macro. Every macro is found in the netlist by its master and its bank or lane index, and placed by the flow's floorplan script.
+
+The core is 1,924.64 x 1,474.24 um and the die 1,944.88 x 1,496.00 um, which is 1.3:1 with 10 um or more around the core. The margin carries the routes to the pins and to the history macros' port-1 ties, whose pins face the core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - lower left (um, core)
+     - ports facing
+   * - history banks 0 and 1
+     - MX
+     - (259.4, 12.1) and (1,003.4, 12.1)
+     - port 0 north, into the south strip
+   * - history banks 2 and 3
+     - R0
+     - (259.4, 1,067.8) and (1,003.4, 1,067.8)
+     - port 0 south, into the north strip
+   * - coefficient macros of lanes 0 to 2
+     - R0
+     - (70.9, 548.6), (733.3, 548.6), (1,395.7, 548.6)
+     - read port up, write port down
+
+The channel between the two banks of each history row is 60 um wide and carries the clock trunk. Every macro's top edge lies 0.8 um above a multiple of 6.9 um, which routes cleanly on the sky130 track grid. Within 2.3 um of its planned x, each macro takes the position with the fewest met4 pins on reserved tracks (10 or 11 each, against 14 to 22 at the planned x). The rest are reached by a via from met3 at the pin. Macros keep a 15 um hard halo on every side that faces logic, and the channels between macros carry soft blockages, so that the placer leaves them to buffers.
+
+Regions
+~~~~~~~
+
+Each region's density is measured at the first global placement with padding in, and no region may exceed 60%. The corner blocks lie beside the macro ports and pins and draw logic from the lanes, so global placement holds each to a density ceiling. The figures below are from the CI run on the RTL as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+     - rows (um²)
+     - padded density
+   * - lane tile 1
+     - lane 0 and its tap slice
+     - 153,194
+     - 51.6%
+   * - lane tile 2
+     - lane 1, its tap slice, the loop part of error and step
+     - 220,461
+     - 54.4%
+   * - lane tile 3
+     - lane 2 and its tap slice, output registers
+     - 152,267
+     - 56.0%
+   * - south-west block
+     - input registers, capture, ring control, power average and reciprocal
+     - 97,805
+     - 56.7%
+   * - north-west block
+     - basis forming
+     - 97,721
+     - 58.9%
+   * - south-east block
+     - delay search
+     - 97,421
+     - 59.0%
+   * - north-east block
+     - AHB slave, bridge, registers
+     - 97,337
+     - 58.5%
+
+The standard cells fill 49.1% of the rows outside the macros and their halos, against the 46% at which the outline is to start. The outline is fixed at RTL freeze from that definition: the cell area of the scan-inserted netlist divided by 0.46 gives the core area outside the macros and halos, and the die is then a 1.3:1 rectangle with 10 um around the core.
+
+Pins
+~~~~
+
+GNSS and reference inputs and ``rst_n`` are on the west edge, the cleaned samples on the east edge, the AHB ports with ``hclk`` and ``hresetn`` on the north edge, and the test ports on the south edge. ``clk`` is in the middle of the south edge, at the mouth of the channel between the south history banks. Pins are on met2 and met3.
+
+Power grid
+----------
+
+Met1 rails, met4 vertical straps and met5 horizontal straps form the grid. The met4 straps are 1.6 um wide at a 27.6 um pitch, half of which is a multiple of the 4.6 um reserved-track period, so the straps of both nets fall between reserved tracks. The met5 straps are 3.2 um wide at a 27.2 um pitch, cross the macros and join their met4 rings. The grid is fed at the met5 strap ends on the west and east edges, as the chip's ring would feed it. Static drop must stay within 3% per rail with 9 mW per macro.
+
+Manufacturability rules
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - implementation
+     - measured by
+   * - clock trunks, root to the last buffer level, on met3 and met4 only, double spacing
+     - a non-default rule and layer range on the trunk nets; leaf nets are free
+     - compliance report on the final database
+   * - scan flops and cells with five or more signal pins keep one clear site each side
+     - placement padding on those masters, found from the library's pin lists, in every legalization
+     - compliance report and the floorplan target check
+   * - one met4 track in five left empty
+     - every fifth met4 track (index 4 mod 5 from the core origin) is a routing obstruction outside the macros
+     - compliance report
+
+The compliance report runs on the final database after every ECO and fails ``make signoff`` on any violation. Met4 inside the macro footprints is the macros' own and is reported apart.
