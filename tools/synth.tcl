@@ -45,7 +45,7 @@ foreach define $::env(SYNTH_DEFINES) {
 }
 read_rtl -top $top {*}$options {*}$::env(SYNTH_FILES)
 
-# Functional constraints, which use the sign-off helper for port budgets
+# Functional constraints, which take their port budgets from the sign-off command's SDC procedures
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # We aim 5% past the layout's late derate, which leaves placement and scan some room
