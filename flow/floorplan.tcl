@@ -120,13 +120,13 @@ if {[llength $coefficient] != 3} {
 }
 set coefficient_width [[[lindex $coefficient 0] getMaster] getWidth]
 set coefficient_height [[[lindex $coefficient 0] getMaster] getHeight]
-set inset [dbu $coefficient_inset]
 set band_y0 [expr {$south_y + $history_height}]
 set band_y1 $north_y
 set coefficient_top [snap_top [expr {($band_y0 + $band_y1 + $coefficient_height) / 2}] nearest]
+set coefficient_top [expr {$coefficient_top + $coefficient_row_steps * [dbu $macro_top_grid]}]
 set coefficient_y [expr {$coefficient_top - $coefficient_height}]
-set lane_x [list [expr {$core_x0 + $inset}] [expr {$centre_x - $coefficient_width / 2}] \
-  [expr {$core_x1 - $inset - $coefficient_width}]]
+set lane_x [list [expr {$core_x0 + [dbu $coefficient_inset_west]}] [expr {$centre_x - $coefficient_width / 2}] \
+  [expr {$core_x1 - [dbu $coefficient_inset_east] - $coefficient_width}]]
 foreach inst $coefficient x $lane_x {
   place_at $inst $x $coefficient_y R0
 }
@@ -161,6 +161,24 @@ foreach left $macros {
       puts "soft blockage [um [$a xMax]] [um $y0] [um [$b xMin]] [um $y1]"
     }
   }
+}
+
+# Routing strips
+# The strips above and below the coefficient row carry every horizontal wire across the
+# middle of the die. Global placement keeps out of their middle rows, over the span of the
+# history rows, which leaves rows along each macro edge for the logic at its pins.
+set strip_west [[[lindex $history 0] getBBox] xMin]
+set strip_east [[[lindex $history 1] getBBox] xMax]
+set strip_edges [list [[[lindex $history 0] getBBox] yMax] $coefficient_y $coefficient_top \
+  [[[lindex $history 2] getBBox] yMin]]
+foreach {bottom top} $strip_edges {
+  set rows_y0 [expr {$bottom + [dbu $macro_halo]}]
+  set rows_y1 [expr {$top - [dbu $macro_halo]}]
+  set kept [expr {int(($rows_y1 - $rows_y0) * (1.0 - $strip_blocked_share) / 2)}]
+  set blockage [odb::dbBlockage_create [block] $strip_west [expr {$rows_y0 + $kept}] \
+    $strip_east [expr {$rows_y1 - $kept}]]
+  $blockage setSoft
+  puts "strip blockage [um $strip_west] [um [expr {$rows_y0 + $kept}]] [um $strip_east] [um [expr {$rows_y1 - $kept}]]"
 }
 
 # Reserved met4 tracks

@@ -2,12 +2,44 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_stage 3_scan_swap
 
+# Unit fences
+# A fence is a box at one edge of its plan region, sized for the unit's cells. The fences
+# hold during global placement only, so that repair and clock tree buffers are free later.
+set regions [plan_regions]
+set fences {}
+foreach {name edge patterns} $unit_fences {
+  set members [unit_cells $patterns]
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  lassign [dict get $regions $name] x0 y0 x1 y1
+  set span [expr {$edge in {top bottom} ? $x1 - $x0 : $y1 - $y0}]
+  set depth [expr {int($area / $fence_fill / $span)}]
+  switch $edge {
+    top {set y0 [expr {max($y0, $y1 - $depth)}]}
+    bottom {set y1 [expr {min($y1, $y0 + $depth)}]}
+    left {set x1 [expr {min($x1, $x0 + $depth)}]}
+    right {set x0 [expr {max($x0, $x1 - $depth)}]}
+  }
+  set region [odb::dbRegion_create [block] "fence_[llength $fences]"]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region "fence_[llength $fences]"]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  lappend fences $group $region
+  puts [format "fence in the %s, %.1f %.1f %.1f %.1f: %d cells, %.0f um2" $name \
+    [um $x0] [um $y0] [um $x1] [um $y1] [llength $members] [expr {$area / [dbu 1] ** 2}]]
+}
+
 # Corner block density
 # The corner blocks sit beside the macros' pins and draw logic from the lanes, so each gets
 # a density ceiling that keeps it under the plan's 60% with padding in. The ceilings hold
 # for global placement only, since taps lie under them.
 set ceilings {}
-foreach {name box} [plan_regions] {
+foreach {name box} $regions {
   if {[string match "*block" $name]} {
     lappend ceilings [create_blockage -region [lmap value $box {um $value}] -max_density $corner_max_density]
   }
@@ -15,11 +47,18 @@ foreach {name box} [plan_regions] {
 
 set_padding
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -random_seed $place_seed
 connect_supplies
 
 foreach ceiling $ceilings {
   odb::dbBlockage_destroy $ceiling
+}
+foreach {group region} $fences {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
 }
 
 write_stage 3_global_place

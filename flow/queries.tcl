@@ -252,3 +252,55 @@ proc region_density {padded_masters} {
   }
   return $result
 }
+
+# Cells of each unit
+# Registers and clock gates keep their hierarchical names through synthesis, the gates
+# between them do not. Each unnamed cell joins the unit of the nearest named cell that it
+# feeds, found by a breadth-first walk back from all named cells at once. Named cells that
+# match no pattern stop the walk too, so logic that feeds another unit stays out.
+proc unit_cells {patterns} {
+  set label [dict create]
+  set front {}
+  foreach inst [[block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string first . $name] < 0} {
+      continue
+    }
+    set unit ""
+    foreach pattern $patterns {
+      if {[regexp $pattern $name]} {
+        set unit member
+        break
+      }
+    }
+    dict set label $inst $unit
+    lappend front $inst
+  }
+  while {[llength $front] > 0} {
+    set next {}
+    foreach inst $front {
+      set unit [dict get $label $inst]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          set source [$driver getInst]
+          if {[$driver isOutputSignal] && ![dict exists $label $source]} {
+            dict set label $source $unit
+            lappend next $source
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  set members {}
+  dict for {inst unit} $label {
+    if {$unit ne "" && ![[$inst getMaster] isBlock]} {
+      lappend members $inst
+    }
+  }
+  return $members
+}

@@ -16,7 +16,14 @@ set coefficient_keys {lane}
 # SRAMs closer than about 60 um overflowed global routing at the channel mouths, so the
 # clock channel between the history macros is 60 um wide.
 set history_channel 60.0
-set coefficient_inset 60.0
+# The column east of the last coefficient macro carries lane 3's wires between the east
+# corner blocks and the AHB and output buses, and overflowed at 60 um.
+set coefficient_inset_west 60.0
+set coefficient_inset_east 120.0
+# The strip below the coefficient row meets the macros' write ports and the ring's port 0,
+# half as many pins again as the strip above, so the row sits whole grid steps north of
+# the band's middle.
+set coefficient_row_steps 2
 # SRAM top edges 0.8 um above a multiple of 6.9 um route cleanly; other offsets overflowed.
 set macro_top_grid 6.9
 set macro_top_offset 0.8
@@ -33,17 +40,29 @@ set tap_distance 14
 # Power grid
 set rail_width 0.48
 # Half the strap pitch is a multiple of the 4.6 um reserved-track period, so the straps of
-# both nets fall between reserved tracks.
+# both nets fall between reserved tracks. At 82.8 um rather than 27.6 um they leave more met4
+# for vertical wires and fewer via stacks in the strips, and the static drop stays near 0.6%.
 set strap_width 1.6
-set strap_pitch 27.6
+set strap_pitch 82.8
 set mesh_width 3.2
 set mesh_pitch 27.2
 set mesh_offset 5.0
 
 # Placement
-set place_density 0.56
+# Cells packed tighter than 0.56 keep shorter wires. At 0.65, with 60% of the strips kept
+# empty, the cells pushed out of the strips took three corner blocks over 60%.
+set place_density 0.6
+set place_seed 1
 # Highest plain cell density in each corner block during global placement, in percent
-set corner_max_density 80
+set corner_max_density 72
+# Share of each routing strip's rows, in its middle, that global placement leaves empty
+set strip_blocked_share 0.45
+# The AHB front end goes to the top of the north-east block, under its pins. Left free, it
+# settled beside the search, and its bus ran the length of the east column.
+set unit_fences {
+  "north-east block" top {^u_ahb_slave\. ^u_register_bridge\. ^u_control_registers\.}
+}
+set fence_fill 0.5
 set padding_sites 1
 set padding_min_signal_pins 5
 set tie_master sky130_fd_sc_hd__conb_1
@@ -57,9 +76,25 @@ set sync_first_patterns {*sync*stage_reg[0]* *sync*first*}
 set scan_out_gate sky130_fd_sc_hd__and2_2
 set scan_band 20.0
 
+# Clock tree
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+# Inverters let the builder branch at every stage, which took about half a nanosecond
+# off the insertion delay of a tree of buffers alone.
+set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set clock_cluster_size 64
+set clock_cluster_diameter 150
+set clock_max_skew 0.3
+# Slew at register clock pins at the slow corner, about twice the typical corner's
+set clock_max_slew 0.3
+set clock_trunk_rule clock_trunk
+set hold_margin 0.15
+
 # Routing
 set signal_layers met1-met4
 set clock_layers met3-met4
 set pin_layers {met2 met3}
-# Capacity held back per layer in global routing, as for flat blocks with SRAMs
-set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# Capacity held back per layer in global routing: the platform's 0.2 on met1 and met2,
+# where the pins are reached, and 0.1 on met3 and met4
+set route_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -48,8 +48,8 @@ proc write_stage {name} {
 }
 
 # Timing summary at the slow corner
-proc report_slack {stage} {
-  estimate_parasitics -placement
+proc report_slack {stage {parasitics placement}} {
+  estimate_parasitics -$parasitics
   set file $::results/reports/$stage.timing.rpt
   file delete $file
   foreach command {
@@ -70,4 +70,55 @@ proc set_padding {} {
   set_placement_padding -masters $masters -left $::padding_sites -right $::padding_sites
   set_placement_padding -masters $::tie_master -left $::padding_sites -right $::padding_sites
   puts "[llength $masters] masters padded by $::padding_sites site(s), and $::tie_master"
+}
+
+# Clock arrival at every register and macro clock pin
+# Late rising arrivals with the derates in force: the latest is the insertion delay and
+# the spread the skew. Macro clock pins are listed one by one.
+proc report_clock_tree {stage} {
+  set report [open $::results/reports/$stage.clock.rpt w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set sinks {}
+    foreach pin [get_pins -of_objects [all_registers -clock $name] -filter "is_clock==1"] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && $arrival > -1e6} {
+        lappend sinks [list $arrival [get_full_name $pin]]
+      }
+    }
+    if {$sinks eq {}} {
+      continue
+    }
+    set sinks [lsort -real -index 0 $sinks]
+    lassign [lindex $sinks 0] early early_pin
+    lassign [lindex $sinks end] late late_pin
+    set line [format "%-5s %5d sinks, insertion %.3f to %.3f ns, skew %.3f ns" $name [llength $sinks] $early $late \
+      [expr {$late - $early}]]
+    puts $line
+    puts $report $line
+    puts $report "  earliest $early_pin"
+    puts $report "  latest   $late_pin"
+    foreach sink $sinks {
+      lassign $sink arrival pin
+      if {[string match *u_sram/clk* $pin]} {
+        puts $report [format "  %.3f %s" $arrival $pin]
+      }
+    }
+  }
+  close $report
+}
+
+# Global routes with overflow stop the flow, since detailed routing starts only from none
+proc check_overflow {messages} {
+  set overflow ""
+  foreach {match tracks} [regexp -all -inline {Overflow: ([0-9]+) tracks} $messages] {
+    set overflow $tracks
+  }
+  if {$overflow eq ""} {
+    error "global route reported no overflow figure"
+  }
+  puts "global route overflow: $overflow tracks"
+  if {$overflow > 0} {
+    error "global route overflows by $overflow tracks"
+  }
 }

@@ -46,5 +46,32 @@ the macros and their halos. No run has been routed yet, so there is no DRC count
      - not run
      - not routed
      - 469,700 (regions), 49.1%
+   * - `Routing strips <routing_strips.rst>`_
+     - synthesis, 35,639 cells
+     - global route, with overflow
+     - 0.217
+     - 0.000
+     - -0.496
+     - 4,128 (planned reserve), 321 (reserve 0.2, 0.2, 0.1, 0.1)
+     - not routed
+     - 474,400 (regions), 50.4%
+   * - `First clock tree <first_clock_tree.rst>`_
+     - synthesis, 35,639 cells
+     - global route, with overflow
+     - 0.406 (propagated clocks)
+     - 0.000
+     - 0.160
+     - 32 after the tree (reserve 0.2, 0.2, 0.1, 0.1)
+     - not routed
+     - 474,400 (regions), 50.4%
+   * - `Routing strips, current netlist <routing_strips.rst>`_
+     - synthesis, 35,653 cells
+     - global route, with overflow
+     - -0.336 placed; 0.518 after the tree
+     - -0.693 placed
+     - 0.161 after the tree
+     - 981 after the tree (reserve 0.2, 0.2, 0.1, 0.1)
+     - not routed
+     - regions 48.9% to 58.7%
 
 The synthesized and placed cell counts, and the choice of three lanes, are in `Size and lane count <size.rst>`_.

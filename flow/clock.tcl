@@ -1,0 +1,86 @@
+# Clock trees, timing repair behind them and trunk rules
+source [file join [file dirname [info script]] setup.tcl]
+read_stage 3_detail_place
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_padding
+
+# Clock gates beside their registers
+# Placement leaves each gate near its enable, up to a die away from the registers it
+# clocks (all three lanes' datapath gates sat in the south-east block). Each gate moves to
+# the middle of its registers, so that its tree stays local.
+set moved 0
+foreach inst [[block] getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[$gated getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {$xs eq {}} {
+    continue
+  }
+  set middle [expr {[llength $xs] / 2}]
+  $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  incr moved
+}
+detailed_placement
+puts "$moved clock gates moved to their registers"
+estimate_parasitics -placement
+
+# Trees
+# The builder spends skew on timing unless -max_skew bounds it.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+connect_supplies
+
+# Timing with the trees
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_tree 4_cts_built
+
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# Trunk rule
+# Nets of the tree that reach no register or macro clock pin are trunk: double spacing on
+# met3 and met4, to which set_routing_layers already holds them. Leaf nets stay free.
+create_ndr -name $clock_trunk_rule -spacing [list met3 *2 met4 *2]
+set trunks 0
+set leaves 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isInputSignal] && ([$master isBlock] || ([$master isSequential] && ![string match *clkp* [$master getName]]))} {
+      set leaf 1
+      break
+    }
+  }
+  if {$leaf} {
+    incr leaves
+  } else {
+    assign_ndr -ndr $clock_trunk_rule -net [$net getName]
+    incr trunks
+  }
+}
+puts "$trunks trunk nets get $clock_trunk_rule, $leaves leaf nets stay free"
+
+write_stage 4_cts
+report_clock_tree 4_cts
+report_slack 4_cts
