@@ -157,6 +157,13 @@ Clock gates (``sdlclkp``, test enable from ``scan_en``) switch off:
 
 The macro clock pins and both port interfaces of every macro stay on the ungated clock, so the clear and firmware access work with the canceller off.
 
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` pin sits in the middle of the south edge, at the mouth of the channel between the south history banks. Before the tree is built, each clock gate is moved to the middle of its registers, since placement leaves gates far from them. The tree builder then makes the trees of both clocks from clock buffers and inverters, with all ten macro clock pins as sinks. The trunk nets, from the root to the last buffer level, carry a non-default rule of double spacing and are held to met3 and met4; the leaf nets are free. After the tree the constraints are read again with ``clock_tree_built`` set, and setup and hold are repaired with a hold margin of 0.15 ns.
+
+The aim is 3.0 ns of insertion at the slow corner with 0.3 ns of spread, against limits of 3.5 ns and 0.6 ns. The builder's tree reaches 3.30 to 3.70 ns, because it balances every register to the gated ones, which sit more than a nanosecond below their gates. The plan's own structure, a trunk up the central channel with spines along both strips and the gates hung high on it, is the next step.
+
 Bridge and crossings
 --------------------
 
@@ -205,15 +212,15 @@ The core is 1,924.64 x 1,474.24 um and the die 1,944.88 x 1,496.00 um, which is 
      - port 0 south, into the north strip
    * - coefficient macros of lanes 0 to 2
      - R0
-     - (70.9, 548.6), (733.3, 548.6), (1,395.7, 548.6)
+     - (70.9, 562.4), (733.3, 562.4), (1,335.9, 562.4)
      - read port up, write port down
 
-The channel between the two banks of each history row is 60 um wide and carries the clock trunk. Every macro's top edge lies 0.8 um above a multiple of 6.9 um, which routes cleanly on the sky130 track grid. Within 2.3 um of its planned x, each macro takes the position with the fewest met4 pins on reserved tracks (10 or 11 each, against 14 to 22 at the planned x). The rest are reached by a via from met3 at the pin. Macros keep a 15 um hard halo on every side that faces logic, and the channels between macros carry soft blockages, so that the placer leaves them to buffers.
+The channel between the two banks of each history row is 60 um wide and carries the clock trunk. The coefficient row sits two 6.9 um steps north of the band's middle, because the south strip meets the write ports and the ring's port 0, half as many pins again as the north strip. That leaves strips of 133.8 um below the row and 107.9 um above it. The column east of the last coefficient macro is 120 um wide, since lane 2's wires to the east corner blocks run there. Every macro's top edge lies 0.8 um above a multiple of 6.9 um, which routes cleanly on the sky130 track grid. Within 2.3 um of its planned x, each macro takes the position with the fewest met4 pins on reserved tracks (10 or 11 each, against 14 to 22 at the planned x). The rest are reached by a via from met3 at the pin. Macros keep a 15 um hard halo on every side that faces logic, and the channels between macros carry soft blockages, so that the placer leaves them to buffers.
 
 Regions
 ~~~~~~~
 
-Each region's density is measured at the first global placement with padding in, and no region may exceed 60%. The corner blocks lie beside the macro ports and pins and draw logic from the lanes, so global placement holds each to a density ceiling. The figures below are from the CI run on the RTL as it stands.
+Each region's density is measured at the first global placement with padding in, and no region may exceed 60%. Every wire between the west and east halves crosses the coefficient row in the two strips, so global placement keeps the middle 45% of each strip's rows empty. The corner blocks lie beside the macro ports and pins and draw logic from the lanes, so global placement also holds each to a density ceiling. The AHB front end is fenced at the top of the north-east block, under its pins. The figures below are from the CI run on the RTL as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -225,33 +232,33 @@ Each region's density is measured at the first global placement with padding in,
    * - lane tile 1
      - lane 0 and its tap slice
      - 153,194
-     - 51.6%
+     - 58.3%
    * - lane tile 2
      - lane 1, its tap slice, the loop part of error and step
-     - 220,461
-     - 54.4%
+     - 196,279
+     - 49.6%
    * - lane tile 3
      - lane 2 and its tap slice, output registers
-     - 152,267
-     - 56.0%
+     - 176,448
+     - 59.0%
    * - south-west block
      - input registers, capture, ring control, power average and reciprocal
      - 97,805
-     - 56.7%
+     - 56.0%
    * - north-west block
      - basis forming
      - 97,721
-     - 58.9%
+     - 57.1%
    * - south-east block
      - delay search
      - 97,421
-     - 59.0%
+     - 57.7%
    * - north-east block
      - AHB slave, bridge, registers
      - 97,337
-     - 58.5%
+     - 57.2%
 
-The standard cells fill 49.1% of the rows outside the macros and their halos, against the 46% at which the outline is to start. The outline is fixed at RTL freeze from that definition: the cell area of the scan-inserted netlist divided by 0.46 gives the core area outside the macros and halos, and the die is then a 1.3:1 rectangle with 10 um around the core.
+After repair the standard cells fill about 49% of the rows outside the macros and their halos, against the 46% at which the outline is to start. The outline is fixed at RTL freeze from that definition: the cell area of the scan-inserted netlist divided by 0.46 gives the core area outside the macros and halos, and the die is then a 1.3:1 rectangle with 10 um around the core.
 
 Pins
 ~~~~
@@ -261,7 +268,7 @@ GNSS and reference inputs and ``rst_n`` are on the west edge, the cleaned sample
 Power grid
 ----------
 
-Met1 rails, met4 vertical straps and met5 horizontal straps form the grid. The met4 straps are 1.6 um wide at a 27.6 um pitch, half of which is a multiple of the 4.6 um reserved-track period, so the straps of both nets fall between reserved tracks. The met5 straps are 3.2 um wide at a 27.2 um pitch, cross the macros and join their met4 rings. The grid is fed at the met5 strap ends on the west and east edges, as the chip's ring would feed it. Static drop must stay within 3% per rail with 9 mW per macro.
+Met1 rails, met4 vertical straps and met5 horizontal straps form the grid. The met4 straps are 1.6 um wide at an 82.8 um pitch, half of which is a multiple of the 4.6 um reserved-track period, so the straps of both nets fall between reserved tracks. The wide pitch leaves met4 to the vertical wires in the strips. The met5 straps are 3.2 um wide at a 27.2 um pitch, cross the macros and join their met4 rings. The grid is fed at the met5 strap ends on the west and east edges, as the chip's ring would feed it. Static drop must stay within 3% per rail with 9 mW per macro.
 
 Manufacturability rules
 -----------------------
