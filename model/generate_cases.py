@@ -324,11 +324,18 @@ def case_strobes():
 
 
 def case_saturation():
-    case = Case("saturation", "update terms and coefficient sums that saturate with a power average below 128 "
+    case = Case("saturation", "update terms without clamping from a reference of a few LSB, update terms and coefficient sums that saturate with a power average below 128 "
                               "and a step shift above 40, cleaned samples saturated by firmware coefficients "
                               "at full scale, a linear coefficient driven into saturation; SAT_COUNT, "
                               "IRQ_STATUS, IRQ_ENABLE")
     rng = np.random.default_rng(606)
+    # A lead-in with a reference of a few LSB and a small error: E stays near 0, so the
+    # update terms are neither clamped nor shifted away, and every bit of them counts.
+    lead = 500
+    lead_ref_i = rng.integers(-3, 4, lead)
+    lead_ref_q = rng.integers(-3, 4, lead)
+    lead_gnss_i = np.clip((lead_ref_i * 3) // 2 + rng.integers(-2, 3, lead), -512, 511)
+    lead_gnss_q = np.clip((lead_ref_q * 3) // 2 + rng.integers(-2, 3, lead), -512, 511)
     count = 2100
     ref_i = rng.integers(-2047, 2048, count)
     ref_q = rng.integers(-2047, 2048, count)
@@ -350,39 +357,51 @@ def case_saturation():
     gnss_q[1000:1400] = rng.integers(-60, 61, 400)
     gnss_i[1400:] = np.clip(2 * ref_i[1400:] + rng.integers(-8, 9, count - 1400), -512, 511)
     gnss_q[1400:] = np.clip(2 * ref_q[1400:] + rng.integers(-8, 9, count - 1400), -512, 511)
-    case.records = continuous_stream(count, channels, txon, ref_i, ref_q, gnss_i, gnss_q)
+    ref_i = np.concatenate([lead_ref_i, ref_i])
+    ref_q = np.concatenate([lead_ref_q, ref_q])
+    gnss_i = np.concatenate([lead_gnss_i, gnss_i])
+    gnss_q = np.concatenate([lead_gnss_q, gnss_q])
+    txon = np.ones(lead + count, dtype=int)
+    channels = np.concatenate([np.full(lead, 9), channels])
+    case.records = continuous_stream(lead + count, channels, txon, ref_i, ref_q, gnss_i, gnss_q)
+
+    case.write(0, BASIS_SCALE, 0)
+    case.write(0, STEP, 0x00000008)
+    case.write(0, CONTROL, 3)
+    case.write(lead, CONTROL, 1)
+    case.read_profile(lead, 9)
 
     # Small reference, large error, no basis scaling: E below 7, update terms clamp, SH5 + E above 40
-    case.write(0, coefficient_address(0, 4, 0), pack_word(32767, 0))
-    case.write(0, coefficient_address(0, 6, 1), pack_word(-32768, 32767))
-    case.write(0, coefficient_address(2, 6, 7), pack_word(-32768, -32768))
-    case.write(0, BASIS_SCALE, 0)
-    case.write(0, STEP, 0x1F0000FF)
-    case.write(0, CONTROL, 3)
-    case.write(600, CONTROL, 1)
-    case.read_profile(600, 8)
-    case.read(600, POWER)
-    case.read(600, IRQ_STATUS)
-    case.write(600, IRQ_STATUS, 0x1F)
-    case.read(600, IRQ_STATUS)
-    case.write(600, BASIS_SCALE, 0x1313)
-    case.write(600, STEP, 0xFF)
+    case.write(lead, coefficient_address(0, 4, 0), pack_word(32767, 0))
+    case.write(lead, coefficient_address(0, 6, 1), pack_word(-32768, 32767))
+    case.write(lead, coefficient_address(2, 6, 7), pack_word(-32768, -32768))
+    case.write(lead, BASIS_SCALE, 0)
+    case.write(lead, STEP, 0x1F0000FF)
+    case.write(lead, CONTROL, 3)
+    case.write(lead + 600, CONTROL, 1)
+    case.read_profile(lead + 600, 8)
+    case.read(lead + 600, POWER)
+    case.read(lead + 600, IRQ_STATUS)
+    case.write(lead + 600, IRQ_STATUS, 0x1F)
+    case.read(lead + 600, IRQ_STATUS)
+    case.write(lead + 600, BASIS_SCALE, 0x1313)
+    case.write(lead + 600, STEP, 0xFF)
 
     # Full-scale reference through firmware coefficients
     for address in (SAT_COUNT, IRQ_STATUS):
-        case.read(1400, address)
-    case.write(1400, IRQ_STATUS, 0x18)
-    case.read(1400, IRQ_STATUS)
-    case.write(1400, IRQ_ENABLE, 0x1F)
-    case.read(1400, IRQ_ENABLE)
-    case.write(1400, CONTROL, 3)
+        case.read(lead + 1400, address)
+    case.write(lead + 1400, IRQ_STATUS, 0x18)
+    case.read(lead + 1400, IRQ_STATUS)
+    case.write(lead + 1400, IRQ_ENABLE, 0x1F)
+    case.read(lead + 1400, IRQ_ENABLE)
+    case.write(lead + 1400, CONTROL, 3)
 
     # Leakage twice the reference: linear tap 0 saturates
-    case.write(count, CONTROL, 1)
+    case.write(lead + count, CONTROL, 1)
     for address in (SAT_COUNT, IRQ_STATUS, SLIP_COUNT):
-        case.read(count, address)
-    case.read_profile(count, 4)
-    case.read_profile(count, 6)
+        case.read(lead + count, address)
+    case.read_profile(lead + count, 4)
+    case.read_profile(lead + count, 6)
 
     def check(model, events):
         sat = [e.data for e in events if e.address == SAT_COUNT]
