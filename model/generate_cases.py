@@ -329,13 +329,14 @@ def case_saturation():
                               "at full scale, a linear coefficient driven into saturation; SAT_COUNT, "
                               "IRQ_STATUS, IRQ_ENABLE")
     rng = np.random.default_rng(606)
-    # A lead-in with a reference of a few LSB and a small error: E stays near 0, so the
-    # update terms are neither clamped nor shifted away, and every bit of them counts.
+    # A lead-in with a reference of one LSB on I alone: p2 is 1, so P settles at 1 and E
+    # at 0, the third-order basis is odd, and with MU = 32 the step-error is the error
+    # itself. The update terms are then neither clamped nor shifted, and every bit counts.
     lead = 500
-    lead_ref_i = rng.integers(-3, 4, lead)
-    lead_ref_q = rng.integers(-3, 4, lead)
-    lead_gnss_i = np.clip((lead_ref_i * 3) // 2 + rng.integers(-2, 3, lead), -512, 511)
-    lead_gnss_q = np.clip((lead_ref_q * 3) // 2 + rng.integers(-2, 3, lead), -512, 511)
+    lead_ref_i = rng.choice([-1, 1], lead)
+    lead_ref_q = np.zeros(lead, dtype=int)
+    lead_gnss_i = lead_ref_i + rng.integers(-2, 3, lead)
+    lead_gnss_q = rng.integers(-2, 3, lead)
     count = 2100
     ref_i = rng.integers(-2047, 2048, count)
     ref_q = rng.integers(-2047, 2048, count)
@@ -366,7 +367,7 @@ def case_saturation():
     case.records = continuous_stream(lead + count, channels, txon, ref_i, ref_q, gnss_i, gnss_q)
 
     case.write(0, BASIS_SCALE, 0)
-    case.write(0, STEP, 0x00000008)
+    case.write(0, STEP, 0x00000020)
     case.write(0, CONTROL, 3)
     case.write(lead, CONTROL, 1)
     case.read_profile(lead, 9)
