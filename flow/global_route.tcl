@@ -8,7 +8,7 @@ set_padding
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-tee -variable messages {global_route -verbose -congestion_report_file $results/reports/5_global_route.congestion.rpt}
+tee -variable messages [list global_route -verbose -congestion_report_file $results/reports/5_global_route.congestion.rpt]
 check_overflow $messages
 
 # Antennas

@@ -93,8 +93,9 @@ set hold_margin 0.15
 set signal_layers met1-met4
 set clock_layers met3-met4
 set pin_layers {met2 met3}
-# Capacity held back per layer in global routing: the platform's 0.2 on met1 and met2,
-# where the pins are reached, and 0.1 on met3 and met4
-set route_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
+# Capacity held back per layer in global routing. Met2 keeps the platform's 0.2 and met4
+# the plan's 0.1. Met1 keeps 0.1 for pin access, since half the strips' rows hold no cells
+# (halos and the kept-empty middle), and met3 keeps none, because no cell pin lies on it.
+set route_adjustments {met1 0.1 met2 0.2 met3 0.0 met4 0.1}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -5,7 +5,7 @@ Each row is a run that decided something. Timing is at the slow corner (ss, 1.60
 100 C) with ideal clocks and placement parasitics, so every figure through an SRAM rests
 on its typical-only view and is an estimate. Overflow is from the trial global route of
 the placed design. Area is the placed cell area with taps and its share of the rows outside
-the macros and their halos. No run has been routed yet, so there is no DRC count.
+the macros and their halos. DRC counts come from the router's own check on a trial detailed route.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +72,15 @@ the macros and their halos. No run has been routed yet, so there is no DRC count
      - 0.161 after the tree
      - 981 after the tree (reserve 0.2, 0.2, 0.1, 0.1)
      - not routed
+     - regions 48.9% to 58.7%
+   * - `Global route after the clock tree <global_route_closure.rst>`_
+     - synthesis, 35,653 cells
+     - global route, with overflow; trial detailed route and fill
+     - -0.336 placed; 0.544 after the tree
+     - -0.693 placed
+     - 0.147 after the tree
+     - 8 after the tree (reserve 0.1, 0.2, 0.0, 0.1)
+     - 178 (trial route)
      - regions 48.9% to 58.7%
 
 The synthesized and placed cell counts, and the choice of three lanes, are in `Size and lane count <size.rst>`_.
