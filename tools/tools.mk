@@ -9,6 +9,9 @@ PNR = laypnr -exit -no_splash -threads $(TOOL_THREADS)
 SIM = poppy sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
 EQUIV = eqcheck --config
 
+# Router hook that holds the clock trunk nets to their layers
+export TRUNK_LAYERS_HOOK := tools/trunk_layers.tcl
+
 # Design description
 design_field = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; \
     print(*([f"{name}={setting}" for name, setting in value.items()] if isinstance(value, dict) else value if isinstance(value, list) else [value]))' \
