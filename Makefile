@@ -20,6 +20,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 CELL_LIB_SLOW ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CELL_LIB_FAST ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 MACRO_LEFS := $(SRAMS:%=$(KIT)/%.lef)
@@ -30,8 +31,12 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export PLATFORM_DIR TECH_LEF CELL_LEF SYNTH_NETLIST SDC_FILE
 export MACRO_LEFS
 export SLOW_LIBS := $(CELL_LIB_SLOW) $(SRAM_LIBS)
+FAST_LIBS := $(CELL_LIB_FAST) $(SRAM_LIBS)
+RC_RULES_DIR ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RC_RULES_SLOW ?= $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+export RC_RULES_FAST ?= $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 
-.PHONY: floorplan place cts global-route route fill placed-checks check-targets check-targets-selftest picture \
+.PHONY: floorplan place cts global-route route eco fill outline placed-checks check-targets check-targets-selftest picture \
 	ci-flow clean-flow FORCE
 FORCE:
 
@@ -41,6 +46,7 @@ place: $(FLOW_DIR)/3_detail_place.odb $(FLOW_DIR)/reports/3_global_place.density
 cts: $(FLOW_DIR)/4_cts.odb
 global-route: $(FLOW_DIR)/5_global_route.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_eco.odb
 fill: $(FLOW_DIR)/6_final.odb
 
 # Run-time SRAM views
@@ -65,7 +71,7 @@ run = mkdir -p $(FLOW_DIR)/logs; start=$$(date +%s); \
 	$(PNR) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(2).log; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/logs/stage_times.log
 
-COMMON := flow/setup.tcl flow/settings.tcl flow/queries.tcl $(MACRO_LEFS) $(SLOW_LIBS) $(SDC_FILE)
+COMMON := flow/setup.tcl flow/settings.tcl flow/queries.tcl $(MACRO_LEFS) $(SLOW_LIBS) $(SDC_FILE) $(TRUNK_LAYERS_HOOK)
 
 $(FLOW_DIR)/1_synth.md5: flow/read_netlist.tcl $(COMMON) $(SYNTH_NETLIST) FORCE ; @$(stamp)
 $(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/1_synth.md5
@@ -107,9 +113,81 @@ $(FLOW_DIR)/5_route.md5: flow/detail_route.tcl $(COMMON) $(FLOW_DIR)/5_global_ro
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.md5
 	$(call run,detail_route,5_route)
 
-$(FLOW_DIR)/6_final.md5: flow/fill.tcl $(COMMON) $(FLOW_DIR)/5_route.odb FORCE ; @$(stamp)
+$(FLOW_DIR)/5_eco.md5: flow/eco.tcl $(COMMON) $(FAST_LIBS) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(FLOW_DIR)/5_route.odb FORCE ; @$(stamp)
+$(FLOW_DIR)/5_eco.odb: export FAST_LIBS := $(FAST_LIBS)
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.md5
+	$(call run,eco,5_eco)
+
+$(FLOW_DIR)/6_final.md5: flow/fill.tcl $(COMMON) $(FLOW_DIR)/5_eco.odb FORCE ; @$(stamp)
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.md5
 	$(call run,fill,6_final)
+
+# Layout stream and hand-off views
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LAYER_TECH ?= $(PLATFORM_DIR)/sky130hd.lyt
+CELL_GDS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+
+.PHONY: gds views
+
+# The fill stage writes final.def beside its database.
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/6_final.odb ;
+
+gds: $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds_merge.py $(LAYER_TECH) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	$(CELL_GDS) $(SRAM_GDS)
+	mkdir -p $(FLOW_DIR)/logs
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $< --top $(RTL_TOP) --tech $(LAYER_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) --output $@ \
+	  > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	grep -E '^(cells merged|pin shapes|via cuts|wrote)' $(FLOW_DIR)/logs/gds.log
+
+VIEWS_DIR ?= build/views
+VIEWS_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS_MODES ?= func shift
+VIEWS_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+VIEWS_SDC_COPIES := $(patsubst constraints/%,$(VIEWS_DIR)/run/%,$(wildcard constraints/*.sdc))
+VIEWS_FILES = $(RTL_TOP).gds $(RTL_TOP).lef $(RTL_TOP).v $(VIEWS_MODES:%=$(RTL_TOP).%.sdc) \
+	$(VIEWS_CORNERS:%=$(RTL_TOP).%.lib) $(VIEWS_CORNERS:%=$(RTL_TOP).%.spef)
+
+# Run-time constraints for the timing models
+# set_driving_cell names a cell of the slow library, and the model would count that driver
+# into every input arc, so the copies leave it out and source each other.
+$(VIEWS_DIR)/run/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	{ echo "# Made by the Makefile from $< without set_driving_cell"; \
+	  sed -E -e '/^\s*set_driving_cell\b/d' -e 's#^(\s*source\s+)constraints/#\1$(@D)/#' $<; } > $@
+	! grep -q -E '^\s*set_driving_cell' $@
+
+# One corner a session, since with several loaded the fast model takes the slow delays.
+# The mode constraints are written as the tool resolves them at the slow corner, so they
+# stand without the repository.
+views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.gds flow/views.tcl $(VIEWS_SDC_COPIES) $(SRAM_LIBS) $(CELL_LIB_SLOW)
+	mkdir -p $(VIEWS_DIR)/logs
+	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(RTL_TOP).gds
+	status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_CORNER=$$corner VIEWS_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
+	  VIEWS_DB=$(FLOW_DIR)/6_final.odb VIEWS_SDC=$(VIEWS_DIR)/run/func.sdc VIEWS_RULES=$(VIEWS_RULES) \
+	  VIEWS_SPEF_IN=$(FLOW_DIR)/final.$$corner.spef VIEWS_SPEF=$(VIEWS_DIR)/$(RTL_TOP).$$corner.spef \
+	  VIEWS_LIBERTY=$(VIEWS_DIR)/$(RTL_TOP).$$corner.lib \
+	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/logs/$$corner.log 2>&1 || status=1; \
+	done; \
+	for mode in $(VIEWS_MODES); do \
+	  VIEWS_CORNER=ss_100C_1v60 VIEWS_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIBS)" VIEWS_DB=$(FLOW_DIR)/6_final.odb \
+	  VIEWS_SDC=constraints/$$mode.sdc VIEWS_SDC_OUT=$(VIEWS_DIR)/$(RTL_TOP).$$mode.sdc \
+	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/logs/$$mode.log 2>&1 || status=1; \
+	done; \
+	VIEWS_CORNER=ss_100C_1v60 VIEWS_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIBS)" VIEWS_DB=$(FLOW_DIR)/6_final.odb \
+	VIEWS_LEF=$(VIEWS_DIR)/$(RTL_TOP).lef VIEWS_NETLIST=$(VIEWS_DIR)/$(RTL_TOP).v \
+	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/logs/abstract.log 2>&1 || status=1; \
+	grep -h -E '^[A-Za-z0-9_]+: (parasitics from|no signed-off SPEF)|routing blockages' $(VIEWS_DIR)/logs/*.log || true; \
+	grep -h -E '^(\[ERROR|Error)' $(VIEWS_DIR)/logs/*.log && status=1; \
+	for file in $(VIEWS_FILES); do \
+	  if [ -s $(VIEWS_DIR)/$$file ]; then ls -l $(VIEWS_DIR)/$$file; else echo "FAIL  $(VIEWS_DIR)/$$file is missing or empty"; status=1; fi; \
+	done; \
+	exit $$status
 
 # Reports and checks on the placed design
 # These read the DEF in OpenROAD, so they do not depend on the router's database format.
@@ -122,6 +200,13 @@ $(FLOW_DIR)/reports/%.density.rpt: $(FLOW_DIR)/%.odb flow/region_density.tcl $(L
 
 $(FLOW_DIR)/reports/3_detail_place.congestion.rpt: $(FLOW_DIR)/3_detail_place.odb flow/route_estimate.tcl
 	$(call run,route_estimate,route_estimate)
+
+# Outline that the plan's utilization definition gives, against the layout's
+outline: $(FLOW_DIR)/reports/outline.rpt
+$(FLOW_DIR)/reports/outline.rpt: $(FLOW_DIR)/3_scan_swap.odb flow/outline.tcl $(LAYOUT_QUERIES)
+	OUTLINE_DEF=$(FLOW_DIR)/3_scan_swap.def OUTLINE_REPORT=$@ $(OPENROAD) -exit -no_splash flow/outline.tcl \
+	  > $(FLOW_DIR)/logs/outline.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/outline.log; exit 1; }
+	cat $@
 
 placed-checks: $(FLOW_DIR)/3_detail_place.odb flow/placed_checks.tcl
 	$(call run,placed_checks,placed_checks)

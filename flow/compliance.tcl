@@ -203,8 +203,11 @@ add_row "(a) trunk wire on [join $trunk_layers /] only" $trunk_count [llength $o
 puts "clock ports: $clock_ports"
 
 # (b) Clear sites beside scan flops and crowded cells
-# Every other instance counts as a neighbour, taps, fill and decap included, since the
-# rule asks for a clear site.
+# A clear site holds no device. Plain fill cells (no diffusion and no poly, only the wells,
+# implants and rails that keep a row whole) may stand in it: a site left empty would break
+# the row's n-well into pieces 0.08 um apart, under the 1.27 um n-well spacing rule, and
+# leave them untapped. Every other instance counts as a neighbour: logic, taps, decap and
+# antenna diodes. Fill masters are told by their layout class (CORE SPACER) and name.
 set padded_masters [dict create]
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -248,18 +251,23 @@ foreach inst [[block] getInsts] {
 proc kind {inst} {
   set master [$inst getMaster]
   set type [$master getType]
+  set name [$master getName]
   if {$type eq "CORE_WELLTAP"} {
     return tap
   }
-  if {$type in {CORE_SPACER CORE_ANTENNACELL} || [regexp {__(fill|decap|fakediode|diode)} [$master getName]]} {
-    return "fill or decap"
+  if {$type eq "CORE_SPACER" && [regexp {__fill_[0-9]+$} $name]} {
+    return fill
+  }
+  if {$type in {CORE_SPACER CORE_ANTENNACELL} || [regexp {__(decap|fakediode|diode)} $name]} {
+    return "decap or diode"
   }
   return standard
 }
 
 set padded_count 0
 set crowded {}
-set kinds [dict create standard 0 tap 0 "fill or decap" 0]
+set kinds [dict create standard 0 tap 0 "decap or diode" 0]
+set fill_beside 0
 set row_end 0
 set clear [expr {$site_width * $clear_sites}]
 dict for {y cells} $row_cells {
@@ -298,12 +306,19 @@ dict for {y cells} $row_cells {
         }
       }
     }
-    if {$neighbours ne {}} {
-      set names [lmap neighbour $neighbours {plain [$neighbour getName]}]
-      lappend crowded "[plain [$inst getName]] ([join $names { }])"
-      foreach neighbour $neighbours {
-        dict incr kinds [kind $neighbour]
+    set devices {}
+    foreach neighbour $neighbours {
+      set what [kind $neighbour]
+      if {$what eq "fill"} {
+        incr fill_beside
+      } else {
+        lappend devices $neighbour
+        dict incr kinds $what
       }
+    }
+    if {$devices ne {}} {
+      set names [lmap neighbour $devices {plain [$neighbour getName]}]
+      lappend crowded "[plain [$inst getName]] ([join $names { }])"
     }
   }
 }
@@ -311,6 +326,7 @@ add_row "(b) clear site each side of padded cells" "$padded_count cells" [llengt
 dict for {what count} $kinds {
   lappend rows [list "    neighbours that are $what cells" "" $count ""]
 }
+add_note "    fill cells in clear sites (allowed)" "" $fill_beside {}
 add_note "    at a row end, clear of cells (not counted)" "" $row_end {}
 
 # (c) Empty met4 tracks
@@ -339,8 +355,30 @@ for {set index 0} {$index < [llength $tracks]} {incr index} {
   }
 }
 
+# Pin escape windows: the stretch of a reserved track just outside a macro edge where a
+# macro pin stands on the track or within met4 spacing of it (see the plan). A wire there
+# is still a wire on a reserved track, so it counts, in a row of its own.
+set escapes [dict create]
+foreach window [escape_windows] {
+  lassign $window x y0 y1
+  dict lappend escapes $x [list $y0 $y1]
+}
+
+proc reach_over {y0 y1 spans} {
+  set reach $y0
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span from to
+    if {$from > $reach} {
+      break
+    }
+    set reach [expr {max($reach, $to)}]
+  }
+  return [expr {$reach >= $y1}]
+}
+
 # Returns "" for a shape off every reserved track, "macro" for one that lies on reserved
-# tracks only inside macros, and "open" for one that meets a reserved track outside them.
+# tracks only inside macros, "escape" for one that lies on them only inside macros and pin
+# escape windows, and "open" for one that meets a reserved track elsewhere.
 proc on_empty_track {x0 y0 x1 y1} {
   set first [lsearch -exact -integer -sorted -bisect $::tracks [expr {$x0 - $::half}]]
   set result ""
@@ -359,24 +397,26 @@ proc on_empty_track {x0 y0 x1 y1} {
         lappend covered [list [expr {max($b0, $y0)}] [expr {min($b1, $y1)}]]
       }
     }
-    set reach $y0
-    foreach span [lsort -integer -index 0 $covered] {
-      lassign $span from to
-      if {$from > $reach} {
-        break
+    if {[reach_over $y0 $y1 $covered]} {
+      if {$result eq ""} {
+        set result macro
       }
-      set reach [expr {max($reach, $to)}]
+      continue
     }
-    if {$reach < $y1} {
+    if {[dict exists $::escapes $track]} {
+      lappend covered {*}[dict get $::escapes $track]
+    }
+    if {![reach_over $y0 $y1 $covered]} {
       return open
     }
-    set result macro
+    set result escape
   }
   return $result
 }
 
 set signal_open {}
 set signal_macro {}
+set signal_escape {}
 set power_open {}
 set met4_shapes 0
 foreach net [[block] getNets] {
@@ -406,12 +446,15 @@ foreach net [[block] getNets] {
     set where [on_empty_track $x0 $y0 $x1 $y1]
     if {$where eq "open"} {
       lappend signal_open "$name at x [um $x0] y [um $y0]"
+    } elseif {$where eq "escape"} {
+      lappend signal_escape "$name at x [um $x0] y [um $y0]"
     } elseif {$where eq "macro"} {
       lappend signal_macro "$name at x [um $x0] y [um $y0]"
     }
   }
 }
 add_row "(c) empty $empty_track_layer tracks: signal and clock wire" "$reserved_count tracks" [llength $signal_open] $signal_open
+add_row "(c) empty $empty_track_layer tracks: macro pin escapes" "[dict size $escapes] tracks" [llength $signal_escape] $signal_escape
 add_row "(c) empty $empty_track_layer tracks: power shapes" "$reserved_count tracks" [llength $power_open] $power_open
 add_note "    wire on reserved tracks inside macros (not counted)" "" [llength $signal_macro] $signal_macro
 puts "$met4_shapes signal and clock shapes on $empty_track_layer"

@@ -62,7 +62,8 @@ while {$x < [$core xMin] + [dbu 50.0]} {
   incr x $period
 }
 set y [expr {[$core yMin] + [dbu 50.0]}]
-set net [[[block] findBTerm rst_n] getNet]
+# A net of its own carries the wire, since a routed layout's nets already have theirs.
+set net [odb::dbNet_create [block] reserved_track_fault]
 set encoder [odb::dbWireEncoder]
 set wire [odb::dbWire_create $net]
 $encoder begin $wire
@@ -71,9 +72,9 @@ $encoder addPoint $x $y
 $encoder addPoint $x [expr {$y + [dbu 20.0]}]
 $encoder end
 write_def $folder/reserved.def
-odb::dbWire_destroy $wire
 puts $faults "reserved [plain [$net getName]] [um $x]"
 puts "reserved: [plain [$net getName]] on met4 at x [um $x] um"
+odb::dbNet_destroy $net
 
 # A clock trunk with the double-spacing rule but a long met2 run
 set rule [odb::dbTechNonDefaultRule_create [block] trunk_double_space]
@@ -90,6 +91,9 @@ $net setNonDefaultRule $rule
 set pin [[lindex [[[block] findBTerm hclk] getBPins] 0] getBBox]
 set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
 set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+if {[$net getWire] ne "NULL"} {
+  odb::dbWire_destroy [$net getWire]
+}
 set encoder [odb::dbWireEncoder]
 $encoder begin [odb::dbWire_create $net]
 $encoder newPath [$tech findLayer met3] ROUTED

@@ -22,9 +22,9 @@ puts [format "die %.2f x %.2f um, aspect %.4f; core %.2f x %.2f um" \
   [um [expr {$core_x1 - $core_x0}]] [um [expr {$core_y1 - $core_y0}]]]
 
 # Macro top edges on the SRAM routing grid
-proc snap_top {top direction} {
+proc snap_top {top direction {offset_um ""}} {
   set grid [dbu $::macro_top_grid]
-  set offset [dbu $::macro_top_offset]
+  set offset [dbu [expr {$offset_um eq "" ? $::macro_top_offset : $offset_um}]]
   set steps [expr {double($top - $offset) / $grid}]
   switch $direction {
     up {set steps [expr {ceil($steps)}]}
@@ -122,7 +122,7 @@ set coefficient_width [[[lindex $coefficient 0] getMaster] getWidth]
 set coefficient_height [[[lindex $coefficient 0] getMaster] getHeight]
 set band_y0 [expr {$south_y + $history_height}]
 set band_y1 $north_y
-set coefficient_top [snap_top [expr {($band_y0 + $band_y1 + $coefficient_height) / 2}] nearest]
+set coefficient_top [snap_top [expr {($band_y0 + $band_y1 + $coefficient_height) / 2}] nearest $coefficient_top_offset]
 set coefficient_top [expr {$coefficient_top + $coefficient_row_steps * [dbu $macro_top_grid]}]
 set coefficient_y [expr {$coefficient_top - $coefficient_height}]
 set lane_x [list [expr {$core_x0 + [dbu $coefficient_inset_west]}] [expr {$centre_x - $coefficient_width / 2}] \
@@ -182,31 +182,43 @@ foreach {bottom top} $strip_edges {
 }
 
 # Reserved met4 tracks
-# Each reserved track is an obstruction over the whole die except inside the macros.
+# Each reserved track is an obstruction over the whole die except inside the macros and in
+# the escape windows of macro pins that stand on or beside it.
 lassign $reserved reserved_start reserved_period track_half
 set layer [[ord::get_db_tech] findLayer $reserved_track_layer]
+set windows [dict create]
+foreach window [escape_windows] {
+  lassign $window x y0 y1
+  dict lappend windows $x [list $y0 $y1]
+}
 set obstructions 0
 for {set x $reserved_start} {$x + $track_half <= $die_x1} {incr x $reserved_period} {
-  set y 0
-  set covers {}
+  set open {}
   foreach inst $macros {
     set box [$inst getBBox]
     if {[$box xMin] < $x + $track_half && [$box xMax] > $x - $track_half} {
-      lappend covers [list [$box yMin] [$box yMax]]
+      lappend open [list [$box yMin] [$box yMax]]
     }
   }
-  foreach cover [lsort -integer -index 0 $covers] {
-    lassign $cover bottom top
+  if {[dict exists $windows $x]} {
+    lappend open {*}[dict get $windows $x]
+  }
+  set y 0
+  foreach span [lsort -integer -index 0 $open] {
+    lassign $span bottom top
     if {$bottom > $y} {
       odb::dbObstruction_create [block] $layer [expr {$x - $track_half}] $y [expr {$x + $track_half}] $bottom
       incr obstructions
     }
-    set y $top
+    set y [expr {max($y, $top)}]
   }
-  odb::dbObstruction_create [block] $layer [expr {$x - $track_half}] $y [expr {$x + $track_half}] $die_y1
-  incr obstructions
+  if {$y < $die_y1} {
+    odb::dbObstruction_create [block] $layer [expr {$x - $track_half}] $y [expr {$x + $track_half}] $die_y1
+    incr obstructions
+  }
 }
-puts "reserved $reserved_track_layer tracks from [um $reserved_start] um every [um $reserved_period] um: $obstructions obstructions"
+puts "reserved $reserved_track_layer tracks from [um $reserved_start] um every [um $reserved_period] um:\
+  $obstructions obstructions, [llength [escape_windows]] pin escape windows of $reserved_escape_depth um"
 
 # Pins
 # Each interface sits on its plan edge, next to the logic that serves it, in bus order.

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 read_stage 4_cts
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+confine_trunks
 set_padding
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

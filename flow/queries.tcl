@@ -54,6 +54,65 @@ proc on_reserved_track {x0 x1 reserved} {
   return [expr {$track < $x1 + $half}]
 }
 
+# Macro pin escapes
+# Each SRAM has about 110 signal pins on met4 along its two long edges, and for every x a
+# macro can take at least 12 of them lie on a reserved track. A pin leaves the macro on met4,
+# so where a pin stands on a reserved track, or closer to it than the met4 spacing, the
+# track's obstruction ends short of the macro edge by the escape depth. Returns windows
+# {x y0 y1} in DBU: the reserved track at x is open from y0 to y1.
+proc escape_windows {} {
+  lassign [reserved_tracks] start period half
+  set layer [[ord::get_db_tech] findLayer $::reserved_track_layer]
+  set reach [expr {$half + [$layer getSpacing]}]
+  set depth [dbu $::reserved_escape_depth]
+  set windows {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+      error "[$inst getName]: escape windows need R0, MX, MY or R180, not $orient"
+    }
+    set flip_x [expr {$orient in {MY R180}}]
+    set flip_y [expr {$orient in {MX R180}}]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[[$geometry getTechLayer] getName] ne $::reserved_track_layer} {
+            continue
+          }
+          set x0 [expr {$flip_x ? $width - [$geometry xMax] : [$geometry xMin]}]
+          set x1 [expr {$flip_x ? $width - [$geometry xMin] : [$geometry xMax]}]
+          set y0 [expr {$flip_y ? $height - [$geometry yMax] : [$geometry yMin]}]
+          set x0 [expr {[$box xMin] + $x0}]
+          set x1 [expr {[$box xMin] + $x1}]
+          set bottom [expr {$y0 < $height / 2}]
+          set step [expr {int(ceil(double($x0 - $reach - $start) / $period))}]
+          for {set track [expr {$start + $step * $period}]} {$track < $x1 + $reach} {incr track $period} {
+            if {$track <= $x0 - $reach} {
+              continue
+            }
+            if {$bottom} {
+              lappend windows [list $track [expr {[$box yMin] - $depth}] [$box yMin]]
+            } else {
+              lappend windows [list $track [$box yMax] [expr {[$box yMax] + $depth}]]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $windows]
+}
+
 # Macros by master and by the index in their name
 # The index is the first number after the first of the keys found in the name.
 proc find_macros {master pattern keys} {

@@ -27,12 +27,16 @@ set coefficient_row_steps 2
 # SRAM top edges 0.8 um above a multiple of 6.9 um route cleanly; other offsets overflowed.
 set macro_top_grid 6.9
 set macro_top_offset 0.8
+set coefficient_top_offset 0.8
 set macro_x_search 2.3
 set macro_halo 15.0
 set channel_max_width 100.0
 set reserved_track_layer met4
 set reserved_track_period 5
 set reserved_track_index 4
+# Length of reserved track left open outside a macro edge where a met4 pin of the macro
+# stands on the track or within met4 spacing of it: room for the pin's wire and its via.
+set reserved_escape_depth 2.0
 set pin_pitch_tracks 4
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
@@ -74,18 +78,22 @@ set sync_first_patterns {*sync*stage_reg[0]* *sync*first*}
 # Each scan output is the last flop of its chain ANDed with scan_en, so that in functional
 # mode it reads 0 as the RTL's tie does, and never an unreset flop's unknown.
 set scan_out_gate sky130_fd_sc_hd__and2_2
+set scan_enable_port scan_en
 set scan_band 20.0
 
 # Clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 # Inverters let the builder branch at every stage, which took about half a nanosecond
-# off the insertion delay of a tree of buffers alone.
+# off the insertion delay of a tree of buffers alone. Leaf clusters of 40 sinks within
+# 100 um took the slow corner's insertion from 4.25 to 3.60 ns after repair, against 64
+# sinks within 150 um.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
-set clock_cluster_size 64
-set clock_cluster_diameter 150
+set clock_cluster_size 40
+set clock_cluster_diameter 100
 set clock_max_skew 0.3
-# Slew at register clock pins at the slow corner, about twice the typical corner's
-set clock_max_slew 0.3
+# Slew at register clock pins at the slow corner. Sign-off allows 150 ps at the typical
+# corner, and 0.3 ns here left 112 pins at up to 160 ps there.
+set clock_max_slew 0.25
 set clock_trunk_rule clock_trunk
 set hold_margin 0.15
 
@@ -97,5 +105,12 @@ set pin_layers {met2 met3}
 # the plan's 0.1. Met1 keeps 0.1 for pin access, since half the strips' rows hold no cells
 # (halos and the kept-empty middle), and met3 keeps none, because no cell pin lies on it.
 set route_adjustments {met1 0.1 met2 0.2 met3 0.0 met4 0.1}
+# Global routing ends some tracks over the reserve at the corners and pin edges of the
+# coefficient macros, where gcells straddle the macro edge, and the figure moves between 6
+# and 90 tracks with small changes of placement. Every such layout routed in detail with
+# no violation, so the stage goes on below this limit and records the figure.
+set route_overflow_limit 40
 set antenna_diode sky130_fd_sc_hd__diode_2
+# Repair on the routed design, with extracted parasitics at the slow and fast corners
+set eco_hold_margin 0.05
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -14,11 +14,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The layout uses run-time copies of the SRAM abstracts with antenna gate areas on their
+# inputs, made by the Makefile from the kit's LEF.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow-kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow-kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # AHB reset, released by the fabric on an hclk edge
 [[timing.port]]
