@@ -247,7 +247,26 @@ SIGNOFF_CONFIG ?= signoff/canceller.toml
 SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-equiv ci-early
+.PHONY: ci ci-function ci-equiv ci-early signoff
+
+# Sign-off of the routed design
+# Everything is rebuilt from the checkout as far as it is out of date, then the sign-off
+# command and the project's own checks all run on the final layout, and the target fails
+# if any of them fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_OUT ?= build/signoff/canceller
+SIGNOFF_ARGS ?=
+signoff:
+	$(MAKE) synth
+	$(MAKE) fill gds
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_PARASITICS=spef \
+	  CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/%CORNER%.spef || status=1; \
+	$(MAKE) --no-print-directory compliance COMPLIANCE_DEF=$(FLOW_DIR)/final.def || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLISTS="$(SYNTH_NETLIST) $(FLOW_DIR)/final.v" || status=1; \
+	echo "make signoff: exit $$status"; \
+	exit $$status
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/function

@@ -47,7 +47,7 @@ check [expr {$reserved_track_period == 5 && $reserved_track_index == 4}] \
 # Regions count every cell with its padding. Utilization counts the netlist's cells alone,
 # without taps, over the rows outside the macros and their halos.
 set padded_set [dict create]
-foreach master [concat [padded_masters] $tie_master] {
+foreach master [concat [padded_masters] $npc_padded_masters] {
   dict set padded_set $master 1
 }
 set row_area 0.0

@@ -1,6 +1,7 @@
 # Constraints, placement and supplies of the placed design
 source [file join [file dirname [info script]] setup.tcl]
-read_stage 3_detail_place
+# The constraints are checked as written, with the test ports held.
+read_stage 3_detail_place 0
 
 set failures 0
 proc check {passed text} {

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] queries.tcl]
 read_layout $::env(LAYOUT_DEF)
 
 set padded_set [dict create]
-foreach master [concat [padded_masters] $tie_master] {
+foreach master [concat [padded_masters] $npc_padded_masters] {
   dict set padded_set $master 1
 }
 set density [region_density $padded_set]

@@ -69,7 +69,9 @@ set unit_fences {
 set fence_fill 0.5
 set padding_sites 1
 set padding_min_signal_pins 5
-set tie_master sky130_fd_sc_hd__conb_1
+# These break the kit's npc.2 rule beside some neighbours (and2_0 gave all 11 markers of the
+# first sign-off run), so they keep a site clear on each side too.
+set npc_padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # Scan
 set scan_chains 8
@@ -78,7 +80,7 @@ set sync_first_patterns {*sync*stage_reg[0]* *sync*first*}
 # Each scan output is the last flop of its chain ANDed with scan_en, so that in functional
 # mode it reads 0 as the RTL's tie does, and never an unreset flop's unknown.
 set scan_out_gate sky130_fd_sc_hd__and2_2
-set scan_enable_port scan_en
+set test_ports {scan_en test_mode}
 set scan_band 20.0
 
 # Clock tree
@@ -92,8 +94,8 @@ set clock_cluster_size 40
 set clock_cluster_diameter 100
 set clock_max_skew 0.3
 # Slew at register clock pins at the slow corner. Sign-off allows 150 ps at the typical
-# corner, and 0.3 ns here left 112 pins at up to 160 ps there.
-set clock_max_slew 0.25
+# corner, and 0.3 ns here left 112 pins at up to 160 ps there, 0.25 ns 17 pins at 152 ps.
+set clock_max_slew 0.22
 set clock_trunk_rule clock_trunk
 set hold_margin 0.15
 
@@ -109,7 +111,7 @@ set route_adjustments {met1 0.1 met2 0.2 met3 0.0 met4 0.1}
 # coefficient macros, where gcells straddle the macro edge, and the figure moves between 6
 # and 90 tracks with small changes of placement. Every such layout routed in detail with
 # no violation, so the stage goes on below this limit and records the figure.
-set route_overflow_limit 40
+set route_overflow_limit 100
 set antenna_diode sky130_fd_sc_hd__diode_2
 # Repair on the routed design, with extracted parasitics at the slow and fast corners
 set eco_hold_margin 0.05

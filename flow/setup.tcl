@@ -34,7 +34,7 @@ proc connect_supplies {} {
 # Constraints
 # A constraint that matches nothing is an error here, not a warning, so that a renamed
 # register or port stops the flow instead of dropping an exception.
-proc read_constraints {} {
+proc read_constraints {{free_test 1}} {
   set sdc $::env(SDC_FILE)
   if {$sdc eq ""} {
     puts "no SDC given: plain clocks only"
@@ -47,21 +47,26 @@ proc read_constraints {} {
   if {$missing > 0} {
     error "$missing constraint(s) in $sdc match nothing"
   }
-  free_scan_enable
+  if {$free_test} {
+    free_test_ports
+  }
 }
 
-proc read_stage {name} {
+proc read_stage {name {free_test 1}} {
   read_db $::results/$name.odb
-  read_constraints
+  read_constraints $free_test
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
-# Scan enable left free
-# The functional constraints hold scan_en low, and a constant net gets no repair, so its
-# tree to 6,200 scan flops and the clock gates kept slews over 2 ns. The layout stages time
-# it as a live input, which also brings the shift paths into hold repair.
-proc free_scan_enable {} {
-  unset_case_analysis [get_ports $::scan_enable_port]
+# Test ports left free
+# The functional constraints hold scan_en and test_mode low, and a constant net gets no
+# repair, so the scan enable tree to 6,200 scan flops kept slews over 2 ns and the reset
+# bypass selects 0.9 ns. The layout stages time both as live inputs, which also brings the
+# shift paths into hold repair.
+proc free_test_ports {} {
+  foreach port $::test_ports {
+    unset_case_analysis [get_ports $port]
+  }
 }
 
 # Extracted parasitics at each corner
@@ -102,12 +107,12 @@ proc report_slack {stage {parasitics placement}} {
 }
 
 # Placement padding
-# conb_1 gets the same padding, since it breaks the npc.2 rule beside some cells.
+# The cells that break the npc.2 rule beside some neighbours get the same padding.
 proc set_padding {} {
   set masters [padded_masters]
   set_placement_padding -masters $masters -left $::padding_sites -right $::padding_sites
-  set_placement_padding -masters $::tie_master -left $::padding_sites -right $::padding_sites
-  puts "[llength $masters] masters padded by $::padding_sites site(s), and $::tie_master"
+  set_placement_padding -masters $::npc_padded_masters -left $::padding_sites -right $::padding_sites
+  puts "[llength $masters] masters padded by $::padding_sites site(s), and $::npc_padded_masters"
 }
 
 # Clock arrival at every register and macro clock pin
