@@ -13,7 +13,7 @@ SDC_FILE ?= constraints/func.sdc
 FLOW_THREADS ?= $(TOOL_THREADS)
 OPENROAD ?= openroad
 TCLSH ?= tclsh
-PICTURE ?= doc/layout_placed.png
+PICTURE ?= doc/layout.png
 
 # Kit views
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
@@ -170,7 +170,7 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.gds flow/views.tcl $(VIEWS_SDC_
 	for corner in $(VIEWS_CORNERS); do \
 	  VIEWS_CORNER=$$corner VIEWS_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
 	  VIEWS_DB=$(FLOW_DIR)/6_final.odb VIEWS_SDC=$(VIEWS_DIR)/run/func.sdc VIEWS_RULES=$(VIEWS_RULES) \
-	  VIEWS_SPEF_IN=$(FLOW_DIR)/final.$$corner.spef VIEWS_SPEF=$(VIEWS_DIR)/$(RTL_TOP).$$corner.spef \
+	  VIEWS_SPEF_IN=$(SIGNOFF_OUT)/parasitics/$$corner.spef VIEWS_SPEF=$(VIEWS_DIR)/$(RTL_TOP).$$corner.spef \
 	  VIEWS_LIBERTY=$(VIEWS_DIR)/$(RTL_TOP).$$corner.lib \
 	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/logs/$$corner.log 2>&1 || status=1; \
 	done; \
@@ -226,9 +226,9 @@ check-targets-selftest: $(FLOW_DIR)/3_detail_place.odb flow/check_targets.tcl $(
 	grep -E '^FAIL .*in R0, found MX' $(FLOW_DIR)/selftest/flipped.log
 
 picture: $(PICTURE)
-$(PICTURE): $(FLOW_DIR)/3_detail_place.odb flow/picture.tcl $(LAYOUT_QUERIES)
+$(PICTURE): $(FLOW_DIR)/final.def flow/picture.tcl $(LAYOUT_QUERIES)
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/3_detail_place.def PICTURE=$@ PICTURE_WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE=$@ PICTURE_WIDTH=800 \
 	  $(OPENROAD) -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail $(FLOW_DIR)/logs/picture.log; exit 1; }
 
 # Continuous integration: synthesis to detailed placement with its checks

@@ -160,9 +160,9 @@ The macro clock pins and both port interfaces of every macro stay on the ungated
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` pin sits in the middle of the south edge, at the mouth of the channel between the south history banks. Before the tree is built, each clock gate is moved to the middle of its registers, since placement leaves gates far from them. The tree builder then makes the trees of both clocks from clock buffers and inverters, with all ten macro clock pins as sinks. The trunk nets, from the root to the last buffer level, carry a non-default rule of double spacing and are held to met3 and met4; the leaf nets are free. After the tree the constraints are read again with ``clock_tree_built`` set, and setup and hold are repaired with a hold margin of 0.15 ns.
+The ``clk`` pin sits in the middle of the south edge, at the mouth of the channel between the south history banks. Before the tree is built, each clock gate is moved to the middle of its registers, since placement leaves gates far from them. The tree builder then makes the trees of both clocks from clock buffers and inverters, with all ten macro clock pins as sinks, leaf clusters of at most 40 sinks within 100 um, and a slew aim of 0.22 ns at the slow corner, which keeps the typical corner under the 150 ps that sign-off allows at register clock pins. The trunk nets, from the root to the last buffer level, carry a non-default rule of double spacing and are held to met3 and met4 in global and detailed routing; the leaf nets are free. After the tree the constraints are read again with ``clock_tree_built`` set, and setup and hold are repaired with a hold margin of 0.15 ns.
 
-The aim is 3.0 ns of insertion at the slow corner with 0.3 ns of spread, against limits of 3.5 ns and 0.6 ns. The builder's tree reaches 3.30 to 3.70 ns, because it balances every register to the gated ones, which sit more than a nanosecond below their gates. The plan's own structure, a trunk up the central channel with spines along both strips and the gates hung high on it, is the next step.
+The aim is 3.0 ns of insertion at the slow corner with 0.3 ns of spread, against limits of 3.5 ns and 0.6 ns. The routed tree reaches about 3.4 to 3.7 ns at the slow corner with the kit's maximum extraction rules, with 0.3 ns of skew, so the insertion limit is not met there. The tree is as deep as it is because the builder balances every register to the gated ones, and each lane's datapath gate clocks 546 registers that placement spread over most of the die, so a gated register sits a full tree below its gate. Pulling the gates toward the clock pin, and letting the builder copy them, moved the insertion by less than 0.05 ns. The plan's own structure, a trunk up the central channel with spines along both strips and the gates hung high on it, or lane logic held in its tile, is the remaining step.
 
 Bridge and crossings
 --------------------
@@ -215,7 +215,7 @@ The core is 1,924.64 x 1,474.24 um and the die 1,944.88 x 1,496.00 um, which is 
      - (70.9, 562.4), (733.3, 562.4), (1,335.9, 562.4)
      - read port up, write port down
 
-The channel between the two banks of each history row is 60 um wide and carries the clock trunk. The coefficient row sits two 6.9 um steps north of the band's middle, because the south strip meets the write ports and the ring's port 0, half as many pins again as the north strip. That leaves strips of 133.8 um below the row and 107.9 um above it. The column east of the last coefficient macro is 120 um wide, since lane 2's wires to the east corner blocks run there. Every macro's top edge lies 0.8 um above a multiple of 6.9 um, which routes cleanly on the sky130 track grid. Within 2.3 um of its planned x, each macro takes the position with the fewest met4 pins on reserved tracks (10 or 11 each, against 14 to 22 at the planned x). The rest are reached by a via from met3 at the pin. Macros keep a 15 um hard halo on every side that faces logic, and the channels between macros carry soft blockages, so that the placer leaves them to buffers.
+The channel between the two banks of each history row is 60 um wide and carries the clock trunk. The coefficient row sits two 6.9 um steps north of the band's middle, because the south strip meets the write ports and the ring's port 0, half as many pins again as the north strip. That leaves strips of 133.8 um below the row and 107.9 um above it. The column east of the last coefficient macro is 120 um wide, since lane 2's wires to the east corner blocks run there. Every macro's top edge lies 0.8 um above a multiple of 6.9 um, which routes cleanly on the sky130 track grid. Within 2.3 um of its planned x, each macro takes the position with the fewest met4 pins on reserved tracks (10 or 11 each, against 14 to 22 at the planned x). No position does better than 12 for either SRAM, since their met4 pins sit at pitches unrelated to the 4.6 um reserved-track period. A pin must leave its macro on met4, so where a macro pin stands on a reserved track, or within met4 spacing of it, the track's obstruction ends 2 um short of the macro edge. That escape window lets the router reach the pin, and the compliance report counts each wire in it that touches the track. Macros keep a 15 um hard halo on every side that faces logic, and the channels between macros carry soft blockages, so that the placer leaves them to buffers.
 
 Regions
 ~~~~~~~
@@ -258,7 +258,14 @@ Each region's density is measured at the first global placement with padding in,
      - 97,337
      - 57.2%
 
-After repair the standard cells fill about 49% of the rows outside the macros and their halos, against the 46% at which the outline is to start. The outline is fixed at RTL freeze from that definition: the cell area of the scan-inserted netlist divided by 0.46 gives the core area outside the macros and halos, and the die is then a 1.3:1 rectangle with 10 um around the core.
+After repair the standard cells fill about 49% of the rows outside the macros and their halos, against the 46% at which the outline is to start.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen from the first whole sign-off run of the routed design. Later RTL changes need a reason from a report, a review finding or a failing test.
+
+By the plan's definition the outline comes from the scan-inserted netlist: its 35,646 standard cells (taps aside) have 403,019 um² of area, which over 0.46 gives 876,128 um² of core outside the macros and their halos. The seven macros with their 15 um halos take 1,887,570 um², so the core is 2,763,698 um², and a 1.3:1 die with 10 um around the core is 1,918.47 x 1,475.75 um (core 1,898.47 x 1,455.75 um). The layout keeps the slightly larger outline above, 1,944.88 x 1,496.00 um (core 1,924.64 x 1,474.24 um), which is 42.4% by the same definition. The routing strips between the macro rows set it, since every horizontal wire across the middle of the die passes them: the outline by the definition overflowed global routing by 498 tracks after the tree, against 6 to 44 on the kept outline. ``make outline`` prints both outlines.
 
 Pins
 ~~~~
@@ -283,10 +290,19 @@ Manufacturability rules
      - a non-default rule and layer range on the trunk nets; leaf nets are free
      - compliance report on the final database
    * - scan flops and cells with five or more signal pins keep one clear site each side
-     - placement padding on those masters, found from the library's pin lists, in every legalization
+     - placement padding on those masters, found from the library's pin lists, in every legalization, also after the router's antenna repair; the clear site holds no device, and only plain fill cells (wells, implants and rails, no diffusion or poly) may stand in it, since an empty site would leave n-well pieces 0.08 um apart and untapped
      - compliance report and the floorplan target check
    * - one met4 track in five left empty
-     - every fifth met4 track (index 4 mod 5 from the core origin) is a routing obstruction outside the macros
-     - compliance report
+     - every fifth met4 track (index 4 mod 5 from the core origin) is a routing obstruction outside the macros, open for 2 um outside a macro edge where a macro pin stands on or beside it
+     - compliance report, with the wire in those escape windows counted in a row of its own
 
-The compliance report runs on the final database after every ECO and fails ``make signoff`` on any violation. Met4 inside the macro footprints is the macros' own and is reported apart.
+The third rule cannot be met in full with these SRAMs. At any x, at least 12 of each macro's met4 pins lie on a reserved track, and the wire that leaves such a pin lies on the track for a micron or two outside the macro edge, where the track ends at the macro anyway. The compliance report counts these as violations.
+
+Routing and repair
+------------------
+
+Global routing keeps back 0.1 of met1, 0.2 of met2, none of met3 and 0.1 of met4. It ends some tracks over that reserve at the corners and pin edges of the coefficient macros, where a gcell straddles the macro edge, and the figure moves between 6 and 90 tracks with small changes of placement. Every such layout routed in detail without a violation, so the stage goes on up to 100 tracks and records the figure, and zero overflow is not met.
+
+Every input and output port gets a buffer of its own before the placement repair. The layout stages time ``scan_en`` and ``test_mode`` as live inputs, since a net that the functional constraints hold constant would get no repair, and the scan enable tree and the reset bypass selects then broke the slew limit. Antenna repair runs on the global routes with a 30% margin, and each detailed route is followed by a legalization that moves the router's diodes and buffers out of the clear sites, and a route of what moved. The conb_1 and and2_0 cells keep a clear site on each side too, since they break the npc.2 rule beside some neighbours.
+
+The repair stage on the routed design loads the slow and fast corners, extracts each with the kit's maximum and minimum rules, and runs two rounds of design and timing repair (10% slew and 20% capacitance margins, 0.05 ns hold margin), each followed by routing of the changed nets. Fill cells go in last.

@@ -22,12 +22,13 @@ proc plain {name} {
 # The walk follows buffers and inverters from a net and collects every scan input and
 # scan output port that it reaches; hold buffers on chain nets are expected after the
 # clock tree. Returns {kind object inverted} for each sink.
-# Whether a net is scan_en itself or scan_en through buffers
+# Whether a net is scan_en itself, through buffers and pairs of inverters
 proc from_scan_enable {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq "scan_en"} {
-        return 1
+        return [expr {!$inverted}]
       }
     }
     set driver ""
@@ -36,7 +37,13 @@ proc from_scan_enable {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {__(buf|clkbuf)} [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {__(inv|clkinv)_} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {__(buf|clkbuf)_} $master]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]

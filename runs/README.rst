@@ -1,11 +1,12 @@
 Layout runs
 ===========
 
-Each row is a run that decided something. Timing is at the slow corner (ss, 1.60 V,
-100 C) with ideal clocks and placement parasitics, so every figure through an SRAM rests
-on its typical-only view and is an estimate. Overflow is from the trial global route of
-the placed design. Area is the placed cell area with taps and its share of the rows outside
-the macros and their halos. DRC counts come from the router's own check on a trial detailed route.
+Each row is a run that decided something. Up to the routed runs, timing is at the slow
+corner (ss, 1.60 V, 100 C) with ideal clocks and placement parasitics; the routed runs give
+the sign-off command's figures over all corners. Every figure through an SRAM rests on its
+typical-only view and is an estimate. Overflow is from global routing. Area is the placed
+cell area with taps and its share of the rows outside the macros and their halos. DRC counts
+come from the router's own check, and from the sign-off DRC where that ran.
 
 .. list-table::
    :header-rows: 1
@@ -82,5 +83,24 @@ the macros and their halos. DRC counts come from the router's own check on a tri
      - 8 after the tree (reserve 0.1, 0.2, 0.0, 0.1)
      - 178 (trial route)
      - regions 48.9% to 58.7%
+
+   * - `First whole sign-off, commit a4c9c91 <first_signoff.rst>`_
+     - synthesis, 35,646 cells
+     - GDS, whole sign-off run: FAIL (electrical, clocks, drc, antenna)
+     - 0.556
+     - 0.000
+     - 0.088
+     - 6 (reserve 0.1, 0.2, 0.0, 0.1)
+     - router 0; sign-off DRC 11 (npc.2)
+     - 493,100, 47,000 cells
+   * - `First sign-off of the routed design, commit 2fb8e69 <first_signoff.rst>`_
+     - synthesis, 35,646 cells
+     - GDS, whole sign-off run: SIGNOFF PASS; clock report and compliance fail
+     - 0.420
+     - 0.000
+     - 0.132
+     - 36 (reserve 0.1, 0.2, 0.0, 0.1)
+     - 0
+     - 487,600, 47,037 cells
 
 The synthesized and placed cell counts, and the choice of three lanes, are in `Size and lane count <size.rst>`_.
