@@ -162,9 +162,9 @@ $(VIEWS_DIR)/run/%.sdc: constraints/%.sdc
 # One corner a session, since with several loaded the fast model takes the slow delays.
 # The mode constraints are written as the tool resolves them at the slow corner, so they
 # stand without the repository.
-views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.gds flow/views.tcl $(VIEWS_SDC_COPIES) $(SRAM_LIBS) $(CELL_LIB_SLOW)
+views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.gds flow/views.tcl flow/lef_abstract.py $(VIEWS_SDC_COPIES) $(SRAM_LIBS) $(CELL_LIB_SLOW)
 	mkdir -p $(VIEWS_DIR)/logs
-	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
+	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(VIEWS_DIR)/full.lef*
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(RTL_TOP).gds
 	status=0; \
 	for corner in $(VIEWS_CORNERS); do \
@@ -180,8 +180,11 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.gds flow/views.tcl $(VIEWS_SDC_
 	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/logs/$$mode.log 2>&1 || status=1; \
 	done; \
 	VIEWS_CORNER=ss_100C_1v60 VIEWS_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIBS)" VIEWS_DB=$(FLOW_DIR)/6_final.odb \
-	VIEWS_LEF=$(VIEWS_DIR)/$(RTL_TOP).lef VIEWS_NETLIST=$(VIEWS_DIR)/$(RTL_TOP).v \
+	VIEWS_LEF=$(VIEWS_DIR)/full.lef VIEWS_NETLIST=$(VIEWS_DIR)/$(RTL_TOP).v \
 	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/logs/abstract.log 2>&1 || status=1; \
+	python3 flow/lef_abstract.py --lef $(VIEWS_DIR)/full.lef --tracks $(VIEWS_DIR)/full.lef.tracks \
+	  --output $(VIEWS_DIR)/$(RTL_TOP).lef >> $(VIEWS_DIR)/logs/abstract.log 2>&1 || status=1; \
+	grep -h '^obstructions:' $(VIEWS_DIR)/logs/abstract.log || status=1; \
 	grep -h -E '^[A-Za-z0-9_]+: (parasitics from|no signed-off SPEF)|routing blockages' $(VIEWS_DIR)/logs/*.log || true; \
 	grep -h -E '^(\[ERROR|Error)' $(VIEWS_DIR)/logs/*.log && status=1; \
 	for file in $(VIEWS_FILES); do \

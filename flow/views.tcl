@@ -1,5 +1,6 @@
 # Hand-off views of the final database
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] queries.tcl]
 
 proc requested {name} {
   return [expr {[info exists ::env($name)] && $::env($name) ne ""}]
@@ -57,6 +58,13 @@ if {[requested VIEWS_LEF]} {
   }
   puts "$removed routing blockages on $reserved_track_layer left out of the abstract"
   write_abstract_lef -bloat_factor 0 $::env(VIEWS_LEF)
+
+  # Reserved tracks for the compaction of the obstructions
+  lassign [reserved_tracks] start period half
+  set layer [[ord::get_db_tech] findLayer $reserved_track_layer]
+  set handle [open $::env(VIEWS_LEF).tracks w]
+  puts $handle "[um $start] [um $period] [um $half] [um [$layer getSpacing]]"
+  close $handle
 }
 
 if {[requested VIEWS_NETLIST]} {

@@ -118,6 +118,12 @@ Tried and left out
    * - clock gates pulled 40% or 70% of the way to the clock pin
      - insertion 3.67 and 3.70 ns at the tree (3.55 kept)
      - no gain
+   * - each clock gate split by location into copies whose registers span 300 um at most
+     - 111 copies, 3.26 to 3.70 ns at the tree
+     - no gain: the tree reaches the copies eight levels down
+   * - leaf clusters of 24 sinks within 60 um, or of 64 within 150 um
+     - 3.13 to 3.55 and 3.25 to 3.65 ns at the tree
+     - no gain on the latest register, more skew
    * - the tree builder allowed to copy clock gates
      - 3.51 ns at the tree, 79 copies
      - gain under 0.05 ns, and copies the equivalence checks would have to follow
