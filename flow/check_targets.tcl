@@ -231,13 +231,34 @@ for {set x $reserved_start} {$x + $track_half <= [$die xMax]} {incr x $reserved_
   }
   incr expected $length
 }
+# Pin escape windows stay open beside the macros, where a macro pin stands on or beside
+# the track.
+set open 0
+set windows [dict create]
+foreach window [escape_windows] {
+  lassign $window x y0 y1
+  dict lappend windows $x [list $y0 $y1]
+}
+dict for {x spans} $windows {
+  set y 0
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span y0 y1
+    set y0 [expr {max($y0, $y)}]
+    if {$y1 > $y0} {
+      incr open [expr {$y1 - $y0}]
+      set y $y1
+    }
+  }
+}
+set expected [expr {$expected - $open}]
 foreach obstruction [[block] getObstructions] {
   set box [$obstruction getBBox]
   if {[$box getTechLayer] eq $met4 && [$box getDX] == 2 * $track_half} {
     incr covered [$box getDY]
   }
 }
-check [expr {$covered == $expected}] "reserved tracks closed outside the macros ([um $covered] of [um $expected] um)"
+check [expr {$covered == $expected}] \
+  "reserved tracks closed outside the macros and pin escapes ([um $covered] of [um $expected] um, [um $open] um of escapes)"
 
 # Padding
 set rows [dict create]
