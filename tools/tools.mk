@@ -1,6 +1,6 @@
 # Commands of the synthesis, layout, simulation and equivalence tools, and the rules that run them
 
-TOOL_THREADS ?= 4
+TOOL_THREADS ?= 8
 DESIGN_JSON ?= design.json
 SYN_DIR ?= build/syn
 
