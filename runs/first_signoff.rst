@@ -93,6 +93,30 @@ reserved tracks (see the plan's manufacturability rules). The scan shift passed 
 chains of the final netlist after its trace learned to follow inverter pairs in the scan
 enable tree, and the four-state run passed on the RTL, the synthesized and the final netlist.
 
+Routing fixes
+-------------
+
+These runs, on the layout before the first whole sign-off, decided the routing steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - before
+     - after
+   * - reserved tracks open for 2 um outside a macro edge where an SRAM pin stands on or beside them
+     - 178 router violations, 165 of them at SRAM pins
+     - 0 violations; 148 to 171 wire shapes counted in the escape windows
+   * - trunk nets held to met3 and met4 in every routing step by the router's hook
+     - 136 to 167 trunk nets with up to 494 um on met1 and met2
+     - 2 to 6 nets; 43 after the two repair rounds, each with a met2 jog of 1.1 to 2.4 um
+   * - legalization after each detailed route, for the router's antenna diodes and buffers
+     - 17 padded cells with a diode or buffer in their clear site
+     - 0
+   * - fill cells allowed in clear sites (no device)
+     - 16,883 padded cells beside fill
+     - counted apart, not as violations
+
 The first whole run
 -------------------
 
