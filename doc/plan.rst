@@ -162,7 +162,7 @@ Clock tree
 
 The ``clk`` pin sits in the middle of the south edge, at the mouth of the channel between the south history banks. Before the tree is built, each clock gate is moved to the middle of its registers, since placement leaves gates far from them. The tree builder then makes the trees of both clocks from clock buffers and inverters, with all ten macro clock pins as sinks, leaf clusters of at most 40 sinks within 100 um, and a slew aim of 0.22 ns at the slow corner, which keeps the typical corner under the 150 ps that sign-off allows at register clock pins. The trunk nets, from the root to the last buffer level, carry a non-default rule of double spacing and are held to met3 and met4 in global and detailed routing; the leaf nets are free. After the tree the constraints are read again with ``clock_tree_built`` set, and setup and hold are repaired with a hold margin of 0.15 ns.
 
-The aim is 3.0 ns of insertion at the slow corner with 0.3 ns of spread, against limits of 3.5 ns and 0.6 ns. The routed tree reaches about 3.4 to 3.7 ns at the slow corner with the kit's maximum extraction rules, with 0.3 ns of skew, so the insertion limit is not met there. The tree is as deep as it is because the builder balances every register to the gated ones, and each lane's datapath gate clocks 546 registers that placement spread over most of the die, so a gated register sits a full tree below its gate. Pulling the gates toward the clock pin, and letting the builder copy them, moved the insertion by less than 0.05 ns. The plan's own structure, a trunk up the central channel with spines along both strips and the gates hung high on it, or lane logic held in its tile, is the remaining step.
+The aim is 3.0 ns of insertion at the slow corner with 0.3 ns of spread, against limits of 3.5 ns and 0.6 ns. The routed tree reaches about 3.4 to 3.7 ns at the slow corner with the kit's maximum extraction rules, with 0.3 ns of skew, so the insertion limit is not met there. The tree is as deep as it is because the builder balances every register to the gated ones, and each lane's datapath gate clocks 546 registers that placement spread over most of the die, so a gated register sits a full tree below its gate. Pulling the gates toward the clock pin, and letting the builder copy them, moved the insertion by less than 0.05 ns. A hand-built top of strong inverters reached 32 regions in 1.6 to 2.3 ns, but the gated branches behind it still arrived last, and balancing them cost more than it saved (3.2 to 3.9 ns, 0.7 ns of skew). Each level costs 0.25 to 0.45 ns at the slow corner, however it is built. What remains is a top cut along the floorplan's logic areas rather than at sink medians, balanced round by round, or lane logic held in its tile so that each gate's registers stay together.
 
 Bridge and crossings
 --------------------

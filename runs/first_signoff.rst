@@ -148,6 +148,15 @@ Tried and left out
    * - leaf clusters of 24 sinks within 60 um, or of 64 within 150 um
      - 3.13 to 3.55 and 3.25 to 3.65 ns at the tree
      - no gain on the latest register, more skew
+   * - a hand-built top (root at the pin, a five-level inverter tree split at the sink median, 32 taps, 110 to 172 gate copies), with the builder below the taps
+     - routed 2.0 to 4.3 ns, skew 0.7 to 2.8 ns in five forms; with delay cells on the early branches 3.20 to 3.91 ns, skew 0.71 ns
+     - both limits missed; the gated branches, behind which about 5,000 of the 6,155 sinks sit, still arrive last
+   * - the 13 clock gates with the widest registers bypassed (a measurement only, not a design)
+     - 3.17 to 3.42 ns at the tree, against 3.19 to 3.56
+     - the builder's tree is about 3 ns deep without the gates, so gating alone does not set the insertion
+   * - -distance_between_buffers 250 or 600
+     - 5.20 to 5.43 and 3.54 to 3.92 ns routed
+     - slower
    * - the tree builder allowed to copy clock gates
      - 3.51 ns at the tree, 79 copies
      - gain under 0.05 ns, and copies the equivalence checks would have to follow
