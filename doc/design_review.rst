@@ -45,13 +45,13 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - R7
      - Reserved met4 tracks lay on 81 macro met4 pins.
      - medium
-     - Macro x positions chosen for the fewest conflicts, and the rest reached by a via from met3.
-     - floorplan macro report: 10 or 11 met4 pins per macro on reserved tracks, against 14 to 22 at the planned x; the compliance report after routing is open
+     - Macro x positions chosen for the fewest conflicts (at least 12 per macro remain at any x), and a 2 um escape window on the track outside the macro edge for each pin on or beside it.
+     - floorplan macro report: 10 or 11 met4 pins per macro on reserved tracks, against 14 to 22 at the planned x; run "first sign-off of the routed design": 0 router violations, and the compliance report counts the 171 escape wire shapes (open)
    * - R8
      - The history macros' port-1 tie pins face the core edge, and with the die at the core edge the ties could only leave the die.
      - medium
      - The die is the core plus 10 um on every side.
-     - open: no routed database yet
+     - run "first sign-off of the routed design": routing, DRC and LVS pass with the ties routed in the margin
    * - R9
      - Flat synthesis merges the per-lane step-error registers into one flop far from two lanes.
      - medium
@@ -75,8 +75,8 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - R13
      - From a clock pin on the west edge the farthest sinks were 2.7 mm away.
      - low
-     - Clock pin in the middle of the south edge, trunk up the central channel.
-     - open: no clock tree committed yet
+     - Clock pin in the middle of the south edge.
+     - run "first sign-off of the routed design": clk insertion 3.452 to 3.764 ns at the slow corner, against 3.5 (open)
    * - S1
      - The power average decays to zero while the transmitter is off. At the start of the next burst the step is about 20 times too large and the loop diverges.
      - high
