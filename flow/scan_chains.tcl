@@ -41,9 +41,9 @@ proc from_scan_enable {net} {
       return 0
     }
     set master [[$driver getMaster] getName]
-    if {[regexp {__(inv|clkinv)_} $master]} {
+    if {[regexp {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$} $master]} {
       set inverted [expr {!$inverted}]
-    } elseif {![regexp {__(buf|clkbuf)_} $master]} {
+    } elseif {![regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]
@@ -102,9 +102,10 @@ proc chain_sinks {start} {
       if {$next eq "NULL"} {
         continue
       }
-      if {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|bufbuf)} $master]} {
+      # bufinv is an inverter despite its name, so the patterns take the whole stem.
+      if {[regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+|bufbuf)_[0-9]+$} $master]} {
         lappend pending [list $next $inverted]
-      } elseif {[regexp {__(inv|clkinv|bufinv)} $master]} {
+      } elseif {[regexp {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$} $master]} {
         lappend pending [list $next [expr {!$inverted}]]
       }
     }
