@@ -93,6 +93,17 @@ reserved tracks (see the plan's manufacturability rules). The scan shift passed 
 chains of the final netlist after its trace learned to follow inverter pairs in the scan
 enable tree, and the four-state run passed on the RTL, the synthesized and the final netlist.
 
+Clean rebuild
+-------------
+
+``make signoff`` in a fresh clone of commit 0d27069 rebuilt everything from synthesis and
+ended in SIGNOFF PASS with 30 checks, the record check among them (every recorded figure
+within 2%). Synthesis and placement came out bit for bit the same, the clock tree did not:
+setup slack +0.603 ns, hold +0.125 ns, clk insertion 3.388 to 3.749 ns at the slow corner
+(skew 0.361 ns), and 211 compliance violations (36 trunk nets with met2 jogs, 175 escape
+shapes). Its scan shift failed on chain 2, because the chain trace took a bufinv_8 for a
+buffer; the trace was fixed, and all eight chains of that netlist then shifted.
+
 Routing fixes
 -------------
 
