@@ -220,7 +220,7 @@ The channel between the two banks of each history row is 60 um wide and carries 
 Regions
 ~~~~~~~
 
-Each region's density is measured at the first global placement with padding in, and no region may exceed 60%. Every wire between the west and east halves crosses the coefficient row in the two strips, so global placement keeps the middle 45% of each strip's rows empty. The corner blocks lie beside the macro ports and pins and draw logic from the lanes, so global placement also holds each to a density ceiling. The AHB front end is fenced at the top of the north-east block, under its pins. The figures below are from the CI run on the RTL as it stands.
+Each region's density is measured at the first global placement with padding in, and no region may exceed 60%. Every wire between the west and east halves crosses the coefficient row in the two strips, so global placement keeps the middle 45% of each strip's rows empty. The corner blocks lie beside the macro ports and pins and draw logic from the lanes, so global placement also holds each to a density ceiling. The AHB front end is fenced at the top of the north-east block, under its pins. The figures below are from the layout of the first sign-off pass (commit 2fb8e69).
 
 .. list-table::
    :header-rows: 1
@@ -232,33 +232,33 @@ Each region's density is measured at the first global placement with padding in,
    * - lane tile 1
      - lane 0 and its tap slice
      - 153,194
-     - 58.3%
+     - 57.8%
    * - lane tile 2
      - lane 1, its tap slice, the loop part of error and step
      - 196,279
-     - 49.6%
+     - 52.0%
    * - lane tile 3
      - lane 2 and its tap slice, output registers
      - 176,448
-     - 59.0%
+     - 56.7%
    * - south-west block
      - input registers, capture, ring control, power average and reciprocal
      - 97,805
-     - 56.0%
+     - 56.3%
    * - north-west block
      - basis forming
      - 97,721
-     - 57.1%
+     - 57.0%
    * - south-east block
      - delay search
      - 97,421
-     - 57.7%
+     - 57.2%
    * - north-east block
      - AHB slave, bridge, registers
      - 97,337
-     - 57.2%
+     - 56.7%
 
-After repair the standard cells fill about 49% of the rows outside the macros and their halos, against the 46% at which the outline is to start.
+After the clock tree and every repair the standard cells (487,600 um², taps aside, in the sign-off run) fill about 52% of the rows outside the macros and their halos, against the 46% at which the outline is to start.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
