@@ -152,20 +152,29 @@ proc report_clock_tree {stage} {
 }
 
 # Global route overflow
-# The stage stops where the overflow passes the limit in the settings, and the figure goes
+# The overflow is read from the congestion report, one entry per gcell edge over its
+# capacity. The stage stops where it passes the limit in the settings, and the figure goes
 # to a report of its own, since the plan asks for none.
-proc check_overflow {messages} {
-  set overflow ""
-  foreach {match tracks} [regexp -all -inline {Overflow: ([0-9]+) tracks} $messages] {
-    set overflow $tracks
+proc check_overflow {report_file} {
+  if {![file exists $report_file]} {
+    error "global route wrote no congestion report"
   }
-  if {$overflow eq ""} {
-    error "global route reported no overflow figure"
+  set handle [open $report_file]
+  set text [read $handle]
+  close $handle
+  set overflow 0
+  set edges 0
+  foreach {match capacity usage} [regexp -all -inline {capacity:([0-9]+) usage:([0-9]+)} $text] {
+    incr overflow [expr {$usage - $capacity}]
+    incr edges
+  }
+  if {[regexp -all {violation type:} $text] != $edges} {
+    error "unread entries in $report_file"
   }
   set report [open $::results/reports/5_global_route.overflow.rpt w]
-  puts $report "global route overflow: $overflow tracks (limit $::route_overflow_limit)"
+  puts $report "global route overflow: $overflow tracks on $edges gcell edges (limit $::route_overflow_limit)"
   close $report
-  puts "global route overflow: $overflow tracks"
+  puts "global route overflow: $overflow tracks on $edges gcell edges"
   if {$overflow > $::route_overflow_limit} {
     error "global route overflows by $overflow tracks"
   }
