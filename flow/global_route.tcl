@@ -9,9 +9,9 @@ set_padding
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-file delete $results/reports/5_global_route.congestion.rpt
-global_route -verbose -allow_congestion -congestion_report_file $results/reports/5_global_route.congestion.rpt
-check_overflow $results/reports/5_global_route.congestion.rpt
+tee -variable messages [list global_route -verbose -allow_congestion \
+  -congestion_report_file $results/reports/5_global_route.congestion.rpt]
+check_overflow $messages
 
 # Antennas
 # The margin keeps each net 30% under the ratio, for the longer wires that detailed

@@ -152,29 +152,18 @@ proc report_clock_tree {stage} {
 }
 
 # Global route overflow
-# The overflow is read from the congestion report, one entry per gcell edge over its
-# capacity. The stage stops where it passes the limit in the settings, and the figure goes
-# to a report of its own, since the plan asks for none.
-proc check_overflow {report_file} {
-  if {![file exists $report_file]} {
-    error "global route wrote no congestion report"
-  }
-  set handle [open $report_file]
-  set text [read $handle]
-  close $handle
-  set overflow 0
-  set edges 0
-  foreach {match capacity usage} [regexp -all -inline {capacity:([0-9]+) usage:([0-9]+)} $text] {
-    incr overflow [expr {$usage - $capacity}]
-    incr edges
-  }
-  if {[regexp -all {violation type:} $text] != $edges} {
-    error "unread entries in $report_file"
+# The figure is the total of the final congestion table that global_route prints. The
+# stage stops where it passes the limit in the settings, and the figure goes to a report of
+# its own, since the plan asks for none.
+proc check_overflow {messages} {
+  set table_total {GRT-0096[^\n]*\n(?:[^\n]*\n)*?Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s*/\s*[0-9]+\s*/\s*([0-9]+)}
+  if {![regexp $table_total $messages -> overflow]} {
+    error "global route printed no final congestion table"
   }
   set report [open $::results/reports/5_global_route.overflow.rpt w]
-  puts $report "global route overflow: $overflow tracks on $edges gcell edges (limit $::route_overflow_limit)"
+  puts $report "global route overflow: $overflow tracks (limit $::route_overflow_limit)"
   close $report
-  puts "global route overflow: $overflow tracks on $edges gcell edges"
+  puts "global route overflow: $overflow tracks"
   if {$overflow > $::route_overflow_limit} {
     error "global route overflows by $overflow tracks"
   }
