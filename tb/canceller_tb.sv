@@ -47,6 +47,7 @@ module canceller_tb;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
   localparam real RESET_MINIMUM_NS = 160.0;
   localparam int CLEAR_CYCLES = 256;
+  localparam int COUNTER_LIMIT = 65535;
 
   // Design under test
   logic clk = 1'b0;
@@ -395,11 +396,21 @@ module canceller_tb;
   bit stream_early_request = 1'b0;
   int stream_d_amplitude = 400;
   int stream_x_amplitude = 1000;
+  int stream_x_least = 0;
   int stream_txon_mode = 1;
   int stream_channels[$];
 
   function automatic int random_signed(int amplitude);
     return int'($urandom_range(2 * amplitude, 0)) - amplitude;
+  endfunction
+
+  // With a least magnitude set, each part keeps at least that size and takes a random sign
+  function automatic int random_reference();
+    int magnitude;
+    if (stream_x_least == 0)
+      return random_signed(stream_x_amplitude);
+    magnitude = int'($urandom_range(stream_x_amplitude, stream_x_least));
+    return $urandom_range(1, 0) == 1 ? -magnitude : magnitude;
   endfunction
 
   always @(negedge clk) begin
@@ -411,8 +422,8 @@ module canceller_tb;
         ref_valid = 1'b1;
         gnss_i = 10'(random_signed(stream_d_amplitude));
         gnss_q = 10'(random_signed(stream_d_amplitude));
-        ref_i = 12'(random_signed(stream_x_amplitude));
-        ref_q = 12'(random_signed(stream_x_amplitude));
+        ref_i = 12'(random_reference());
+        ref_q = 12'(random_reference());
         ref_txon = stream_txon_mode == 2 ? 1'($urandom_range(1, 0)) : 1'(stream_txon_mode);
         ref_channel = stream_channels.size() == 0 ? 5'd0
                       : 5'(stream_channels[$urandom_range(stream_channels.size() - 1, 0)]);

@@ -68,14 +68,20 @@
     reg_expect(IRQ_ENABLE_ADDRESS, shadow[IRQ_ENABLE_INDEX]);
   endtask
 
+  // SLIP_COUNT and SAT_COUNT hold at their limit
+  function automatic int counted(int events);
+    return events > COUNTER_LIMIT ? COUNTER_LIMIT : events;
+  endfunction
+
   task automatic expect_counters(string where);
     logic [31:0] data;
     reg_read(SLIP_COUNT_ADDRESS, data);
-    if (int'(data) < slips_low || int'(data) > slips_high)
-      fail($sformatf("%s: SLIP_COUNT reads %0d, expected %0d to %0d", where, data, slips_low, slips_high));
+    if (int'(data) < counted(slips_low) || int'(data) > counted(slips_high))
+      fail($sformatf("%s: SLIP_COUNT reads %0d, expected %0d to %0d", where, data, counted(slips_low), counted(slips_high)));
     reg_read(SAT_COUNT_ADDRESS, data);
-    if (int'(data) < saturated_low || int'(data) > saturated_high)
-      fail($sformatf("%s: SAT_COUNT reads %0d, expected %0d to %0d", where, data, saturated_low, saturated_high));
+    if (int'(data) < counted(saturated_low) || int'(data) > counted(saturated_high))
+      fail($sformatf("%s: SAT_COUNT reads %0d, expected %0d to %0d", where, data, counted(saturated_low),
+                     counted(saturated_high)));
     reg_read(IRQ_STATUS_ADDRESS, data);
     if (slips_low > 0 && !data[2])
       fail($sformatf("%s: IRQ_STATUS.SLIP is clear after %0d slips", where, slips_low));
@@ -449,6 +455,50 @@
     reg_write(CONTROL_ADDRESS, 32'h0);
   endtask
 
+  // Both event counters run past their limit. A full-scale linear coefficient and a
+  // reference of at least 1024 in each part saturate every cleaned sample, and an early
+  // strobe in every slot adds one slip per sample.
+  task automatic test_counter_limits();
+    logic [31:0] data;
+    int polls;
+    note("SLIP_COUNT and SAT_COUNT at their limit");
+    reg_write(COMMAND_ADDRESS, 32'h4);
+    polls = 0;
+    do begin
+      reg_read(STATUS_ADDRESS, data);
+      polls++;
+    end while (data[0] === 1'b1 && polls < 200);
+    if (data[0] !== 1'b0)
+      fail("STATUS.CLEAR_BUSY stays set");
+    foreach (coefficient_base[address])
+      coefficient_base[address] = '0;
+    coefficient_events.delete();
+    reg_write(coefficient_bus_address(0, 0), 32'h0000_7FFF);
+    reg_write(CONTROL_ADDRESS, 32'h1);
+
+    stream_channels.delete();
+    stream_channels.push_back(0);
+    stream_d_amplitude = 511;
+    stream_x_amplitude = 2047;
+    stream_x_least = 1024;
+    stream_txon_mode = 1;
+    watchdog_deadline = $realtime + (COUNTER_LIMIT + 4000) * 8.0 * clk_period + 1.0e6;
+    for (int pass = 0; pass < 2; pass++) begin
+      stream_start();
+      while (pass == 0 ? saturated_low < COUNTER_LIMIT - 16
+                       : saturated_low <= COUNTER_LIMIT + 16 || slips_low <= COUNTER_LIMIT + 16) begin
+        @(sample_accepted);
+        stream_early_request = 1'b1;
+      end
+      stream_stop();
+      wait_core_cycles(64);
+      expect_counters(pass == 0 ? "just below the counter limit" : "past the counter limit");
+    end
+    stream_early_request = 1'b0;
+    stream_x_least = 0;
+    reg_write(CONTROL_ADDRESS, 32'h0);
+  endtask
+
   task automatic test_registers();
     watchdog_deadline = 3.0e6;
     expect_core_reset_values(1'b1, 1'b1);
@@ -462,4 +512,5 @@
     test_coefficient_memory();
     test_filter_path();
     test_running_coefficient_writes();
+    test_counter_limits();
   endtask
