@@ -31,7 +31,10 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export PLATFORM_DIR TECH_LEF CELL_LEF SYNTH_NETLIST SDC_FILE
 export MACRO_LEFS
 export SLOW_LIBS := $(CELL_LIB_SLOW) $(SRAM_LIBS)
-FAST_LIBS := $(CELL_LIB_FAST) $(SRAM_LIBS)
+# Every stage gets the fast corner. Set on the routed-design repair alone, the libraries
+# also reached each stage that its goal rebuilt, because make hands a target's variables
+# on to its prerequisites, so the layout depended on the goal that built it.
+export FAST_LIBS := $(CELL_LIB_FAST) $(SRAM_LIBS)
 RC_RULES_DIR ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
 export RC_RULES_SLOW ?= $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 export RC_RULES_FAST ?= $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
@@ -71,7 +74,7 @@ run = mkdir -p $(FLOW_DIR)/logs; start=$$(date +%s); \
 	$(PNR) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(2).log; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/logs/stage_times.log
 
-COMMON := flow/setup.tcl flow/settings.tcl flow/queries.tcl $(MACRO_LEFS) $(SLOW_LIBS) $(SDC_FILE) $(TRUNK_LAYERS_HOOK)
+COMMON := flow/setup.tcl flow/settings.tcl flow/queries.tcl $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(SDC_FILE) $(TRUNK_LAYERS_HOOK)
 
 $(FLOW_DIR)/1_synth.md5: flow/read_netlist.tcl $(COMMON) $(SYNTH_NETLIST) FORCE ; @$(stamp)
 $(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/1_synth.md5
@@ -113,8 +116,7 @@ $(FLOW_DIR)/5_route.md5: flow/detail_route.tcl $(COMMON) $(FLOW_DIR)/5_global_ro
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.md5
 	$(call run,detail_route,5_route)
 
-$(FLOW_DIR)/5_eco.md5: flow/eco.tcl $(COMMON) $(FAST_LIBS) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(FLOW_DIR)/5_route.odb FORCE ; @$(stamp)
-$(FLOW_DIR)/5_eco.odb: export FAST_LIBS := $(FAST_LIBS)
+$(FLOW_DIR)/5_eco.md5: flow/eco.tcl $(COMMON) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(FLOW_DIR)/5_route.odb FORCE ; @$(stamp)
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.md5
 	$(call run,eco,5_eco)
 

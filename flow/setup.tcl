@@ -7,8 +7,8 @@ set results $::env(FLOW_RESULTS)
 file mkdir $results/reports
 
 # Corners
-# Stages time the slow corner alone. The routed-design repair also loads the fast corner,
-# where hold is tightest.
+# The Makefile gives every stage the fast corner too, where hold is tightest. Without
+# FAST_LIBS a stage times the slow corner alone.
 if {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne ""} {
   define_corners slow fast
   foreach lib $::env(SLOW_LIBS) {
