@@ -130,7 +130,7 @@ LAYER_TECH ?= $(PLATFORM_DIR)/sky130hd.lyt
 CELL_GDS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
 
-.PHONY: gds views
+.PHONY: gds views views-compare
 
 # The fill stage writes final.def beside its database.
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/6_final.odb ;
@@ -145,54 +145,99 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds_merge.py $(LAYER_TECH) $(T
 	grep -E '^(cells merged|pin shapes|via cuts|wrote)' $(FLOW_DIR)/logs/gds.log
 
 VIEWS_DIR ?= build/views
+VIEWS_WORK ?= build/views-work
 VIEWS_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS_SLOW ?= ss_100C_1v60
 VIEWS_MODES ?= func shift
-VIEWS_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
-VIEWS_SDC_COPIES := $(patsubst constraints/%,$(VIEWS_DIR)/run/%,$(wildcard constraints/*.sdc))
-VIEWS_FILES = $(RTL_TOP).gds $(RTL_TOP).lef $(RTL_TOP).v $(VIEWS_MODES:%=$(RTL_TOP).%.sdc) \
-	$(VIEWS_CORNERS:%=$(RTL_TOP).%.lib) $(VIEWS_CORNERS:%=$(RTL_TOP).%.spef)
+VIEWS_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+VIEWS_SDC_COPIES := $(patsubst constraints/%,$(VIEWS_WORK)/sdc/%,$(wildcard constraints/*.sdc))
+VIEWS_FILES = $(RTL_TOP).gds $(RTL_TOP).lef $(RTL_TOP).v $(RTL_TOP).pg.v $(RTL_TOP).pins.txt \
+	$(VIEWS_MODES:%=$(RTL_TOP).%.sdc) $(VIEWS_CORNERS:%=$(RTL_TOP).%.lib) $(VIEWS_CORNERS:%=$(RTL_TOP).%.spef)
+
+# $(call views_session,CORNER,LOG,SETTINGS[,TOOL]): the view script in a session of its own,
+# in the router unless another tool is named
+views_session = VIEWS_CORNER=$(1) VIEWS_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBS)" $(3) \
+	$(or $(4),$(PNR)) flow/views.tcl > $(VIEWS_WORK)/logs/$(2).log 2>&1 || { echo "FAIL  $(2): $(VIEWS_WORK)/logs/$(2).log"; status=1; }
+VIEWS_TIMER = $(OPENROAD) -exit -no_splash -threads $(TOOL_THREADS)
 
 # Run-time constraints for the timing models
 # set_driving_cell names a cell of the slow library, and the model would count that driver
 # into every input arc, so the copies leave it out and source each other.
-$(VIEWS_DIR)/run/%.sdc: constraints/%.sdc
+$(VIEWS_WORK)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	{ echo "# Made by the Makefile from $< without set_driving_cell"; \
 	  sed -E -e '/^\s*set_driving_cell\b/d' -e 's#^(\s*source\s+)constraints/#\1$(@D)/#' $<; } > $@
 	! grep -q -E '^\s*set_driving_cell' $@
 
 # One corner a session, since with several loaded the fast model takes the slow delays.
-# The mode constraints are written as the tool resolves them at the slow corner, so they
-# stand without the repository.
-views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.gds flow/views.tcl flow/lef_abstract.py $(VIEWS_SDC_COPIES) $(SRAM_LIBS) $(CELL_LIB_SLOW)
-	mkdir -p $(VIEWS_DIR)/logs
-	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(VIEWS_DIR)/full.lef*
+# The views take the sign-off command's parasitics, so its last run must be of this layout.
+# The mode constraints are resolved on the netlist view with the slow corner's parasitics in
+# the same timer as sign-off, so that the port budgets name the clock reference pins that
+# sign-off timed with. They must then read cleanly on the netlist view alone.
+views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.gds flow/views.tcl flow/lef_abstract.py $(VIEWS_SDC_COPIES) $(SRAM_LIBS)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)/logs
+	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(VIEWS_WORK)/logs/*.log $(VIEWS_WORK)/full.lef*
+	layout=$$(sha256sum $(FLOW_DIR)/final.def | cut -d ' ' -f 1); \
+	grep -q "$$layout" $(SIGNOFF_OUT)/report.json || \
+	  { echo "FAIL  $(SIGNOFF_OUT) holds no sign-off run of $(FLOW_DIR)/final.def: run make signoff first"; exit 1; }
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(RTL_TOP).gds
 	status=0; \
 	for corner in $(VIEWS_CORNERS); do \
-	  VIEWS_CORNER=$$corner VIEWS_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
-	  VIEWS_DB=$(FLOW_DIR)/6_final.odb VIEWS_SDC=$(VIEWS_DIR)/run/func.sdc VIEWS_RULES=$(VIEWS_RULES) \
-	  VIEWS_SPEF_IN=$(SIGNOFF_OUT)/parasitics/$$corner.spef VIEWS_SPEF=$(VIEWS_DIR)/$(RTL_TOP).$$corner.spef \
-	  VIEWS_LIBERTY=$(VIEWS_DIR)/$(RTL_TOP).$$corner.lib \
-	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/logs/$$corner.log 2>&1 || status=1; \
+	  $(call views_session,$$corner,$$corner,VIEWS_DB=$(FLOW_DIR)/6_final.odb VIEWS_SDC=$(VIEWS_WORK)/sdc/func.sdc \
+	    VIEWS_SPEF_IN=$(VIEWS_SPEF_DIR)/$$corner.spef VIEWS_SPEF=$(VIEWS_DIR)/$(RTL_TOP).$$corner.spef \
+	    VIEWS_LIBERTY=$(VIEWS_DIR)/$(RTL_TOP).$$corner.lib); \
 	done; \
+	$(call views_session,$(VIEWS_SLOW),abstract,VIEWS_DB=$(FLOW_DIR)/6_final.odb VIEWS_LEF=$(VIEWS_WORK)/full.lef \
+	  VIEWS_TRACKS=$(VIEWS_WORK)/full.lef.tracks VIEWS_NETLIST=$(VIEWS_DIR)/$(RTL_TOP).v \
+	  VIEWS_NETLIST_POWER=$(VIEWS_DIR)/$(RTL_TOP).pg.v VIEWS_PINS=$(VIEWS_DIR)/$(RTL_TOP).pins.txt); \
+	python3 flow/lef_abstract.py --lef $(VIEWS_WORK)/full.lef --tracks $(VIEWS_WORK)/full.lef.tracks \
+	  --output $(VIEWS_DIR)/$(RTL_TOP).lef >> $(VIEWS_WORK)/logs/abstract.log 2>&1 || status=1; \
 	for mode in $(VIEWS_MODES); do \
-	  VIEWS_CORNER=ss_100C_1v60 VIEWS_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIBS)" VIEWS_DB=$(FLOW_DIR)/6_final.odb \
-	  VIEWS_SDC=constraints/$$mode.sdc VIEWS_SDC_OUT=$(VIEWS_DIR)/$(RTL_TOP).$$mode.sdc \
-	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/logs/$$mode.log 2>&1 || status=1; \
+	  sdc=$(VIEWS_DIR)/$(RTL_TOP).$$mode.sdc; \
+	  $(call views_session,$(VIEWS_SLOW),$$mode,VIEWS_NETLIST_IN=$(VIEWS_DIR)/$(RTL_TOP).v VIEWS_TOP=$(RTL_TOP) \
+	    VIEWS_SPEF_IN=$(VIEWS_SPEF_DIR)/$(VIEWS_SLOW).spef VIEWS_SDC=constraints/$$mode.sdc VIEWS_SDC_OUT=$$sdc,$(VIEWS_TIMER)); \
+	  if grep -n -E '^\s*source\b|/(opt|usr|home|work|var|tmp)/' $$sdc; then echo "FAIL  $$sdc leans on files outside the views"; status=1; fi; \
+	  $(call views_session,$(VIEWS_SLOW),$$mode.alone,VIEWS_NETLIST_IN=$(VIEWS_DIR)/$(RTL_TOP).v VIEWS_TOP=$(RTL_TOP) \
+	    VIEWS_SDC_ALONE=$$sdc,$(VIEWS_TIMER)); \
 	done; \
-	VIEWS_CORNER=ss_100C_1v60 VIEWS_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIBS)" VIEWS_DB=$(FLOW_DIR)/6_final.odb \
-	VIEWS_LEF=$(VIEWS_DIR)/full.lef VIEWS_NETLIST=$(VIEWS_DIR)/$(RTL_TOP).v \
-	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/logs/abstract.log 2>&1 || status=1; \
-	python3 flow/lef_abstract.py --lef $(VIEWS_DIR)/full.lef --tracks $(VIEWS_DIR)/full.lef.tracks \
-	  --output $(VIEWS_DIR)/$(RTL_TOP).lef >> $(VIEWS_DIR)/logs/abstract.log 2>&1 || status=1; \
-	grep -h '^obstructions:' $(VIEWS_DIR)/logs/abstract.log || status=1; \
-	grep -h -E '^[A-Za-z0-9_]+: (parasitics from|no signed-off SPEF)|routing blockages' $(VIEWS_DIR)/logs/*.log || true; \
-	grep -h -E '^(\[ERROR|Error)' $(VIEWS_DIR)/logs/*.log && status=1; \
+	grep -h -E '^(obstructions|reserved tracks|pins):' $(VIEWS_WORK)/logs/abstract.log || status=1; \
+	grep -h -E '^[A-Za-z0-9_]+: parasitics from|routing blockages|read without warnings' $(VIEWS_WORK)/logs/*.log || true; \
+	grep -h -E '^(\[ERROR|Error)' $(VIEWS_WORK)/logs/*.log && status=1; \
 	for file in $(VIEWS_FILES); do \
 	  if [ -s $(VIEWS_DIR)/$$file ]; then ls -l $(VIEWS_DIR)/$$file; else echo "FAIL  $(VIEWS_DIR)/$$file is missing or empty"; status=1; fi; \
 	done; \
 	exit $$status
+
+# Liberty views against sign-off timing on four port arcs at each corner
+# The sign-off side times the netlist view with the SPEF view of the corner and the mode's
+# constraints. Run make views first.
+VIEWS_COMPARE_MODE ?= func
+VIEWS_COMPARE := $(VIEWS_DIR)/liberty_compare.txt
+
+views-compare: flow/liberty_compare.tcl $(SRAM_LIBS)
+	mkdir -p $(VIEWS_WORK)/compare $(VIEWS_WORK)/logs
+	for file in $(RTL_TOP).v $(RTL_TOP).lef $(RTL_TOP).$(VIEWS_COMPARE_MODE).sdc $(VIEWS_CORNERS:%=$(RTL_TOP).%.lib) \
+	    $(VIEWS_CORNERS:%=$(RTL_TOP).%.spef); do \
+	  test -s $(VIEWS_DIR)/$$file || { echo "FAIL  $(VIEWS_DIR)/$$file is missing: run make views first"; exit 1; }; \
+	done
+	rm -f $(VIEWS_WORK)/compare/* $(VIEWS_COMPARE)
+	for corner in $(VIEWS_CORNERS); do \
+	  for step in signoff model; do \
+	    COMPARE_STEP=$$step COMPARE_CORNER=$$corner COMPARE_TOP=$(RTL_TOP) COMPARE_NETLIST=$(VIEWS_DIR)/$(RTL_TOP).v \
+	    COMPARE_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
+	    COMPARE_SPEF=$(VIEWS_DIR)/$(RTL_TOP).$$corner.spef COMPARE_SDC=constraints/$(VIEWS_COMPARE_MODE).sdc \
+	    COMPARE_LEF=$(VIEWS_DIR)/$(RTL_TOP).lef COMPARE_LIBERTY=$(VIEWS_DIR)/$(RTL_TOP).$$corner.lib \
+	    COMPARE_VIEW_SDC=$(VIEWS_DIR)/$(RTL_TOP).$(VIEWS_COMPARE_MODE).sdc \
+	    COMPARE_FIGURES=$(VIEWS_WORK)/compare/$$corner.tsv COMPARE_WRAPPER=$(VIEWS_WORK)/compare/wrapper.v \
+	    COMPARE_TABLE=$(VIEWS_COMPARE) \
+	      $(OPENROAD) -exit -no_splash -threads $(TOOL_THREADS) flow/liberty_compare.tcl \
+	      > $(VIEWS_WORK)/logs/compare.$$corner.$$step.log 2>&1 || \
+	      { tail -5 $(VIEWS_WORK)/logs/compare.$$corner.$$step.log; rm -f $(VIEWS_COMPARE); exit 1; }; \
+	  done; \
+	done
+	test $$(grep -c -v -E '^(#|corner )' $(VIEWS_COMPARE)) -eq $$((4 * $(words $(VIEWS_CORNERS)))) || \
+	  { echo "FAIL  $(VIEWS_COMPARE) lacks rows"; rm -f $(VIEWS_COMPARE); exit 1; }
+	cat $(VIEWS_COMPARE)
 
 # Reports and checks on the placed design
 # These read the DEF in OpenROAD, so they do not depend on the router's database format.

@@ -113,6 +113,23 @@ def main():
           f" {', '.join(FULL_LAYERS)} out; {len(tracks)} reserved {TRACK_LAYER} tracks open, {len(kept)} of our"
           f" {TRACK_LAYER} shapes reach into them")
 
+    # Open length of each reserved track
+    clear = 0
+    blocked_total = 0.0
+    for track in tracks:
+        spans = sorted((shape[1], shape[3]) for shape in kept
+                       if shape[0] < track + clearance and shape[2] > track - clearance)
+        blocked = 0.0
+        top = 0.0
+        for y0, y1 in spans:
+            if y1 > top:
+                blocked += y1 - max(y0, top)
+                top = y1
+        clear += blocked == 0
+        blocked_total += blocked
+    print(f"reserved tracks: x = {tracks[0]:.2f} + {period:.2f} k um, {len(tracks)} tracks, {clear} clear from"
+          f" edge to edge, {100 * (1 - blocked_total / (len(tracks) * height)):.1f}% of their length open")
+
 
 if __name__ == "__main__":
     main()
