@@ -239,6 +239,27 @@ views-compare: flow/liberty_compare.tcl $(SRAM_LIBS)
 	  { echo "FAIL  $(VIEWS_COMPARE) lacks rows"; rm -f $(VIEWS_COMPARE); exit 1; }
 	cat $(VIEWS_COMPARE)
 
+# Standard-cell area of each unit in the scan-inserted netlist, with padding
+.PHONY: unit-areas
+unit-areas: $(FLOW_DIR)/3_scan_swap.odb flow/unit_areas.tcl
+	UNIT_AREAS_DB=$(FLOW_DIR)/3_scan_swap.odb UNIT_AREAS_REPORT=$(FLOW_DIR)/reports/unit_areas.rpt \
+	  $(PNR) flow/unit_areas.tcl > $(FLOW_DIR)/logs/unit_areas.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/unit_areas.log; exit 1; }
+	cat $(FLOW_DIR)/reports/unit_areas.rpt
+
+# Cells that placement, the tree and the repairs add, by kind and stage
+.PHONY: cell-origins
+cell-origins: $(FLOW_DIR)/6_final.odb flow/cell_origins.tcl
+	CELL_ORIGINS_REPORT=$(FLOW_DIR)/reports/cell_origins.rpt \
+	  $(PNR) flow/cell_origins.tcl > $(FLOW_DIR)/logs/cell_origins.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/cell_origins.log; exit 1; }
+	cat $(FLOW_DIR)/reports/cell_origins.rpt
+
+# Global route overflow against the plan's limit
+.PHONY: route-overflow
+route-overflow: $(FLOW_DIR)/5_global_route.odb
+	@awk '/^global route overflow:/ { seen = 1; print; if ($$4 + 0 > $$7 + 0) bad = 1 } \
+	  END { if (!seen) print "FAIL  no overflow figure in " FILENAME; exit (!seen || bad) }' \
+	  $(FLOW_DIR)/reports/5_global_route.overflow.rpt
+
 # Reports and checks on the placed design
 # These read the DEF in OpenROAD, so they do not depend on the router's database format.
 LAYOUT_QUERIES := flow/queries.tcl flow/settings.tcl
@@ -261,24 +282,26 @@ $(FLOW_DIR)/reports/outline.rpt: $(FLOW_DIR)/3_scan_swap.odb flow/outline.tcl $(
 placed-checks: $(FLOW_DIR)/3_detail_place.odb flow/placed_checks.tcl
 	$(call run,placed_checks,placed_checks)
 
-check-targets: $(FLOW_DIR)/3_detail_place.odb flow/check_targets.tcl $(LAYOUT_QUERIES)
-	LAYOUT_DEF=$(FLOW_DIR)/3_detail_place.def $(OPENROAD) -exit flow/check_targets.tcl 2>&1 \
+check-targets: $(FLOW_DIR)/3_detail_place.odb $(FLOW_DIR)/reports/3_global_place.density.rpt flow/check_targets.tcl $(LAYOUT_QUERIES)
+	LAYOUT_DEF=$(FLOW_DIR)/3_detail_place.def DENSITY_REPORT=$(FLOW_DIR)/reports/3_global_place.density.rpt \
+	  $(OPENROAD) -exit flow/check_targets.tcl 2>&1 \
 	  | grep -v '^\[INFO ODB' | tee $(FLOW_DIR)/reports/check_targets.rpt
 
 # The check must fail on a layout whose first coefficient macro is flipped (N to FS).
-check-targets-selftest: $(FLOW_DIR)/3_detail_place.odb flow/check_targets.tcl $(LAYOUT_QUERIES)
+check-targets-selftest: $(FLOW_DIR)/3_detail_place.odb $(FLOW_DIR)/reports/3_global_place.density.rpt flow/check_targets.tcl $(LAYOUT_QUERIES)
 	mkdir -p $(FLOW_DIR)/selftest
 	sed -E '0,/( sky130_sram_1kbyte_1rw1r_32x256_8 \+ FIXED \( [0-9]+ [0-9]+ \) )N ;/s//\1FS ;/' \
 	  $(FLOW_DIR)/3_detail_place.def > $(FLOW_DIR)/selftest/flipped.def
 	! cmp -s $(FLOW_DIR)/3_detail_place.def $(FLOW_DIR)/selftest/flipped.def
-	if LAYOUT_DEF=$(FLOW_DIR)/selftest/flipped.def $(OPENROAD) -exit flow/check_targets.tcl \
+	if LAYOUT_DEF=$(FLOW_DIR)/selftest/flipped.def DENSITY_REPORT=$(FLOW_DIR)/reports/3_global_place.density.rpt \
+	  $(OPENROAD) -exit flow/check_targets.tcl \
 	  > $(FLOW_DIR)/selftest/flipped.log 2>&1; then echo "flipped macro passed the check"; exit 1; fi
 	grep -E '^FAIL .*in R0, found MX' $(FLOW_DIR)/selftest/flipped.log
 
 picture: $(PICTURE)
 $(PICTURE): $(FLOW_DIR)/final.def flow/picture.tcl $(LAYOUT_QUERIES)
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE=$@ PICTURE_WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE=$@ PICTURE_WIDTH=480 \
 	  $(OPENROAD) -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail $(FLOW_DIR)/logs/picture.log; exit 1; }
 
 # Continuous integration: synthesis to detailed placement with its checks
@@ -312,6 +335,7 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_PARASITICS=spef \
 	  CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/%CORNER%.spef || status=1; \
+	$(MAKE) --no-print-directory route-overflow || status=1; \
 	$(MAKE) --no-print-directory compliance COMPLIANCE_DEF=$(FLOW_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLISTS="$(SYNTH_NETLIST) $(FLOW_DIR)/final.v" || status=1; \

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,48 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - medium
      - Transmit-on is shifted with the signs and a slot accumulates only while all 32 flags are high. Each pass ends after N accumulated samples, and firmware can abort.
      - ``test=search`` (lag 5 with a pause during pass 0)
+   * - F1
+     - The lane tiles' rows include the strip middles that placement keeps empty, so the 60% ceiling holds over all rows of a tile and not over the rows that placement fills (about 69%, 72% and 67%).
+     - high
+     - None in the floorplan: at the specified outline the padded cells take 63% of the rows left open, and filling the strips overflowed global routing. The density report now gives each region's open figure beside the plan's, and the plan states both.
+     - density report of the first global placement (open column), run "outline closure" (open)
+   * - F2
+     - The halo area behind the outline arithmetic could not be reproduced from full halos, and the die area was rounded.
+     - medium
+     - The plan gives the halo area as clipped to the core, both for the macros at RTL freeze and as now placed, and the die area as the specification's figure.
+     - ``make outline`` on the sign-off layout: 1,895,899 um² of halos, 1,921.33 x 1,477.94 um by the definition
+   * - F3
+     - Lane 0's cells in both west corner blocks exchange wires through the 60 um west column, which has about 150 free vertical tracks.
+     - high
+     - None needed by the measurement.
+     - global route of the sign-off layout: no overflow over x 10 to 71 um
+   * - F4
+     - The strips carry an estimated 650 to 730 wires across the die beside their own pins, and the plan described the read port's address pins as facing the north strip, while they sit on three edges.
+     - low
+     - The plan counts pins by edge from the macro views.
+     - global route of the sign-off layout: 95 tracks over, in the south strip at the channel mouth and at the mouths of the column between lanes 1 and 2 (open, see routing)
+   * - F5
+     - From the pin, the farthest sinks are 2.4 mm away, and a gated register sits seven or eight levels down, which at the stated level delays does not fit 3.5 ns.
+     - high
+     - None found: the insertion limit stays open with its attempts listed in the plan.
+     - ``make clock-report`` on the sign-off parasitics (open)
+   * - F6
+     - The plan gave 10 or 11 met4 pins on reserved tracks per macro and also at least 12.
+     - medium
+     - The floorplan's sweep gives 11 for a history bank and 10 for a coefficient macro, and the plan says so.
+     - floorplan stage's macro report
+   * - F7
+     - The gap between lanes 0 and 1 was misstated.
+     - low
+     - 168.8 um between the macros, from their placed positions.
+     - floorplan stage's macro report
+   * - F8
+     - The 6.9 um grid of the macro top edges matches no routing pitch.
+     - low
+     - It is the global router's cell grid (15 met2 pitches); the plan says so and keeps the measured offset.
+     - run "first routed layout" (overflow at other offsets)
+   * - F9
+     - Pins on met2 put met2 on the clock port's net, which the trunk rule allows only as pin access.
+     - low
+     - The compliance report counts met1 and met2 pieces of trunk nets up to the 1.0 um allowance as pin access.
+     - compliance report on the final layout

@@ -160,9 +160,11 @@ The macro clock pins and both port interfaces of every macro stay on the ungated
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` pin sits in the middle of the south edge, at the mouth of the channel between the south history banks. Before the tree is built, each clock gate is moved to the middle of its registers, since placement leaves gates far from them. The tree builder then makes the trees of both clocks from clock buffers and inverters, with all ten macro clock pins as sinks, leaf clusters of at most 40 sinks within 100 um, and a slew aim of 0.22 ns at the slow corner, which keeps the typical corner under the 150 ps that sign-off allows at register clock pins. The trunk nets, from the root to the last buffer level, carry a non-default rule of double spacing and are held to met3 and met4 in global and detailed routing; the leaf nets are free. After the tree the constraints are read again with ``clock_tree_built`` set, and setup and hold are repaired with a hold margin of 0.15 ns.
+The ``clk`` pin sits in the middle of the south edge, at the mouth of the channel between the south history banks. Before the tree is built, each clock gate is moved to the middle of its registers, since placement leaves gates far from them. The tree builder then makes the trees of both clocks from clock buffers and inverters, with all ten macro clock pins as sinks, leaf clusters of at most 40 sinks within 100 um, and a slew aim of 0.22 ns at the slow corner, which keeps the typical corner under the 150 ps that sign-off allows at register clock pins. The trunk nets, from the root to the last buffer level, carry a non-default rule of double spacing and are held to met3 and met4 in global and detailed routing; the leaf nets are free. After the tree the constraints are read again with ``clock_tree_built`` set, and setup and hold are repaired with a hold margin of 0.05 ns, the specification's hold uncertainty.
 
-The aim is 3.0 ns of insertion at the slow corner with 0.3 ns of spread, against limits of 3.5 ns and 0.6 ns. The routed tree reaches about 3.4 to 3.7 ns at the slow corner with the kit's maximum extraction rules, with 0.3 ns of skew, so the insertion limit is not met there. The tree is as deep as it is because the builder balances every register to the gated ones, and each lane's datapath gate clocks 546 registers that placement spread over most of the die, so a gated register sits a full tree below its gate. Pulling the gates toward the clock pin, and letting the builder copy them, moved the insertion by less than 0.05 ns. A hand-built top of strong inverters reached 32 regions in 1.6 to 2.3 ns, but the gated branches behind it still arrived last, and balancing them cost more than it saved (3.2 to 3.9 ns, 0.7 ns of skew). Each level costs 0.25 to 0.45 ns at the slow corner, however it is built. What remains is a top cut along the floorplan's logic areas rather than at sink medians, balanced round by round, or lane logic held in its tile so that each gate's registers stay together.
+Insertion delay counts from the block's ``clk`` pin to each register and macro clock pin, on the rising edge (falling at a ``CLK_N`` pin), at each corner with its extraction rules and without the OCV derates. The constraints put a driving cell in front of every input port, and the timer counts its delay into the port's net, so the clock report takes the arrival at the nearest load of that net off every sink. Skew is the spread of the same arrivals.
+
+The aim is 3.0 ns of insertion at the slow corner with 0.3 ns of spread, against limits of 3.5 ns and 0.6 ns. The routed tree reaches 3.66 to 3.92 ns at the slow corner with the sign-off parasitics, with 0.26 ns of skew, so the insertion limit is not met there. The builder balances every register to the latest gated branch. The gates whose registers spread over the die (each lane's datapath gate, the loop gate, the basis output gate and the ring's capture gates) are reached at 1.7 to 2.5 ns, and their own trees take 1.1 to 2.0 ns more. Each level costs 0.25 to 0.6 ns at the slow corner. Lanes fenced beside their macros kept those registers together and took up to 0.4 ns off the tree, but overflowed global routing by tens of thousands of tracks, A top cut along the plan's regions, with a buffer per region and a copy of each clock gate in every region that holds its registers, moved the latest sink by 0.1 ns at most at the tree, since the builder again balanced each region's macro pins and gated registers to its latest branch below the region buffer. That, the copies of gates, the hand-built top and the builder's own settings that were tried did not get under 3.5 ns with the skew inside 0.6 ns (run record "Layout on the specified outline").
 
 Bridge and crossings
 --------------------
@@ -191,81 +193,133 @@ Full scan uses eight chains. Chains 0 to 6 hold ``clk`` registers and chain 7 ho
 Floorplan
 ---------
 
-The macros take about two thirds of the die, and their metal blocks met1 to met4, so every signal runs in the channels between them. The history banks sit in two rows on the south and north edges, centred, which leaves a logic block in each corner. The coefficient macros sit in a row across the middle band, and each lane's logic surrounds its macro. Every macro is found in the netlist by its master and its bank or lane index, and placed by the flow's floorplan script.
+The macros take about two thirds of the die, and their metal blocks met1 to met4, so every signal runs in the channels between them. The history banks sit in two rows on the south and north edges, centred, which leaves a logic block in each corner. The coefficient macros sit in a row across the middle band. Every macro is found in the netlist by its master and its bank or lane index, and placed by the flow's floorplan script.
 
-The core is 1,924.64 x 1,474.24 um and the die 1,944.88 x 1,496.00 um, which is 1.3:1 with 10 um or more around the core. The margin carries the routes to the pins and to the history macros' port-1 ties, whose pins face the core edge.
+The outline is the specified one: the die is 1,918.20 x 1,474.24 um (2,827,887 um², against the specification's 2,831,400 um²) and the core 1,897.96 x 1,452.48 um, the largest outline of whole sites and rows inside the specified area at 1.3:1. The margin of about 10 um carries the routes to the pins and to the history macros' port-1 ties, whose pins face the core edge.
 
 .. list-table::
    :header-rows: 1
 
    * - macro
      - orientation
-     - lower left (um, core)
+     - lower left (um, die)
      - ports facing
    * - history banks 0 and 1
      - MX
-     - (259.4, 12.1) and (1,003.4, 12.1)
+     - (246.05, 12.06) and (989.61, 12.06)
      - port 0 north, into the south strip
    * - history banks 2 and 3
      - R0
-     - (259.4, 1,067.8) and (1,003.4, 1,067.8)
+     - (246.05, 1,040.16) and (989.61, 1,040.16)
      - port 0 south, into the north strip
    * - coefficient macros of lanes 0 to 2
      - R0
-     - (70.9, 562.4), (733.3, 562.4), (1,335.9, 562.4)
+     - (70.89, 555.50), (719.49, 555.50), (1,308.30, 555.50)
      - read port up, write port down
 
-The channel between the two banks of each history row is 60 um wide and carries the clock trunk. The coefficient row sits two 6.9 um steps north of the band's middle, because the south strip meets the write ports and the ring's port 0, half as many pins again as the north strip. That leaves strips of 133.8 um below the row and 107.9 um above it. The column east of the last coefficient macro is 120 um wide, since lane 2's wires to the east corner blocks run there. Every macro's top edge lies 0.8 um above a multiple of 6.9 um, which routes cleanly on the sky130 track grid. Within 2.3 um of its planned x, each macro takes the position with the fewest met4 pins on reserved tracks (10 or 11 each, against 14 to 22 at the planned x). No position does better than 12 for either SRAM, since their met4 pins sit at pitches unrelated to the 4.6 um reserved-track period. A pin must leave its macro on met4, so where a macro pin stands on a reserved track, or within met4 spacing of it, the track's obstruction ends 2 um short of the macro edge. That escape window lets the router reach the pin, and the compliance report counts each wire in it that touches the track. Macros keep a 15 um hard halo on every side that faces logic, and the channels between macros carry soft blockages, so that the placer leaves them to buffers.
+The channel between the two banks of each history row is 60 um wide and carries the clock trunk. Every macro's top edge lies 0.8 um above a multiple of 6.9 um, the global router's cell grid (15 met2 pitches), where the macros' pin rows routed cleanly and other offsets overflowed. The north banks therefore stand 6.66 um below the core's top edge, within one grid step. Within 2.3 um of its planned x, each macro takes the position with the fewest met4 pins on reserved tracks, 11 for a history bank and 10 for a coefficient macro. No position does better for either SRAM, since their met4 pins sit at pitches unrelated to the 4.6 um reserved-track period. A pin must leave its macro on met4, so where a macro pin stands on a reserved track, or within met4 spacing of it, the track's obstruction ends 2 um short of the macro edge. That escape window lets the router reach the pin, and the compliance report counts each wire in it that touches the track. Macros keep a 15 um hard halo on every side that faces logic, and the channels between history banks carry soft blockages, so that the placer leaves them to buffers.
+
+Strips and columns
+~~~~~~~~~~~~~~~~~~
+
+Every wire between the west and east halves runs in the two strips above and below the coefficient row, beside the macro pins that face them. The south strip meets the coefficient write ports and port 0 of banks 0 and 1 (3 x 74 and 2 x 72 pins), the north strip the read ports and port 0 of banks 2 and 3 (3 x 34 and 2 x 72 pins), so the row sits three 6.9 um steps north of the band's middle. That leaves 126.9 um below the row and 87.2 um above it. Global routing after the tree measured the choice: at two steps it overflowed by 4,590 tracks, at three by 97, at four by 5,803. Global placement keeps the middle 45% of each strip's rows empty over the span of the history rows, which leaves rows along each macro edge for the logic at its pins.
+
+The column west of lane 0 is 60 um wide. It carries lane 0's port-0 address and select pins, which sit on the macro's west edge, and the wires between the two west corner blocks. The column east of lane 2 is 120 um wide, since lane 2's logic and the loop part of error and step share it and the south-east block. Lane 1 is centred, which leaves 168.8 um between lanes 0 and 1 and 109.0 um between lanes 1 and 2.
 
 Regions
 ~~~~~~~
 
-Each region's density is measured at the first global placement with padding in, and no region may exceed 60%. Every wire between the west and east halves crosses the coefficient row in the two strips, so global placement keeps the middle 45% of each strip's rows empty. The corner blocks lie beside the macro ports and pins and draw logic from the lanes, so global placement also holds each to a density ceiling. The AHB front end is fenced at the top of the north-east block, under its pins. The figures below are from the layout of the first sign-off pass (commit 2fb8e69).
+Each region's density is measured at the first global placement with padding in, and no region may exceed 60%. Global placement runs without the placer's own timing repair. That repair added about 41,000 um² of buffers and sizing (10% of the cell area) before any region was measured, and took the corner blocks to 65% with padding. The repairs after detailed placement and the tree add what timing needs. The AHB front end is fenced at the top of the north-east block, under its pins. The figures below are from the first global placement of the layout in the sign-off record.
 
 .. list-table::
    :header-rows: 1
 
    * - region
-     - contents
      - rows (um²)
      - padded density
-   * - lane tile 1
-     - lane 0 and its tap slice
-     - 153,194
-     - 57.8%
-   * - lane tile 2
-     - lane 1, its tap slice, the loop part of error and step
-     - 196,279
-     - 52.0%
-   * - lane tile 3
-     - lane 2 and its tap slice, output registers
-     - 176,448
-     - 56.7%
+   * - lane tile 1 (band, west of a third of the way from lane 0 to lane 1)
+     - 132,625
+     - 55.9%
+   * - lane tile 2 (band, between tiles 1 and 3)
+     - 165,280
+     - 51.8%
+   * - lane tile 3 (band, east of two thirds of the way from lane 1 to lane 2)
+     - 155,270
+     - 55.2%
    * - south-west block
-     - input registers, capture, ring control, power average and reciprocal
-     - 97,805
-     - 56.3%
+     - 92,233
+     - 56.8%
    * - north-west block
-     - basis forming
-     - 97,721
-     - 57.0%
+     - 93,443
+     - 58.0%
    * - south-east block
-     - delay search
-     - 97,421
-     - 57.2%
+     - 92,040
+     - 58.1%
    * - north-east block
-     - AHB slave, bridge, registers
-     - 97,337
-     - 56.7%
+     - 93,248
+     - 57.1%
 
-After the clock tree and every repair the standard cells (487,600 um², taps aside, in the sign-off run) fill about 52% of the rows outside the macros and their halos, against the 46% at which the outline is to start.
+The scan-inserted netlist's 403,019 um² of cells fill 47.5% of the rows outside the macros and their halos at that point.
+
+The placer puts each unit where its wires are shortest, and the table below gives where the padded area of each unit went at the first global placement, by plan region. A gate belongs to the unit of the nearest register that it feeds (``make unit-areas`` gives each unit's area from the netlist). Lane 2 stays in its tile and the south-east block beside it. Lane 0 takes the two west corner blocks, 350 um from its macro at the median, because lane 1 fills the column between lanes 0 and 1 and spills into the south-west block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - padded area (um²)
+     - where the padded area is
+   * - lane 0
+     - 8,051
+     - 94,187
+     - south-west block 40%, north-west block 36%, tile 1 22%
+   * - lane 1
+     - 8,191
+     - 98,215
+     - tile 2 53%, tile 1 34%, south-west block 13%
+   * - lane 2
+     - 8,421
+     - 100,398
+     - tile 3 57%, south-east block 40%
+   * - loop part of error and step
+     - 2,013
+     - 26,515
+     - south-east block 45%, tile 2 37%, tile 3 11%
+   * - rest of error and step
+     - 1,096
+     - 16,461
+     - tile 3 53%, tile 2 43%
+   * - delay search
+     - 2,436
+     - 46,701
+     - north-east block 71%, tile 3 29%
+   * - basis forming
+     - 3,793
+     - 36,218
+     - north-west block 51%, tile 1 40%
+   * - ring and capture
+     - 683
+     - 12,432
+     - tile 2 44%, north-east block 29%, tile 1 19%
+   * - AHB front end
+     - 920
+     - 14,038
+     - north-east block 100%
+
+Over the rows that placement may fill, leaving out the empty middles of the strips, the three lane tiles stand at 69%, 72% and 67% with padding (the density report's open column). At the specified outline the cells with padding take 54% of all rows outside the macros and their halos, and 63% of the rows left open once the strips keep their middles for wires and the channels for the clock. Fenced units that filled the strips overflowed global routing by 18,000 tracks and more, so the tiles' open rows stay above the ceiling, and the check holds the plan's figure over all rows of each region.
+
+Fenced lanes
+~~~~~~~~~~~~
+
+Fencing each lane into a region beside its macro at the density ceiling was tried first and left out. The band between the history rows holds 450,000 um² of rows outside the coefficient macros and halos, and the three lanes and the loop part need 532,000 um² at 60%, so a fenced lane fills the strips around its macro and wraps round it. The strips then carry the lanes' own wiring on top of every wire between the halves, and each end lane's north and south parts exchanged about 280 nets through a 40 to 55 um column. Global routing after the tree overflowed by 19,000 to 30,000 tracks in four arrangements. The placer also closes a region to every cell outside its group, buffers of its own timing repair included. Fences drawn on the units' own clusters (lanes 0 and 2 with their corner blocks, lane 1 in the middle) came to 2,544 and 3,848 tracks with two seeds, and fencing only the loop part and the basis forming to 2,130 to 3,647. The run record of the outline closure has the figures.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 The RTL is frozen from the first whole sign-off run of the routed design. Later RTL changes need a reason from a report, a review finding or a failing test.
 
-By the plan's definition the outline comes from the scan-inserted netlist: its 35,646 standard cells (taps aside) have 403,019 um² of area, which over 0.46 gives 876,128 um² of core outside the macros and their halos. The seven macros with their 15 um halos take 1,887,570 um², so the core is 2,763,698 um², and a 1.3:1 die with 10 um around the core is 1,918.47 x 1,475.75 um (core 1,898.47 x 1,455.75 um). The layout keeps the slightly larger outline above, 1,944.88 x 1,496.00 um (core 1,924.64 x 1,474.24 um), which is 42.4% by the same definition. The routing strips between the macro rows set it, since every horizontal wire across the middle of the die passes them: the outline by the definition overflowed global routing by 498 tracks after the tree, against 6 to 44 on the kept outline. ``make outline`` prints both outlines.
+By the plan's definition the outline comes from the scan-inserted netlist: its 35,646 standard cells (taps aside) have 403,019 um² of area, which over 0.46 gives 876,128 um² of core outside the macros and their halos. With the macros as they were placed at RTL freeze, their 15 um halos clipped to the core took 1,887,570 um², so the core was 2,763,698 um² and a 1.3:1 die with 10 um around the core 1,918.47 x 1,475.75 um. The specification fixes that die area, 2,831,400 um², as the limit, and the layout uses the largest outline of whole sites and rows inside it. ``make outline`` prints the outline by the definition for the macros as now placed (halos 1,895,899 um², die 1,921.33 x 1,477.94 um) beside the layout's.
 
 Pins
 ~~~~
@@ -296,12 +350,12 @@ Manufacturability rules
      - every fifth met4 track (index 4 mod 5 from the core origin) is a routing obstruction outside the macros, open for 2 um outside a macro edge where a macro pin stands on or beside it
      - compliance report, with the wire in those escape windows counted in a row of its own
 
-The third rule cannot be met in full with these SRAMs. At any x, at least 12 of each macro's met4 pins lie on a reserved track, and the wire that leaves such a pin lies on the track for a micron or two outside the macro edge, where the track ends at the macro anyway. The compliance report counts these as violations.
+The third rule cannot be met in full with these SRAMs. At any x, at least 11 of a history bank's met4 pins and 10 of a coefficient macro's lie on a reserved track, and the wire that leaves such a pin lies on the track for a micron or two outside the macro edge, where the track ends at the macro anyway. The compliance report counts these as violations.
 
 Routing and repair
 ------------------
 
-Global routing keeps back 0.1 of met1, 0.2 of met2, none of met3 and 0.1 of met4. It ends some tracks over that reserve at the corners and pin edges of the coefficient macros, where a gcell straddles the macro edge, and the figure moves between 6 and 90 tracks with small changes of placement. Every such layout routed in detail without a violation, so the stage goes on up to 100 tracks and records the figure, and zero overflow is not met.
+Global routing keeps back 0.1 of met1, 0.2 of met2, none of met3 and 0.1 of met4. Detailed routing is to start from a global route with no overflow, and that is not met: the sign-off layout ends 95 tracks over, single tracks in 84 cells of the south strip at the clock channel's mouth and at both mouths of the column between lanes 1 and 2, most of them on met1 where the use is pin access. The figure moves by two orders of magnitude with the placer's seed, and detailed routing of this layout is clean. The stage stops above 1,000 tracks, and ``make signoff`` fails on any overflow.
 
 Every input and output port gets a buffer of its own before the placement repair. The layout stages time ``scan_en`` and ``test_mode`` as live inputs, since a net that the functional constraints hold constant would get no repair, and the scan enable tree and the reset bypass selects then broke the slew limit. Antenna repair runs on the global routes with a 30% margin, and each detailed route is followed by a legalization that moves the router's diodes and buffers out of the clear sites, and a route of what moved. The conb_1 and and2_0 cells keep a clear site on each side too, since they break the npc.2 rule beside some neighbours.
 

@@ -43,33 +43,35 @@ check [expr {$scan_chains == [llength $chain_domains]}] "$scan_chains scan chain
 check [expr {$reserved_track_period == 5 && $reserved_track_index == 4}] \
   "reserved $reserved_track_layer track index $reserved_track_index mod $reserved_track_period"
 
-# Utilization
-# Regions count every cell with its padding. Utilization counts the netlist's cells alone,
-# without taps, over the rows outside the macros and their halos.
 set padded_set [dict create]
 foreach master [concat [padded_masters] $npc_padded_masters] {
   dict set padded_set $master 1
 }
-set row_area 0.0
-dict for {name figures} [region_density $padded_set] {
-  dict with figures {
-    if {![string match *channel $name]} {
-      set density [expr {100 * $padded / $rows}]
+
+# Utilization and region density
+# Both are measured at the first global placement, before repair and the trees, from the
+# density report of that stage. Regions count every cell with its padding. Utilization
+# counts the netlist's cells alone, without taps, over the rows outside the macros and
+# their halos.
+set density_report $::env(DENSITY_REPORT)
+set handle [open $density_report]
+set regions 0
+set utilization ""
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^utilization ([0-9.]+)%} $line -> utilization]} {
+    continue
+  }
+  if {[regexp {^(.+?)\s+[0-9.]+\s+[0-9.]+\s+[0-9.]+\s+[0-9.]+\s+([0-9.]+)\s+[0-9.]+$} $line -> name density]} {
+    set name [string trim $name]
+    if {![string match *channel $name] && $name ne "all regions"} {
       check [expr {$density <= $region_limit}] [format "%s at %.1f%% with padding" $name $density]
+      incr regions
     }
-    set row_area [expr {$row_area + $rows}]
   }
 }
-set cell_area 0.0
-set scale [expr {1.0 / [[block] getDbUnitsPerMicron] ** 2}]
-foreach inst [[block] getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
-    set cell_area [expr {$cell_area + $scale * [$master getWidth] * [$master getHeight]}]
-  }
-}
-set utilization [expr {100 * $cell_area / $row_area}]
-check [expr {$utilization <= $utilization_limit}] [format "utilization %.1f%% of the rows" $utilization]
+close $handle
+check [expr {$regions > 0}] "$regions regions read from $density_report"
+check [expr {$utilization ne "" && $utilization <= $utilization_limit}] "utilization $utilization% of the rows"
 
 # Macros
 set history [find_macros $history_master $history_pattern $history_keys]
@@ -95,9 +97,12 @@ foreach inst $history orient {MX MX R0 R0} {
   check [expr {[$inst getOrient] eq $orient}] "[$inst getName] in $orient, found [$inst getOrient]"
 }
 lassign [lmap inst $history {$inst getBBox}] bank0 bank1 bank2 bank3
-check [expr {[$bank0 yMin] - [$core yMin] < $row_height && [$bank1 yMin] - [$core yMin] < $row_height}] \
+# A bank's top edge keeps to the SRAM routing grid, so it may stand up to one grid step
+# inside the core edge.
+set flush [dbu $macro_top_grid]
+check [expr {[$bank0 yMin] - [$core yMin] < $flush && [$bank1 yMin] - [$core yMin] < $flush}] \
   "banks 0 and 1 flush with the south core edge"
-check [expr {[$core yMax] - [$bank2 yMax] < $row_height && [$core yMax] - [$bank3 yMax] < $row_height}] \
+check [expr {[$core yMax] - [$bank2 yMax] < $flush && [$core yMax] - [$bank3 yMax] < $flush}] \
   "banks 2 and 3 flush with the north core edge"
 check [expr {[$bank0 xMax] < [$bank1 xMin] && [$bank2 xMax] < [$bank3 xMin]}] "banks 0 and 2 west of banks 1 and 3"
 set west 0

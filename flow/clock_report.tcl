@@ -77,11 +77,80 @@ proc port_fanout {port} {
   return [llength [[$bterm getNet] getITerms]]
 }
 
+# Arrival at the clock pin
+# The constraints put a driving cell in front of every input port, and the timer counts its
+# delay into the port's net. Insertion counts from the block's pin, so the arrival at the
+# nearest load of the port's net is taken off every sink.
+proc pin_arrival {port edge} {
+  set bterm [[block] findBTerm $port]
+  set nearest ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set arrival [get_property $pin arrival_max_$edge]
+    if {$arrival ne "" && ($nearest eq "" || $arrival < $nearest)} {
+      set nearest $arrival
+    }
+  }
+  if {$nearest eq ""} {
+    error "no arrival on the net of port $port"
+  }
+  return $nearest
+}
+
+# Clock path of one sink, level by level from the pin
+# Each level is a driving cell with its delay and output slew, then the net to the next
+# cell with its span (half the perimeter around its pins) and delay.
+proc wire_span {net} {
+  set box [$net getTermBBox]
+  return [expr {double([$box dx] + [$box dy]) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc clock_path {pin edge origin} {
+  set lines {}
+  while {1} {
+    set net [get_nets -of_objects $pin]
+    set driver ""
+    foreach candidate [get_pins -of_objects $net -filter "direction==output"] {
+      set driver $candidate
+    }
+    set arrival [expr {[get_property $pin arrival_max_$edge] - $origin}]
+    if {$driver eq ""} {
+      lappend lines [format "  %-58s %7.3f  net from the port, span %7.1f um" [get_full_name $pin] $arrival \
+        [wire_span [[block] findNet [get_full_name $net]]]]
+      break
+    }
+    set driver_arrival [expr {[get_property $driver arrival_max_rise] - $origin}]
+    set driver_fall [expr {[get_property $driver arrival_max_fall] - $origin}]
+    set out_edge [expr {abs($driver_arrival - $arrival) < abs($driver_fall - $arrival) ? "rise" : "fall"}]
+    set driver_arrival [expr {$out_edge eq "rise" ? $driver_arrival : $driver_fall}]
+    lappend lines [format "  %-58s %7.3f  net span %7.1f um %6.3f ns" [get_full_name $pin] $arrival \
+      [wire_span [[block] findNet [get_full_name $net]]] [expr {$arrival - $driver_arrival}]]
+    set cell [get_cells -of_objects $driver]
+    set input ""
+    foreach candidate [get_pins -of_objects $cell -filter "direction==input"] {
+      if {[get_property $candidate is_clock] || [llength [get_property $candidate clocks]] > 0} {
+        set input $candidate
+      }
+    }
+    if {$input eq ""} {
+      break
+    }
+    set in_edge [expr {[string match *inv* [get_property $cell ref_name]] ? ($out_edge eq "rise" ? "fall" : "rise") : $out_edge}]
+    set input_arrival [expr {[get_property $input arrival_max_$in_edge] - $origin}]
+    lappend lines [format "  %-58s %7.3f  cell %-26s %6.3f ns, slew %5.3f" [get_full_name $driver] $driver_arrival \
+      [get_property $cell ref_name] [expr {$driver_arrival - $input_arrival}] [get_property $driver slew_max_$out_edge]]
+    set pin $input
+    set edge $in_edge
+  }
+  return [lreverse $lines]
+}
+
 # Figures per clock
 set failures 0
 set rows {}
 foreach clock [lsort [dict keys $sinks]] {
   set pins [dict get $sinks $clock]
+  set origin [dict create rise [pin_arrival $clock rise] fall [pin_arrival $clock fall]]
   set latest {-1e9 ""}
   set earliest {1e9 ""}
   set slowest {-1e9 ""}
@@ -93,6 +162,7 @@ foreach clock [lsort [dict keys $sinks]] {
     if {$arrival eq "" || $slew eq ""} {
       error "no arrival at [get_full_name $pin]"
     }
+    set arrival [expr {$arrival - [dict get $origin $edge]}]
     set name [get_full_name $pin]
     if {$arrival > [lindex $latest 0]} {
       set latest [list $arrival $name]
@@ -126,6 +196,11 @@ foreach clock [lsort [dict keys $sinks]] {
   puts "      earliest [lindex $earliest 1]"
   puts "      slowest [lindex $slowest 1]"
   puts "      loads on the net of port $clock: [port_fanout $clock]"
+  puts [format "      driving cell at port %s: %.3f ns (rise), taken off every arrival" $clock [dict get $origin rise]]
+  set latest_pin [get_pins [lindex $latest 1]]
+  set latest_edge [edge_of $latest_pin]
+  puts "      path to the latest sink (arrival from the pin in ns):"
+  puts [join [clock_path $latest_pin $latest_edge [dict get $origin $latest_edge]] "\n"]
   lappend rows $row
 }
 if {[dict size $sinks] == 0} {

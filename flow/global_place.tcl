@@ -45,9 +45,13 @@ foreach {name box} $regions {
   }
 }
 
+# Placement without the placer's own timing repair
+# Its buffers and sizing added about 41,000 um2 (10% of the cell area) before any region
+# was measured, and took the corner blocks to 65% with padding. The repairs after
+# detailed placement and the tree buffer what timing needs.
 set_padding
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -density $place_density -random_seed $place_seed
 connect_supplies
 
 foreach ceiling $ceilings {

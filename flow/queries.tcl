@@ -281,13 +281,31 @@ proc region_density {padded_masters} {
   set scale [expr {1.0 / [[block] getDbUnitsPerMicron] ** 2}]
   set result [dict create]
   dict for {name box} $regions {
-    dict set result $name [dict create cells 0.0 padded 0.0 rows 0.0]
+    dict set result $name [dict create cells 0.0 padded 0.0 rows 0.0 open 0.0]
   }
+  set blockages [lmap blockage [[block] getBlockages] {
+    set box [$blockage getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
   foreach row [[block] getRows] {
     set box [$row getBBox]
     dict for {name region} $regions {
+      lassign $region a0 b0 a1 b1
+      set c0 [expr {max($a0, [$box xMin])}]
+      set d0 [expr {max($b0, [$box yMin])}]
+      set c1 [expr {min($a1, [$box xMax])}]
+      set d1 [expr {min($b1, [$box yMax])}]
+      if {$c1 <= $c0 || $d1 <= $d0} {
+        continue
+      }
+      set area [expr {$scale * ($c1 - $c0) * ($d1 - $d0)}]
+      set free $area
+      foreach blockage $blockages {
+        set free [expr {$free - $scale * [overlap $blockage $c0 $d0 $c1 $d1]}]
+      }
       dict with result $name {
-        set rows [expr {$rows + $scale * [overlap $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}]
+        set rows [expr {$rows + $area}]
+        set open [expr {$open + $free}]
       }
     }
   }
@@ -362,4 +380,52 @@ proc unit_cells {patterns} {
     }
   }
   return $members
+}
+
+# Units of the flat netlist
+# Registers keep their RTL names, gates don't. Each register belongs to the first unit in
+# the settings' unit_patterns whose pattern matches its name, and each gate to the unit of
+# the nearest register that it feeds: all units grow backwards through the drivers of
+# their cells' inputs one level at a time, and a gate goes to the first unit that reaches
+# it, in the settings' order. Returns a dict of instance to unit, without macros, taps and
+# cells that no unit reaches.
+proc unit_labels {} {
+  set label [dict create]
+  set front {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    foreach {unit pattern} $::unit_patterns {
+      if {[regexp $pattern $name]} {
+        dict set label $inst $unit
+        lappend front $inst
+        break
+      }
+    }
+  }
+  while {[llength $front] > 0} {
+    set next {}
+    foreach inst $front {
+      set unit [dict get $label $inst]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          set source [$driver getInst]
+          if {[$driver isOutputSignal] && ![dict exists $label $source] && ![[$source getMaster] isBlock]
+              && [[$source getMaster] getType] eq "CORE"} {
+            dict set label $source $unit
+            lappend next $source
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $label
 }

@@ -1,10 +1,10 @@
 # Layout settings by stage
 
 # Floorplan
-# The core is 1,924.64 x 1,474.24 um and the die 1,944.88 x 1,496.00 um, which is 1.300:1.
-# The row count also puts the north macros within a row of the core's top edge.
-set core_sites 4184
-set core_rows 542
+# The core is 1,897.96 x 1,452.48 um and the die 1,918.20 x 1,474.24 um (2,827,887 um2), the
+# largest outline of whole sites and rows inside the specified 2,831,400 um2 at 1.3:1.
+set core_sites 4126
+set core_rows 534
 set margin_sites 22
 set margin_rows 4
 set history_master sky130_sram_2kbyte_1rw1r_32x512_8
@@ -23,7 +23,7 @@ set coefficient_inset_east 120.0
 # The strip below the coefficient row meets the macros' write ports and the ring's port 0,
 # half as many pins again as the strip above, so the row sits whole grid steps north of
 # the band's middle.
-set coefficient_row_steps 2
+set coefficient_row_steps 3
 # SRAM top edges 0.8 um above a multiple of 6.9 um route cleanly; other offsets overflowed.
 set macro_top_grid 6.9
 set macro_top_offset 0.8
@@ -67,11 +67,31 @@ set unit_fences {
   "north-east block" top {^u_ahb_slave\. ^u_register_bridge\. ^u_control_registers\.}
 }
 set fence_fill 0.5
+# Highest padded density of a plan region at the first global placement, in percent
+set region_density_ceiling 60
 set padding_sites 1
 set padding_min_signal_pins 5
 # These break the kit's npc.2 rule beside some neighbours (and2_0 gave all 11 markers of the
 # first sign-off run), so they keep a site clear on each side too.
 set npc_padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
+# Units
+# Register name patterns of each unit, in the order in which units claim shared gates. The
+# loop part of error and step takes the lane sums, the error, the cleaned output and the
+# step-error product: the cycles 5 to 10 of the adaptation loop.
+set unit_patterns {
+  lane0 {^gen_lane\[0\]\.}
+  lane1 {^gen_lane\[1\]\.}
+  lane2 {^gen_lane\[2\]\.}
+  loop {^u_error_step\.(lane_sum|filter|error|clean|se_)}
+  step {^u_error_step\.}
+  search {^u_delay_search\.}
+  basis {^u_basis_generator\.}
+  ring {^u_history_ring\.}
+  capture {^u_reference_capture\.}
+  ahb {^(u_ahb_slave|u_register_bridge|u_control_registers)\.}
+  reset {^u_reset_sync\.}
+}
 
 # Scan
 set scan_chains 8
@@ -97,7 +117,7 @@ set clock_max_skew 0.3
 # corner, and 0.3 ns here left 112 pins at up to 160 ps there, 0.25 ns 17 pins at 152 ps.
 set clock_max_slew 0.22
 set clock_trunk_rule clock_trunk
-set hold_margin 0.15
+set hold_margin 0.05
 
 # Routing
 set signal_layers met1-met4
@@ -107,11 +127,10 @@ set pin_layers {met2 met3}
 # the plan's 0.1. Met1 keeps 0.1 for pin access, since half the strips' rows hold no cells
 # (halos and the kept-empty middle), and met3 keeps none, because no cell pin lies on it.
 set route_adjustments {met1 0.1 met2 0.2 met3 0.0 met4 0.1}
-# Global routing ends some tracks over the reserve at the corners and pin edges of the
-# coefficient macros, where gcells straddle the macro edge, and the figure moves between 6
-# and 90 tracks with small changes of placement. Every such layout routed in detail with
-# no violation, so the stage goes on below this limit and records the figure.
-set route_overflow_limit 100
+# Detailed routing is to start from a global route with no overflow. A route above the
+# stop figure is abandoned, and any overflow at all fails the sign-off target.
+set route_overflow_limit 0
+set route_overflow_stop 1000
 set antenna_diode sky130_fd_sc_hd__diode_2
 # Repair on the routed design, with extracted parasitics at the slow and fast corners
 set eco_hold_margin 0.05

@@ -152,9 +152,9 @@ proc report_clock_tree {stage} {
 }
 
 # Global route overflow
-# The figure is the total of the final congestion table that global_route prints. The
-# stage stops where it passes the limit in the settings, and the figure goes to a report of
-# its own, since the plan asks for none.
+# The figure is the total of the final congestion table that global_route prints. It goes
+# to a report of its own with the plan's limit, which the sign-off target holds it to, and
+# the stage stops only far above that.
 proc check_overflow {messages} {
   set table_total {GRT-0096[^\n]*\n(?:[^\n]*\n)*?Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s*/\s*[0-9]+\s*/\s*([0-9]+)}
   if {![regexp $table_total $messages -> overflow]} {
@@ -164,7 +164,7 @@ proc check_overflow {messages} {
   puts $report "global route overflow: $overflow tracks (limit $::route_overflow_limit)"
   close $report
   puts "global route overflow: $overflow tracks"
-  if {$overflow > $::route_overflow_limit} {
+  if {$overflow > $::route_overflow_stop} {
     error "global route overflows by $overflow tracks"
   }
 }

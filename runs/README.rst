@@ -103,4 +103,23 @@ come from the router's own check, and from the sign-off DRC where that ran.
      - 0
      - 487,600, 47,037 cells
 
+   * - `Fenced lanes and placement on the specified outline <outline_closure.rst>`_
+     - synthesis, 35,646 cells
+     - global route, with overflow (exploratory runs)
+     - not read
+     - not read
+     - not read
+     - 2,130 to 30,051 with fences, 95 to 11,183 without
+     - not routed
+     - regions 51.8% to 58.1% at the first placement
+   * - `Sign-off on the specified outline, commit COMMIT_B <outline_closure.rst>`_
+     - synthesis, 35,646 cells
+     - GDS, whole sign-off run: SIGNOFF PASS with the die goal; clock report, compliance and overflow fail
+     - 0.389
+     - 0.000
+     - 0.073
+     - 95 (reserve 0.1, 0.2, 0.0, 0.1)
+     - 0
+     - 490,600, 46,555 cells
+
 The synthesized and placed cell counts, and the choice of three lanes, are in `Size and lane count <size.rst>`_.

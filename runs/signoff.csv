@@ -1,16 +1,16 @@
 name,figure,value
 canceller,bench_cycles,97903
 canceller,bench_cycles_per_sample,8
-canceller,cell_area_um2,487646
-canceller,core_area_um2,2.83738e+06
-canceller,die_area_um2,2.90954e+06
+canceller,cell_area_um2,490603
+canceller,core_area_um2,2.75675e+06
+canceller,die_area_um2,2.82789e+06
 canceller,excepted_endpoints,3808
 canceller,exceptions,12
-canceller,hold_slack_ns,0.131845
+canceller,hold_slack_ns,0.072872
 canceller,max_delays_ns,76.218
 canceller,period_ns,12.218
-canceller,power_mw,135.353
-canceller,setup_slack_ns,0.420485
+canceller,power_mw,137.218
+canceller,setup_slack_ns,0.388628
 canceller,synth_cells,35646
 canceller,timed_endpoints,29259
-canceller,wire_length_um,2.70579e+06
+canceller,wire_length_um,2.72562e+06

@@ -71,3 +71,10 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 8.0
+
+# Outline fixed at RTL freeze: the 1.3:1 die that the scan-inserted netlist's 403,019 um2 of
+# standard cells give at 46% of the core outside the macros and their halos, with 10 um around
+# the core (1,918.47 x 1,475.75 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 2831400
