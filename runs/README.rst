@@ -112,7 +112,7 @@ come from the router's own check, and from the sign-off DRC where that ran.
      - 2,130 to 30,051 with fences, 95 to 11,183 without
      - not routed
      - regions 51.8% to 58.1% at the first placement
-   * - `Sign-off on the specified outline, commit COMMIT_B <outline_closure.rst>`_
+   * - `Sign-off on the specified outline, commit db7248a <outline_closure.rst>`_
      - synthesis, 35,646 cells
      - GDS, whole sign-off run: SIGNOFF PASS with the die goal; clock report, compliance and overflow fail
      - 0.389
