@@ -251,5 +251,5 @@ What was not run
 ----------------
 
 The exploratory runs above stopped at global routing, except r1. None of them had a sign-off run.
-The clock figures at the tree use placement parasitics and include the port's driving cell. A
-top cut along the plan's regions was reasoned out, not built.
+The clock figures at the tree in the first tables use placement parasitics and include the
+port's driving cell. The region top stopped at the tree stage and was not routed.

@@ -1,0 +1,416 @@
+Canceller integration notes
+===========================
+
+The canceller is delivered as a hard block of 1,918.20 x 1,474.24 um (the level ``canceller``), flat sky130 HD logic around seven SRAM macros, routed on met1 to met4 with its power grid on met4 and met5. It runs on the core clock ``clk`` at 81.84 MHz and the AHB fabric clock ``hclk`` at 50 MHz, and has a scan shift mode at 20 MHz. These notes tell the chip team what the block needs at its edge and what its views hold. What the ports and registers do is in the Canceller interface document.
+
+Every figure below names the run that made it. Unless a row says otherwise, the layout is the one on the specified outline, signed off at commit db7248a (``make signoff SIGNOFF_ARGS=--record``, described in the run record "Layout on the specified outline"), and the views are those that ``make views`` and ``make views-compare`` wrote from that sign-off run. A new floorplan changes the positions, latencies and drop figures, and they are to be taken again from the release run.
+
+Views
+-----
+
+``make views`` writes the views into ``build/views`` (``VIEWS_DIR``) from the final database, and takes the parasitics from the sign-off command's last run. It stops unless that run was made on the same final layout, and fails on any error of the steps below. The rebuild from a checkout is::
+
+    make signoff        # layout to GDS, the sign-off command and the project's own checks
+    make views          # the views below, into build/views
+    make views-compare  # build/views/liberty_compare.txt
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - how it is made
+   * - layout
+     - ``canceller.gds``
+     - the flow's merged GDS: the final database streamed with the standard cell and SRAM layouts, with the pin shapes copied to the drawing datatype
+   * - abstract
+     - ``canceller.lef``
+     - the router's abstract of the final database, written after the flow's routing blockages on the reserved met4 tracks are taken out. The obstructions are then compacted: li1 to met3 are one rectangle each over the block, met4 is closed between the reserved tracks and keeps the block's shapes that reach into a track's clearance, and met5 keeps the grid as drawn. Pins, antenna data and the supply pins are as written.
+   * - timing
+     - ``canceller.ss_100C_1v60.lib``, ``.tt_025C_1v80.lib``, ``.ff_n40C_1v95.lib``
+     - one session for each corner, with only that corner's libraries loaded: the final database, the corner's sign-off SPEF and the functional constraints without their ``set_driving_cell`` lines, written as one Liberty cell
+   * - netlist
+     - ``canceller.v``, ``canceller.pg.v``
+     - written from the final database, without and with the supply pins (``VPWR``, ``VGND`` and the supply pins of the cells)
+   * - parasitics
+     - ``canceller.CORNER.spef``
+     - the sign-off command's extraction of each corner, copied
+   * - constraints
+     - ``canceller.func.sdc``, ``canceller.shift.sdc``
+     - each mode's constraints read on the netlist view with the slow corner's sign-off SPEF, in the same timer as sign-off, and written out resolved. They source nothing, and a second session reads each on the netlist view alone without a warning.
+   * - pin list
+     - ``canceller.pins.txt``
+     - from the final database, by bus and edge
+   * - model check
+     - ``liberty_compare.txt``
+     - ``make views-compare``, below
+
+The constraints are written in the units of the sky130 HD library, ns and pF. Their port budgets count from a named register clock pin, the one whose arrival is closest to the mean of its clock's registers at the slow corner, so they need the netlist view. Sign-off chose the same two pins at the slow corner, and other registers near the mean at the typical and fast corners.
+
+Pins
+----
+
+Signal pins are 0.28 x 1.0 um on met2 (north and south edges, at a 1.84 um pitch within a group) or 1.0 x 0.6 um on met3 (west and east edges, at 2.72 um). Positions are pin centres in um from the block's lower left corner, x along the north and south edges and y along the west and east edges. The table is ``canceller.pins.txt`` that ``make views`` wrote from the layout of commit db7248a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - direction
+     - layer
+     - position (um)
+   * - west
+     - ``rst_n``
+     - in
+     - met3
+     - 148.58
+   * - west
+     - ``gnss_valid``, ``gnss_i[9:0]``, ``gnss_q[9:0]``
+     - in
+     - met3
+     - 151.30 to 205.70
+   * - west
+     - ``ref_valid``, ``ref_txon``, ``ref_channel[4:0]``, ``ref_i[11:0]``, ``ref_q[11:0]``
+     - in
+     - met3
+     - 208.42 to 290.02
+   * - north
+     - ``hclk``, ``hresetn``
+     - in
+     - met2
+     - 1,708.21 and 1,710.05
+   * - north
+     - ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hready``, ``ahb_haddr[12:0]``, ``ahb_hwdata[31:0]``
+     - in
+     - met2
+     - 1,711.89 to 1,807.57
+   * - north
+     - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_irq``
+     - out
+     - met2
+     - 1,809.41 to 1,871.97
+   * - east
+     - ``clean_valid``, ``clean_i[11:0]``, ``clean_q[11:0]``
+     - out
+     - met3
+     - 721.14 to 786.42
+   * - south
+     - ``clk``
+     - in
+     - met2
+     - 959.33
+   * - south
+     - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - met2
+     - 120.29 to 135.01
+   * - south
+     - ``test_mode``, ``scan_in[7:4]``, ``scan_out[7:4]``
+     - in, out
+     - met2
+     - 1,782.73 to 1,797.45
+   * - west and east
+     - ``VPWR`` (54 shapes each side), ``VGND`` (53)
+     - supply
+     - met5
+     - ``VPWR`` 15.88 to 1,457.48, ``VGND`` 29.48 to 1,443.88, each at a 27.2 um pitch
+
+Clocks
+------
+
+``clk`` (12.218 ns) and ``hclk`` (20 ns) are asynchronous. The block passes everything between them through synchronizers. The chip should declare the two clocks asynchronous and time nothing between them. In shift mode the tester drives both pins at 50 ns.
+
+Sign-off drove every input, the clock pins included, from a ``sky130_fd_sc_hd__buf_4``. That gave the rise slews at the clock pins in the table below, and the block's clock slew (139 ps at the registers at the typical corner, against sign-off's limit of 150 ps) was measured with them. We therefore ask for edges no slower than these at the pins. The timing views hold the latency as a table over the pin slew up to 0.75 ns, the block's slew limit, so a different slew is still timed correctly at the chip. At the slow corner the latest ``clk`` sink moves from 3.878 ns with an ideal edge to 3.979 ns with a 0.224 ns edge.
+
+For the chip's tree balancing, the latency of each clock is given from the clock pin to the earliest and the latest sink (register or macro clock pin), without OCV derate. The views carry these as their minimum and maximum clock tree delays. The clock report counts from the pin as well. It takes the delay of the driving cell that the constraints put in front of the port (0.065 ns for ``clk`` at the slow corner) off every arrival, and agrees with the views within 2 ps. The port budgets of the constraints count from the mean arrival at the block's registers, which sign-off takes midway between its early and late (derated) arrival. Shift mode has the same tree and the same figures as functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - rise slew at the pin (ns)
+     - earliest and latest sink from the pin, timing views (ns)
+     - same, clock report (ns)
+     - mean register arrival, sign-off (ns)
+   * - ss
+     - ``clk``
+     - 0.094
+     - 3.658 to 3.919
+     - 3.658 to 3.919
+     - 3.830
+   * - ss
+     - ``hclk``
+     - 0.112
+     - 0.621 to 0.629
+     - 0.620 to 0.628
+     - 0.705
+   * - tt
+     - ``clk``
+     - 0.055
+     - 2.042 to 2.209
+     - 2.042 to 2.209
+     - 2.158
+   * - tt
+     - ``hclk``
+     - 0.065
+     - 0.358 to 0.367
+     - 0.357 to 0.366
+     - 0.408
+   * - ff
+     - ``clk``
+     - 0.039
+     - 1.360 to 1.479
+     - 1.359 to 1.479
+     - 1.445
+   * - ff
+     - ``hclk``
+     - 0.047
+     - 0.246 to 0.254
+     - 0.245 to 0.254
+     - 0.282
+
+The slews come from the sign-off timing of ``make views-compare``, the sink range from the pin from the timing views read at those slews, the clock report range from ``make clock-report`` with the sign-off parasitics, and the mean from the sign-off run, all on the layout of commit db7248a. The slow corner's ``clk`` insertion is over the specification's 3.5 ns, which is one of the open items below.
+
+Resets
+------
+
+Both resets are active low, and each must be held low for at least 160 ns (8 ``hclk`` cycles, 13 ``clk`` cycles). The Canceller interface document gives what each reset clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - asserted
+     - released
+     - timing at the pin
+   * - ``rst_n``
+     - at once, without a clock
+     - through the core's two-stage synchronizer on ``clk``
+     - no clock relation. The constraints bound its wire to the synchronizers at one ``clk`` period and check no hold or removal.
+   * - ``hresetn``
+     - at once, without a clock
+     - by the fabric on an ``hclk`` edge
+     - timed against ``hclk`` with the AHB input delay (10 ns), as recovery and removal at the AHB registers, so a transfer in the first cycle after the release is taken. It reaches the core only through a synchronizer on ``clk``, whose wire is bounded at 14 ns from the ``hclk`` edge.
+
+In shift mode ``test_mode`` is 1, which bypasses the reset synchronizers, and the tester holds both resets inactive while it shifts.
+
+Modes and constraints
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``hclk``
+     - ``test_mode``, ``scan_en``
+     - constraints
+   * - functional
+     - 12.218 ns
+     - 20 ns
+     - 0, 0
+     - ``canceller.func.sdc``
+   * - scan shift
+     - 50 ns
+     - 50 ns
+     - 1, 1
+     - ``canceller.shift.sdc``
+
+Both modes keep the same port budgets. Input and output delays count from the mean register arrival of the port's clock, as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max (ns)
+     - output delay, max (ns)
+   * - ``gnss_*``
+     - ``clk``
+     - 5.5
+     -
+   * - ``ref_*``
+     - ``clk``
+     - 6.1
+     -
+   * - ``clean_*``
+     - ``clk``
+     -
+     - 4.9
+   * - ``ahb_*`` and ``hresetn``
+     - ``hclk``
+     - 10.0
+     - 9.0
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 40% of the period
+     - 40% of the period
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``
+     - 40% of the period
+     - 40% of the period
+
+Minimum delays are 0. The boundary is a ``sky130_fd_sc_hd__buf_4`` driving each input and 10 fF on each output, with 0.37 ns of setup and 0.05 ns of hold uncertainty and an OCV derate of 5% (10% on the SRAMs).
+
+Power
+-----
+
+The grid is fed at the ends of its met5 straps on the west and east edges, the supply pins in the table of pins. Each strap end is 1.6 x 3.2 um, and the chip's ring should join all of them, because the drop figures below take each one as an ideal source. The block draws 137.2 mW at the typical corner on the workload run in functional mode, which is 76 mA on each rail at 1.8 V. The largest current in any one segment of the grid is 3.7 mA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - static drop
+     - worst point
+   * - ``VPWR``
+     - 0.25% (4.53 mV)
+     - the coefficient macro of lane 1, at (959.38, 754.25)
+   * - ``VGND``
+     - 0.25% (4.57 mV)
+     - the same point
+
+The figures are from the power and drop checks of the sign-off run of commit db7248a. The specification allows 3% per rail, and the chip's drop up to the strap ends adds to the block's. The SRAMs' power is known only from their typical Liberty view, so each of the seven is counted at the specification's 9 mW on top of the 2.3 to 3.2 mW that this view gives for the workload. That puts 81.7 mW of the 137.2 mW in the macros, and makes the power, the current and the drop estimates.
+
+Reserved met4 tracks
+--------------------
+
+Every fifth met4 track from the core origin is left to the chip's routing over the block. In block coordinates these are the vertical tracks at x = 0.46 + 4.6 k um (k = 0 to 416), each 0.3 um wide on the 0.92 um met4 pitch. The abstract leaves them open along their whole length except where a met4 shape of the block comes within 0.45 um of the track (half its width and the met4 spacing). Each SRAM fills its own area with met4, so the tracks are closed over the seven macros and run open over the logic, the routing strips between the macro rows and the channels. 39 tracks are open from the south edge to the north edge, all of them west of the western coefficient macro (x 0.46 to 69.46 um) or east of the eastern one (x 1,794.46 to 1,914.06 um), and 39.9% of the tracks' total length is open (``make views`` on the layout of commit db7248a). The met4 power straps lie between reserved tracks. Next to the macros, 135 wire shapes of SRAM pin escapes lie on reserved tracks for up to 2 um outside a macro edge, where those tracks end at the macro anyway (compliance report, same layout).
+
+Timing views
+------------
+
+Each timing view is one Liberty cell with setup and hold arcs at the inputs, clock-to-output arcs at the outputs, the clock tree delays, pin loads and limits, all from the signed-off parasitics of its corner. ``make views-compare`` times the netlist view with each corner's SPEF view and the functional constraints, as sign-off does, takes the worst port of four arcs, and looks the same arcs up in the view at the slews and the load that sign-off saw at those pins. Setup is counted before the clock's edge at the clock pin without the uncertainty, and an output arc runs from that edge to the output pin. The derated column sets the block's 5% OCV derate on the view's delay arcs. The table is ``liberty_compare.txt`` of ``make views-compare`` on the layout of commit db7248a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - arc
+     - worst port
+     - sign-off (ns)
+     - view (ns)
+     - view, derated (ns)
+     - sign-off slack (ns)
+   * - ss
+     - GNSS input setup
+     - ``gnss_i[0]``
+     - -1.042
+     - -1.042
+     - -1.042
+     - 3.403
+   * - ss
+     - cleaned output
+     - ``clean_i[7]``
+     - 5.799
+     - 5.529
+     - 5.805
+     - 5.101
+   * - ss
+     - AHB input setup
+     - ``ahb_haddr[1]``
+     - 2.416
+     - 2.415
+     - 2.415
+     - 6.535
+   * - ss
+     - AHB output
+     - ``ahb_hresp``
+     - 2.595
+     - 2.477
+     - 2.600
+     - 8.691
+   * - tt
+     - GNSS input setup
+     - ``gnss_i[0]``
+     - -0.671
+     - -0.671
+     - -0.671
+     - 4.772
+   * - tt
+     - cleaned output
+     - ``clean_i[7]``
+     - 3.166
+     - 3.017
+     - 3.168
+     - 6.008
+   * - tt
+     - AHB input setup
+     - ``ahb_haddr[1]``
+     - 1.154
+     - 1.154
+     - 1.154
+     - 8.083
+   * - tt
+     - AHB output
+     - ``ahb_hresp``
+     - 1.373
+     - 1.310
+     - 1.375
+     - 9.636
+   * - ff
+     - GNSS input setup
+     - ``gnss_i[0]``
+     - -0.501
+     - -0.501
+     - -0.501
+     - 5.346
+   * - ff
+     - cleaned output
+     - ``clean_i[7]``
+     - 2.077
+     - 1.978
+     - 2.077
+     - 6.361
+   * - ff
+     - AHB input setup
+     - ``ahb_haddr[1]``
+     - 0.666
+     - 0.665
+     - 0.665
+     - 8.694
+   * - ff
+     - AHB output
+     - ``ahb_hresp``
+     - 0.884
+     - 0.843
+     - 0.886
+     - 10.007
+
+The setup arcs agree with sign-off within 1 ps. The clock-to-output arcs are about 5% short, because the timing-model writer keeps the OCV derate in the setup arcs but not in the delay arcs. With the derate set on the view, they agree within 6 ps. The chip should therefore put the block's derate on the view's delay arcs, ``set_timing_derate -cell_delay -late 1.05`` and ``-early 0.95`` on the ``canceller`` cell, which leaves its check arcs as they are.
+
+The views leave out the following, and the chip's constraints must cover them:
+
+* The clock uncertainty, which the chip sets for its clocks.
+* The driver ahead of each input, since the views are written without ``set_driving_cell``. The chip's timer computes the real driver against the pin loads of the view.
+* Path exceptions that name ``-to`` or ``-through``, which the writer drops with a warning (in the log of each corner). Those between ``clk`` and ``hclk`` lie inside the block and change nothing at its pins. Those on ``hresetn`` (its 14 ns bound to the ``clk`` registers and its false hold path there) do, and the views give ``hresetn`` setup and hold arcs to ``clk`` as well as to ``hclk``. With the two clocks declared asynchronous at the chip, these ``clk`` arcs are not timed. The exceptions on ``rst_n`` name only ``-from``, and the views give ``rst_n`` a setup arc to ``clk`` and no hold arc, as its false hold path asks.
+* Scan shift. The views are written in functional mode, where ``test_mode`` and ``scan_en`` are held at 0, so those two pins and ``scan_out`` have no arcs. Shift timing at the chip needs the netlist view, the SPEF views and ``canceller.shift.sdc``.
+
+Open items and estimates
+------------------------
+
+The sign-off command passes on this layout, but the design is not signed off, because three of the project's own checks fail on it. All three stand in the sign-off pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+     - figure
+     - run
+   * - ``clk`` insertion at the slow corner, both modes
+     - at most 3.5 ns
+     - 3.658 to 3.919 ns, skew 0.261 ns
+     - ``make clock-report`` with the sign-off parasitics, layout of commit db7248a
+   * - manufacturability rules
+     - no violation
+     - 151: 135 SRAM pin escape shapes on reserved met4 tracks, 16 clock trunk nets with a met1 or met2 piece over the 1.0 um allowance
+     - compliance report on the final layout of commit db7248a
+   * - global routing overflow
+     - none
+     - 95 tracks over the reserve, none short of tracks, and detailed routing clean
+     - the flow's global route of the same layout
+
+The SRAMs have a typical Liberty view only, which the flow and sign-off use at all three corners with twice the block's derate. Each figure that passes through an SRAM is therefore an estimate: the slack of the paths into and out of the macros, the power and drop figures above, and the clock latencies, whose trees load ten SRAM clock pins with their typical capacitance. The port arcs of the timing views pass through no SRAM, since timing the netlist view in the functional mode at the slow corner finds no path from an input or to an output through an SRAM pin. They rest on the typical view only through the clock tree delay.
