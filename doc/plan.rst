@@ -341,7 +341,7 @@ Manufacturability rules
      - implementation
      - measured by
    * - clock trunks, root to the last buffer level, on met3 and met4 only, double spacing
-     - a non-default rule and layer range on the trunk nets; leaf nets are free
+     - a non-default rule and layer range on the trunk nets, held in every routing step by the router's hook; each detailed route ends by routing again, trunks first, the trunks that reach a pin with more than 1.0 um of met1 or met2 and the nets whose met3 crowds them; leaf nets are free. The 1.0 um of pin access is the 0.685 um of met2 that moving via2 from a pin to the nearest met3 track takes with its pads, rounded up
      - compliance report on the final database
    * - scan flops and cells with five or more signal pins keep one clear site each side
      - placement padding on those masters, found from the library's pin lists, in every legalization, also after the router's antenna repair; the clear site holds no device, and only plain fill cells (wells, implants and rails, no diffusion or poly) may stand in it, since an empty site would leave n-well pieces 0.08 um apart and untapped
@@ -350,7 +350,7 @@ Manufacturability rules
      - every fifth met4 track (index 4 mod 5 from the core origin) is a routing obstruction outside the macros, open for 2 um outside a macro edge where a macro pin stands on or beside it
      - compliance report, with the wire in those escape windows counted in a row of its own
 
-The third rule cannot be met in full with these SRAMs. At any x, at least 11 of a history bank's met4 pins and 10 of a coefficient macro's lie on a reserved track, and the wire that leaves such a pin lies on the track for a micron or two outside the macro edge, where the track ends at the macro anyway. The compliance report counts these as violations.
+The third rule cannot be met in full with these SRAMs. At any x, at least 11 of a history bank's met4 pins and 10 of a coefficient macro's lie on a reserved track, all but a few of them connected, and the wire that leaves such a pin lies on the track for a micron or two outside the macro edge, where the track ends at the macro anyway. The shortest window that routes without a DRC violation is 0.9 um (the pin's via lands 0.43 um out, with a 0.165 um pad and 0.3 um of spacing), which still leaves a wire and a pad on the track at each pin, and flipped macros put as many connected pins on tracks. The compliance report counts these as violations.
 
 Routing and repair
 ------------------

@@ -56,10 +56,11 @@ proc on_reserved_track {x0 x1 reserved} {
 
 # Macro pin escapes
 # Each SRAM has about 110 signal pins on met4 along its two long edges, and for every x a
-# macro can take at least 12 of them lie on a reserved track. A pin leaves the macro on met4,
-# so where a pin stands on a reserved track, or closer to it than the met4 spacing, the
-# track's obstruction ends short of the macro edge by the escape depth. Returns windows
-# {x y0 y1} in DBU: the reserved track at x is open from y0 to y1.
+# macro can take at least 10 of them (11 for a history bank) lie on a reserved track. A
+# pin leaves the macro on met4, so where a pin stands on a reserved track, or closer to it
+# than the met4 spacing, the track's obstruction ends short of the macro edge by the
+# escape depth. Returns windows {x y0 y1} in DBU: the reserved track at x is open from y0
+# to y1.
 proc escape_windows {} {
   lassign [reserved_tracks] start period half
   set layer [[ord::get_db_tech] findLayer $::reserved_track_layer]

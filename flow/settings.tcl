@@ -131,6 +131,9 @@ set route_adjustments {met1 0.1 met2 0.2 met3 0.0 met4 0.1}
 # stop figure is abandoned, and any overflow at all fails the sign-off target.
 set route_overflow_limit 0
 set route_overflow_stop 1000
+# Longest met1 or met2 segment of a trunk net at a pin. A via stack from a cell pin to the
+# nearest met3 track needs up to 0.69 um of met2.
+set trunk_access_allowance 1.0
 set antenna_diode sky130_fd_sc_hd__diode_2
 # Repair on the routed design, with extracted parasitics at the slow and fast corners
 set eco_hold_margin 0.05

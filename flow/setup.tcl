@@ -204,7 +204,106 @@ proc route_clean {name} {
   }
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -output_drc $::results/reports/$name.drc.rpt -verbose 1
+  clear_trunk_access $name
   check_placement -verbose
   check_antennas
   connect_supplies
+}
+
+# Wire segments of a net on some layers
+# Each item is {x0 y0 x1 y1} in DBU, the segment's footprint with its width.
+proc wire_segments {net layers} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set segments {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer NULL
+  set previous {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      set previous {}
+    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set layer [$decoder getLayer]
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne {} && $previous ne $point && [$layer getName] in $layers} {
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        set half [expr {[$layer getWidth] / 2}]
+        lappend segments [list [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+          [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+      }
+      set previous $point
+    }
+  }
+  return $segments
+}
+
+proc boxes_near {boxes others reach} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    foreach other $others {
+      lassign $other a0 b0 a1 b1
+      if {$x1 + $reach >= $a0 && $x0 - $reach <= $a1 && $y1 + $reach >= $b0 && $y0 - $reach <= $b1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Trunk pin access
+# Where another net's met3 passes over a trunk pin, the trunk's double spacing keeps its
+# via stack off the pin, and the router reaches the pin with 1 to 3 um of met2. Such trunks
+# are routed again ahead of the nets whose met3 passes within 1.5 um of the long segment.
+# A round settles most of them and moves a few elsewhere, so rounds repeat while they gain.
+proc clear_trunk_access {name} {
+  set bottom [lindex [split $::signal_layers -] 0]
+  set top [lindex [split $::signal_layers -] 1]
+  set allowance [dbu $::trunk_access_allowance]
+  set reach [dbu 1.5]
+  set previous {}
+  foreach round {1 2 3 4 5 6} {
+    set long {}
+    set runs {}
+    foreach net_name $::trunk_nets {
+      foreach box [wire_segments [[block] findNet $net_name] {met1 met2}] {
+        lassign $box x0 y0 x1 y1
+        if {max($x1 - $x0, $y1 - $y0) > $allowance} {
+          lappend runs $box
+          if {$net_name ni $long} {
+            lappend long $net_name
+          }
+        }
+      }
+    }
+    puts "trunk pin access, round $round: [llength $long] trunk net(s) with met1 or met2 over $::trunk_access_allowance um"
+    if {$long eq {} || [lsort $long] eq [lsort $previous]} {
+      break
+    }
+    set previous $long
+
+    # Nets whose pins lie far from every long segment are skipped before their wires are read.
+    set ripped $long
+    foreach net [[block] getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getName] in $long} {
+        continue
+      }
+      set pins [$net getTermBBox]
+      if {[boxes_near [list [list [$pins xMin] [$pins yMin] [$pins xMax] [$pins yMax]]] $runs [dbu 20]]
+          && [boxes_near [wire_segments $net met3] $runs $reach]} {
+        lappend ripped [$net getName]
+      }
+    }
+    foreach net_name $ripped {
+      odb::dbWire_destroy [[[block] findNet $net_name] getWire]
+    }
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -first_nets $long \
+      -output_drc $::results/reports/$name.drc.rpt -verbose 0
+  }
 }

@@ -230,6 +230,74 @@ gave 612, 476 and 440 hold buffers, and a fast-corner hold slack of +0.121, +0.0
 +0.080 ns at the end (the routed repair's own extraction), every figure with the constraints'
 uncertainty and derates in. The margin is now 0.05 ns, the specification's uncertainty.
 
+Compliance report
+-----------------
+
+The first sign-off layout on the new outline counted 151 violations: 16 trunk nets with a met1
+or met2 piece over the 1.0 um pin-access allowance, and 135 wire shapes of SRAM pin escapes on
+reserved met4 tracks.
+
+The trunk pieces come from detailed routing, not from the routed-design repair: the routed
+and the repaired database list the same 16 nets with the same lengths (1.005 to 1.98 um), and
+the repair moved no clock cell. In 13 of them another net's met3 passes within about 0.9 um of
+the trunk's pin, in 10 of those another trunk, often the buffer's own output, and the double
+spacing keeps the trunk's via stack off the pin, so the router reaches it with 1 to 2 um of
+met2. The other 3 are a buffer feeding an abutting buffer through 0.92 um of met1. Routing the
+trunks first, or with vias inside the pins, left 16 and 11. Each routing step now ends by
+taking up the trunks with long pieces and the nets whose met3 passes within 1.5 um of them, and
+routing them again with the trunks first, for up to six rounds: 16 nets became 1, with no
+DRC violation, the same slack and insertion within 3 ps. The 1.0 um allowance is the 0.685 um
+of met2 that moving via2 from a pin to the nearest met3 track takes with its pads (via and
+via2 enclosures, met2 minimum area), rounded up.
+
+For the escapes on reserved tracks, each attempt ran the whole flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - overflow
+     - DRC after detailed route
+     - escape shapes on reserved tracks
+   * - escape windows of 2.0 um (the layout)
+     - 95
+     - 0
+     - 135
+   * - 1.0 um
+     - 179
+     - 0
+     - 130
+   * - 0.9 um, the shortest clean depth (via pad 0.43 um out, 0.165 um pad, 0.3 um spacing)
+     - 60
+     - 0
+     - 124
+   * - 0.8, 0.75 and 0.5 um
+     - 152, 407, 136
+     - 29, 38, 47
+     - 79, 76, 57
+   * - no window
+     - 358
+     - 161
+     - 0, and 31 shapes of other wire on the tracks
+   * - macros flipped (MY, R180)
+     - counted only
+     - 
+     - no gain: 10 connected met4 pins of each coefficient macro and 7 of each bank on tracks in both orientations
+   * - x chosen on connected pins only
+     - 10,214
+     - not routed
+     - 
+   * - windows only at connected pins
+     - 237
+     - 0
+     - 142
+
+Every escape shape belongs to a connected pin, so leaving unused outputs unrouted gains
+nothing. A window shorter than the pin's via and its spacing breaks DRC, and at every clean
+depth each pin still puts a wire and a via pad on the track. The layouts with shorter windows
+also came out with 4.0 to 4.4 ns of insertion, which is the flow's sensitivity to a changed
+floorplan rather than the depth itself. The layout keeps the 2.0 um windows.
+
 Cells added by the flow
 -----------------------
 
