@@ -3,7 +3,7 @@ Canceller integration notes
 
 The canceller is delivered as a hard block of 1,918.20 x 1,474.24 um (the level ``canceller``), flat sky130 HD logic around seven SRAM macros, routed on met1 to met4 with its power grid on met4 and met5. It runs on the core clock ``clk`` at 81.84 MHz and the AHB fabric clock ``hclk`` at 50 MHz, and has a scan shift mode at 20 MHz. These notes tell the chip team what the block needs at its edge and what its views hold. What the ports and registers do is in the Canceller interface document.
 
-Every figure below names the run that made it. Unless a row says otherwise, the layout is the one on the specified outline, signed off at commit db7248a (``make signoff SIGNOFF_ARGS=--record``, described in the run record "Layout on the specified outline"), and the views are those that ``make views`` and ``make views-compare`` wrote from that sign-off run. A new floorplan changes the positions, latencies and drop figures, and they are to be taken again from the release run.
+Every figure below names the run that made it. All of them come from the release run, a clean checkout of commit d2bf6e4 (``make signoff``, ``make views``, ``make views-compare``), which is described in the README under "Release 1.0". It built the layout on the specified outline from nothing, ran the sign-off command and the project's own checks on it, and wrote and compared the views. The positions, latencies and drop figures hold for this layout only.
 
 Views
 -----
@@ -50,7 +50,7 @@ The constraints are written in the units of the sky130 HD library, ns and pF. Th
 Pins
 ----
 
-Signal pins are 0.28 x 1.0 um on met2 (north and south edges, at a 1.84 um pitch within a group) or 1.0 x 0.6 um on met3 (west and east edges, at 2.72 um). Positions are pin centres in um from the block's lower left corner, x along the north and south edges and y along the west and east edges. The table is ``canceller.pins.txt`` that ``make views`` wrote from the layout of commit db7248a.
+Signal pins are 0.28 x 1.0 um on met2 (north and south edges, at a 1.84 um pitch within a group) or 1.0 x 0.6 um on met3 (west and east edges, at 2.72 um). Positions are pin centres in um from the block's lower left corner, x along the north and south edges and y along the west and east edges. The table is ``canceller.pins.txt`` that ``make views`` wrote in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ Clocks
 
 ``clk`` (12.218 ns) and ``hclk`` (20 ns) are asynchronous. The block passes everything between them through synchronizers. The chip should declare the two clocks asynchronous and time nothing between them. In shift mode the tester drives both pins at 50 ns.
 
-Sign-off drove every input, the clock pins included, from a ``sky130_fd_sc_hd__buf_4``. That gave the rise slews at the clock pins in the table below, and the block's clock slew (139 ps at the registers at the typical corner, against sign-off's limit of 150 ps) was measured with them. We therefore ask for edges no slower than these at the pins. The timing views hold the latency as a table over the pin slew up to 0.75 ns, the block's slew limit, so a different slew is still timed correctly at the chip. At the slow corner the latest ``clk`` sink moves from 3.878 ns with an ideal edge to 3.979 ns with a 0.224 ns edge.
+Sign-off drove every input, the clock pins included, from a ``sky130_fd_sc_hd__buf_4``. That gave the rise slews at the clock pins in the table below, and the block's clock slew (139 ps at the registers at the typical corner, against sign-off's limit of 150 ps) was measured with them. We therefore ask for edges no slower than these at the pins. The timing views hold the latency as a table over the pin slew up to 0.75 ns, the block's slew limit, so a different slew is still timed correctly at the chip. At the slow corner the latest ``clk`` sink moves from 3.882 ns with an ideal edge to 3.983 ns with a 0.224 ns edge.
 
 For the chip's tree balancing, the latency of each clock is given from the clock pin to the earliest and the latest sink (register or macro clock pin), without OCV derate. The views carry these as their minimum and maximum clock tree delays. The clock report counts from the pin as well. It takes the delay of the driving cell that the constraints put in front of the port (0.065 ns for ``clk`` at the slow corner) off every arrival, and agrees with the views within 2 ps. The port budgets of the constraints count from the mean arrival at the block's registers, which sign-off takes midway between its early and late (derated) arrival. Shift mode has the same tree and the same figures as functional mode.
 
@@ -137,8 +137,8 @@ For the chip's tree balancing, the latency of each clock is given from the clock
    * - ss
      - ``clk``
      - 0.094
-     - 3.658 to 3.919
-     - 3.658 to 3.919
+     - 3.659 to 3.924
+     - 3.658 to 3.923
      - 3.830
    * - ss
      - ``hclk``
@@ -149,9 +149,9 @@ For the chip's tree balancing, the latency of each clock is given from the clock
    * - tt
      - ``clk``
      - 0.055
+     - 2.043 to 2.209
      - 2.042 to 2.209
-     - 2.042 to 2.209
-     - 2.158
+     - 2.159
    * - tt
      - ``hclk``
      - 0.065
@@ -171,7 +171,7 @@ For the chip's tree balancing, the latency of each clock is given from the clock
      - 0.245 to 0.254
      - 0.282
 
-The slews come from the sign-off timing of ``make views-compare``, the sink range from the pin from the timing views read at those slews, the clock report range from ``make clock-report`` with the sign-off parasitics, and the mean from the sign-off run, all on the layout of commit db7248a. The slow corner's ``clk`` insertion is over the specification's 3.5 ns, which is one of the open items below.
+The slews come from the sign-off timing of ``make views-compare``, the sink range from the pin from the timing views read at those slews, the clock report range from ``make clock-report`` with the sign-off parasitics, and the mean from the sign-off command, all in the release run. The slow corner's ``clk`` insertion is over the specification's 3.5 ns, which is one of the open items below.
 
 Resets
 ------
@@ -272,17 +272,17 @@ The grid is fed at the ends of its met5 straps on the west and east edges, the s
      - 0.25% (4.57 mV)
      - the same point
 
-The figures are from the power and drop checks of the sign-off run of commit db7248a. The specification allows 3% per rail, and the chip's drop up to the strap ends adds to the block's. The SRAMs' power is known only from their typical Liberty view, so each of the seven is counted at the specification's 9 mW on top of the 2.3 to 3.2 mW that this view gives for the workload. That puts 81.7 mW of the 137.2 mW in the macros, and makes the power, the current and the drop estimates.
+The figures are from the power and drop checks of the sign-off command in the release run. The specification allows 3% per rail, and the chip's drop up to the strap ends adds to the block's. The SRAMs' power is known only from their typical Liberty view, so each of the seven is counted at the specification's 9 mW on top of the 2.3 to 3.2 mW that this view gives for the workload. That puts 81.7 mW of the 137.2 mW in the macros, and makes the power, the current and the drop estimates.
 
 Reserved met4 tracks
 --------------------
 
-Every fifth met4 track from the core origin is left to the chip's routing over the block. In block coordinates these are the vertical tracks at x = 0.46 + 4.6 k um (k = 0 to 416), each 0.3 um wide on the 0.92 um met4 pitch. The abstract leaves them open along their whole length except where a met4 shape of the block comes within 0.45 um of the track (half its width and the met4 spacing). Each SRAM fills its own area with met4, so the tracks are closed over the seven macros and run open over the logic, the routing strips between the macro rows and the channels. 39 tracks are open from the south edge to the north edge, all of them west of the western coefficient macro (x 0.46 to 69.46 um) or east of the eastern one (x 1,794.46 to 1,914.06 um), and 39.9% of the tracks' total length is open (``make views`` on the layout of commit db7248a). The met4 power straps lie between reserved tracks. Next to the macros, 135 wire shapes of SRAM pin escapes lie on reserved tracks for up to 2 um outside a macro edge, where those tracks end at the macro anyway (compliance report, same layout).
+Every fifth met4 track from the core origin is left to the chip's routing over the block. In block coordinates these are the vertical tracks at x = 0.46 + 4.6 k um (k = 0 to 416), each 0.3 um wide on the 0.92 um met4 pitch. The abstract leaves them open along their whole length except where a met4 shape of the block comes within 0.45 um of the track (half its width and the met4 spacing). Each SRAM fills its own area with met4, so the tracks are closed over the seven macros and run open over the logic, the routing strips between the macro rows and the channels. 39 tracks are open from the south edge to the north edge, all of them west of the western coefficient macro (x 0.46 to 69.46 um) or east of the eastern one (x 1,794.46 to 1,914.06 um), and 39.9% of the tracks' total length is open (``make views`` in the release run). The met4 power straps lie between reserved tracks. Next to the macros, 135 wire shapes of SRAM pin escapes lie on reserved tracks for up to 2 um outside a macro edge, where those tracks end at the macro anyway (compliance report, same layout).
 
 Timing views
 ------------
 
-Each timing view is one Liberty cell with setup and hold arcs at the inputs, clock-to-output arcs at the outputs, the clock tree delays, pin loads and limits, all from the signed-off parasitics of its corner. ``make views-compare`` times the netlist view with each corner's SPEF view and the functional constraints, as sign-off does, takes the worst port of four arcs, and looks the same arcs up in the view at the slews and the load that sign-off saw at those pins. Setup is counted before the clock's edge at the clock pin without the uncertainty, and an output arc runs from that edge to the output pin. The derated column sets the block's 5% OCV derate on the view's delay arcs. The table is ``liberty_compare.txt`` of ``make views-compare`` on the layout of commit db7248a.
+Each timing view is one Liberty cell with setup and hold arcs at the inputs, clock-to-output arcs at the outputs, the clock tree delays, pin loads and limits, all from the signed-off parasitics of its corner. ``make views-compare`` times the netlist view with each corner's SPEF view and the functional constraints, as sign-off does, takes the worst port of four arcs, and looks the same arcs up in the view at the slews and the load that sign-off saw at those pins. Setup is counted before the clock's edge at the clock pin without the uncertainty, and an output arc runs from that edge to the output pin. The derated column sets the block's 5% OCV derate on the view's delay arcs. The table is ``liberty_compare.txt`` of ``make views-compare`` in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -297,17 +297,17 @@ Each timing view is one Liberty cell with setup and hold arcs at the inputs, clo
    * - ss
      - GNSS input setup
      - ``gnss_i[0]``
-     - -1.042
-     - -1.042
-     - -1.042
+     - -1.043
+     - -1.044
+     - -1.044
      - 3.403
    * - ss
      - cleaned output
      - ``clean_i[7]``
+     - 5.794
+     - 5.523
      - 5.799
-     - 5.529
-     - 5.805
-     - 5.101
+     - 5.108
    * - ss
      - AHB input setup
      - ``ahb_haddr[1]``
@@ -326,16 +326,16 @@ Each timing view is one Liberty cell with setup and hold arcs at the inputs, clo
      - GNSS input setup
      - ``gnss_i[0]``
      - -0.671
-     - -0.671
-     - -0.671
+     - -0.672
+     - -0.672
      - 4.772
    * - tt
      - cleaned output
      - ``clean_i[7]``
-     - 3.166
-     - 3.017
-     - 3.168
-     - 6.008
+     - 3.164
+     - 3.014
+     - 3.165
+     - 6.011
    * - tt
      - AHB input setup
      - ``ahb_haddr[1]``
@@ -360,10 +360,10 @@ Each timing view is one Liberty cell with setup and hold arcs at the inputs, clo
    * - ff
      - cleaned output
      - ``clean_i[7]``
-     - 2.077
-     - 1.978
-     - 2.077
-     - 6.361
+     - 2.075
+     - 1.977
+     - 2.076
+     - 6.363
    * - ff
      - AHB input setup
      - ``ahb_haddr[1]``
@@ -402,15 +402,15 @@ The sign-off command passes on this layout, but the design is not signed off, be
      - run
    * - ``clk`` insertion at the slow corner, both modes
      - at most 3.5 ns
-     - 3.658 to 3.919 ns, skew 0.261 ns
-     - ``make clock-report`` with the sign-off parasitics, layout of commit db7248a
+     - 3.658 to 3.923 ns, skew 0.265 ns
+     - ``make clock-report`` with the sign-off parasitics, release run
    * - manufacturability rules
      - no violation
-     - 151: 135 SRAM pin escape shapes on reserved met4 tracks, 16 clock trunk nets with a met1 or met2 piece over the 1.0 um allowance
-     - compliance report on the final layout of commit db7248a
+     - 136: 135 SRAM pin escape shapes on reserved met4 tracks, 1 clock trunk net (``clknet_8_14__f_clk``) with a met1 or met2 piece over the 1.0 um allowance
+     - compliance report on the final layout, release run
    * - global routing overflow
      - none
      - 95 tracks over the reserve, none short of tracks, and detailed routing clean
-     - the flow's global route of the same layout
+     - the flow's global route, release run
 
 The SRAMs have a typical Liberty view only, which the flow and sign-off use at all three corners with twice the block's derate. Each figure that passes through an SRAM is therefore an estimate: the slack of the paths into and out of the macros, the power and drop figures above, and the clock latencies, whose trees load ten SRAM clock pins with their typical capacitance. The port arcs of the timing views pass through no SRAM, since timing the netlist view in the functional mode at the slow corner finds no path from an input or to an output through an SRAM pin. They rest on the typical view only through the clock tree delay.

@@ -122,4 +122,23 @@ come from the router's own check, and from the sign-off DRC where that ran.
      - 0
      - 490,600, 46,555 cells
 
+   * - `Trunks routed again at their pins, commit fa7119f <outline_closure.rst>`_
+     - synthesis, 35,646 cells
+     - GDS, whole sign-off run: SIGNOFF PASS; clock report, compliance (136) and overflow fail
+     - 0.388
+     - 0.000
+     - 0.073
+     - 95 (reserve 0.1, 0.2, 0.0, 0.1)
+     - 0
+     - 490,650, 46,564 cells
+   * - `Release 1.0, clean checkout of commit d2bf6e4 <release_1_0.rst>`_
+     - synthesis, 35,646 cells
+     - GDS and views; SIGNOFF PASS, also with --release; clock report, compliance (136) and overflow fail
+     - 0.388
+     - 0.000
+     - 0.073
+     - 95 (reserve 0.1, 0.2, 0.0, 0.1)
+     - 0
+     - 490,650, 46,564 cells
+
 The synthesized and placed cell counts, and the choice of three lanes, are in `Size and lane count <size.rst>`_.
