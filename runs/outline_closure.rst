@@ -61,8 +61,16 @@ their own, and the table names each by its change.
      - r1 with two rows fewer, to put the north banks flush with the core edge
      - 7,696
      - 3.396 to 3.635
+   * - o1, o2
+     - r1 with a density ceiling of 40% and 30% for global placement over the south strip west of the clock channel, where most of r1's overflow lies
+     - 4,478, 6,896
+     - 3.437 to 3.648, 3.379 to 3.560
+   * - o3, o4
+     - the same with the mouths of the column between lanes 1 and 2 capped too
+     - 78, 129
+     - 3.474 to 3.638, 3.581 to 3.770
 
-The overflow moves by two orders of magnitude with the placer's seed. Where it is high, a
+The overflow moves by two orders of magnitude with the placer's seed, and as much with a density ceiling over the cells where r1's overflow lies (o1 to o4, made after the release from its layout's first placement). Where it is high, a
 unit that feeds every lane splits across the die: in e6 and n2 the loop part of error and step
 lay in three places, in n3 in the east column and the north-west block. In the good runs each
 lane sits beside its macro or in the corner block next to it, and the loop part in the
