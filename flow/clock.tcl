@@ -5,45 +5,28 @@ read_stage 3_detail_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_padding
 
-# Clock gates beside their registers
-# Placement leaves each gate near its enable, up to a die away from the registers it
-# clocks (all three lanes' datapath gates sat in the south-east block). Each gate moves to
-# the middle of its registers, so that its tree stays local.
-set moved 0
-foreach inst [[block] getInsts] {
-  set gated [$inst findITerm GCLK]
-  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [[$gated getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-  }
-  if {$xs eq {}} {
-    continue
-  }
-  set middle [expr {[llength $xs] / 2}]
-  $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
-  incr moved
-}
+# Tree of clk
+# A root buffer at the pin, levels of taps that branch four ways, and leaf drivers: buffers
+# for ungated sinks and a copy of the clock gate for each cluster of its registers. Delay
+# buffers and smaller sizes at the last taps balance the tree.
+source [file join [file dirname [info script]] clock_tree.tcl]
+build_clock_tree clk
 detailed_placement
-puts "$moved clock gates moved to their registers"
-estimate_parasitics -placement
+connect_supplies
+set ::clock_tree_built 1
+read_constraints
+balance_taps clk $clock_balance_rounds $clock_balance_window $clock_balance_step
+detailed_placement
+connect_supplies
 
-# Trees
-# The builder spends skew on timing unless -max_skew bounds it.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+# Tree of hclk
+# The bus clock drives only the AHB front end, and the builder makes its tree.
+clock_tree_synthesis -clk_nets hclk -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
 connect_supplies
 
 # Timing with the trees
-set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_clock_tree 4_cts_built

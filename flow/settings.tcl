@@ -104,11 +104,29 @@ set test_ports {scan_en test_mode}
 set scan_band 20.0
 
 # Clock tree
+# Root, taps and leaves of clk. Leaf clusters are cut until the estimated load (2 fF a
+# sink pin, 0.25 fF a micron of wire) fits the driver's slew aim of 0.22 ns at the slow
+# corner, about 30 fF for a gate and 70 fF for a buffer. At 0.2 fF a micron, routed leaves
+# of two far-apart registers reached 0.28 ns. Up to 24 leaf drivers on the last taps give
+# three levels of taps, against four at 16.
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-# Inverters let the builder branch at every stage, which took about half a nanosecond
-# off the insertion delay of a tree of buffers alone. Leaf clusters of 40 sinks within
-# 100 um took the slow corner's insertion from 4.25 to 3.60 ns after repair, against 64
-# sinks within 150 um.
+set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_delay_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_tap_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_sink_load 2.0
+set clock_wire_load 0.25
+set clock_leaf_load 70
+set clock_gate_load 30
+set clock_leaf_size 32
+set clock_tap_leaves 24
+set clock_tap_pull {0.5 0.5}
+set clock_balance_rounds 4
+set clock_balance_window 0.2
+set clock_balance_step 0.45
+set clock_balance_delay_least 0.3
+# The builder makes the tree of hclk. Inverters let it branch at every stage.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set clock_cluster_size 40
 set clock_cluster_diameter 100
