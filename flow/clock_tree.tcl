@@ -81,6 +81,8 @@ proc item_middle {items} {
   return $middle
 }
 
+# A net is named after its driver with _net added, since a Verilog netlist can't give a
+# cell and a net the same name.
 proc clock_net {name} {
   set net [odb::dbNet_create [block] $name]
   $net setSigType CLOCK
@@ -135,7 +137,7 @@ proc build_taps {items depth net prefix parent {level 0}} {
     }
     set name ${prefix}_$index
     set tap [clock_cell $::clock_tap_buffer $name $x $y]
-    set out [clock_net $name]
+    set out [clock_net ${name}_net]
     [$tap findITerm A] connect $net
     [$tap findITerm X] connect $out
     incr ::clock_taps
@@ -171,7 +173,7 @@ proc build_clock_tree {port} {
     lassign [item_middle $cluster] x y
     set name ${port}_leaf_$index
     set buffer [clock_cell $::clock_leaf_buffer $name $x $y]
-    set out [clock_net $name]
+    set out [clock_net ${name}_net]
     foreach item $cluster {
       move_pin [lindex $item 3] $out
     }
@@ -234,7 +236,7 @@ proc build_clock_tree {port} {
   set core [[block] getCoreArea]
   set y [expr {max([$box yMin], [$core yMin] + [dbu [expr {2 * $::macro_halo}]])}]
   set root [clock_cell $::clock_root_buffer ${port}_root $x $y]
-  set trunk [clock_net ${port}_root]
+  set trunk [clock_net ${port}_root_net]
   foreach item $leaves {
     [lindex $item 3] disconnect
   }
@@ -280,7 +282,7 @@ proc balance_taps {port rounds window step} {
         lassign [cell_middle [net_driver [$input getNet]]] px py
         set name ${port}_delay_$delays
         set delay [clock_cell $::clock_delay_buffer $name [expr {($x + $px) / 2}] [expr {($y + $py) / 2}]]
-        set net [clock_net $name]
+        set net [clock_net ${name}_net]
         [$delay findITerm A] connect [$input getNet]
         move_pin $input $net
         [$delay findITerm X] connect $net

@@ -6,11 +6,6 @@ read_layout $::env(COMPLIANCE_DEF)
 # Rule figures
 set trunk_layers {met3 met4}
 set trunk_spacing_factor 2.0
-# Reaching a cell pin from met3 can take a short met1 or met2 jog below the via stack, so
-# lower-layer segments up to this length are pin access and not trunk wire. Moving via2
-# from the pin to the nearest met3 track (0.68 um pitch) takes up to 0.685 um of met2 with
-# the via pads, and via1 to the nearest met2 track up to 0.535 um of met1.
-set access_allowance 1.0
 set clear_sites 1
 set crowded_signal_pins 5
 set empty_track_layer met4
@@ -190,7 +185,7 @@ foreach net $trunks {
   foreach shape $shapes {
     lassign $shape layer x0 y0 x1 y1
     set length [um [expr {max($x1 - $x0, $y1 - $y0)}]]
-    if {$layer ni $trunk_layers && $length > $access_allowance} {
+    if {$layer ni $trunk_layers && $length > $trunk_access_allowance} {
       set stray 1
     }
   }
