@@ -42,11 +42,14 @@ proc item_halves {items} {
 # Leaf clusters are cut until each one's estimated load, pins and wire, fits one leaf
 # driver. The wire of a net over n pins in a box is taken as 0.7 sqrt(n area) plus half
 # the box's perimeter.
-proc leaf_load {items} {
+proc leaf_load {items {pin_load ""}} {
+  if {$pin_load eq ""} {
+    set pin_load $::clock_sink_load
+  }
   lassign [item_spread $items] dx dy
   set count [llength $items]
   set wire [expr {0.7 * sqrt($count * [um $dx] * [um $dy]) + ([um $dx] + [um $dy]) / 2.0}]
-  return [expr {$count * $::clock_sink_load + $wire * $::clock_wire_load}]
+  return [expr {$count * $pin_load + $wire * $::clock_wire_load}]
 }
 
 proc leaf_clusters {items size load} {
@@ -103,8 +106,8 @@ proc move_pin {iterm net} {
 }
 
 # Taps
-# Each level splits its share of the leaf drivers into four quarters of equal count and
-# puts a buffer at the middle of each. At the upper levels the buffer moves part of the
+# Each level splits its share of the leaf drivers into four or eight parts of equal count
+# and puts a buffer at the middle of each. At the upper levels the buffer moves part of the
 # way back towards its parent, which shortens the parent's net, whose wire every branch
 # below shares.
 proc build_taps {items depth net prefix parent {level 0}} {
@@ -115,7 +118,8 @@ proc build_taps {items depth net prefix parent {level 0}} {
     return
   }
   set groups [list $items]
-  foreach step {1 2} {
+  set halvings [expr {int(round(log([lindex $::clock_tap_branching $level]) / log(2)))}]
+  for {set step 0} {$step < $halvings} {incr step} {
     set next {}
     foreach group $groups {
       if {[llength $group] > 1} {
@@ -225,11 +229,8 @@ proc build_clock_tree {port} {
   puts "$port: [llength $free] ungated sinks under $buffers leaf buffers, [llength $gates] clock gates with $copies copies,\
     [llength $leaves] leaf drivers"
 
-  # Root at the pin, then taps four ways
-  set depth 0
-  while {[llength $leaves] > $::clock_tap_leaves * (4 ** $depth)} {
-    incr depth
-  }
+  # Root at the pin, then the levels of taps
+  set depth [llength $::clock_tap_branching]
   set pin [lindex [[lindex [$root_net getBTerms] 0] getBPins] 0]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -250,9 +251,11 @@ proc build_clock_tree {port} {
 # Balancing at the last taps
 # Most of the skew lies between the last taps, whose nets differ in length, and little
 # under each one. The latest sink under each last tap is held to the tree's latest before
-# balancing. A tap further ahead than a delay buffer's step gets one in front of it, halfway
-# to its parent, and one ahead by more than the window steps one size down, or gets the
-# delay buffer once it is at the smallest size and ahead by more than the least delay. Each round
+# balancing. A tap further ahead than a delay buffer's step gets one in front of it, a
+# short way towards its parent, since a trunk net between neighbouring cells could only
+# reach its pins through met1 and met2. One ahead by more than the window steps one size
+# down where its load keeps the slew at the leaves low, or else gets the delay buffer once
+# it is ahead by more than the least delay. Each round
 # acts once on a tap, so that no tap overshoots the target.
 proc balance_taps {port rounds window step} {
   set delays 0
@@ -276,19 +279,23 @@ proc balance_taps {port rounds window step} {
     dict for {tap arrival} $taps {
       set early [expr {$target - $arrival}]
       set index [lsearch $::clock_tap_sizes [[$tap getMaster] getName]]
-      if {$early > $step || ($early > $window && $index <= 0 && $early > $::clock_balance_delay_least)} {
+      set smaller_fits [expr {$index > 0 && [tap_load $tap] <= $::clock_small_tap_load}]
+      if {$early > $step || ($early > $window && !$smaller_fits && $early > $::clock_balance_delay_least)} {
         set input [$tap findITerm A]
         lassign [cell_middle $tap] x y
         lassign [cell_middle [net_driver [$input getNet]]] px py
         set name ${port}_delay_$delays
-        set delay [clock_cell $::clock_delay_buffer $name [expr {($x + $px) / 2}] [expr {($y + $py) / 2}]]
+        set distance [expr {max(abs($px - $x) + abs($py - $y), 1)}]
+        set share [expr {min(1.0, double([dbu $::clock_delay_offset]) / $distance)}]
+        set delay [clock_cell $::clock_delay_buffer $name [expr {int($x + $share * ($px - $x))}] \
+          [expr {int($y + $share * ($py - $y))}]]
         set net [clock_net ${name}_net]
         [$delay findITerm A] connect [$input getNet]
         move_pin $input $net
         [$delay findITerm X] connect $net
         incr delays
         incr delayed
-      } elseif {$early > $window && $index > 0} {
+      } elseif {$early > $window && $smaller_fits} {
         $tap swapMaster [[ord::get_db] findMaster [lindex $::clock_tap_sizes [expr {$index - 1}]]]
         incr smaller
       }
@@ -327,6 +334,17 @@ proc leaf_arrivals {port} {
     }
   }
   return $arrivals
+}
+
+# Estimated load of a tap's net, with 4 fF for each leaf driver's input
+proc tap_load {tap} {
+  set items {}
+  foreach iterm [[[$tap findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend items [sink_item $iterm]
+    }
+  }
+  return [leaf_load $items 4.0]
 }
 
 proc cell_middle {inst} {

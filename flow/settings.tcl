@@ -106,9 +106,10 @@ set scan_band 20.0
 # Clock tree
 # Root, taps and leaves of clk. Leaf clusters are cut until the estimated load (2 fF a
 # sink pin, 0.25 fF a micron of wire) fits the driver's slew aim of 0.22 ns at the slow
-# corner, about 30 fF for a gate and 70 fF for a buffer. At 0.2 fF a micron, routed leaves
-# of two far-apart registers reached 0.28 ns. Up to 24 leaf drivers on the last taps give
-# three levels of taps, against four at 16.
+# corner, about 30 fF for a gate and 60 fF for a buffer. At 0.2 fF a micron, routed leaves
+# of two far-apart registers reached 0.28 ns. Three levels of taps branch 4, 4 and 8 ways,
+# so that about 10 leaf drivers share a last tap. With 4 ways at the last level, taps of 21
+# leaves carried up to 500 fF.
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
@@ -117,15 +118,21 @@ set clock_delay_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_tap_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_sink_load 2.0
 set clock_wire_load 0.25
-set clock_leaf_load 70
+set clock_leaf_load 60
 set clock_gate_load 30
 set clock_leaf_size 32
-set clock_tap_leaves 24
-set clock_tap_pull {0.5 0.5}
+set clock_tap_branching {4 4 8}
+set clock_tap_pull {0.5 0.5 0.5}
 set clock_balance_rounds 4
-set clock_balance_window 0.2
-set clock_balance_step 0.45
-set clock_balance_delay_least 0.3
+# A delay buffer 20 um from its tap adds about 0.3 ns at the slow corner, and a smaller tap
+# 0.05 to 0.15 ns.
+set clock_balance_window 0.15
+set clock_balance_step 0.3
+set clock_balance_delay_least 0.2
+set clock_delay_offset 20
+# Largest load in fF of a last tap that may step down to clkbuf_8. Taps of 24 leaves
+# stepped down without it reached 0.87 ns of slew at the slow corner, over the 0.75 ns limit.
+set clock_small_tap_load 150
 # The builder makes the tree of hclk. Inverters let it branch at every stage.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set clock_cluster_size 40
