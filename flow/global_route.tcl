@@ -25,7 +25,8 @@ report_slack 5_global_route_before_repair global_routing
 global_route -start_incremental
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental
+tee -variable messages {global_route -end_incremental}
+check_final_overflow $messages
 check_placement -verbose
 connect_supplies
 

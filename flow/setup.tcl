@@ -161,12 +161,27 @@ proc check_overflow {messages} {
     error "global route printed no final congestion table"
   }
   set report [open $::results/reports/5_global_route.overflow.rpt w]
-  puts $report "global route overflow: $overflow tracks (limit $::route_overflow_limit)"
+  puts $report "global route overflow: $overflow tracks (limit $::route_overflow_limit), first route"
   close $report
   puts "global route overflow: $overflow tracks"
   if {$overflow > $::route_overflow_stop} {
     error "global route overflows by $overflow tracks"
   }
+}
+
+# The incremental route after the repairs prints no table, only a line for the gcell edges
+# still over capacity. Detailed routing starts from this route, so its figure goes into the
+# report too, and a route that printed no figure leaves a line that the check fails.
+proc check_final_overflow {messages} {
+  set report [open $::results/reports/5_global_route.overflow.rpt a]
+  if {[regexp {GRT-9010\] [0-9]+ gcell edges exceed the adjusted capacity by ([0-9]+) tracks} $messages -> overflow]} {
+    puts $report "global route overflow: $overflow tracks (limit $::route_overflow_limit), after the repairs"
+    puts "global route overflow after the repairs: $overflow tracks"
+  } else {
+    puts $report "global route overflow after the repairs: no figure printed"
+    puts "global route overflow after the repairs: no figure printed"
+  }
+  close $report
 }
 
 # Clock trunk layers
