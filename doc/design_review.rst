@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. The upright floorplan was kept (run record "Release 1.1"), so the fixes of T1 to T10 live only in the two turned runs. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - From the pin, the farthest sinks are 2.4 mm away, and a gated register sits seven or eight levels down, which at the stated level delays does not fit 3.5 ns.
      - high
      - None found: the insertion limit stays open with its attempts listed in the plan.
-     - ``make clock-report`` on the sign-off parasitics (open)
+     - ``make clock-report`` on the sign-off parasitics: closed in release 1.1 by the hand-built tree (2.50 to 2.98 ns, five cells to every sink)
    * - F6
      - The plan gave 10 or 11 met4 pins on reserved tracks per macro and also at least 12.
      - medium
@@ -137,3 +137,53 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - low
      - The compliance report counts met1 and met2 pieces of trunk nets up to the 1.0 um allowance as pin access.
      - compliance report on the final layout
+   * - T1
+     - The turned floorplan's regions rest on an assumed split of the units, and two of them had 3 to 6% of headroom to the 60% ceiling.
+     - medium
+     - None needed by the measurement.
+     - turned runs, first global placement: 38.1 to 58.0% and 36.8 to 59.0%
+   * - T2
+     - The strip between the turned macro rows must carry 510 to 620 nets across the die against 425 met3 tracks, with no room for a wiring reserve.
+     - medium
+     - None needed by the measurement; the overflow settled at the column mouths instead.
+     - turned first run: 45 tracks in the strip under lane 1, of 1,168
+   * - T3
+     - The bank columns' vertical tracks against the nets that cross them.
+     - low
+     - None needed.
+     - turned first run: the column tops overflowed from lane logic placed there, not from their own nets; soft blockages in the second run
+   * - T4
+     - Seven live pin edges stood in router cells whose centre lay inside the macro, where the upright layout had routed only with 3.5 um or more outside.
+     - medium
+     - Macros moved by 4.6 or 9.2 um, a whole number of reserved-track periods, leaving 3.81 um or more.
+     - turned runs: no DRC at the pin edges in the first run
+   * - T5
+     - The turned floorplan leaves the farthest sinks 2.4 mm from the pin.
+     - medium
+     - None: the hand-built tree serves both floorplans.
+     - turned runs: clk 2.61 to 3.05 and 2.65 to 3.23 ns at the slow corner
+   * - T6
+     - The read address of a coefficient macro spans three edges once turned.
+     - low
+     - None needed.
+     - turned runs: setup met after the repair of the second run
+   * - T7
+     - 22 live SRAM pins face the north die edge, reached through a 10.94 um margin.
+     - medium
+     - None applied.
+     - turned first run: 51 tracks of overflow in the north margin, none in the second
+   * - T8
+     - All four banks would feed from one met5 strap per net, 13 to 21 mV of drop from the macros alone.
+     - medium
+     - Each ring fed from its top edge as well, by a second pair of met5 straps.
+     - static IR of the turned floorplan (not run)
+   * - T9
+     - At most phases of the met4 straps, the turned clock channel held only one supply net.
+     - high
+     - A strap phase with both nets in the channel.
+     - power grid check of the turned runs (passes)
+   * - T10
+     - The flow's checks, regions and fence assumed upright macros.
+     - high
+     - Escape windows for every orientation, turned regions and fence in the runs' scripts; the target check was not adapted.
+     - compliance report of the turned runs (escape row 0)

@@ -160,11 +160,71 @@ The macro clock pins and both port interfaces of every macro stay on the ungated
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` pin sits in the middle of the south edge, at the mouth of the channel between the south history banks. Before the tree is built, each clock gate is moved to the middle of its registers, since placement leaves gates far from them. The tree builder then makes the trees of both clocks from clock buffers and inverters, with all ten macro clock pins as sinks, leaf clusters of at most 40 sinks within 100 um, and a slew aim of 0.22 ns at the slow corner, which keeps the typical corner under the 150 ps that sign-off allows at register clock pins. The trunk nets, from the root to the last buffer level, carry a non-default rule of double spacing and are held to met3 and met4 in global and detailed routing; the leaf nets are free. After the tree the constraints are read again with ``clock_tree_built`` set, and setup and hold are repaired with a hold margin of 0.05 ns, the specification's hold uncertainty.
+The ``clk`` pin sits in the middle of the south edge, at the mouth of the channel between the south history banks. We build the ``clk`` tree ourselves, to a budget of levels, because the tree builder's trees stayed near 3.6 to 3.9 ns at the slow corner (see below). The tree has a root buffer next to the pin, three levels of taps and one level of leaf drivers, so every register and macro clock pin sits behind exactly five cells:
+
+* Leaf drivers. The sinks of each clock gate, and the ungated sinks with the macro clock pins, are cut into clusters by halving across the longer side until the estimated load of a cluster (2 fF a pin and 0.25 fF a micron of wire) fits its driver's slew aim of 0.22 ns at the slow corner. That is about 30 fF for a clock gate and 60 fF for a buffer. Each ungated cluster gets a ``clkbuf_8``. Each clock gate is copied once for each cluster of its registers (``sdlclkp_4``, with the same enable and test enable), and the copy drives its cluster directly, so a gated register is exactly as deep as an ungated one. At three lanes there are 1,365 leaf drivers, 1,168 of them gate copies.
+* Taps. The levels split the leaf drivers 4, 4 and 8 ways into parts of equal count, with a ``clkbuf_16`` at the middle of each part. At every level the tap moves halfway back towards its parent, which halves the wire that the parent's net carries for all branches below it.
+* Balancing. The latest sink under each of the 128 last taps is held to the latest before balancing. A tap more than 0.3 ns early gets a ``clkbuf_8`` 20 um towards its parent (about 0.3 ns), and one 0.15 to 0.3 ns early steps down to ``clkbuf_8`` where its net carries less than 150 fF. Nearly all skew lies between last taps, 0.1 to 0.2 ns under each.
+
+The tree builder makes the ``hclk`` tree, with leaf clusters of at most 40 sinks within 100 um and the same slew aim. The trunk nets, from the root to the last buffer level (the taps and the delay buffers), carry a non-default rule of double spacing and are held to met3 and met4 in global and detailed routing; the leaf nets are free. After the trees the constraints are read again with ``clock_tree_built`` set, and setup and hold are repaired with a hold margin of 0.05 ns, the specification's hold uncertainty.
+
+The budget below is for the latest sink at the slow corner. A level's delay is mostly its cell's own delay and the load of its net's wire, about 0.3 ns plus 1.2 ns per pF for a ``clkbuf_16``. The measured column is the latest sink with the sign-off parasitics of the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - fanout
+     - net span (um)
+     - budget (ns)
+     - measured (ns)
+   * - root, at the pin
+     - ``clkbuf_16``
+     - 4 taps
+     - 1,300
+     - 0.60
+     - 0.50
+   * - first taps
+     - ``clkbuf_16``
+     - 4 taps
+     - 850
+     - 0.70
+     - 0.64
+   * - second taps
+     - ``clkbuf_16``
+     - 8 taps
+     - 800
+     - 0.70
+     - 0.67
+   * - last taps (with a delay buffer where early)
+     - ``clkbuf_16`` or ``clkbuf_8``
+     - about 10 leaf drivers, at most 330 fF
+     - 500
+     - 0.60
+     - 0.55
+   * - leaf drivers
+     - ``sdlclkp_4`` or ``clkbuf_8``
+     - up to 32 sinks, 30 or 60 fF
+     - 150
+     - 0.55
+     - 0.51
+   * - wires between levels
+     -
+     -
+     -
+     - 0.15
+     - 0.11
+   * - total
+     -
+     -
+     -
+     - 3.30
+     - 2.98
 
 Insertion delay counts from the block's ``clk`` pin to each register and macro clock pin, on the rising edge (falling at a ``CLK_N`` pin), at each corner with its extraction rules and without the OCV derates. The constraints put a driving cell in front of every input port, and the timer counts its delay into the port's net, so the clock report takes the arrival at the nearest load of that net off every sink. Skew is the spread of the same arrivals.
 
-The aim is 3.0 ns of insertion at the slow corner with 0.3 ns of spread, against limits of 3.5 ns and 0.6 ns. The routed tree reaches 3.66 to 3.92 ns at the slow corner with the sign-off parasitics, with 0.26 ns of skew, so the insertion limit is not met there. The builder balances every register to the latest gated branch. The gates whose registers spread over the die (each lane's datapath gate, the loop gate, the basis output gate and the ring's capture gates) are reached at 1.7 to 2.5 ns, and their own trees take 1.1 to 2.0 ns more. Each level costs 0.25 to 0.6 ns at the slow corner. Lanes fenced beside their macros kept those registers together and took up to 0.4 ns off the tree, but overflowed global routing by tens of thousands of tracks, A top cut along the plan's regions, with a buffer per region and a copy of each clock gate in every region that holds its registers, moved the latest sink by 0.1 ns at most at the tree, since the builder again balanced each region's macro pins and gated registers to its latest branch below the region buffer. That, the copies of gates, the hand-built top and the builder's own settings that were tried did not get under 3.5 ns with the skew inside 0.6 ns (run record "Layout on the specified outline").
+The aim is 3.0 ns of insertion at the slow corner with 0.3 ns of spread, against limits of 3.5 ns and 0.6 ns. The routed tree reaches 2.50 to 2.98 ns at the slow corner with the sign-off parasitics (skew 0.49 ns), 1.40 to 1.66 ns at the typical corner and 0.91 to 1.08 ns at the fast one. The skew is above the aim, and most of it is the spread of the last taps that the 0.15 ns window of the balancing leaves. Before this tree, the tree builder balanced every register to the gated branches whose registers spread over the die. Those gates were reached at 1.7 to 2.5 ns and their own trees took 1.1 to 2.0 ns more, which gave 3.66 to 3.92 ns. Fenced lanes, a top cut along the plan's regions with gate copies, the builder's own gate copies and a two-way hand-built top with the builder below it did not get under 3.5 ns (run records "Layout on the specified outline" and "Release 1.1").
 
 Bridge and crossings
 --------------------
@@ -350,12 +410,12 @@ Manufacturability rules
      - every fifth met4 track (index 4 mod 5 from the core origin) is a routing obstruction outside the macros, open for 2 um outside a macro edge where a macro pin stands on or beside it
      - compliance report, with the wire in those escape windows counted in a row of its own
 
-The third rule cannot be met in full with these SRAMs. At any x, at least 11 of a history bank's met4 pins and 10 of a coefficient macro's lie on a reserved track, all but a few of them connected, and the wire that leaves such a pin lies on the track for a micron or two outside the macro edge, where the track ends at the macro anyway. The shortest window that routes without a DRC violation is 0.9 um (the pin's via lands 0.43 um out, with a 0.165 um pad and 0.3 um of spacing), which still leaves a wire and a pad on the track at each pin, and flipped macros put as many connected pins on tracks. The compliance report counts these as violations.
+The third rule cannot be met in full with the macros upright. At any x, at least 11 of a history bank's met4 pins and 10 of a coefficient macro's lie on a reserved track, all but a few of them connected, and the wire that leaves such a pin lies on the track for a micron or two outside the macro edge, where the track ends at the macro anyway. The shortest window that routes without a DRC violation is 0.9 um (the pin's via lands 0.43 um out, with a 0.165 um pad and 0.3 um of spacing), which still leaves a wire and a pad on the track at each pin, and flipped macros put as many connected pins on tracks. Reaching the pin with a via from met3 inside its shape does not fit either: the macro's met3 obstruction starts 0.62 um inside the edge, so the via's met3 pad must end 0.32 um inside it, and the via's met4 pad then reaches 5 nm past the edge onto the track. With every macro turned by 90 degrees the pins stand on vertical edges clear of every track, and two layouts of that kind had no escape shape on a track, but they missed sign-off checks that this floorplan passes (run record "Release 1.1"). The compliance report counts the escape shapes as violations.
 
 Routing and repair
 ------------------
 
-Global routing keeps back 0.1 of met1, 0.2 of met2, none of met3 and 0.1 of met4. Detailed routing is to start from a global route with no overflow, and that is not met: the sign-off layout ends 95 tracks over, single tracks in 84 cells of the south strip at the clock channel's mouth and at both mouths of the column between lanes 1 and 2, most of them on met1 where the use is pin access. The figure moves by two orders of magnitude with the placer's seed, and detailed routing of this layout is clean. The stage stops above 1,000 tracks, and ``make signoff`` fails on any overflow.
+Global routing keeps back 0.1 of met1, 0.2 of met2, none of met3 and 0.1 of met4. Detailed routing is to start from a global route with no overflow, and that is not met. The overflow report gives both the first route and the route after antenna and timing repair, from which detailed routing starts. The sign-off layout ends 83 tracks over after both, single tracks on met1 and met2 in the south strip under lane 1. The figure moves from tens to thousands of tracks with small changes to placement or the tree, and detailed routing of this layout is clean. The stage stops above 1,000 tracks, and ``make signoff`` fails on any overflow.
 
 Every input and output port gets a buffer of its own before the placement repair. The layout stages time ``scan_en`` and ``test_mode`` as live inputs, since a net that the functional constraints hold constant would get no repair, and the scan enable tree and the reset bypass selects then broke the slew limit. Antenna repair runs on the global routes with a 30% margin, and each detailed route is followed by a legalization that moves the router's diodes and buffers out of the clear sites, and a route of what moved. The conb_1 and and2_0 cells keep a clear site on each side too, since they break the npc.2 rule beside some neighbours.
 
