@@ -43,6 +43,8 @@ $(SYNTH_NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*.sdc) tool
 	grep -E 'FLOW-040|PROOF-001' $(SYN_DIR)/synth.log || true
 
 # Equivalence with the RTL: the synthesized netlist by default, or a placed one with scan stitched
+# The rule passes only on a full proof: every compare point proved, scan_en alone held, and nothing
+# dropped by the checker. The job leaves out physical-only cells and folds duplicate clock gates itself.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR ?= $(SYN_DIR)/equiv
 EQUIV_GOLDEN_X ?= free
@@ -51,8 +53,10 @@ equiv: $(EQUIV_NETLIST)
 	python3 tools/equiv_job.py --folder $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) --top $(RTL_TOP) \
 	    --clocks '$(RTL_CLOCKS)' --hints $(SYN_DIR)/stages --threads $(TOOL_THREADS) --golden-x $(EQUIV_GOLDEN_X) \
 	    --includes '$(RTL_INCLUDES)' --defines '$(RTL_DEFINES)' $(RTL_FILES)
-	cd "$$(realpath $(EQUIV_DIR))" && { $(EQUIV) job.yaml > equiv.log 2>&1 || { tail -20 equiv.log; exit 1; }; }
-	tail -1 $(EQUIV_DIR)/equiv.log
+	status=0; \
+	( cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) job.yaml > equiv.log 2>&1 ) || { status=1; tail -20 $(EQUIV_DIR)/equiv.log; }; \
+	python3 tools/equiv_job.py summary --folder $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) || status=1; \
+	exit $$status
 
 # Simulation of a testbench from an unknown start
 # $(call simulate,TOP,MODEL FILES,DEFINES,SOURCES,PLUSARGS). Model files are libraries whose
