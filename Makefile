@@ -104,7 +104,7 @@ $(FLOW_DIR)/3_detail_place.md5: flow/detail_place.tcl $(COMMON) $(FLOW_DIR)/3_sc
 $(FLOW_DIR)/3_detail_place.odb: $(FLOW_DIR)/3_detail_place.md5
 	$(call run,detail_place,3_detail_place)
 
-$(FLOW_DIR)/4_cts.md5: flow/clock.tcl $(COMMON) $(FLOW_DIR)/3_detail_place.odb FORCE ; @$(stamp)
+$(FLOW_DIR)/4_cts.md5: flow/clock.tcl flow/clock_tree.tcl $(COMMON) $(FLOW_DIR)/3_detail_place.odb FORCE ; @$(stamp)
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.md5
 	$(call run,clock,4_cts)
 
@@ -253,11 +253,13 @@ cell-origins: $(FLOW_DIR)/6_final.odb flow/cell_origins.tcl
 	  $(PNR) flow/cell_origins.tcl > $(FLOW_DIR)/logs/cell_origins.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/cell_origins.log; exit 1; }
 	cat $(FLOW_DIR)/reports/cell_origins.rpt
 
-# Global route overflow against the plan's limit
+# Global route overflow against the plan's limit, after the first route and after the repairs
 .PHONY: route-overflow
 route-overflow: $(FLOW_DIR)/5_global_route.odb
-	@awk '/^global route overflow:/ { seen = 1; print; if ($$4 + 0 > $$7 + 0) bad = 1 } \
-	  END { if (!seen) print "FAIL  no overflow figure in " FILENAME; exit (!seen || bad) }' \
+	@awk '/^global route overflow/ { print } /no figure printed/ { bad = 1 } \
+	  /^global route overflow:/ { seen++; if ($$4 + 0 > $$7 + 0) bad = 1 } \
+	  END { if (seen < 2) print "FAIL  no overflow figure of the first route and the route after the repairs in " FILENAME; \
+	    exit (seen < 2 || bad) }' \
 	  $(FLOW_DIR)/reports/5_global_route.overflow.rpt
 
 # Reports and checks on the placed design
@@ -339,6 +341,7 @@ signoff:
 	$(MAKE) --no-print-directory compliance COMPLIANCE_DEF=$(FLOW_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLISTS="$(SYNTH_NETLIST) $(FLOW_DIR)/final.v" || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
 	echo "make signoff: exit $$status"; \
 	exit $$status
 
@@ -348,6 +351,40 @@ ci-function:
 # The last netlist of the placement flow, with scan stitched, against the RTL
 ci-equiv: $(FLOW_DIR)/3_detail_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/3_detail_place.v EQUIV_DIR=$(FLOW_DIR)/equiv
+
+# The final netlist, after the last repair and fill, against the RTL
+# The netlist is an order-only input, so the proof never starts a layout stage. The target
+# passes only on the summary line of a full proof.
+EQUIV_FINAL_NETLIST ?= $(FLOW_DIR)/final.v
+EQUIV_FINAL_DIR ?= $(FLOW_DIR)/equiv-final
+
+.PHONY: equiv-final equiv-final-selftest
+
+equiv-final: | $(EQUIV_FINAL_NETLIST)
+	mkdir -p $(EQUIV_FINAL_DIR)
+	status=0; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(EQUIV_FINAL_NETLIST) EQUIV_DIR=$(EQUIV_FINAL_DIR) \
+	  > $(EQUIV_FINAL_DIR)/make.log 2>&1 || status=1; \
+	grep -E '^(pass|FAIL) ' $(EQUIV_FINAL_DIR)/make.log || echo "FAIL  no equivalence summary in $(EQUIV_FINAL_DIR)/make.log"; \
+	grep -q -E '^pass  equivalence of $(EQUIV_FINAL_NETLIST) with the RTL .*: ([1-9][0-9]*) of \1 compare points proved .*, scan_en held at 0, .*, result: proved$$' \
+	  $(EQUIV_FINAL_DIR)/make.log || status=1; \
+	exit $$status
+
+# The first two-input AND that a register of filter lane 0 drives becomes an OR, and the
+# same proof must find the difference.
+EQUIV_SELFTEST_DIR ?= $(FLOW_DIR)/equiv-final-selftest
+
+equiv-final-selftest: | $(EQUIV_FINAL_NETLIST)
+	mkdir -p $(EQUIV_SELFTEST_DIR)
+	sed -E '0,/^( sky130_fd_sc_hd__)and2(_[0-9]+ _[0-9]+_ \(\.A\(\\gen_lane\[0\]\.u_lane\.)/s//\1or2\2/' \
+	  $(EQUIV_FINAL_NETLIST) > $(EQUIV_SELFTEST_DIR)/swapped.v
+	if cmp -s $(EQUIV_FINAL_NETLIST) $(EQUIV_SELFTEST_DIR)/swapped.v; then echo "FAIL  no cell was swapped"; exit 1; fi
+	diff $(EQUIV_FINAL_NETLIST) $(EQUIV_SELFTEST_DIR)/swapped.v | grep '^>' || true
+	if $(MAKE) --no-print-directory equiv-final EQUIV_FINAL_NETLIST=$(EQUIV_SELFTEST_DIR)/swapped.v \
+	    EQUIV_FINAL_DIR=$(EQUIV_SELFTEST_DIR)/proof; then \
+	  echo "the swapped netlist passed the proof"; exit 1; \
+	fi
+	grep -q -E '^FAIL  equivalence of .* result: differs$$' $(EQUIV_SELFTEST_DIR)/proof/make.log
 
 ci-early: $(FLOW_DIR)/3_detail_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/3_detail_place.def --out build/signoff/early
