@@ -3,7 +3,7 @@ Canceller integration notes
 
 The canceller is delivered as a hard block of 1,918.20 x 1,474.24 um (the level ``canceller``), flat sky130 HD logic around seven SRAM macros, routed on met1 to met4 with its power grid on met4 and met5. It runs on the core clock ``clk`` at 81.84 MHz and the AHB fabric clock ``hclk`` at 50 MHz, and has a scan shift mode at 20 MHz. These notes tell the chip team what the block needs at its edge and what its views hold. What the ports and registers do is in the Canceller interface document.
 
-Every figure below names the run that made it. All of them come from the release run, a clean checkout of commit d2bf6e4 (``make signoff``, ``make views``, ``make views-compare``), which is described in the README under "Release 1.0". It built the layout on the specified outline from nothing, ran the sign-off command and the project's own checks on it, and wrote and compared the views. The positions, latencies and drop figures hold for this layout only.
+Every figure below names the run that made it. All of them come from the release run, a clean checkout of commit 066a274 (``make signoff``, ``make views``, ``make views-compare``), which is described in the README under "Release 1.1". It built the layout on the specified outline from nothing, ran the sign-off command and the project's own checks on it, and wrote and compared the views. The positions, latencies and drop figures hold for this layout only.
 
 Views
 -----
@@ -121,9 +121,9 @@ Clocks
 
 ``clk`` (12.218 ns) and ``hclk`` (20 ns) are asynchronous. The block passes everything between them through synchronizers. The chip should declare the two clocks asynchronous and time nothing between them. In shift mode the tester drives both pins at 50 ns.
 
-Sign-off drove every input, the clock pins included, from a ``sky130_fd_sc_hd__buf_4``. That gave the rise slews at the clock pins in the table below, and the block's clock slew (139 ps at the registers at the typical corner, against sign-off's limit of 150 ps) was measured with them. We therefore ask for edges no slower than these at the pins. The timing views hold the latency as a table over the pin slew up to 0.75 ns, the block's slew limit, so a different slew is still timed correctly at the chip. At the slow corner the latest ``clk`` sink moves from 3.882 ns with an ideal edge to 3.983 ns with a 0.224 ns edge.
+Sign-off drove every input, the clock pins included, from a ``sky130_fd_sc_hd__buf_4``. That gave the rise slews at the clock pins in the table below, and the block's clock slew (137 ps at the registers at the typical corner, against sign-off's limit of 150 ps) was measured with them. We therefore ask for edges no slower than these at the pins. The timing views hold the latency as a table over the pin slew up to 0.75 ns, the block's slew limit, so a different slew is still timed correctly at the chip. At the slow corner the latest ``clk`` sink moves from 2.944 ns with an ideal edge to 3.045 ns with a 0.224 ns edge.
 
-For the chip's tree balancing, the latency of each clock is given from the clock pin to the earliest and the latest sink (register or macro clock pin), without OCV derate. The views carry these as their minimum and maximum clock tree delays. The clock report counts from the pin as well. It takes the delay of the driving cell that the constraints put in front of the port (0.065 ns for ``clk`` at the slow corner) off every arrival, and agrees with the views within 2 ps. The port budgets of the constraints count from the mean arrival at the block's registers, which sign-off takes midway between its early and late (derated) arrival. Shift mode has the same tree and the same figures as functional mode.
+For the chip's tree balancing, the latency of each clock is given from the clock pin to the earliest and the latest sink (register or macro clock pin), without OCV derate. The views carry these as their minimum and maximum clock tree delays. The clock report counts from the pin as well. It takes the delay of the driving cell that the constraints put in front of the port (0.057 ns for ``clk`` at the slow corner) off every arrival, and agrees with the views within 1 ps. The port budgets of the constraints count from the mean arrival at the block's registers, which sign-off takes midway between its early and late (derated) arrival. Shift mode has the same tree and the same figures as functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -136,42 +136,42 @@ For the chip's tree balancing, the latency of each clock is given from the clock
      - mean register arrival, sign-off (ns)
    * - ss
      - ``clk``
-     - 0.094
-     - 3.659 to 3.924
-     - 3.658 to 3.923
-     - 3.830
+     - 0.084
+     - 2.496 to 2.981
+     - 2.496 to 2.981
+     - 2.736
    * - ss
      - ``hclk``
-     - 0.112
-     - 0.621 to 0.629
-     - 0.620 to 0.628
-     - 0.705
+     - 0.110
+     - 0.592 to 0.601
+     - 0.591 to 0.601
+     - 0.676
    * - tt
      - ``clk``
-     - 0.055
-     - 2.043 to 2.209
-     - 2.042 to 2.209
-     - 2.159
+     - 0.050
+     - 1.396 to 1.662
+     - 1.395 to 1.662
+     - 1.523
    * - tt
      - ``hclk``
      - 0.065
-     - 0.358 to 0.367
-     - 0.357 to 0.366
-     - 0.408
+     - 0.336 to 0.344
+     - 0.336 to 0.343
+     - 0.386
    * - ff
      - ``clk``
-     - 0.039
-     - 1.360 to 1.479
-     - 1.359 to 1.479
-     - 1.445
+     - 0.036
+     - 0.913 to 1.080
+     - 0.913 to 1.080
+     - 1.002
    * - ff
      - ``hclk``
      - 0.047
-     - 0.246 to 0.254
-     - 0.245 to 0.254
-     - 0.282
+     - 0.230 to 0.236
+     - 0.230 to 0.235
+     - 0.265
 
-The slews come from the sign-off timing of ``make views-compare``, the sink range from the pin from the timing views read at those slews, the clock report range from ``make clock-report`` with the sign-off parasitics, and the mean from the sign-off command, all in the release run. The slow corner's ``clk`` insertion is over the specification's 3.5 ns, which is one of the open items below.
+The slews come from the sign-off timing of ``make views-compare``, the sink range from the pin from the timing views read at those slews, the clock report range from ``make clock-report`` with the sign-off parasitics, and the mean from the sign-off command's port skew check, all in the release run. Every corner is inside the specification's 3.5 ns of insertion and 0.6 ns of skew.
 
 Resets
 ------
@@ -257,7 +257,7 @@ Minimum delays are 0. The boundary is a ``sky130_fd_sc_hd__buf_4`` driving each 
 Power
 -----
 
-The grid is fed at the ends of its met5 straps on the west and east edges, the supply pins in the table of pins. Each strap end is 1.6 x 3.2 um, and the chip's ring should join all of them, because the drop figures below take each one as an ideal source. The block draws 137.2 mW at the typical corner on the workload run in functional mode, which is 76 mA on each rail at 1.8 V. The largest current in any one segment of the grid is 3.7 mA.
+The grid is fed at the ends of its met5 straps on the west and east edges, the supply pins in the table of pins. Each strap end is 1.6 x 3.2 um, and the chip's ring should join all of them, because the drop figures below take each one as an ideal source. The block draws 144.5 mW at the typical corner on the workload run in functional mode, which is 80 mA on each rail at 1.8 V. The largest current in any one segment of the grid is 3.8 mA.
 
 .. list-table::
    :header-rows: 1
@@ -266,18 +266,18 @@ The grid is fed at the ends of its met5 straps on the west and east edges, the s
      - static drop
      - worst point
    * - ``VPWR``
-     - 0.25% (4.53 mV)
+     - 0.26% (4.62 mV)
      - the coefficient macro of lane 1, at (959.38, 754.25)
    * - ``VGND``
-     - 0.25% (4.57 mV)
-     - the same point
+     - 0.27% (4.78 mV)
+     - a cell beside that macro, at (700.81, 745.28)
 
-The figures are from the power and drop checks of the sign-off command in the release run. The specification allows 3% per rail, and the chip's drop up to the strap ends adds to the block's. The SRAMs' power is known only from their typical Liberty view, so each of the seven is counted at the specification's 9 mW on top of the 2.3 to 3.2 mW that this view gives for the workload. That puts 81.7 mW of the 137.2 mW in the macros, and makes the power, the current and the drop estimates.
+The figures are from the power and drop checks of the sign-off command in the release run. The specification allows 3% per rail, and the chip's drop up to the strap ends adds to the block's. The SRAMs' power is known only from their typical Liberty view, so each of the seven is counted at the specification's 9 mW on top of the 2.3 to 3.2 mW that this view gives for the workload. That puts 81.7 mW of the 144.5 mW in the macros, and 17.5 mW in the clock network, and makes the power, the current and the drop estimates.
 
 Reserved met4 tracks
 --------------------
 
-Every fifth met4 track from the core origin is left to the chip's routing over the block. In block coordinates these are the vertical tracks at x = 0.46 + 4.6 k um (k = 0 to 416), each 0.3 um wide on the 0.92 um met4 pitch. The abstract leaves them open along their whole length except where a met4 shape of the block comes within 0.45 um of the track (half its width and the met4 spacing). Each SRAM fills its own area with met4, so the tracks are closed over the seven macros and run open over the logic, the routing strips between the macro rows and the channels. 39 tracks are open from the south edge to the north edge, all of them west of the western coefficient macro (x 0.46 to 69.46 um) or east of the eastern one (x 1,794.46 to 1,914.06 um), and 39.9% of the tracks' total length is open (``make views`` in the release run). The met4 power straps lie between reserved tracks. Next to the macros, 135 wire shapes of SRAM pin escapes lie on reserved tracks for up to 2 um outside a macro edge, where those tracks end at the macro anyway (compliance report, same layout).
+Every fifth met4 track from the core origin is left to the chip's routing over the block. In block coordinates these are the vertical tracks at x = 0.46 + 4.6 k um (k = 0 to 416), each 0.3 um wide on the 0.92 um met4 pitch. The abstract leaves them open along their whole length except where a met4 shape of the block comes within 0.45 um of the track (half its width and the met4 spacing). Each SRAM fills its own area with met4, so the tracks are closed over the seven macros and run open over the logic, the routing strips between the macro rows and the channels. 36 tracks are open from the south edge to the north edge, all of them west of the western coefficient macro (x 0.46 to 64.86 um) or east of the eastern one (x 1,794.46 to 1,914.06 um), and 39.9% of the tracks' total length is open (``make views`` in the release run). The met4 power straps lie between reserved tracks. Next to the macros, 136 wire shapes of SRAM pin escapes lie on reserved tracks for up to 2 um outside a macro edge, where those tracks end at the macro anyway (compliance report, same layout).
 
 Timing views
 ------------
@@ -296,90 +296,90 @@ Each timing view is one Liberty cell with setup and hold arcs at the inputs, clo
      - sign-off slack (ns)
    * - ss
      - GNSS input setup
-     - ``gnss_i[0]``
-     - -1.043
-     - -1.044
-     - -1.044
-     - 3.403
+     - ``gnss_i[9]``
+     - 0.160
+     - 0.162
+     - 0.162
+     - 3.274
    * - ss
      - cleaned output
-     - ``clean_i[7]``
-     - 5.794
-     - 5.523
-     - 5.799
-     - 5.108
+     - ``clean_i[4]``
+     - 4.765
+     - 4.539
+     - 4.766
+     - 4.996
    * - ss
      - AHB input setup
      - ``ahb_haddr[1]``
-     - 2.416
-     - 2.415
-     - 2.415
-     - 6.535
+     - 2.253
+     - 2.253
+     - 2.253
+     - 6.726
    * - ss
      - AHB output
      - ``ahb_hresp``
-     - 2.595
-     - 2.477
-     - 2.600
-     - 8.691
+     - 2.553
+     - 2.436
+     - 2.558
+     - 8.703
    * - tt
      - GNSS input setup
-     - ``gnss_i[0]``
-     - -0.671
-     - -0.672
-     - -0.672
-     - 4.772
+     - ``gnss_i[9]``
+     - -0.000
+     - -0.000
+     - -0.000
+     - 4.741
    * - tt
      - cleaned output
-     - ``clean_i[7]``
-     - 3.164
-     - 3.014
-     - 3.165
-     - 6.011
+     - ``clean_i[4]``
+     - 2.584
+     - 2.462
+     - 2.585
+     - 5.928
    * - tt
      - AHB input setup
      - ``ahb_haddr[1]``
-     - 1.154
-     - 1.154
-     - 1.154
-     - 8.083
+     - 1.072
+     - 1.071
+     - 1.071
+     - 8.188
    * - tt
      - AHB output
      - ``ahb_hresp``
-     - 1.373
-     - 1.310
-     - 1.375
-     - 9.636
+     - 1.342
+     - 1.281
+     - 1.345
+     - 9.645
    * - ff
      - GNSS input setup
-     - ``gnss_i[0]``
-     - -0.501
-     - -0.501
-     - -0.501
-     - 5.346
+     - ``gnss_i[9]``
+     - -0.072
+     - -0.072
+     - -0.072
+     - 5.362
    * - ff
      - cleaned output
-     - ``clean_i[7]``
-     - 2.075
-     - 1.977
-     - 2.076
-     - 6.363
+     - ``clean_i[4]``
+     - 1.675
+     - 1.596
+     - 1.676
+     - 6.301
    * - ff
      - AHB input setup
      - ``ahb_haddr[1]``
-     - 0.666
-     - 0.665
-     - 0.665
-     - 8.694
+     - 0.622
+     - 0.621
+     - 0.621
+     - 8.754
    * - ff
      - AHB output
      - ``ahb_hresp``
-     - 0.884
-     - 0.843
-     - 0.886
-     - 10.007
+     - 0.861
+     - 0.822
+     - 0.863
+     - 10.013
 
-The setup arcs agree with sign-off within 1 ps. The clock-to-output arcs are about 5% short, because the timing-model writer keeps the OCV derate in the setup arcs but not in the delay arcs. With the derate set on the view, they agree within 6 ps. The chip should therefore put the block's derate on the view's delay arcs, ``set_timing_derate -cell_delay -late 1.05`` and ``-early 0.95`` on the ``canceller`` cell, which leaves its check arcs as they are.
+The setup arcs agree with sign-off within 2 ps. The clock-to-output arcs are about 5% short, because the timing-model writer keeps the OCV derate in the setup arcs but not in the delay arcs. With the derate set on the view, they agree within 5 ps. The chip should therefore put the block's derate on the view's delay arcs, ``set_timing_derate -cell_delay -late 1.05`` and ``-early 0.95`` on the ``canceller`` cell, which leaves its check arcs as they are.
 
 The views leave out the following, and the chip's constraints must cover them:
 
@@ -391,7 +391,7 @@ The views leave out the following, and the chip's constraints must cover them:
 Open items and estimates
 ------------------------
 
-The sign-off command passes on this layout, but the design is not signed off, because three of the project's own checks fail on it. All three stand in the sign-off pending list.
+The sign-off command passes on this layout, but the design is not signed off, because two of the project's own checks fail on it. Both stand in the sign-off pending list.
 
 .. list-table::
    :header-rows: 1
@@ -400,17 +400,13 @@ The sign-off command passes on this layout, but the design is not signed off, be
      - target
      - figure
      - run
-   * - ``clk`` insertion at the slow corner, both modes
-     - at most 3.5 ns
-     - 3.658 to 3.923 ns, skew 0.265 ns
-     - ``make clock-report`` with the sign-off parasitics, release run
    * - manufacturability rules
      - no violation
-     - 136: 135 SRAM pin escape shapes on reserved met4 tracks, 1 clock trunk net (``clknet_8_14__f_clk``) with a met1 or met2 piece over the 1.0 um allowance
+     - 136 SRAM pin escape shapes on reserved met4 tracks; no trunk or clear-site violation
      - compliance report on the final layout, release run
    * - global routing overflow
      - none
-     - 95 tracks over the reserve, none short of tracks, and detailed routing clean
+     - 83 tracks over the reserve after the first route and after the repairs, none short of tracks, and detailed routing clean
      - the flow's global route, release run
 
 The SRAMs have a typical Liberty view only, which the flow and sign-off use at all three corners with twice the block's derate. Each figure that passes through an SRAM is therefore an estimate: the slack of the paths into and out of the macros, the power and drop figures above, and the clock latencies, whose trees load ten SRAM clock pins with their typical capacitance. The port arcs of the timing views pass through no SRAM, since timing the netlist view in the functional mode at the slow corner finds no path from an input or to an output through an SRAM pin. They rest on the typical view only through the clock tree delay.

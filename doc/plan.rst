@@ -160,7 +160,7 @@ The macro clock pins and both port interfaces of every macro stay on the ungated
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` pin sits in the middle of the south edge, at the mouth of the channel between the south history banks. We build the ``clk`` tree ourselves, to a budget of levels, because the tree builder's trees stayed near 3.6 to 3.9 ns at the slow corner (see below). The tree has a root buffer next to the pin, three levels of taps and one level of leaf drivers, so every register and macro clock pin sits behind exactly five cells:
+The ``clk`` pin sits in the middle of the south edge, at the mouth of the channel between the south history banks. We build the ``clk`` tree ourselves, to a budget of levels, because the tree builder's trees stayed near 3.6 to 3.9 ns at the slow corner (see below). The tree has a root buffer next to the pin, three levels of taps and one level of leaf drivers, so every register and macro clock pin sits behind five cells, or six where a delay buffer balances its last tap:
 
 * Leaf drivers. The sinks of each clock gate, and the ungated sinks with the macro clock pins, are cut into clusters by halving across the longer side until the estimated load of a cluster (2 fF a pin and 0.25 fF a micron of wire) fits its driver's slew aim of 0.22 ns at the slow corner. That is about 30 fF for a clock gate and 60 fF for a buffer. Each ungated cluster gets a ``clkbuf_8``. Each clock gate is copied once for each cluster of its registers (``sdlclkp_4``, with the same enable and test enable), and the copy drives its cluster directly, so a gated register is exactly as deep as an ungated one. At three lanes there are 1,365 leaf drivers, 1,168 of them gate copies.
 * Taps. The levels split the leaf drivers 4, 4 and 8 ways into parts of equal count, with a ``clkbuf_16`` at the middle of each part. At every level the tap moves halfway back towards its parent, which halves the wire that the parent's net carries for all branches below it.

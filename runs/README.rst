@@ -140,5 +140,41 @@ come from the router's own check, and from the sign-off DRC where that ran.
      - 95 (reserve 0.1, 0.2, 0.0, 0.1)
      - 0
      - 490,650, 46,564 cells
+   * - `SRAM pins reached by a via from met3, no escape window <release_1_1.rst>`_
+     - synthesis, 35,646 cells
+     - detailed route (flow's timer)
+     - 0.411
+     - 0.000
+     - 0.052
+     - 54
+     - 162 (router), at the SRAM pins
+     - not measured
+   * - `Turned macros, first run <release_1_1.rst>`_
+     - synthesis, 35,646 cells
+     - routed-design repair (flow's timer)
+     - -0.817
+     - -2.603
+     - 0.081
+     - 1,168; 1,033 after the repairs
+     - 0 (router)
+     - not measured
+   * - `Turned macros, second run <release_1_1.rst>`_
+     - synthesis, 35,646 cells
+     - routed-design repair (flow's timer); 205 slew misses
+     - 0.264
+     - 0.000
+     - 0.080
+     - 19; 72 after the repairs
+     - 1 (router), 1 antenna
+     - not measured
+   * - `Release 1.1, clean checkout of commit 066a274 <release_1_1.rst>`_
+     - synthesis, 35,646 cells
+     - GDS and views; SIGNOFF PASS; clock report passes, compliance (136) and overflow fail
+     - 0.346
+     - 0.000
+     - 0.062
+     - 83; 83 after the repairs (reserve 0.1, 0.2, 0.0, 0.1)
+     - 0
+     - 509,820, 47,484 cells
 
 The synthesized and placed cell counts, and the choice of three lanes, are in `Size and lane count <size.rst>`_.

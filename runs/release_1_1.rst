@@ -87,7 +87,7 @@ The first versions were judged at the tree stage, with placement parasitics, and
      - sign-off electrical check: 22 leaf inputs over the 0.75 ns slew limit (0.866 ns)
      - the last level branches eight ways (65 to 330 fF a tap); a tap steps down only under 150 fF; sign-off electrical, clocks and slack pass
 
-A gate copy is a netlist change that the flow makes. The sign-off command's equivalence check passes on the final netlist with the copies (6 of 6 items, scan_en at 0), and so do the gate-level runs, the scan shift through every chain and the four-state runs of ``make signoff``. The gate enables now fan out to the copies, and their clock-gating checks are in the slack report, which passes. The tree adds about 29,000 um² of cells over the builder's, and block power rose from 137.2 to 142.1 mW.
+A gate copy is a netlist change that the flow makes. The sign-off command's equivalence check passes on the final netlist with the copies (6 of 6 items, scan_en at 0), and so do the gate-level runs, the scan shift through every chain and the four-state runs of ``make signoff``. The gate enables now fan out to the copies, and their clock-gating checks are in the slack report, which passes. The placed cell area rose from 490,650 to 509,820 um², mostly gate copies and taps, and block power from 137.2 to 144.5 mW, 17.5 mW of it in the clock network.
 
 The capture registers of each history bank were not placed beside the bank's pins. With a gate copy for each cluster their leaf nets are at most about 100 um, and they are no longer the latest sinks.
 
@@ -116,7 +116,7 @@ Turned macros. Every SRAM turned by 90 degrees puts its met4 pins on vertical ed
      - 1,168 and 1,033
      - 19 and 72
    * - escape shapes on reserved tracks
-     - 133
+     - 136
      - 0
      - 0
    * - trunk nets over the pin-access allowance
@@ -142,7 +142,7 @@ Turned macros. Every SRAM turned by 90 degrees puts its met4 pins on vertical ed
 
 The first turned run overflowed at the tops of the two history bank columns and at the foot of the column between lanes 1 and 2, where lane logic pushed out of the full strip had settled. The second widened the column between banks 2 and 3 by 13.8 um, kept the tops of both bank columns free of logic with soft blockages, held the foot of the lane column to 30% during global placement, and timed the first repair round on global routes. The AHB-to-lane-0 write path had lost 0.95 ns there because the repair sized its buffers for a straight wire over lane 1 that routing took round through the strip. The patch of the second run against the flow of commit b3e9954 is ``runs/turned_macros.patch`` (made by ``diff -ru``).
 
-We keep the upright floorplan. The turned one clears the escape shapes, but after routing it misses three of the sign-off command's checks that the upright layout passes (205 slew and 3 capacitance misses, one DRC and one antenna violation), and its global route is no better after the repairs. Moving to it also needs the plan's floorplan sections, the target check and the integration notes rewritten. The compliance row therefore stays open with 133 escape shapes.
+We keep the upright floorplan. The turned one clears the escape shapes, but after routing it misses three of the sign-off command's checks that the upright layout passes (205 slew and 3 capacitance misses, one DRC and one antenna violation), and its global route is no better after the repairs. Moving to it also needs the plan's floorplan sections, the target check and the integration notes rewritten. The compliance row therefore stays open with 136 escape shapes.
 
 Global routing overflow
 -----------------------
@@ -164,7 +164,20 @@ The final layout has 83 tracks over after the first route and 83 after the repai
 Equivalence of the final netlist
 --------------------------------
 
-See the README for what ``make signoff`` proves on the final netlist.
+``make signoff`` now proves the netlist after the last repair and fill (``make equiv-final``), and fails unless the summary shows a full proof. On the release layout the equivalence checker left the netlist with its copied clock gates undecided (stopped after 11 minutes; a netlist with one copied gate stayed undecided for an hour). Its setting for copied gates needs registers paired one to one, which the registers that synthesis merged rule out. The job therefore folds every duplicate clock gate into the first of its kind before the proof, where both are the same cell and each input traces to the same net through buffers and an equal number of inverters (tools/README.rst):
+
+::
+
+    pass  equivalence of build/flow/final.v with the RTL (canceller): 557 of 557 compare points proved
+      (60 outputs, 407 macro pins, 90 sequential inputs), scan_en held at 0, 85078 physical-only cells
+      left out, 1171 duplicate clock gates folded, result: proved
+
+The 1,171 are the clock stage's 1,168 copies and three gates of the delay search that share one enable. The fold is a structural step outside the proof. ``make equiv-final-selftest`` turns the first AND gate that a lane 0 register drives into an OR and the proof fails (``result: differs``). The sign-off command's own equivalence check passes on the netlist without the fold, with 764 of its 19,166 compare points resting on 20,000 random cycles.
+
+Release run
+-----------
+
+A clean checkout of commit 066a274, built from nothing with an empty ``build/``, gave the same final DEF as the working tree (SHA-256 6f3f2d93...). ``make signoff SIGNOFF_ARGS=--record`` took 1,326 s: the sign-off command gave SIGNOFF PASS with 28 checks and renewed the record, and of the own checks the clock report at every corner and mode, the scan shift (8 of 8 chains), the four-state runs and the final-netlist proof passed, while the compliance report (136) and the overflow check (83 and 83) failed. ``signoff run --release`` on the same build gave SIGNOFF PASS with 29 checks, ``make views`` wrote every view without error, and ``make views-compare`` put the setup arcs of the timing models within 2 ps of sign-off. Sign-off figures: setup slack +0.346 ns (ss), hold slack +0.062 ns (ff), static drop 0.27% (4.78 mV), 144.5 mW, 509,820 um² of placed cells.
 
 Not run or not checked
 ----------------------
