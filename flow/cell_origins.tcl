@@ -209,6 +209,12 @@ proc kind_of {inst stage} {
   if {$stage eq "4_cts" && [regexp {^clk(buf|inv|load)} $name]} {
     return [expr {[is_inverter $inst] ? "clock tree inverters" : "clock tree buffers"}]
   }
+  if {$stage eq "4_cts" && [regexp {^clk_(root|tap|leaf|delay)} $name]} {
+    return "clock tree buffers"
+  }
+  if {$stage eq "4_cts" && [regexp {_copy_[0-9]+$} $name] && [$inst findITerm GCLK] ne "NULL"} {
+    return "clock gate copies"
+  }
   if {[regexp {^hold[0-9]+$} $name]} {
     return "hold buffers (repair_timing hold)"
   }
@@ -221,7 +227,7 @@ proc kind_of {inst stage} {
   switch -regexp -- "$stage $name" {
     {^3_global_place rebuffer[0-9]+$} {return "timing-driven global placement"}
     {^(3_detail_place|5_eco) (load_slew|max_cap|max_fanout)[0-9]+$} {return "slew and capacitance repair (repair_design)"}
-    {^(4_cts|5_global_route) rebuffer[0-9]+$} {return "setup repair (repair_timing setup)"}
+    {^(4_cts|5_global_route|5_eco) (rebuffer|remap)[0-9]+$} {return "setup repair (repair_timing setup)"}
   }
   return other
 }
