@@ -6,7 +6,7 @@ Release 1.0 left three rows open: clk insertion at the slow corner (3.658 to 3.9
 Clock tree built to a level budget
 ----------------------------------
 
-The latest sink of release 1.0 sat behind nine cells: the builder reached the bank 1 capture gate after six levels (2.53 ns), and the gate drove a tree of its own, two levels more with a leaf net of 1,130 um. Every version of the builder's tree branched two ways, at 0.3 to 0.5 ns a level.
+The latest sink of release 1.0 sat behind ten cells: the builder reached the bank 1 capture gate through seven (2.53 ns), and the gate drove a tree of its own, two levels more with a net of 1,130 um. Every version of the builder's tree branched two ways, at 0.3 to 0.5 ns a level.
 
 The tree is now built by the clock stage itself (design plan, Clock tree): a root at the pin, three levels of taps that branch 4, 4 and 8 ways, and leaf drivers, with a copy of the clock gate for each cluster of its registers. It has 1 root, 148 taps, 167 leaf buffers, 1,198 clock gates (1,168 of them copies) and 149 delay buffers. The path to the latest sink, before and after:
 
@@ -96,7 +96,7 @@ SRAM pin escapes
 
 Each SRAM's met4 pins stand in a row on a horizontal edge at spacings unrelated to the 4.6 um reserved-track period, so at any x about one pin in five stands on a reserved track.
 
-A via from met3 inside the pin. With no escape window (the track's obstruction up to the macro edge), the router reached those pins with via3 from met3 and left 162 violations after detailed routing (69 metal spacing, 90 shorts, 3 minimum-step), at the pins: met3 against the macro's met3 and met4 against the track's obstruction. The geometry leaves no room. The macro's met3 obstruction starts 0.62 um inside the edge, so a via3 pad must end 0.32 um inside it, which puts the cut at 0.06 to 0.26 um and its met4 enclosure (0.065 um) 5 nm outside the edge, on the track.
+A via from met3 inside the pin. With no escape window (the track's obstruction up to the macro edge), the router reached those pins with via3 from met3 and left 162 violations after detailed routing (69 metal spacing, 90 shorts and 3 of the kind the router calls NS Metal), at the pins: met3 against the macro's met3 and met4 against the track's obstruction. The geometry leaves no room. The macro's met3 obstruction starts 0.62 um inside the edge, so a via3 pad must end 0.32 um inside it, which puts the cut at 0.06 to 0.26 um and its met4 enclosure (0.065 um) 5 nm outside the edge, on the track.
 
 Turned macros. Every SRAM turned by 90 degrees puts its met4 pins on vertical edges, and one x for each edge, between reserved tracks, clears them all (0 of 752 pins within 0.3 um of a track). The floorplan was drawn up and reviewed first (design review, T1 to T10). The review asked for the grid to feed each ring from both ends, for macro positions that leave each live pin edge 3.45 um of its router cell outside the macro, and for the checks, regions and fence to follow the turned macros. Two runs followed:
 
