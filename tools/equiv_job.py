@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Prepares an eqcheck job that proves a netlist of the canceller equal to its RTL, with scan held off,
-and with `summary` reads its report back."""
+"""Prepares an eqcheck job that proves a netlist of the canceller equal to its RTL with scan held off, or
+equal to an earlier netlist register by register, and with `summary` reads its report back."""
 import argparse
 import hashlib
 import json
@@ -18,8 +18,7 @@ PHYSICAL = re.compile(r"__(fill|tapvpwrvgnd|decap|diode)_\w+$")
 INSTANCE = re.compile(r"^[ \t]*(sky130_\w+)[ \t]+(\\\S+|\S+)\s*\((.*?)\)\s*;[ \t]*\n", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 CLOCK_GATE = re.compile(r"__(sdlclkp|dlclkp)_\d+$")
-BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$")
-INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
+GATE_COPY = re.compile(r"_copy_\d+$")
 SUPPLY_PINS = {"VPWR": 1, "VPB": 1, "vccd1": 1, "VGND": 0, "VNB": 0, "vssd1": 0}
 PREPARED = "prepared.json"
 OUTPUTS = ("report.json", "eqcheck.log", "equiv.log", PREPARED)
@@ -31,6 +30,7 @@ def arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", required=True, help="working folder; the inputs go one folder below it")
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--golden", help="an earlier netlist with the same register names, in place of the RTL")
     parser.add_argument("--top", required=True)
     parser.add_argument("--clocks", required=True, help="every clock input, separated by blanks")
     parser.add_argument("--hints", help="the stages folder of synthesis")
@@ -42,8 +42,11 @@ def arguments():
     parser.add_argument("--wall", type=int, default=3600, help="budget in seconds")
     parser.add_argument("--golden-x", choices=("free", "dont_care"), default="free",
                         help="dont_care lets an x of the RTL take any value")
-    parser.add_argument("files", nargs="+", help="RTL files in order")
-    return parser.parse_args()
+    parser.add_argument("files", nargs="*", help="RTL files in order")
+    options = parser.parse_args()
+    if bool(options.golden) == bool(options.files):
+        parser.error("give either RTL files or --golden, not both")
+    return options
 
 
 def reference(options, inputs):
@@ -102,79 +105,62 @@ def strip_physical(text, netlist):
     return text, {master: len(instances) for master, instances in found.items()}
 
 
-def fold_clock_gates(text, top, netlist):
-    """Folds clock gates of the top module that are of one kind and whose inputs come from the same nets,
-    through buffers and an equal parity of inverters, into the first of them. The checker pairs no copy of a
-    clock gate's latch when registers are free, so a layout with gates cloned at the clock tree leaves stayed
-    undecided. Each copy's clock output is tied to the kept cell's output, so every register and compare point
-    stays. The fold takes the copies' latches to power up alike, as they are after the first low clock phase."""
+def top_module(text, top, netlist):
     module = re.search(rf"\bmodule\s+{re.escape(top)}\b.*?\bendmodule\b", text, re.S)
-    body = module.group(0)
-    driver, gates = {}, []
-    for match in INSTANCE.finditer(body):
-        master = match.group(1)
-        pins = dict(CONNECTION.findall(match.group(3)))
-        for kind, output, flip in ((BUFFER, "X", 0), (INVERTER, "Y", 1)):
-            if kind.search(master) and set(pins) - set(SUPPLY_PINS) == {"A", output} and pins[output]:
-                if pins[output] in driver:
-                    sys.exit(f"{netlist}: {pins[output]} has more than one driver")
-                driver[pins[output]] = (pins["A"], flip)
-        if CLOCK_GATE.search(master) and all(pins.values()):
-            gates.append((match, master, pins))
-
-    def source(net):
-        parity, seen = 0, set()
-        while net in driver and net not in seen:
-            seen.add(net)
-            net, flip = driver[net]
-            parity ^= flip
-        return net, parity
-
-    groups = {}
-    for match, master, pins in gates:
-        inputs = tuple((pin, source(net)) for pin, net in sorted(pins.items()) if pin != "GCLK")
-        groups.setdefault((CLOCK_GATE.search(master).group(1), inputs), []).append((match, pins))
-    folded, ties = [], []
-    for members in groups.values():
-        members.sort(key=lambda member: member[0].start())
-        kept = members[0][1]["GCLK"]
-        for match, pins in members[1:]:
-            folded.append(match)
-            ties.append(f" assign {pins['GCLK']} = {kept} ;\n")
-    pieces, last = [], 0
-    for match in sorted(folded, key=lambda match: match.start()):
-        pieces += [body[last:match.start()]]
-        last = match.end()
-    end = body.rindex("endmodule")
-    body = "".join(pieces) + body[last:end] + "".join(ties) + body[end:]
-    return text[:module.start()] + body + text[module.end():], len(folded), len(groups)
+    if not module:
+        sys.exit(f"{netlist}: no module {top}")
+    return module
 
 
-def netlist_copy(options, target):
-    """The netlist without physical-only cells, with copies of a clock gate folded and with the scan outputs
-    turned into inner wires, as the reference has them removed."""
-    with open(options.netlist, "rb") as source:
+def clock_gates(text, top, netlist):
+    """Clock gates of the top module, and how many of them the clock stage copied (named *_copy_N)."""
+    body = top_module(text, top, netlist).group(0)
+    names = [match.group(2) for match in INSTANCE.finditer(body) if CLOCK_GATE.search(match.group(1))]
+    return {"all": len(names), "copies": sum(1 for name in names if GATE_COPY.search(name))}
+
+
+def netlist_copy(netlist, top, scan_outputs, target):
+    """The netlist without physical-only cells, and with the given scan outputs turned into inner wires, as the
+    reference from the RTL has them removed."""
+    with open(netlist, "rb") as source:
         content = source.read()
     text = content.decode()
-    header = re.search(rf"module\s+{re.escape(options.top)}\s*\((.*?)\)\s*;", text, re.S)
+    header = re.search(rf"module\s+{re.escape(top)}\s*\((.*?)\)\s*;", text, re.S)
     if not header:
-        sys.exit(f"{options.netlist}: no module {options.top}")
+        sys.exit(f"{netlist}: no module {top}")
     ports = [port.strip() for port in header.group(1).split(",")]
-    for port in options.scan_outputs.split():
+    for port in scan_outputs:
         if port not in ports:
-            sys.exit(f"{options.netlist}: {options.top} has no port {port}")
+            sys.exit(f"{netlist}: {top} has no port {port}")
         ports.remove(port)
         text, count = re.subn(rf"\boutput(\s+\[[^\]]*\])?\s+{re.escape(port)}\s*;", rf"wire\1 {port};", text, count=1)
         if count != 1:
-            sys.exit(f"{options.netlist}: no plain output declaration of {port}")
-    header = re.search(rf"module\s+{re.escape(options.top)}\s*\((.*?)\)\s*;", text, re.S)
+            sys.exit(f"{netlist}: no plain output declaration of {port}")
+    header = re.search(rf"module\s+{re.escape(top)}\s*\((.*?)\)\s*;", text, re.S)
     text = text[:header.start(1)] + ", ".join(ports) + text[header.end(1):]
-    text, removed = strip_physical(text, options.netlist)
-    text, copies, gates = fold_clock_gates(text, options.top, options.netlist)
+    text, removed = strip_physical(text, netlist)
+    gates = clock_gates(text, top, netlist)
     with open(target, "w") as copy:
         copy.write(text)
-    folded = {"copies": copies, "gates": gates}
-    return hashlib.sha256(content).hexdigest(), removed, folded, bool(re.search(r"\.VPWR\s*\(", text))
+    return {"sha256": hashlib.sha256(content).hexdigest(), "removed": removed, "clock_gates": gates,
+            "powered": bool(re.search(r"\.VPWR\s*\(", text))}
+
+
+def common_lines(options, clocks, libraries):
+    return [
+        f"verilog_design1_top: '{options.top}'",
+        f"verilog_design2_top: '{options.top}'",
+        f"liberty_files: [{libraries}]",
+        f"clock: [{clocks}]",
+        # Two asynchronous clocks: the pulse and crossing guards would refuse the bridge, which the crossing check covers
+        "control_rule: off",
+        f"threads: {options.threads}",
+        f"budget_wall_s: {options.wall}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+        # The physical-only cells are already out of the copies, so nothing else may be dropped or guessed
+        "no_guess: true",
+    ]
 
 
 def main():
@@ -186,55 +172,71 @@ def main():
     for name in OUTPUTS + ("job.yaml",):
         if os.path.exists(os.path.join(folder, name)):
             os.remove(os.path.join(folder, name))
-
-    kinds = reference(options, inputs)
-    sha256, removed, folded, powered = netlist_copy(options, os.path.join(inputs, "net.v"))
-    hints = []
-    if options.hints and os.path.isdir(options.hints):
-        shutil.copytree(options.hints, os.path.join(inputs, "stages"))
-        hints = ["in/stages"]
-
-    # An x, undriven net or case pragma in the RTL may need dont_care, but the stricter claim is kept while it holds
-    loose = sorted(kinds & LOOSE_FINDINGS)
-    if loose and options.golden_x == "free":
-        print(f"note: the reference has {', '.join(loose)} (in/ref.findings); give --golden-x dont_care if the proof fails there")
-    golden_x = options.golden_x
     libraries = ", ".join(f"'{os.path.realpath(library)}'" for library in [CELLS] + MACROS)
     clocks = ", ".join(f"'{clock}'" for clock in options.clocks.split())
-    lines = [
-        "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
-        "  - ['in/net.v', 'in/ref.v.boxes']",
-        f"verilog_design1_top: '{options.top}'",
-        f"verilog_design2_top: '{options.top}'",
-        f"liberty_files: [{libraries}]",
-        "mode: replace",
-        f"golden_x: {golden_x}",
-        "coarse_cells: true",
-        f"clock: [{clocks}]",
-        f"constants: {{{options.scan_enable}: 0}}",
-        # Two asynchronous clocks: the pulse and crossing guards would refuse the bridge, which the crossing check covers
-        "control_rule: off",
-        f"threads: {options.threads}",
-        f"budget_wall_s: {options.wall}",
-        "report_json: 'report.json'",
-        "log_file: 'eqcheck.log'",
-        # The physical-only cells are already out of the copy, so nothing else may be dropped or guessed
-        "no_guess: true",
-    ]
-    if hints:
-        lines.append(f"hints: [{', '.join(repr(hint) for hint in hints)}]")
+
+    # Netlist against netlist
+    # Both sides keep their scan ports and scan_en is left free, so the scan paths are proved as well.
+    if options.golden:
+        golden = netlist_copy(options.golden, options.top, [], os.path.join(inputs, "golden.v"))
+        candidate = netlist_copy(options.netlist, options.top, [], os.path.join(inputs, "net.v"))
+        lines = ["input_paths: ['in/golden.v', 'in/net.v']"] + common_lines(options, clocks, libraries) + [
+            "registers: paired",
+            "mode: strict",
+            # Gates stand for the enables of their registers, so the clock stage's copies need no partner. With
+            # cloned_gates instead the good netlist proved, but every bad one ended undecided.
+            "clock_gates: as_enables",
+        ]
+        powered = golden["powered"] or candidate["powered"]
+        record = {"golden": options.golden, "golden_sha256": golden["sha256"], "golden_removed": golden["removed"],
+                  "golden_clock_gates": golden["clock_gates"], "registers": "paired", "scan": "free"}
+        description = f"{options.netlist} against {options.golden}, registers paired, {options.scan_enable} free"
+
+    # Netlist against the RTL
+    else:
+        kinds = reference(options, inputs)
+        candidate = netlist_copy(options.netlist, options.top, options.scan_outputs.split(),
+                                 os.path.join(inputs, "net.v"))
+        hints = []
+        if options.hints and os.path.isdir(options.hints):
+            shutil.copytree(options.hints, os.path.join(inputs, "stages"))
+            hints = ["in/stages"]
+
+        # An x, undriven net or case pragma in the RTL may need dont_care, but the stricter claim is kept while it holds
+        loose = sorted(kinds & LOOSE_FINDINGS)
+        if loose and options.golden_x == "free":
+            print(f"note: the reference has {', '.join(loose)} (in/ref.findings); "
+                  "give --golden-x dont_care if the proof fails there")
+        lines = [
+            "input_paths:",
+            "  - ['in/ref.v', 'in/ref.v.boxes']",
+            "  - ['in/net.v', 'in/ref.v.boxes']",
+        ] + common_lines(options, clocks, libraries) + [
+            "mode: replace",
+            f"golden_x: {options.golden_x}",
+            "coarse_cells: true",
+            f"constants: {{{options.scan_enable}: 0}}",
+        ]
+        if hints:
+            lines.append(f"hints: [{', '.join(repr(hint) for hint in hints)}]")
+        powered = candidate["powered"]
+        record = {"golden": "the RTL", "registers": "free", "scan": "held at 0"}
+        description = f"{options.netlist} against {options.top}, golden_x {options.golden_x}"
+
     if powered:
         lines.append(f"supply_pins: {{{', '.join(f'{pin}: {level}' for pin, level in SUPPLY_PINS.items())}}}")
     with open(os.path.join(folder, "job.yaml"), "w") as job:
         job.write("\n".join(lines) + "\n")
-    with open(os.path.join(folder, PREPARED), "w") as record:
-        json.dump({"netlist": options.netlist, "sha256": sha256, "top": options.top, "scan_enable": options.scan_enable,
-                   "removed": removed, "folded": folded}, record, indent=1, sort_keys=True)
-    left_out = ", ".join(f"{count} {master}" for master, count in sorted(removed.items())) or "none"
-    print(f"{folder}/job.yaml: {options.netlist} against {options.top}, golden_x {golden_x}")
-    print(f"physical-only cells left out of the copy: {left_out}")
-    print(f"duplicate clock gates folded: {folded['copies']}, leaving {folded['gates']}")
+    record.update({"netlist": options.netlist, "sha256": candidate["sha256"], "top": options.top,
+                   "scan_enable": options.scan_enable, "removed": candidate["removed"],
+                   "clock_gates": candidate["clock_gates"]})
+    with open(os.path.join(folder, PREPARED), "w") as prepared:
+        json.dump(record, prepared, indent=1, sort_keys=True)
+    print(f"{folder}/job.yaml: {description}")
+    for name, removed in ((options.golden, record.get("golden_removed")), (options.netlist, candidate["removed"])):
+        if removed is not None:
+            left_out = ", ".join(f"{count} {master}" for master, count in sorted(removed.items())) or "none"
+            print(f"physical-only cells left out of {name}: {left_out}")
 
 
 def digest(path):
@@ -267,9 +269,16 @@ def summary():
                   f"({golden['top_outputs']} outputs, {golden['other']} macro pins, "
                   f"{golden['sequential_inputs']} sequential inputs)")
         result = RESULTS.get(report["exit_code"], f"exit {report['exit_code']}")
-        line = (f"equivalence of {options.netlist} with the RTL ({prepared['top']}): {points}, "
-                f"{prepared['scan_enable']} held at 0, {sum(prepared['removed'].values())} physical-only cells left out, "
-                f"{prepared['folded']['copies']} duplicate clock gates folded, result: {result}")
+        left_out = sum(prepared["removed"].values())
+        if prepared["registers"] == "paired":
+            gates = f"{prepared['clock_gates']['all']} clock gates ({prepared['clock_gates']['copies']} copies) " \
+                    f"against {prepared['golden_clock_gates']['all']}"
+            left_out = f"{sum(prepared['golden_removed'].values())} and {left_out}"
+            setting = f"registers paired by name, {gates}, {prepared['scan_enable']} {prepared['scan']}"
+        else:
+            setting = f"{prepared['scan_enable']} {prepared['scan']}"
+        line = (f"equivalence of {options.netlist} with {prepared['golden']} ({prepared['top']}): {points}, "
+                f"{setting}, {left_out} physical-only cells left out, result: {result}")
     except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
         print(f"FAIL  equivalence of {options.netlist}: the report in {folder} cannot be read ({error!r})")
         sys.exit(1)
@@ -284,6 +293,8 @@ def findings(report, prepared, netlist):
     problems = []
     if prepared["sha256"] != digest(netlist):
         problems.append(f"the job was prepared from another {netlist}")
+    if prepared["registers"] == "paired" and prepared["golden_sha256"] != digest(prepared["golden"]):
+        problems.append(f"the job was prepared from another {prepared['golden']}")
     if (report["verdict"], report["exit_code"], report["end"]) != ("EQUIVALENT", 0, "pass"):
         problems.append(f"verdict {report['verdict']}, exit {report['exit_code']}, end {report['end']}: {report['why']}")
     comparison = report["comparison"]
@@ -296,6 +307,13 @@ def findings(report, prepared, netlist):
         points = design["compare_points"]
         kinds = ("one_sided", "agreed_open", "open", "broken", "cell_mismatch", "pass_through", "sink_only_pins_ignored")
         counts = {name: points[name] for name in kinds}
+
+        # With gates as enables, a proof leaves each clock gate's own input one-sided, and nothing else
+        if prepared["registers"] == "paired":
+            gates = prepared["golden_clock_gates" if design["role"] == "golden" else "clock_gates"]["all"]
+            counts.pop("one_sided")
+            if report["exit_code"] == 0:
+                counts[f"one-sided compare points against {gates} clock gates"] = points["one_sided"] - gates
         counts.update({f"skipped {name}": count for name, count in points["skipped"].items()})
         counts["one-sided free variables"] = design["free_variables"]["one_sided"]
         counts["compare points not common"] = points["collected"] - points["common"]
@@ -309,19 +327,70 @@ def findings(report, prepared, netlist):
                         f"sourceless {counted['no_source_let_off']}, sink-only pins {report['sink_only_pins_ignored']}")
     if "no_guess: nothing was dropped or guessed" not in report["claim"]:
         problems.append("the claim does not say that nothing was dropped or guessed")
-    held = f"inputs held at constants: {prepared['scan_enable']}=0"
-    if held not in report["assumes"]:
-        problems.append(f"the claim does not hold {prepared['scan_enable']} at 0")
-    allowed = re.compile(rf"^({re.escape(held)}|the golden powers up in whatever state serves|control_rule: off \(.*\)"
-                         r"|boxes, compared at their pins alone: \d+)$")
+    allowed = [r"control_rule: off \(.*\)", r"boxes, compared at their pins alone: \d+"]
+
+    # Paired registers: a strict claim, with clock gates as enables the only further assumption
+    if prepared["registers"] == "paired":
+        if "mode strict, register by register" not in report["claim"]:
+            problems.append("the claim is not strict and register by register")
+        allowed.append(r"clock_gates: as_enables \(.*\)")
+
+    # Free registers against the RTL: scan_en held, as the job asked
+    else:
+        held = f"inputs held at constants: {prepared['scan_enable']}=0"
+        if held not in report["assumes"]:
+            problems.append(f"the claim does not hold {prepared['scan_enable']} at 0")
+        allowed += [re.escape(held), "the golden powers up in whatever state serves"]
+    pattern = re.compile(f"^({'|'.join(allowed)})$")
     for assumption in report["assumes"]:
-        if not allowed.match(assumption):
+        if not pattern.match(assumption):
             problems.append(f"the claim rests on: {assumption}")
     return problems
 
 
+def move_gate_arguments():
+    parser = argparse.ArgumentParser(prog="equiv_job.py move-gate",
+                                     description="Writes a copy of a netlist in which the enable of the first "
+                                                 "copied clock gate comes from another gate's enable net.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--output", required=True)
+    return parser.parse_args(sys.argv[2:])
+
+
+def move_gate():
+    """A bad netlist for the self-test: the first clock gate copy takes the enable net of the first gate that
+    stems from another original and has another enable net."""
+    options = move_gate_arguments()
+    with open(options.netlist) as source:
+        text = source.read()
+    module = top_module(text, options.top, options.netlist)
+    gates = []
+    for match in INSTANCE.finditer(module.group(0)):
+        if CLOCK_GATE.search(match.group(1)):
+            name = match.group(2)
+            gates.append((match, name, GATE_COPY.sub("", name), dict(CONNECTION.findall(match.group(3)))))
+    copy = next((gate for gate in gates if GATE_COPY.search(gate[1])), None)
+    if not copy:
+        sys.exit(f"{options.netlist}: no copied clock gate")
+    match, name, original, pins = copy
+    enable = pins.get("GATE")
+    others = [gate for gate in gates if gate[2] != original and gate[3].get("GATE") not in (None, "", enable)]
+    other = others[0] if others else None
+    if not enable or not other:
+        sys.exit(f"{options.netlist}: no other enable net for {name}")
+
+    # An escaped name ends at white space, so it needs a blank before the closing parenthesis
+    moved = other[3]["GATE"] + (" " if other[3]["GATE"].startswith("\\") else "")
+    instance, count = re.subn(rf"\.GATE\(\s*{re.escape(enable)}\s*\)", lambda found: f".GATE({moved})", match.group(0))
+    if count != 1:
+        sys.exit(f"{options.netlist}: the GATE pin of {name} was not found once")
+    start = module.start() + match.start()
+    with open(options.output, "w") as target:
+        target.write(text[:start] + instance + text[module.start() + match.end():])
+    print(f"{name}: GATE moved from {enable} to {other[3]['GATE']}, the enable of {other[1]}")
+
+
 if __name__ == "__main__":
-    if sys.argv[1:2] == ["summary"]:
-        summary()
-    else:
-        main()
+    commands = {"summary": summary, "move-gate": move_gate}
+    commands.get(sys.argv[1] if len(sys.argv) > 1 else "", main)()

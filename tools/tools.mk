@@ -42,17 +42,19 @@ $(SYNTH_NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*.sdc) tool
 	$(SYNTH) > $(SYN_DIR)/synth.log 2>&1 || { tail -30 $(SYN_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYN_DIR)/synth.log || true
 
-# Equivalence with the RTL: the synthesized netlist by default, or a placed one with scan stitched
-# The rule passes only on a full proof: every compare point proved, scan_en alone held, and nothing
-# dropped by the checker. The job leaves out physical-only cells and folds duplicate clock gates itself.
+# Equivalence of a netlist, the synthesized one by default, with the RTL or with an earlier netlist
+# The rule passes only on a full proof: every compare point proved, no assumption beyond the
+# job's own, and nothing dropped by the checker. The job leaves out physical-only cells itself.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR ?= $(SYN_DIR)/equiv
 EQUIV_GOLDEN_X ?= free
+EQUIV_GOLDEN_NETLIST ?=
+equiv_reference = $(if $(EQUIV_GOLDEN_NETLIST),--golden $(EQUIV_GOLDEN_NETLIST),--hints $(SYN_DIR)/stages \
+    --golden-x $(EQUIV_GOLDEN_X) --includes '$(RTL_INCLUDES)' --defines '$(RTL_DEFINES)' $(RTL_FILES))
 
-equiv: $(EQUIV_NETLIST)
+equiv: $(EQUIV_NETLIST) | $(EQUIV_GOLDEN_NETLIST)
 	python3 tools/equiv_job.py --folder $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) --top $(RTL_TOP) \
-	    --clocks '$(RTL_CLOCKS)' --hints $(SYN_DIR)/stages --threads $(TOOL_THREADS) --golden-x $(EQUIV_GOLDEN_X) \
-	    --includes '$(RTL_INCLUDES)' --defines '$(RTL_DEFINES)' $(RTL_FILES)
+	    --clocks '$(RTL_CLOCKS)' --threads $(TOOL_THREADS) $(equiv_reference)
 	status=0; \
 	( cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) job.yaml > equiv.log 2>&1 ) || { status=1; tail -20 $(EQUIV_DIR)/equiv.log; }; \
 	python3 tools/equiv_job.py summary --folder $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) || status=1; \
