@@ -341,7 +341,7 @@ signoff:
 	$(MAKE) --no-print-directory compliance COMPLIANCE_DEF=$(FLOW_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLISTS="$(SYNTH_NETLIST) $(FLOW_DIR)/final.v" || status=1; \
-	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory equiv-chain || status=1; \
 	echo "make signoff: exit $$status"; \
 	exit $$status
 
@@ -352,39 +352,68 @@ ci-function:
 ci-equiv: $(FLOW_DIR)/3_detail_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/3_detail_place.v EQUIV_DIR=$(FLOW_DIR)/equiv
 
-# The final netlist, after the last repair and fill, against the RTL
-# The netlist is an order-only input, so the proof never starts a layout stage. The target
-# passes only on the summary line of a full proof.
+# Equivalence chain of the final netlist
+# The placed netlist is proved against the RTL with scan_en at 0, and the final netlist, after
+# the last repair and fill, against the placed one with registers paired by name and scan free.
+# The netlists are order-only inputs, so no proof starts a layout stage, and each target passes
+# only on the summary line of a full proof.
+EQUIV_PLACED_NETLIST ?= $(FLOW_DIR)/3_detail_place.v
+EQUIV_PLACED_DIR ?= $(FLOW_DIR)/equiv-placed
 EQUIV_FINAL_NETLIST ?= $(FLOW_DIR)/final.v
 EQUIV_FINAL_DIR ?= $(FLOW_DIR)/equiv-final
 
-.PHONY: equiv-final equiv-final-selftest
+.PHONY: equiv-chain equiv-placed equiv-final equiv-final-selftest
 
-equiv-final: | $(EQUIV_FINAL_NETLIST)
+equiv-chain:
+	status=0; \
+	$(MAKE) --no-print-directory equiv-placed || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
+	exit $$status
+
+equiv-placed: | $(EQUIV_PLACED_NETLIST)
+	mkdir -p $(EQUIV_PLACED_DIR)
+	status=0; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(EQUIV_PLACED_NETLIST) EQUIV_DIR=$(EQUIV_PLACED_DIR) \
+	  > $(EQUIV_PLACED_DIR)/make.log 2>&1 || status=1; \
+	grep -E '^(pass|FAIL) ' $(EQUIV_PLACED_DIR)/make.log || echo "FAIL  no equivalence summary in $(EQUIV_PLACED_DIR)/make.log"; \
+	grep -q -E '^pass  equivalence of $(EQUIV_PLACED_NETLIST) with the RTL .*: ([1-9][0-9]*) of \1 compare points proved .*, scan_en held at 0, .*, result: proved$$' \
+	  $(EQUIV_PLACED_DIR)/make.log || status=1; \
+	exit $$status
+
+equiv-final: | $(EQUIV_PLACED_NETLIST) $(EQUIV_FINAL_NETLIST)
 	mkdir -p $(EQUIV_FINAL_DIR)
 	status=0; \
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(EQUIV_FINAL_NETLIST) EQUIV_DIR=$(EQUIV_FINAL_DIR) \
-	  > $(EQUIV_FINAL_DIR)/make.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_GOLDEN_NETLIST=$(EQUIV_PLACED_NETLIST) EQUIV_NETLIST=$(EQUIV_FINAL_NETLIST) \
+	  EQUIV_DIR=$(EQUIV_FINAL_DIR) > $(EQUIV_FINAL_DIR)/make.log 2>&1 || status=1; \
 	grep -E '^(pass|FAIL) ' $(EQUIV_FINAL_DIR)/make.log || echo "FAIL  no equivalence summary in $(EQUIV_FINAL_DIR)/make.log"; \
-	grep -q -E '^pass  equivalence of $(EQUIV_FINAL_NETLIST) with the RTL .*: ([1-9][0-9]*) of \1 compare points proved .*, scan_en held at 0, .*, result: proved$$' \
+	grep -q -E '^pass  equivalence of $(EQUIV_FINAL_NETLIST) with $(EQUIV_PLACED_NETLIST) .*: ([1-9][0-9]*) of \1 compare points proved .*, registers paired by name, .*, result: proved$$' \
 	  $(EQUIV_FINAL_DIR)/make.log || status=1; \
 	exit $$status
 
-# The first two-input AND that a register of filter lane 0 drives becomes an OR, and the
-# same proof must find the difference.
+# Two bad final netlists, each of which the proof against the placed netlist must find to differ:
+# the first two-input AND that a register of filter lane 0 drives becomes an OR, and the first
+# copy of a clock gate takes its enable from another gate's enable net.
 EQUIV_SELFTEST_DIR ?= $(FLOW_DIR)/equiv-final-selftest
 
-equiv-final-selftest: | $(EQUIV_FINAL_NETLIST)
+equiv-final-selftest: | $(EQUIV_PLACED_NETLIST) $(EQUIV_FINAL_NETLIST)
 	mkdir -p $(EQUIV_SELFTEST_DIR)
 	sed -E '0,/^( sky130_fd_sc_hd__)and2(_[0-9]+ _[0-9]+_ \(\.A\(\\gen_lane\[0\]\.u_lane\.)/s//\1or2\2/' \
 	  $(EQUIV_FINAL_NETLIST) > $(EQUIV_SELFTEST_DIR)/swapped.v
 	if cmp -s $(EQUIV_FINAL_NETLIST) $(EQUIV_SELFTEST_DIR)/swapped.v; then echo "FAIL  no cell was swapped"; exit 1; fi
 	diff $(EQUIV_FINAL_NETLIST) $(EQUIV_SELFTEST_DIR)/swapped.v | grep '^>' || true
-	if $(MAKE) --no-print-directory equiv-final EQUIV_FINAL_NETLIST=$(EQUIV_SELFTEST_DIR)/swapped.v \
-	    EQUIV_FINAL_DIR=$(EQUIV_SELFTEST_DIR)/proof; then \
-	  echo "the swapped netlist passed the proof"; exit 1; \
-	fi
-	grep -q -E '^FAIL  equivalence of .* result: differs$$' $(EQUIV_SELFTEST_DIR)/proof/make.log
+	python3 tools/equiv_job.py move-gate --netlist $(EQUIV_FINAL_NETLIST) --top $(RTL_TOP) --output $(EQUIV_SELFTEST_DIR)/moved.v
+	status=0; \
+	for bad in swapped moved; do \
+	  if $(MAKE) --no-print-directory equiv-final EQUIV_FINAL_NETLIST=$(EQUIV_SELFTEST_DIR)/$$bad.v \
+	      EQUIV_FINAL_DIR=$(EQUIV_SELFTEST_DIR)/$$bad; then \
+	    echo "FAIL  the $$bad netlist passed the proof"; status=1; \
+	  elif grep -q -E '^FAIL  equivalence of .* result: differs$$' $(EQUIV_SELFTEST_DIR)/$$bad/make.log; then \
+	    echo "pass  the $$bad netlist differs"; \
+	  else \
+	    echo "FAIL  the $$bad netlist was not found to differ"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 ci-early: $(FLOW_DIR)/3_detail_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/3_detail_place.def --out build/signoff/early
