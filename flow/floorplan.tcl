@@ -21,119 +21,338 @@ puts [format "die %.2f x %.2f um, aspect %.4f; core %.2f x %.2f um" \
   [um $die_x1] [um $die_y1] [expr {double($die_x1) / $die_y1}] \
   [um [expr {$core_x1 - $core_x0}]] [um [expr {$core_y1 - $core_y0}]]]
 
-# Macro top edges on the SRAM routing grid
-proc snap_top {top direction {offset_um ""}} {
-  set grid [dbu $::macro_top_grid]
-  set offset [dbu [expr {$offset_um eq "" ? $::macro_top_offset : $offset_um}]]
-  set steps [expr {double($top - $offset) / $grid}]
-  switch $direction {
-    up {set steps [expr {ceil($steps)}]}
-    down {set steps [expr {floor($steps)}]}
-    nearest {set steps [expr {round($steps)}]}
-  }
-  return [expr {int($steps) * $grid + $offset}]
-}
-
-# Macro x with the fewest met4 pins on reserved tracks
-# We try every manufacturing-grid step within a few microns of the planned x.
-set reserved [reserved_tracks]
-set grid [[ord::get_db_tech] getManufacturingGrid]
-
-proc met4_pins {master} {
-  set spans {}
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} {
+# Placed shapes of a macro
+# Boxes {pin x0 y0 x1 y1} of the instance's pins on one layer, through its own transform,
+# so that every orientation is covered. Signal pins unless a net type is given.
+proc pin_boxes {inst layer {types {SIGNAL CLOCK}}} {
+  set transform [$inst getTransform]
+  set boxes {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni $types} {
       continue
     }
     foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getName] eq $::reserved_track_layer} {
-          lappend spans [list [$box xMin] [$box xMax]]
+      foreach geometry [$mpin getGeometry] {
+        if {[[$geometry getTechLayer] getName] ne $layer} {
+          continue
         }
+        set rect [odb::Rect]
+        $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+        $transform apply $rect
+        lappend boxes [list [$mterm getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
       }
+    }
+  }
+  return $boxes
+}
+
+# Bottom edge under a met5 pair
+# The lowest ground and power met4 pieces of a turned SRAM's ring run along its bottom edge.
+# The macro goes where the middle of those two pieces meets the middle of pair k of the
+# mesh, so that the VGND strap lies on the one and the VPWR strap on the other.
+proc pair_bottom {inst k} {
+  $inst setLocation 0 0
+  set pieces {}
+  foreach type {GROUND POWER} {
+    set lowest ""
+    foreach box [pin_boxes $inst met4 $type] {
+      lassign $box name x0 y0 x1 y1
+      if {$x1 - $x0 > $y1 - $y0 && ($lowest eq "" || $y0 < [lindex $lowest 0])} {
+        set lowest [list $y0 $y1]
+      }
+    }
+    if {$lowest eq ""} {
+      error "[$inst getName] in [$inst getOrient] has no horizontal $type piece on met4"
+    }
+    lappend pieces {*}$lowest
+  }
+  set ring_middle [expr {([tcl::mathop::+ {*}$pieces]) / 4}]
+  set pair_middle [expr {[dbu $::mesh_offset] + ([dbu $::mesh_width] + [dbu $::mesh_spacing]) / 2}]
+  return [expr {$::core_y0 + $pair_middle + $k * [dbu $::mesh_pitch] - $ring_middle}]
+}
+
+# Macro x with every met4 pin clear of the reserved tracks
+# With the macros turned, all met4 pins of a pin edge share one x span, so one x decides
+# the whole edge. Every manufacturing-grid step within a few microns of the planned x is
+# tried. Beyond a clear pin, port 0 gets room outside its edge for today's via position,
+# and then the x that keeps both edges farthest from a reserved track wins.
+set reserved [reserved_tracks]
+lassign $reserved reserved_start reserved_period track_half
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set met4_spacing [[[ord::get_db_tech] findLayer $reserved_track_layer] getSpacing]
+
+proc track_below {x} {
+  return [expr {$::reserved_start + (($x - $::reserved_start) / $::reserved_period) * $::reserved_period}]
+}
+
+# Met4 pin spans of the west and east edges, relative to the macro's west edge, and the
+# edge that holds port 0
+proc pin_spans {inst} {
+  set box [$inst getBBox]
+  set spans [dict create west {} east {}]
+  foreach pin [pin_boxes $inst $::reserved_track_layer] {
+    lassign $pin name x0 y0 x1 y1
+    set span [list [expr {$x0 - [$box xMin]}] [expr {$x1 - [$box xMin]}]]
+    if {$x0 == [$box xMin]} {
+      set side west
+    } elseif {$x1 == [$box xMax]} {
+      set side east
+    } else {
+      error "[$inst getName]: met4 pin $name is off the west and east edges in [$inst getOrient]"
+    }
+    dict lappend spans $side $span
+    if {$name eq {din0[0]}} {
+      dict set spans port0 $side
     }
   }
   return $spans
 }
 
-proc reserved_hits {spans x} {
+# Edge x, the distance out from the edge to the nearest reserved track and in from the
+# pins' inner end to the nearest one, the pins within met4 spacing of a track, and the
+# pin count, for a macro whose west edge is at x
+proc edge_rooms {spans side x width} {
   set hits 0
-  foreach span $spans {
+  set ends {}
+  foreach span [dict get $spans $side] {
     lassign $span x0 x1
-    incr hits [on_reserved_track [expr {$x0 + $x}] [expr {$x1 + $x}] $::reserved]
+    lappend ends [expr {$x + $x0}] [expr {$x + $x1}]
+    incr hits [on_reserved_track [expr {$x + $x0 - $::met4_spacing}] [expr {$x + $x1 + $::met4_spacing}] $::reserved]
   }
-  return $hits
+  if {$side eq "west"} {
+    set edge $x
+    set inner [tcl::mathfunc::max {*}$ends]
+    set outside [expr {$edge - [track_below $edge]}]
+    set inside [expr {[track_below $inner] + $::reserved_period - $inner}]
+  } else {
+    set edge [expr {$x + $width}]
+    set inner [tcl::mathfunc::min {*}$ends]
+    set outside [expr {[track_below $edge] + $::reserved_period - $edge}]
+    set inside [expr {$inner - [track_below $inner]}]
+  }
+  return [list $edge $outside $inside $hits [llength [dict get $spans $side]]]
+}
+
+# Live pin edges
+# An edge is live when most of its met4 pins connect to other cells; port 1 of a history
+# bank holds only three tie pins and is not.
+proc live_sides {inst} {
+  set box [$inst getBBox]
+  set counts [dict create west {0 0} east {0 0}]
+  foreach pin [pin_boxes $inst $::reserved_track_layer] {
+    lassign $pin name x0 y0 x1 y1
+    set side [expr {$x0 == [$box xMin] ? "west" : "east"}]
+    lassign [dict get $counts $side] pins connected
+    incr pins
+    set net [[$inst findITerm $name] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr connected
+    }
+    dict set counts $side [list $pins $connected]
+  }
+  set live {}
+  dict for {side count} $counts {
+    lassign $count pins connected
+    if {2 * $connected > $pins} {
+      lappend live $side
+    }
+  }
+  return $live
+}
+
+# Part of the global router's cell at a pin edge that lies outside the macro
+proc cell_outside {side edge} {
+  set cell [dbu $::route_cell]
+  set phase [expr {$edge % $cell}]
+  if {$side eq "west"} {
+    return $phase
+  }
+  return [expr {$phase == 0 ? $cell : $cell - $phase}]
+}
+
+proc key_less {a b} {
+  foreach p $a q $b {
+    if {$p != $q} {
+      return [expr {$p < $q}]
+    }
+  }
+  return 0
+}
+
+# Pin rows onto met3 tracks
+# A turned macro's met4 pins leave it by a via to met3 at the pin, and the router puts that
+# via on a met3 track. Pins 0.19 um off the tracks had their vias beside the pin, where the
+# via's met4 pad came within spacing of the macro's obstruction. The mesh offset puts the
+# pins on the tracks, and each macro moves by what is left. Returns the shift in DBU.
+proc track_shift {inst} {
+  set grid [[block] findTrackGrid [[ord::get_db_tech] findLayer $::pin_track_layer]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set phases {}
+  foreach box [pin_boxes $inst $::reserved_track_layer] {
+    lassign $box name x0 y0 x1 y1
+    dict incr phases [expr {(($y0 + $y1) / 2 - $origin) % $step}]
+  }
+  if {[dict size $phases] != 1} {
+    error "[$inst getName]: met4 pins on [dict size $phases] different phases to the $::pin_track_layer tracks"
+  }
+  set phase [lindex [dict keys $phases] 0]
+  set shift [expr {$phase > $step / 2 ? $step - $phase : -$phase}]
+  if {abs($shift) > [dbu $::pin_track_max_shift]} {
+    error "[$inst getName]: its pins lie [um $shift] um off the $::pin_track_layer tracks, over $::pin_track_max_shift"
+  }
+  return $shift
 }
 
 set macro_report [open $results/reports/2_floorplan.macros.rpt w]
 proc place_at {inst planned_x y orient} {
-  set spans [met4_pins [$inst getMaster]]
+  $inst setOrient $orient
+  $inst setLocation 0 $y
+  set track_offset [track_shift $inst]
+  set y [expr {$y + $track_offset}]
+  $inst setLocation 0 $y
+  set spans [pin_spans $inst]
+  set port0_side [dict get $spans port0]
+  set width [[$inst getBBox] getDX]
   set planned_x [expr {$planned_x / $::grid * $::grid}]
-  set planned_hits [reserved_hits $spans $planned_x]
-  set best [list $planned_hits $planned_x]
   set window [expr {[dbu $::macro_x_search] / $::grid}]
-  for {set step 1} {$step <= $window} {incr step} {
-    foreach x [list [expr {$planned_x - $step * $::grid}] [expr {$planned_x + $step * $::grid}]] {
-      set hits [reserved_hits $spans $x]
-      if {$hits < [lindex $best 0]} {
-        set best [list $hits $x]
+  set needed [dbu $::reserved_escape_room]
+  set best ""
+  for {set step [expr {-$window}]} {$step <= $window} {incr step} {
+    set x [expr {$planned_x + $step * $::grid}]
+    set hits 0
+    set worst ""
+    set short 0
+    foreach side {west east} {
+      lassign [edge_rooms $spans $side $x $width] edge outside inside count
+      incr hits $count
+      set low [expr {min($outside, $inside)}]
+      set worst [expr {$worst eq "" ? $low : min($worst, $low)}]
+      if {$side eq $port0_side && $outside < $needed} {
+        set short 1
       }
     }
+    set key [list $hits $short [expr {-$worst}] [expr {abs($step)}]]
+    if {$best eq "" || [key_less $key [lindex $best 0]]} {
+      set best [list $key $x]
+    }
   }
-  lassign $best hits x
+  set x [lindex $best 1]
 
-  $inst setOrient $orient
+  # Shift onto the router's grid
+  # Shifts by whole reserved-track periods keep every pin's track clearance and move the
+  # edges against the 6.9 um cells in steps of 2.3 um; the first that gives every live edge
+  # half a cell outside the macro, with the macro inside the core, is taken.
+  set live [live_sides $inst]
+  set core [[block] getCoreArea]
+  set shifted ""
+  foreach shift $::pin_edge_shifts {
+    set candidate [expr {$x + [dbu $shift]}]
+    if {$candidate < [$core xMin] || $candidate + $width > [$core xMax]} {
+      continue
+    }
+    set clear 1
+    foreach side $live {
+      set edge [expr {$side eq "west" ? $candidate : $candidate + $width}]
+      if {[cell_outside $side $edge] < [dbu $::pin_edge_cell_outside]} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      set shifted $candidate
+      break
+    }
+  }
+  if {$shifted eq ""} {
+    error "[$inst getName]: no shift in $::pin_edge_shifts um gives its live edges ($live) half a router cell outside"
+  }
+  set x $shifted
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  set box [$inst getBBox]
-  set line [format "%-45s %-3s x %8.3f (planned %8.3f) y %8.3f top %8.3f, met4 pins on reserved tracks %2d (planned %2d)" \
-    [$inst getName] $orient [um [$box xMin]] [um $planned_x] [um [$box yMin]] [um [$box yMax]] $hits $planned_hits]
+
+  set line [format "%-45s %-5s x %8.3f (planned %8.3f) y %8.3f (%+.3f onto tracks), port 0 %s" [$inst getName] \
+    $orient [um $x] [um $planned_x] [um $y] [um $track_offset] $port0_side]
+  foreach side {west east} {
+    lassign [edge_rooms $spans $side $x $width] edge outside inside count pins
+    append line [format ", %s edge %8.3f%s: %d met4 pins, track %.3f out, %.3f in, %d on tracks, router cell %.2f out" \
+      $side [um $edge] [expr {$side in $live ? " (live)" : ""}] $pins [um $outside] [um $inside] $count \
+      [um [cell_outside $side $edge]]]
+    if {$count > 0} {
+      error "[$inst getName]: $count met4 pins on or beside a reserved track at the $side edge"
+    }
+  }
   puts $line
   puts $::macro_report $line
 }
 
-# History rows
-# Banks 0 and 1 sit on the south edge, mirrored so that port 0 faces north; banks 2 and 3
-# sit on the north edge in R0. Both rows are centred on the clock channel.
+# History row
+# The banks stand on the south edge, turned so that banks 0 and 1 face each other with
+# port 0 across a column of their own, as do banks 2 and 3. Banks 1 and 2 turn their port-1
+# ties towards the clock channel in the middle, banks 0 and 3 towards the core edge.
 set history [find_macros $history_master $history_pattern $history_keys]
 if {[llength $history] != 4} {
   error "expected 4 history banks, found [llength $history]"
 }
-set history_width [[[lindex $history 0] getMaster] getWidth]
-set history_height [[[lindex $history 0] getMaster] getHeight]
+foreach inst $history orient $history_orient {
+  $inst setOrient $orient
+}
+set history_box [[lindex $history 0] getBBox]
+set history_width [$history_box getDX]
+set history_height [$history_box getDY]
 set centre_x [expr {($core_x0 + $core_x1) / 2}]
 set channel [dbu $history_channel]
-set west_x [expr {$centre_x - $channel / 2 - $history_width}]
-set east_x [expr {$centre_x + $channel / 2}]
-set south_y [expr {[snap_top [expr {$core_y0 + $history_height}] up] - $history_height}]
-set north_y [expr {[snap_top $core_y1 down] - $history_height}]
-foreach inst $history x [list $west_x $east_x $west_x $east_x] y [list $south_y $south_y $north_y $north_y] \
-  orient {MX MX R0 R0} {
-  place_at $inst $x $y $orient
+set inset [dbu $history_edge_inset]
+set history_y [pair_bottom [lindex $history 0] 0]
+if {$history_y < $core_y0} {
+  set history_y [pair_bottom [lindex $history 0] 1]
+}
+foreach inst [lrange $history 1 end] {
+  if {[pair_bottom $inst 0] != [pair_bottom [lindex $history 0] 0]} {
+    error "[$inst getName]: its ring sits differently from bank 0's in [$inst getOrient]"
+  }
+}
+set history_x [list [expr {$core_x0 + $inset}] [expr {$centre_x - $channel / 2 - $history_width}] \
+  [expr {$centre_x + $channel / 2}] [expr {$core_x1 - $inset - $history_width}]]
+set history_x [lmap x $history_x shift $history_shifts {expr {$x + [dbu $shift]}}]
+foreach inst $history x $history_x orient $history_orient {
+  place_at $inst $x $history_y $orient
 }
 
 # Coefficient row
-# Lane 0 to 2 from west to east, read port (top edge) facing north, centred between the rows.
+# Lanes 0 to 2 from west to east along the north edge, read port (port 1) on the west edge.
+# Lane 1 is centred between the others. The row takes the highest mesh pair that keeps it
+# inside the core.
 set coefficient [find_macros $coefficient_master $coefficient_pattern $coefficient_keys]
 if {[llength $coefficient] != 3} {
   error "the floorplan has three lane tiles, found [llength $coefficient] coefficient macros"
 }
-set coefficient_width [[[lindex $coefficient 0] getMaster] getWidth]
-set coefficient_height [[[lindex $coefficient 0] getMaster] getHeight]
-set band_y0 [expr {$south_y + $history_height}]
-set band_y1 $north_y
-set coefficient_top [snap_top [expr {($band_y0 + $band_y1 + $coefficient_height) / 2}] nearest $coefficient_top_offset]
-set coefficient_top [expr {$coefficient_top + $coefficient_row_steps * [dbu $macro_top_grid]}]
-set coefficient_y [expr {$coefficient_top - $coefficient_height}]
-set lane_x [list [expr {$core_x0 + [dbu $coefficient_inset_west]}] [expr {$centre_x - $coefficient_width / 2}] \
-  [expr {$core_x1 - [dbu $coefficient_inset_east] - $coefficient_width}]]
-foreach inst $coefficient x $lane_x {
-  place_at $inst $x $coefficient_y R0
+foreach inst $coefficient orient $coefficient_orient {
+  $inst setOrient $orient
 }
+set coefficient_box [[lindex $coefficient 0] getBBox]
+set coefficient_width [$coefficient_box getDX]
+set coefficient_height [$coefficient_box getDY]
+set k [expr {($core_y1 - $core_y0) / [dbu $mesh_pitch]}]
+while {[pair_bottom [lindex $coefficient 0] $k] + $coefficient_height > $core_y1} {
+  incr k -1
+}
+incr k -$north_channel_pitches
+set coefficient_y [pair_bottom [lindex $coefficient 0] $k]
+foreach inst [lrange $coefficient 1 end] {
+  if {[pair_bottom $inst $k] != $coefficient_y} {
+    error "[$inst getName]: its ring sits differently from lane 0's in [$inst getOrient]"
+  }
+}
+set west_x [expr {$core_x0 + [dbu $coefficient_inset_west]}]
+set east_x [expr {$core_x1 - [dbu $coefficient_inset_east] - $coefficient_width}]
+set lane_x [list $west_x [expr {($west_x + $east_x) / 2}] $east_x]
+foreach inst $coefficient x $lane_x orient $coefficient_orient {
+  place_at $inst $x $coefficient_y $orient
+}
+puts "north channel [um [expr {$core_y1 - [[[lindex $coefficient 0] getBBox] yMax]}]] um"
 close $macro_report
 
 # Gaps to the core edge
-foreach inst $history {
+foreach inst [concat $history $coefficient] {
   set box [$inst getBBox]
   set gap [expr {min([$box yMin] - $core_y0, $core_y1 - [$box yMax])}]
   if {$gap >= $row_height} {
@@ -145,53 +364,46 @@ foreach inst $history {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master $tap_master
 
-# Channels between macros
-# Only buffers should use the channels, so global placement keeps out of them.
+# Clock channel
+# Only buffers should use the channel between banks 1 and 2, so global placement keeps out
+# of it.
 set macros [concat $history $coefficient]
-foreach left $macros {
-  foreach right $macros {
-    set a [$left getBBox]
-    set b [$right getBBox]
-    set gap [expr {[$b xMin] - [$a xMax]}]
-    set y0 [expr {max([$a yMin], [$b yMin])}]
-    set y1 [expr {min([$a yMax], [$b yMax])}]
-    if {$gap > 0 && $gap <= [dbu $channel_max_width] && $y1 > $y0} {
-      set blockage [odb::dbBlockage_create [block] [$a xMax] $y0 [$b xMin] $y1]
-      $blockage setSoft
-      puts "soft blockage [um [$a xMax]] [um $y0] [um [$b xMin]] [um $y1]"
-    }
-  }
-}
+set west_bank [[lindex $history 1] getBBox]
+set east_bank [[lindex $history 2] getBBox]
+set blockage [odb::dbBlockage_create [block] [$west_bank xMax] [$west_bank yMin] [$east_bank xMin] [$west_bank yMax]]
+$blockage setSoft
+puts "clock channel [um [$west_bank xMax]] to [um [$east_bank xMin]] um, soft blockage"
 
-# Routing strips
-# The strips above and below the coefficient row carry every horizontal wire across the
-# middle of the die. Global placement keeps out of their middle rows, over the span of the
-# history rows, which leaves rows along each macro edge for the logic at its pins.
-set strip_west [[[lindex $history 0] getBBox] xMin]
-set strip_east [[[lindex $history 1] getBBox] xMax]
-set strip_edges [list [[[lindex $history 0] getBBox] yMax] $coefficient_y $coefficient_top \
-  [[[lindex $history 2] getBBox] yMin]]
-foreach {bottom top} $strip_edges {
-  set rows_y0 [expr {$bottom + [dbu $macro_halo]}]
-  set rows_y1 [expr {$top - [dbu $macro_halo]}]
-  set kept [expr {int(($rows_y1 - $rows_y0) * (1.0 - $strip_blocked_share) / 2)}]
-  set blockage [odb::dbBlockage_create [block] $strip_west [expr {$rows_y0 + $kept}] \
-    $strip_east [expr {$rows_y1 - $kept}]]
+# Bank columns
+# Lane logic that settled deep in the columns between banks 0 and 1 and between banks 2 and
+# 3 wired back up through the full strip, up to 19 times its straight length, and logic at
+# the top of the narrow column between banks 0 and 1 overflowed its mouth. Placement keeps
+# out of each column below its open depth; the open part gets a density ceiling during
+# global placement.
+foreach {west east} [list [lindex $history 0] [lindex $history 1] [lindex $history 2] [lindex $history 3]] \
+    depth $column_open_depths {
+  set a [$west getBBox]
+  set b [$east getBBox]
+  set top [expr {min([$a yMax], [$b yMax]) - [dbu $depth]}]
+  if {$top <= [$a yMin]} {
+    continue
+  }
+  set blockage [odb::dbBlockage_create [block] [$a xMax] [$a yMin] [$b xMin] $top]
   $blockage setSoft
-  puts "strip blockage [um $strip_west] [um [expr {$rows_y0 + $kept}]] [um $strip_east] [um [expr {$rows_y1 - $kept}]]"
+  puts "column [um [$a xMax]] to [um [$b xMin]] um, soft blockage up to [um $top] um"
 }
 
 # Reserved met4 tracks
 # Each reserved track is an obstruction over the whole die except inside the macros and in
-# the escape windows of macro pins that stand on or beside it.
-lassign $reserved reserved_start reserved_period track_half
+# the escape windows of macro pins that stand on or beside it. The floorplan keeps every
+# pin clear of the tracks, so no window is expected.
 set layer [[ord::get_db_tech] findLayer $reserved_track_layer]
+set obstructions 0
 set windows [dict create]
 foreach window [escape_windows] {
   lassign $window x y0 y1
   dict lappend windows $x [list $y0 $y1]
 }
-set obstructions 0
 for {set x $reserved_start} {$x + $track_half <= $die_x1} {incr x $reserved_period} {
   set open {}
   foreach inst $macros {
@@ -218,7 +430,7 @@ for {set x $reserved_start} {$x + $track_half <= $die_x1} {incr x $reserved_peri
   }
 }
 puts "reserved $reserved_track_layer tracks from [um $reserved_start] um every [um $reserved_period] um:\
-  $obstructions obstructions, [llength [escape_windows]] pin escape windows of $reserved_escape_depth um"
+  $obstructions obstructions, [dict size $windows] tracks with pin escape windows"
 
 # Pins
 # Each interface sits on its plan edge, next to the logic that serves it, in bus order.
@@ -265,24 +477,25 @@ proc place_edge_pins {names edge centre} {
   }
 }
 
-set south_west [[lindex $history 0] getBBox]
-set south_east [[lindex $history 1] getBBox]
-set north_east [[lindex $history 3] getBBox]
-set band_centre [expr {($coefficient_y + $coefficient_top) / 2}]
+lassign [lmap inst $history {$inst getBBox}] bank0 bank1 bank2 bank3
+set east_lane [[lindex $coefficient end] getBBox]
+set strip_centre [expr {([$bank0 yMax] + $coefficient_y) / 2}]
 
-place_edge_pins [ports rst_n gnss_valid gnss_i gnss_q ref_valid ref_txon ref_channel ref_i ref_q] \
-  left [expr {($core_y0 + [$south_west yMax]) / 2}]
-place_edge_pins [ports clean_valid clean_i clean_q] right $band_centre
+place_edge_pins [ports rst_n gnss_valid gnss_i gnss_q ref_valid ref_txon ref_channel ref_i ref_q] left $strip_centre
+place_edge_pins [ports clean_valid clean_i clean_q] right $strip_centre
+# The AHB pins stand over the rows of the east column, clear of lane 2's halo, where their
+# wires crowded the corner of the macro.
 place_edge_pins [ports hclk hresetn ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_hready ahb_haddr \
-  ahb_hwdata ahb_hrdata ahb_hreadyout ahb_hresp ahb_irq] top [expr {([$north_east xMax] + $core_x1) / 2}]
+  ahb_hwdata ahb_hrdata ahb_hreadyout ahb_hresp ahb_irq] top \
+  [expr {([$east_lane xMax] + [dbu $macro_halo] + $core_x1) / 2}]
 place_edge_pins [ports scan_en {scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} \
-  {scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]}] bottom [expr {($core_x0 + [$south_west xMin]) / 2}]
+  {scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]}] bottom [expr {([$bank0 xMax] + [$bank1 xMin]) / 2}]
 place_edge_pins [ports test_mode {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]} \
-  {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]}] bottom [expr {([$south_east xMax] + $core_x1) / 2}]
+  {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]}] bottom [expr {([$bank2 xMax] + [$bank3 xMin]) / 2}]
 
-# The clock enters at the mouth of the channel between the south history macros, where
-# the trunk starts.
-place_edge_pins clk bottom [expr {([$south_west xMax] + [$south_east xMin]) / 2}]
+# The clock enters at the mouth of the clock channel between banks 1 and 2, where the trunk
+# starts.
+place_edge_pins clk bottom [expr {([$bank1 xMax] + [$bank2 xMin]) / 2}]
 
 set unplaced [lmap bterm [[block] getBTerms] {
   if {[llength [$bterm getBPins]] > 0} continue

@@ -34,15 +34,21 @@ foreach {name edge patterns} $unit_fences {
     [um $x0] [um $y0] [um $x1] [um $y1] [llength $members] [expr {$area / [dbu 1] ** 2}]]
 }
 
-# Corner block density
-# The corner blocks sit beside the macros' pins and draw logic from the lanes, so each gets
-# a density ceiling that keeps it under the plan's 60% with padding in. The ceilings hold
-# for global placement only, since taps lie under them.
 set ceilings {}
-foreach {name box} $regions {
-  if {[string match "*block" $name]} {
-    lappend ceilings [create_blockage -region [lmap value $box {um $value}] -max_density $corner_max_density]
+
+# Bank column tops
+set history [find_macros $history_master $history_pattern $history_keys]
+foreach {west east} [list [lindex $history 0] [lindex $history 1] [lindex $history 2] [lindex $history 3]] \
+    depth $column_open_depths {
+  if {$depth <= 0} {
+    continue
   }
+  set a [$west getBBox]
+  set b [$east getBBox]
+  set top [expr {min([$a yMax], [$b yMax])}]
+  set box [list [um [$a xMax]] [um [expr {$top - [dbu $depth]}]] [um [$b xMin]] [um $top]]
+  lappend ceilings [create_blockage -region $box -max_density $column_open_max_density]
+  puts "bank column top $box: at most $column_open_max_density%"
 }
 
 # Placement without the placer's own timing repair

@@ -54,13 +54,41 @@ proc on_reserved_track {x0 x1 reserved} {
   return [expr {$track < $x1 + $half}]
 }
 
+# Master shape in placed coordinates
+# Orientation as in DEF, then the shift that takes the turned outline onto the instance's
+# box. Written out rather than through dbTransform, whose apply the checks' OpenROAD does
+# not take from Tcl.
+proc placed_rect {inst x0 y0 x1 y1} {
+  set master [$inst getMaster]
+  set corners {}
+  foreach {x y} [list $x0 $y0 $x1 $y1 0 0 [$master getWidth] [$master getHeight]] {
+    switch [$inst getOrient] {
+      R0 {lappend corners $x $y}
+      R90 {lappend corners [expr {-$y}] $x}
+      R180 {lappend corners [expr {-$x}] [expr {-$y}]}
+      R270 {lappend corners $y [expr {-$x}]}
+      MY {lappend corners [expr {-$x}] $y}
+      MX {lappend corners $x [expr {-$y}]}
+      MYR90 {lappend corners [expr {-$y}] [expr {-$x}]}
+      MXR90 {lappend corners $y $x}
+    }
+  }
+  lassign $corners a0 b0 a1 b1 c0 d0 c1 d1
+  set box [$inst getBBox]
+  set dx [expr {[$box xMin] - min($c0, $c1)}]
+  set dy [expr {[$box yMin] - min($d0, $d1)}]
+  return [list [expr {min($a0, $a1) + $dx}] [expr {min($b0, $b1) + $dy}] [expr {max($a0, $a1) + $dx}] \
+    [expr {max($b0, $b1) + $dy}]]
+}
+
 # Macro pin escapes
-# Each SRAM has about 110 signal pins on met4 along its two long edges, and for every x a
-# macro can take at least 10 of them (11 for a history bank) lie on a reserved track. A
-# pin leaves the macro on met4, so where a pin stands on a reserved track, or closer to it
-# than the met4 spacing, the track's obstruction ends short of the macro edge by the
-# escape depth. Returns windows {x y0 y1} in DBU: the reserved track at x is open from y0
-# to y1.
+# A pin leaves its macro on met4, so where a met4 pin stands on a reserved track, or closer
+# to it than the met4 spacing, the track's obstruction leaves a window outside the macro.
+# At a pin on a horizontal edge the escape runs along the track, and the window is the
+# escape depth beyond the edge. At a pin on a vertical edge (a turned macro) the escape runs
+# across the tracks, and the window is the pin's own span along the track, widened by the
+# spacing, on each hit track outside the macro. Returns windows {x y0 y1} in DBU: the
+# reserved track at x is open from y0 to y1.
 proc escape_windows {} {
   lassign [reserved_tracks] start period half
   set layer [[ord::get_db_tech] findLayer $::reserved_track_layer]
@@ -73,14 +101,6 @@ proc escape_windows {} {
       continue
     }
     set box [$inst getBBox]
-    set width [$master getWidth]
-    set height [$master getHeight]
-    set orient [$inst getOrient]
-    if {$orient ni {R0 MX MY R180}} {
-      error "[$inst getName]: escape windows need R0, MX, MY or R180, not $orient"
-    }
-    set flip_x [expr {$orient in {MY R180}}]
-    set flip_y [expr {$orient in {MX R180}}]
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] in {POWER GROUND}} {
         continue
@@ -90,18 +110,19 @@ proc escape_windows {} {
           if {[[$geometry getTechLayer] getName] ne $::reserved_track_layer} {
             continue
           }
-          set x0 [expr {$flip_x ? $width - [$geometry xMax] : [$geometry xMin]}]
-          set x1 [expr {$flip_x ? $width - [$geometry xMin] : [$geometry xMax]}]
-          set y0 [expr {$flip_y ? $height - [$geometry yMax] : [$geometry yMin]}]
-          set x0 [expr {[$box xMin] + $x0}]
-          set x1 [expr {[$box xMin] + $x1}]
-          set bottom [expr {$y0 < $height / 2}]
+          lassign [placed_rect $inst [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]] x0 y0 x1 y1
+          set vertical_edge [expr {$x0 == [$box xMin] || $x1 == [$box xMax]}]
+          set bottom [expr {$y0 + $y1 < [$box yMin] + [$box yMax]}]
           set step [expr {int(ceil(double($x0 - $reach - $start) / $period))}]
           for {set track [expr {$start + $step * $period}]} {$track < $x1 + $reach} {incr track $period} {
             if {$track <= $x0 - $reach} {
               continue
             }
-            if {$bottom} {
+            if {$vertical_edge} {
+              if {$track + $half <= [$box xMin] || $track - $half >= [$box xMax]} {
+                lappend windows [list $track [expr {$y0 - $reach}] [expr {$y1 + $reach}]]
+              }
+            } elseif {$bottom} {
               lappend windows [list $track [expr {[$box yMin] - $depth}] [$box yMin]]
             } else {
               lappend windows [list $track [$box yMax] [expr {[$box yMax] + $depth}]]
@@ -236,33 +257,33 @@ proc clock_pin {inst} {
 }
 
 # Plan regions
-# Three lane tiles across the band between the history rows, four corner blocks beside the
-# history rows, and the two channels between history macros. The middle tile takes two
-# thirds of each gap between coefficient macros, since it also holds the loop part of the
-# error unit.
+# The history banks stand in one row on the south edge and the coefficient macros in one row
+# on the north edge. The lane tiles run from the coefficient row down into the strip and meet
+# in the middle of the columns between coefficient macros; the east column, east of the last
+# coefficient macro, holds the AHB front end. The history blocks reach a band's depth above
+# the history halo, and the clock channel between banks 1 and 2 is a region of its own.
 proc plan_regions {} {
   set history [find_macros $::history_master $::history_pattern $::history_keys]
   set coefficient [find_macros $::coefficient_master $::coefficient_pattern $::coefficient_keys]
   set core [[block] getCoreArea]
   lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] x0 y0 x1 y1
-  lassign [lmap inst $history {$inst getBBox}] south_west south_east north_west north_east
-  set first [[lindex $coefficient 0] getBBox]
-  set last [[lindex $coefficient end] getBBox]
-  set band_y0 [$south_west yMax]
-  set band_y1 [$north_west yMin]
-  set second [[lindex $coefficient 1] getBBox]
-  set edge1 [expr {[$first xMax] + ([$second xMin] - [$first xMax]) / 3}]
-  set edge2 [expr {[$last xMin] - ([$last xMin] - [$second xMax]) / 3}]
+  lassign [lmap inst $history {$inst getBBox}] bank0 bank1 bank2 bank3
+  lassign [lmap inst $coefficient {$inst getBBox}] lane0 lane1 lane2
+  set history_top 0
+  foreach bank [list $bank0 $bank1 $bank2 $bank3] {
+    set history_top [expr {max($history_top, [$bank yMax])}]
+  }
+  set split [expr {$history_top + [dbu $::macro_halo] + [dbu $::history_band_depth]}]
+  set edge1 [expr {([$lane0 xMax] + [$lane1 xMin]) / 2}]
+  set edge2 [expr {([$lane1 xMax] + [$lane2 xMin]) / 2}]
   return [list \
-    "lane tile 1" [list $x0 $band_y0 $edge1 $band_y1] \
-    "lane tile 2" [list $edge1 $band_y0 $edge2 $band_y1] \
-    "lane tile 3" [list $edge2 $band_y0 $x1 $band_y1] \
-    "south-west block" [list $x0 $y0 [$south_west xMin] $band_y0] \
-    "north-west block" [list $x0 $band_y1 [$north_west xMin] $y1] \
-    "south-east block" [list [$south_east xMax] $y0 $x1 $band_y0] \
-    "north-east block" [list [$north_east xMax] $band_y1 $x1 $y1] \
-    "south channel" [list [$south_west xMax] $y0 [$south_east xMin] $band_y0] \
-    "north channel" [list [$north_west xMax] $band_y1 [$north_east xMin] $y1]]
+    "lane tile 1" [list $x0 $split $edge1 $y1] \
+    "lane tile 2" [list $edge1 $split $edge2 $y1] \
+    "lane tile 3" [list $edge2 $split [$lane2 xMax] $y1] \
+    "east column" [list [$lane2 xMax] $split $x1 $y1] \
+    "south-west block" [list $x0 $y0 [$bank1 xMax] $split] \
+    "south-east block" [list [$bank2 xMin] $y0 $x1 $split] \
+    "clock channel" [list [$bank1 xMax] $y0 [$bank2 xMin] $split]]
 }
 
 proc overlap {box x0 y0 x1 y1} {

@@ -13,31 +13,55 @@ set history_keys {bank history}
 set coefficient_master sky130_sram_1kbyte_1rw1r_32x256_8
 set coefficient_pattern *lane*
 set coefficient_keys {lane}
-# SRAMs closer than about 60 um overflowed global routing at the channel mouths, so the
-# clock channel between the history macros is 60 um wide.
+# Every SRAM is turned, so that its met4 pins stand on its west and east edges. Banks 0 and
+# 1 face each other with port 0, as do banks 2 and 3, and port 0's met3 pins face north.
+set history_orient {MYR90 R270 MYR90 R270}
+# Each coefficient macro has its read port (port 1) on the west edge. Lanes 0 and 1 are
+# mirrored so that the clock pin at the top of each macro is the one nearer the die's middle.
+set coefficient_orient {MYR90 MYR90 R90}
+# The clock channel between banks 1 and 2 holds only their port-1 ties and the trunk. SRAMs
+# closer than about 60 um overflowed global routing at the channel mouths.
 set history_channel 60.0
-# The column east of the last coefficient macro carries lane 3's wires between the east
-# corner blocks and the AHB and output buses, and overflowed at 60 um.
-set coefficient_inset_west 60.0
-set coefficient_inset_east 120.0
-# The strip below the coefficient row meets the macros' write ports and the ring's port 0,
-# half as many pins again as the strip above, so the row sits whole grid steps north of
-# the band's middle.
-set coefficient_row_steps 3
-# SRAM top edges 0.8 um above a multiple of 6.9 um route cleanly; other offsets overflowed.
-set macro_top_grid 6.9
-set macro_top_offset 0.8
-set coefficient_top_offset 0.8
+set history_edge_inset 2.3
+# Bank 2 stands 13.8 um west of its place beside the clock channel. The column between banks
+# 2 and 3 carried 525 of the 1,168 tracks of overflow in the first turned run at 84.9 um, and
+# grows to 98.7 um; the channel keeps 48.0 um (18 um of rows, over the 14 um that taps need).
+# 13.8 um is three reserved-track periods and two router cells, so every pin clearance holds.
+set history_shifts {0 0 -13.8 0}
+# Rows of the columns between banks 0 and 1 and between banks 2 and 3, from the top, open to
+# placement under a density ceiling. With both columns closed, the cells with padding needed
+# 61% of the rows left, over the plan's 60% per region, so the wider column opens.
+set column_open_depths {0.0 683.1}
+set column_open_max_density 50
+# The east column holds the 91 AHB pins (123 um) and lane 2's write port.
+set coefficient_inset_west 103.8
+set coefficient_inset_east 175.0
+# Mesh pitches left between the coefficient row and the core's north edge, for the wires
+# that cross over the lane macros
+set north_channel_pitches 1
+# Rows above the history halo that the plan gives to the history blocks
+set history_band_depth 60.0
 set macro_x_search 2.3
+# Global routing cell, 15 met2 pitches from the die origin. A live pin edge keeps at least
+# half a cell outside its macro, so that the cell's centre lies outside. A macro moves by
+# whole multiples of the reserved-track period to get there, which keeps its track clearance.
+set route_cell 6.9
+set pin_edge_cell_outside 3.45
+set pin_edge_shifts {0 -4.6 4.6 -9.2 9.2}
 set macro_halo 15.0
-set channel_max_width 100.0
 set reserved_track_layer met4
 set reserved_track_period 5
 set reserved_track_index 4
 # Length of reserved track left open outside a macro edge where a met4 pin of the macro
 # stands on the track or within met4 spacing of it: room for the pin's wire and its via.
 set reserved_escape_depth 2.0
-set pin_pitch_tracks 4
+# Outer reserved track to pin edge that leaves room for the pin's via3 0.43 um outside
+# the edge, as the routed layout placed it: 0.43 + 0.165 pad + 0.3 spacing + 0.15.
+set reserved_escape_room 1.045
+set pin_track_layer met3
+# A macro moved further than this off its strap pair loses the ring's via to met5.
+set pin_track_max_shift 0.15
+set pin_pitch_tracks 3
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 
@@ -48,23 +72,28 @@ set rail_width 0.48
 # for vertical wires and fewer via stacks in the strips, and the static drop stays near 0.6%.
 set strap_width 1.6
 set strap_pitch 82.8
+# Met5 straps come in pairs, VGND below VPWR with a 2.0 um gap, which matches the two met4
+# pieces at the bottom of a turned SRAM's ring (VGND 1.36 to 3.10 um, VPWR 4.76 to 6.50 um
+# from its edge). The floorplan puts every macro's bottom edge under a pair. 35 pitches
+# of 27.78 um span the two macro rows, where 27.2 um would lower the coefficient row by about 20 um.
 set mesh_width 3.2
-set mesh_pitch 27.2
-set mesh_offset 5.0
+set mesh_pitch 27.78
+set mesh_spacing 2.0
+# pdngen takes the offset to the centre of the first strap. At 1.48 um the pins of both
+# macro rows fall on met3 tracks, and the rings stay over their pairs.
+set mesh_offset 1.48
+# The top ring pieces run in the opposite order (VPWR below VGND), so each macro row gets a
+# reversed pair of narrower straps over them, and the regular pairs stop short of them.
+set ring_strap_width 1.6
 
 # Placement
 # Cells packed tighter than 0.56 keep shorter wires. At 0.65, with 60% of the strips kept
 # empty, the cells pushed out of the strips took three corner blocks over 60%.
 set place_density 0.6
 set place_seed 1
-# Highest plain cell density in each corner block during global placement, in percent
-set corner_max_density 72
-# Share of each routing strip's rows, in its middle, that global placement leaves empty
-set strip_blocked_share 0.45
-# The AHB front end goes to the top of the north-east block, under its pins. Left free, it
-# settled beside the search, and its bus ran the length of the east column.
+# The AHB front end goes to the top of the east column, under its pins.
 set unit_fences {
-  "north-east block" top {^u_ahb_slave\. ^u_register_bridge\. ^u_control_registers\.}
+  "east column" top {^u_ahb_slave\. ^u_register_bridge\. ^u_control_registers\.}
 }
 set fence_fill 0.5
 # Highest padded density of a plan region at the first global placement, in percent
@@ -115,6 +144,7 @@ set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_trunk_buffer ""
 set clock_tap_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_sink_load 2.0
 set clock_wire_load 0.25
@@ -142,6 +172,10 @@ set clock_max_skew 0.3
 # corner, and 0.3 ns here left 112 pins at up to 160 ps there, 0.25 ns 17 pins at 152 ps.
 set clock_max_slew 0.22
 set clock_trunk_rule clock_trunk
+set clock_trunk_cells {^clk_(root|tap|delay)}
+set clock_trunk_padding 4
+set clock_leaf_cells {^clk_leaf_|_gate\.u_cell(_copy_[0-9]+)?$}
+set clock_leaf_padding 2
 set hold_margin 0.05
 
 # Routing
@@ -162,6 +196,10 @@ set route_overflow_stop 1000
 # nearest met2 track up to 0.535 um of met1.
 set trunk_access_allowance 1.0
 set antenna_diode sky130_fd_sc_hd__diode_2
+set sram_pin_buffer sky130_fd_sc_hd__buf_2
 # Repair on the routed design, with extracted parasitics at the slow and fast corners
+# Sign-off extraction read slews up to 13% above the flow's on nets that the repair had left
+# at the 10% margin (0.761 ns against 0.75), so the routed repair keeps 20%.
+set eco_slew_margin 20
 set eco_hold_margin 0.05
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
