@@ -200,6 +200,9 @@ proc kind_of {inst stage} {
   if {$master eq $::antenna_diode} {
     return "antenna diodes"
   }
+  if {[string match sram_pin_buffer_* $name]} {
+    return "buffers at shared SRAM pins"
+  }
   if {[string match antbuf* $name]} {
     return "antenna repeaters"
   }
@@ -209,7 +212,7 @@ proc kind_of {inst stage} {
   if {$stage eq "4_cts" && [regexp {^clk(buf|inv|load)} $name]} {
     return [expr {[is_inverter $inst] ? "clock tree inverters" : "clock tree buffers"}]
   }
-  if {$stage eq "4_cts" && [regexp {^clk_(root|tap|leaf|delay)} $name]} {
+  if {$stage eq "4_cts" && [regexp {^clk_(root|trunk|tap|leaf|delay)} $name]} {
     return "clock tree buffers"
   }
   if {$stage eq "4_cts" && [regexp {_copy_[0-9]+$} $name] && [$inst findITerm GCLK] ne "NULL"} {
@@ -226,7 +229,7 @@ proc kind_of {inst stage} {
   }
   switch -regexp -- "$stage $name" {
     {^3_global_place rebuffer[0-9]+$} {return "timing-driven global placement"}
-    {^(3_detail_place|5_eco) (load_slew|max_cap|max_fanout)[0-9]+$} {return "slew and capacitance repair (repair_design)"}
+    {^(3_detail_place|5_global_route|5_eco) (load_slew|max_cap|max_fanout)[0-9]+$} {return "slew and capacitance repair (repair_design)"}
     {^(4_cts|5_global_route|5_eco) (rebuffer|remap)[0-9]+$} {return "setup repair (repair_timing setup)"}
   }
   return other

@@ -11,11 +11,13 @@ set_padding
 # buffers and smaller sizes at the last taps balance the tree.
 source [file join [file dirname [info script]] clock_tree.tcl]
 build_clock_tree clk
+set_padding
 detailed_placement
 connect_supplies
 set ::clock_tree_built 1
 read_constraints
 balance_taps clk $clock_balance_rounds $clock_balance_window $clock_balance_step
+set_padding
 detailed_placement
 connect_supplies
 

@@ -243,9 +243,25 @@ proc build_clock_tree {port} {
   }
   [$root findITerm A] connect $root_net
   [$root findITerm X] connect $trunk
+
+  # Channel mouth
+  # The pin sits at the foot of the channel between the history banks, so the first taps
+  # gather towards the channel's mouth at the top of the bank row, where a trunk buffer
+  # takes over from the root. Pulled towards the root instead, they landed in the bank
+  # columns.
+  set mouth $y
+  foreach inst [find_macros $::history_master $::history_pattern $::history_keys] {
+    set mouth [expr {max($mouth, [[$inst getBBox] yMax] + [dbu $::macro_halo])}]
+  }
+  if {$::clock_trunk_buffer ne ""} {
+    set buffer [clock_cell $::clock_trunk_buffer ${port}_trunk $x $mouth]
+    [$buffer findITerm A] connect $trunk
+    set trunk [clock_net ${port}_trunk_net]
+    [$buffer findITerm X] connect $trunk
+  }
   set ::clock_taps 0
-  build_taps $leaves $depth $trunk ${port}_tap [list $x $y]
-  puts "$port: root at the pin, $depth levels of taps ($::clock_taps buffers), then the leaf drivers"
+  build_taps $leaves $depth $trunk ${port}_tap [list $x $mouth]
+  puts "$port: root at the pin, trunk to [um $mouth] um, $depth levels of taps ($::clock_taps buffers), then the leaf drivers"
 }
 
 # Balancing at the last taps
@@ -257,11 +273,13 @@ proc build_clock_tree {port} {
 # down where its load keeps the slew at the leaves low, or else gets the delay buffer once
 # it is ahead by more than the least delay. Each round
 # acts once on a tap, so that no tap overshoots the target.
-proc balance_taps {port rounds window step} {
+proc balance_taps {port rounds window step {parasitics placement} {prefix ""}} {
   set delays 0
   set target ""
   for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics -placement
+    if {$parasitics ne "extracted"} {
+      estimate_parasitics -$parasitics
+    }
     set taps [dict create]
     dict for {inst arrival} [leaf_arrivals $port] {
       set input [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
@@ -281,10 +299,16 @@ proc balance_taps {port rounds window step} {
       set index [lsearch $::clock_tap_sizes [[$tap getMaster] getName]]
       set smaller_fits [expr {$index > 0 && [tap_load $tap] <= $::clock_small_tap_load}]
       if {$early > $step || ($early > $window && !$smaller_fits && $early > $::clock_balance_delay_least)} {
-        set input [$tap findITerm A]
-        lassign [cell_middle $tap] x y
+        # A tap delayed before gets the new buffer in front of its first delay buffer, so
+        # that the chain runs back towards the parent instead of stacking trunk cells.
+        set front $tap
+        while {[regexp "^${port}_delay_" [[net_driver [[$front findITerm A] getNet]] getName]]} {
+          set front [net_driver [[$front findITerm A] getNet]]
+        }
+        set input [$front findITerm A]
+        lassign [cell_middle $front] x y
         lassign [cell_middle [net_driver [$input getNet]]] px py
-        set name ${port}_delay_$delays
+        set name ${port}_delay_$prefix$delays
         set distance [expr {max(abs($px - $x) + abs($py - $y), 1)}]
         set share [expr {min(1.0, double([dbu $::clock_delay_offset]) / $distance)}]
         set delay [clock_cell $::clock_delay_buffer $name [expr {int($x + $share * ($px - $x))}] \

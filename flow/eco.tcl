@@ -19,10 +19,34 @@ tee -file $results/reports/5_eco_before.limits.rpt {report_check_types -max_slew
 # The cells that repair adds or resizes are placed, and only their nets are routed again.
 # The antenna diodes and detours of that route load their nets once more, so the repair
 # keeps a margin on slew and capacitance, and a second round takes what is left.
+# The first round times its repairs on the global routes of the incremental session. On the
+# extracted wires, the nets that it cuts are priced as straight lines, also over a
+# coefficient macro where the route goes round through the strip: in the first turned run a
+# buf_6 so sized drove 0.42 pF at 1.25 ns slew, and setup fell from +0.135 to -0.817 ns. The
+# second round goes back to the extracted wires, because nets that have detailed wires but
+# no global route get no wire at all from global routing estimates.
+# Clock balance on extracted wires
+# The taps were balanced on placement estimates, and the routed tap nets of up to 700 um left
+# sinks 0.13 ns earlier than that estimate, with 0.56 ns of skew in sign-off extraction. One
+# round more on the extracted wires delays or resizes the taps that are early.
+source [file join [file dirname [info script]] clock_tree.tcl]
 foreach round {1 2} {
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 20
-  repair_timing -setup -hold -hold_margin $eco_hold_margin
+  if {$round == 1} {
+    balance_taps clk 1 $clock_balance_window $clock_balance_step extracted eco_
+    foreach net [[block] getNets] {
+      if {[string match clk_delay_eco_*_net [$net getName]]} {
+        assign_ndr -ndr $clock_trunk_rule -net [$net getName]
+      }
+    }
+    confine_trunks
+    set_padding
+  }
+  if {$round == 1} {
+    estimate_parasitics -global_routing
+  }
+  repair_design -slew_margin $eco_slew_margin -cap_margin 20
+  repair_timing -setup -hold -hold_margin $eco_hold_margin -few_cells
   detailed_placement
   global_route -end_incremental
   route_clean 5_eco

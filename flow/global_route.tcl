@@ -23,9 +23,51 @@ check_antennas
 estimate_parasitics -global_routing
 report_slack 5_global_route_before_repair global_routing
 global_route -start_incremental
+
+# Buffers at shared SRAM pins
+# Banks that face each other across a column share their write data and most address pins.
+# The sign-off antenna check gave the second SRAM pin of such a net none of the net's
+# diffusion and read up to 6,200 on met4 (limit 400), where the router's own check passed,
+# and a diode between the pins did not count either. Each shared SRAM pin gets a buffer of
+# its own just outside the halo, so that every net into an SRAM pin has one SRAM pin.
+set buffers 0
+set buffer_master [[ord::get_db] findMaster $sram_pin_buffer]
+set shared {}
+foreach net [[block] getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] > 1} {
+    lappend shared {*}$pins
+  }
+}
+foreach iterm $shared {
+  set net [$iterm getNet]
+  set pin [$iterm getBBox]
+  set macro [[$iterm getInst] getBBox]
+  set step [dbu [expr {$macro_halo + 2.0}]]
+  set x [expr {[$pin xMin] == [$macro xMin] ? [$pin xMin] - $step : [$pin xMax] + $step}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set buffer [odb::dbInst_create [block] $buffer_master "sram_pin_buffer_$buffers"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create [block] "sram_pin_buffer_${buffers}_net"]
+  $iterm disconnect
+  $iterm connect $out
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  incr buffers
+}
+puts "$buffers buffers at shared SRAM pins"
+detailed_placement
+
+repair_design -slew_margin 10 -cap_margin 20
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
-tee -variable messages {global_route -end_incremental}
+tee -variable messages {global_route -end_incremental -verbose}
 check_final_overflow $messages
 check_placement -verbose
 connect_supplies

@@ -113,6 +113,30 @@ proc set_padding {} {
   set_placement_padding -masters $masters -left $::padding_sites -right $::padding_sites
   set_placement_padding -masters $::npc_padded_masters -left $::padding_sites -right $::padding_sites
   puts "[llength $masters] masters padded by $::padding_sites site(s), and $::npc_padded_masters"
+
+  # Clock trunk buffers
+  # Their pins need a met3 track with a free track on each side for the double spacing, and
+  # in the full strip the router reached many of them only by 1 to 2 um of met2.
+  set trunk {}
+  foreach inst [[block] getInsts] {
+    if {[regexp $::clock_trunk_cells [$inst getName]]} {
+      lappend trunk [$inst getName]
+    }
+  }
+  if {$trunk ne {}} {
+    set_placement_padding -instances $trunk -left $::clock_trunk_padding -right $::clock_trunk_padding
+    puts "[llength $trunk] clock trunk buffers padded by $::clock_trunk_padding site(s)"
+  }
+  set leaves {}
+  foreach inst [[block] getInsts] {
+    if {[regexp $::clock_leaf_cells [$inst getName]]} {
+      lappend leaves [$inst getName]
+    }
+  }
+  if {$leaves ne {}} {
+    set_placement_padding -instances $leaves -left $::clock_leaf_padding -right $::clock_leaf_padding
+    puts "[llength $leaves] clock leaf drivers padded by $::clock_leaf_padding site(s)"
+  }
 }
 
 # Clock arrival at every register and macro clock pin
@@ -169,12 +193,13 @@ proc check_overflow {messages} {
   }
 }
 
-# The incremental route after the repairs prints no table, only a line for the gcell edges
-# still over capacity. Detailed routing starts from this route, so its figure goes into the
-# report too, and a route that printed no figure leaves a line that the check fails.
+# Detailed routing starts from the incremental route after the repairs, so its figure goes
+# into the report too. It prints its congestion table only when run verbose, and a route
+# that printed no figure leaves a line that the check fails.
 proc check_final_overflow {messages} {
   set report [open $::results/reports/5_global_route.overflow.rpt a]
-  if {[regexp {GRT-9010\] [0-9]+ gcell edges exceed the adjusted capacity by ([0-9]+) tracks} $messages -> overflow]} {
+  set table_total {GRT-0096[^\n]*\n(?:[^\n]*\n)*?Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s*/\s*[0-9]+\s*/\s*([0-9]+)}
+  if {[regexp $table_total $messages -> overflow]} {
     puts $report "global route overflow: $overflow tracks (limit $::route_overflow_limit), after the repairs"
     puts "global route overflow after the repairs: $overflow tracks"
   } else {
