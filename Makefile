@@ -289,16 +289,27 @@ check-targets: $(FLOW_DIR)/3_detail_place.odb $(FLOW_DIR)/reports/3_global_place
 	  $(OPENROAD) -exit flow/check_targets.tcl 2>&1 \
 	  | grep -v '^\[INFO ODB' | tee $(FLOW_DIR)/reports/check_targets.rpt
 
-# The check must fail on a layout whose first coefficient macro is flipped (N to FS).
+# The check must fail on a layout whose first coefficient macro stands upright (R0), and on
+# one whose history bank 1 is mirrored, which turns its port 0 away from bank 0.
+CHECK_FAULTS := upright mirrored
+
 check-targets-selftest: $(FLOW_DIR)/3_detail_place.odb $(FLOW_DIR)/reports/3_global_place.density.rpt flow/check_targets.tcl $(LAYOUT_QUERIES)
 	mkdir -p $(FLOW_DIR)/selftest
-	sed -E '0,/( sky130_sram_1kbyte_1rw1r_32x256_8 \+ FIXED \( [0-9]+ [0-9]+ \) )N ;/s//\1FS ;/' \
-	  $(FLOW_DIR)/3_detail_place.def > $(FLOW_DIR)/selftest/flipped.def
-	! cmp -s $(FLOW_DIR)/3_detail_place.def $(FLOW_DIR)/selftest/flipped.def
-	if LAYOUT_DEF=$(FLOW_DIR)/selftest/flipped.def DENSITY_REPORT=$(FLOW_DIR)/reports/3_global_place.density.rpt \
-	  $(OPENROAD) -exit flow/check_targets.tcl \
-	  > $(FLOW_DIR)/selftest/flipped.log 2>&1; then echo "flipped macro passed the check"; exit 1; fi
-	grep -E '^FAIL .*in R0, found MX' $(FLOW_DIR)/selftest/flipped.log
+	sed -E '0,/( sky130_sram_1kbyte_1rw1r_32x256_8 \+ FIXED \( [0-9]+ [0-9]+ \) )F?[NSEW] ;/s//\1N ;/' \
+	  $(FLOW_DIR)/3_detail_place.def > $(FLOW_DIR)/selftest/upright.def
+	sed -E '/gen_bank\\\[1\\\][^ ]* sky130_sram_2kbyte_1rw1r_32x512_8 \+ FIXED /{s/ F([NSEW]) ;$$/ \1 ;/;t;s/ ([NSEW]) ;$$/ F\1 ;/}' \
+	  $(FLOW_DIR)/3_detail_place.def > $(FLOW_DIR)/selftest/mirrored.def
+	for fault in $(CHECK_FAULTS); do \
+	  if cmp -s $(FLOW_DIR)/3_detail_place.def $(FLOW_DIR)/selftest/$$fault.def; then echo "no macro was changed for $$fault"; exit 1; fi; \
+	  if LAYOUT_DEF=$(FLOW_DIR)/selftest/$$fault.def DENSITY_REPORT=$(FLOW_DIR)/reports/3_global_place.density.rpt \
+	    $(OPENROAD) -exit flow/check_targets.tcl > $(FLOW_DIR)/selftest/$$fault.log 2>&1; then \
+	    echo "$$fault layout passed the check"; exit 1; \
+	  fi; \
+	  echo "== $$fault layout"; \
+	  grep -E '^(FAIL|Error)|target\(s\) missed' $(FLOW_DIR)/selftest/$$fault.log; \
+	done
+	grep -q -E '^FAIL  gen_lane.* in [A-Z0-9]+, found R0$$' $(FLOW_DIR)/selftest/upright.log
+	grep -q -E '^FAIL  .*gen_bank.\[1.* in [A-Z0-9]+, found [A-Z0-9]+$$' $(FLOW_DIR)/selftest/mirrored.log
 
 picture: $(PICTURE)
 $(PICTURE): $(FLOW_DIR)/final.def flow/picture.tcl $(LAYOUT_QUERIES)
@@ -584,8 +595,9 @@ compliance: $(COMPLIANCE_INPUTS) | $(COMPLIANCE_DEF)
 	grep -q '^compliance: 0 violation(s)' $(COMPLIANCE_DIR)/compliance.log || status=1; \
 	exit $$status
 
-# Three layouts with one known violation each: two padded cells abutting, a signal wire on
-# a reserved met4 track, and a clock trunk with a long met2 run.
+# Four layouts with one known violation each: two padded cells abutting, a signal wire on
+# a reserved met4 track, a macro moved so that a reserved track passes beside its met4 pins,
+# and a clock trunk with a long met2 run.
 compliance-selftest: $(COMPLIANCE_INPUTS) flow/compliance_faults.tcl | $(COMPLIANCE_DEF)
 	mkdir -p $(COMPLIANCE_DIR)/selftest
 	COMPLIANCE_DEF=$(COMPLIANCE_DEF) FAULT_DIR=$(COMPLIANCE_DIR)/selftest $(OPENROAD) -exit -no_splash flow/compliance_faults.tcl \
@@ -596,7 +608,8 @@ compliance-selftest: $(COMPLIANCE_INPUTS) flow/compliance_faults.tcl | $(COMPLIA
 	    echo "$$fault layout passed the compliance report"; exit 1; \
 	  fi; \
 	  case $$fault in \
-	    abut) rule='(b) clear site';; reserved) rule='(c) empty met4 tracks: signal';; trunk) rule='(a) trunk wire on';; \
+	    abut) rule='(b) clear site';; reserved) rule='(c) empty met4 tracks: signal';; \
+	    pin) rule='(c) empty met4 tracks: macro pins';; trunk) rule='(a) trunk wire on';; \
 	  esac; \
 	  echo "== $$fault layout"; \
 	  grep -F "$$rule" $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt; \

@@ -456,6 +456,55 @@ add_row "(c) empty $empty_track_layer tracks: power shapes" "$reserved_count tra
 add_note "    wire on reserved tracks inside macros (not counted)" "" [llength $signal_macro] $signal_macro
 puts "$met4_shapes signal and clock shapes on $empty_track_layer"
 
+# Macro pins beside the tracks
+# The wire that leaves a macro's met4 pin runs out across the tracks beside the pin's edge,
+# so a pin closer to a reserved track than the met4 spacing puts its wire on the track.
+proc beside_empty_track {x0 x1 spacing} {
+  set reach [expr {$::half + $spacing}]
+  set first [lsearch -exact -integer -sorted -bisect $::tracks [expr {$x0 - $reach}]]
+  for {set index [expr {max($first, 0)}]} {$index < [llength $::tracks]} {incr index} {
+    set track [lindex $::tracks $index]
+    if {$track >= $x1 + $reach} {
+      break
+    }
+    if {$track > $x0 - $reach && ($index - $::origin) % $::empty_track_period == $::empty_track_index} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set spacing [[$tech findLayer $empty_track_layer] getSpacing]
+set macro_pins 0
+set pins_beside {}
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set on_layer 0
+    set beside 0
+    foreach shape [$iterm getGeometries] {
+      lassign $shape shape_layer rect
+      if {[$shape_layer getName] ne $empty_track_layer} {
+        continue
+      }
+      set on_layer 1
+      if {[beside_empty_track [$rect xMin] [$rect xMax] $spacing]} {
+        set beside 1
+      }
+    }
+    incr macro_pins $on_layer
+    if {$beside} {
+      lappend pins_beside "[plain [$inst getName]]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+add_row "(c) empty $empty_track_layer tracks: macro pins within spacing" "$macro_pins pins" [llength $pins_beside] $pins_beside
+
 # Report
 set line [string repeat - 112]
 puts $line

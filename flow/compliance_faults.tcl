@@ -54,14 +54,34 @@ puts $faults "abut [join $moved { }]"
 puts "abut: [lindex $moved 1] moved against [lindex $moved 0]"
 
 # A signal wire on a reserved met4 track
-# The track is the first reserved one 50 um inside the core, in the south-west block.
+# The wire runs 20 um up the first reserved track 50 um inside the core, at the lowest
+# height from 50 um up where it is clear of every macro and its halo, since wire over a
+# macro is not counted. With the history banks on the south edge, that is in the strip.
 lassign [reserved_tracks] start period half
 set core [[block] getCoreArea]
 set x $start
 while {$x < [$core xMin] + [dbu 50.0]} {
   incr x $period
 }
+set length [dbu 20.0]
+set halo [dbu $macro_halo]
 set y [expr {[$core yMin] + [dbu 50.0]}]
+set macro_boxes {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach box [lsort -integer -index 1 $macro_boxes] {
+  lassign $box x0 y0 x1 y1
+  if {$x0 - $halo < $x + $half && $x1 + $halo > $x - $half && $y0 - $halo < $y + $length && $y1 + $halo > $y} {
+    set y [expr {$y1 + $halo}]
+  }
+}
+if {$y + $length > [$core yMax]} {
+  error "no 20 um of the reserved track at x [um $x] um clear of the macros"
+}
 # A net of its own carries the wire, since a routed layout's nets already have theirs.
 set net [odb::dbNet_create [block] reserved_track_fault]
 set encoder [odb::dbWireEncoder]
@@ -69,12 +89,49 @@ set wire [odb::dbWire_create $net]
 $encoder begin $wire
 $encoder newPath [$tech findLayer met4] ROUTED
 $encoder addPoint $x $y
-$encoder addPoint $x [expr {$y + [dbu 20.0]}]
+$encoder addPoint $x [expr {$y + $length}]
 $encoder end
 write_def $folder/reserved.def
 puts $faults "reserved [plain [$net getName]] [um $x]"
-puts "reserved: [plain [$net getName]] on met4 at x [um $x] um"
+puts "reserved: [plain [$net getName]] on met4 at x [um $x] um from y [um $y] um"
 odb::dbNet_destroy $net
+
+# A macro pin beside a reserved met4 track
+# The first coefficient macro moves west until the reserved track west of its westmost met4
+# pin lies half the met4 spacing from the pin.
+set spacing [[$tech findLayer $reserved_track_layer] getSpacing]
+set inst [lindex [find_macros $coefficient_master $coefficient_pattern $coefficient_keys] 0]
+set west ""
+foreach iterm [$inst getITerms] {
+  if {[$iterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach shape [$iterm getGeometries] {
+    lassign $shape layer rect
+    if {[$layer getName] eq $reserved_track_layer && ($west eq "" || [$rect xMin] < [lindex $west 0])} {
+      set west [list [$rect xMin] [[$iterm getMTerm] getName]]
+    }
+  }
+}
+if {$west eq ""} {
+  error "[$inst getName] has no $reserved_track_layer signal pin"
+}
+lassign $west pin_x pin
+set track [expr {$pin_x - $half - $spacing / 2}]
+set track [expr {$start + (($track - $start) / $period) * $period}]
+set shift [expr {$track + $half + $spacing / 2 - $pin_x}]
+# A fixed instance does not move, so the macro is released for the move and fixed again.
+lassign [$inst getLocation] macro_x macro_y
+set status [$inst getPlacementStatus]
+$inst setPlacementStatus PLACED
+$inst setLocation [expr {$macro_x + $shift}] $macro_y
+$inst setPlacementStatus $status
+write_def $folder/pin.def
+$inst setPlacementStatus PLACED
+$inst setLocation $macro_x $macro_y
+$inst setPlacementStatus $status
+puts $faults "pin [plain [$inst getName]]/$pin"
+puts "pin: [plain [$inst getName]] moved by [um $shift] um, $pin [um [expr {$spacing / 2}]] um from the track at x [um $track] um"
 
 # A clock trunk with the double-spacing rule but a long met2 run
 set rule [odb::dbTechNonDefaultRule_create [block] trunk_double_space]
