@@ -160,15 +160,17 @@ The macro clock pins and both port interfaces of every macro stay on the ungated
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` pin sits in the middle of the south edge, at the mouth of the channel between the south history banks. We build the ``clk`` tree ourselves, to a budget of levels, because the tree builder's trees stayed near 3.6 to 3.9 ns at the slow corner (see below). The tree has a root buffer next to the pin, three levels of taps and one level of leaf drivers, so every register and macro clock pin sits behind five cells, or six where a delay buffer balances its last tap:
+The ``clk`` pin sits in the middle of the south edge, at the foot of the clock channel between history banks 1 and 2, and the farthest sinks, at the tops of the lane columns, are about 2.4 mm of Manhattan distance from it. We build the ``clk`` tree ourselves, to a budget of levels, because the tree builder's trees stayed near 3.6 to 3.9 ns at the slow corner on the earlier floorplan (run record "Release 1.1"). The tree has a root buffer next to the pin, three levels of taps and one level of leaf drivers, so every register and macro clock pin sits behind five cells, or more where delay buffers balance its last tap:
 
-* Leaf drivers. The sinks of each clock gate, and the ungated sinks with the macro clock pins, are cut into clusters by halving across the longer side until the estimated load of a cluster (2 fF a pin and 0.25 fF a micron of wire) fits its driver's slew aim of 0.22 ns at the slow corner. That is about 30 fF for a clock gate and 60 fF for a buffer. Each ungated cluster gets a ``clkbuf_8``. Each clock gate is copied once for each cluster of its registers (``sdlclkp_4``, with the same enable and test enable), and the copy drives its cluster directly, so a gated register is exactly as deep as an ungated one. At three lanes there are 1,365 leaf drivers, 1,168 of them gate copies.
-* Taps. The levels split the leaf drivers 4, 4 and 8 ways into parts of equal count, with a ``clkbuf_16`` at the middle of each part. At every level the tap moves halfway back towards its parent, which halves the wire that the parent's net carries for all branches below it.
-* Balancing. The latest sink under each of the 128 last taps is held to the latest before balancing. A tap more than 0.3 ns early gets a ``clkbuf_8`` 20 um towards its parent (about 0.3 ns), and one 0.15 to 0.3 ns early steps down to ``clkbuf_8`` where its net carries less than 150 fF. Nearly all skew lies between last taps, 0.1 to 0.2 ns under each.
+* Leaf drivers. The sinks of each clock gate, and the ungated sinks with the macro clock pins, are cut into clusters by halving across the longer side until the estimated load of a cluster (2 fF a pin and 0.25 fF a micron of wire) fits its driver's slew aim of 0.22 ns at the slow corner. That is about 30 fF for a clock gate and 60 fF for a buffer. Each ungated cluster gets a ``clkbuf_8``. Each clock gate is copied once for each cluster of its registers (``sdlclkp_4``, with the same enable and test enable), and the copy drives its cluster directly, so a gated register is exactly as deep as an ungated one. At three lanes there are 1,372 leaf drivers: 173 buffers over 1,171 ungated sinks, and 30 gates with 1,169 copies over the rest.
+* Taps. The root net runs up the clock channel to its mouth at the top of the bank row (y 709 um). The levels split the leaf drivers 4, 4 and 8 ways into parts of equal count, with a ``clkbuf_16`` at the middle of each part, and at every level the tap moves halfway back towards its parent; the first taps move towards the channel's mouth, since halfway to the pin they landed in the bank columns.
+* Balancing. The latest sink under each of the 128 last taps is held to the latest before balancing. A tap more than 0.3 ns early gets a ``clkbuf_8`` 20 um towards its parent (about 0.3 ns), and one 0.15 to 0.3 ns early steps down to ``clkbuf_8`` where its net carries less than 150 fF. A tap delayed twice gets its second buffer in front of the first, so that the chain runs back towards the parent. The routed repair stage balances once more on the extracted wires, where the long last-tap nets had left some sinks 0.13 ns earlier than the placement estimate.
 
-The tree builder makes the ``hclk`` tree, with leaf clusters of at most 40 sinks within 100 um and the same slew aim. The trunk nets, from the root to the last buffer level (the taps and the delay buffers), carry a non-default rule of double spacing and are held to met3 and met4 in global and detailed routing; the leaf nets are free. After the trees the constraints are read again with ``clock_tree_built`` set, and setup and hold are repaired with a hold margin of 0.05 ns, the specification's hold uncertainty.
+The budget leaves each gate copy its own small cluster. The 1,169 copies drive about four registers each (368 leaf clusters hold up to three sinks, 839 four to seven, 165 eight or more), because the gated registers of a lane or of the search are spread over their unit and a cluster is cut by its load, not its count. Thirty femtofarads is about 100 um of wire and four pins, which keeps the gate's output slew at 0.22 ns at the slow corner. Larger clusters would save copies but give longer, slower leaf nets, and the gate's own delay grows with its load faster than a buffer's.
 
-The budget below is for the latest sink at the slow corner. A level's delay is mostly its cell's own delay and the load of its net's wire, about 0.3 ns plus 1.2 ns per pF for a ``clkbuf_16``. The measured column is the latest sink with the sign-off parasitics of the routed layout.
+The tree builder makes the ``hclk`` tree, with leaf clusters of at most 40 sinks within 100 um and the same slew aim. The trunk nets, from the root to the last buffer level (the taps and the delay buffers), carry a non-default rule of double spacing and are held to met3 and met4 in global and detailed routing; the leaf nets are free. Trunk buffers keep four free sites on each side and leaf drivers two, for the pins' access. After the trees the constraints are read again with ``clock_tree_built`` set, and setup and hold are repaired with a hold margin of 0.05 ns, the specification's hold uncertainty.
+
+The budget below is for the latest sink at the slow corner. A level's delay is mostly its cell's own delay and the load of its net's wire, about 0.3 ns plus 1.2 ns per pF for a ``clkbuf_16``. The measured column is the latest sink with the sign-off parasitics of the release layout.
 
 .. list-table::
    :header-rows: 1
@@ -182,49 +184,51 @@ The budget below is for the latest sink at the slow corner. A level's delay is m
    * - root, at the pin
      - ``clkbuf_16``
      - 4 taps
-     - 1,300
+     - 1,560 (up the channel)
      - 0.60
-     - 0.50
+     - 0.52
    * - first taps
      - ``clkbuf_16``
      - 4 taps
-     - 850
-     - 0.70
-     - 0.64
+     - 510
+     - 0.60
+     - 0.54
    * - second taps
      - ``clkbuf_16``
      - 8 taps
-     - 800
+     - 690
+     - 0.60
+     - 0.53
+   * - last taps (with delay buffers where early)
+     - ``clkbuf_16`` or ``clkbuf_8``
+     - about 10 leaf drivers
+     - 750
      - 0.70
      - 0.67
-   * - last taps (with a delay buffer where early)
-     - ``clkbuf_16`` or ``clkbuf_8``
-     - about 10 leaf drivers, at most 330 fF
-     - 500
-     - 0.60
-     - 0.55
    * - leaf drivers
      - ``sdlclkp_4`` or ``clkbuf_8``
      - up to 32 sinks, 30 or 60 fF
-     - 150
+     - 200
      - 0.55
      - 0.51
    * - wires between levels
      -
      -
      -
-     - 0.15
-     - 0.11
+     - 0.25
+     - 0.19
    * - total
      -
      -
      -
      - 3.30
-     - 2.98
+     - 2.96
+
+The skew budget is 0.5 ns: the balancing window of 0.15 ns, 0.1 to 0.2 ns under each last tap, and about 0.1 ns between the flow's extraction and the sign-off parasitics.
 
 Insertion delay counts from the block's ``clk`` pin to each register and macro clock pin, on the rising edge (falling at a ``CLK_N`` pin), at each corner with its extraction rules and without the OCV derates. The constraints put a driving cell in front of every input port, and the timer counts its delay into the port's net, so the clock report takes the arrival at the nearest load of that net off every sink. Skew is the spread of the same arrivals.
 
-The aim is 3.0 ns of insertion at the slow corner with 0.3 ns of spread, against limits of 3.5 ns and 0.6 ns. The routed tree reaches 2.50 to 2.98 ns at the slow corner with the sign-off parasitics (skew 0.49 ns), 1.40 to 1.66 ns at the typical corner and 0.91 to 1.08 ns at the fast one. The skew is above the aim, and most of it is the spread of the last taps that the 0.15 ns window of the balancing leaves. Before this tree, the tree builder balanced every register to the gated branches whose registers spread over the die. Those gates were reached at 1.7 to 2.5 ns and their own trees took 1.1 to 2.0 ns more, which gave 3.66 to 3.92 ns. Fenced lanes, a top cut along the plan's regions with gate copies, the builder's own gate copies and a two-way hand-built top with the builder below it did not get under 3.5 ns (run records "Layout on the specified outline" and "Release 1.1").
+The specification's limits are 3.5 ns of insertion and 0.6 ns of skew. The routed tree reaches 2.49 to 2.96 ns at the slow corner with the sign-off parasitics (skew 0.47 ns), 1.39 to 1.68 ns at the typical corner and 0.91 to 1.11 ns at the fast one.
 
 Bridge and crossings
 --------------------
@@ -253,9 +257,11 @@ Full scan uses eight chains. Chains 0 to 6 hold ``clk`` registers and chain 7 ho
 Floorplan
 ---------
 
-The macros take about two thirds of the die, and their metal blocks met1 to met4, so every signal runs in the channels between them. The history banks sit in two rows on the south and north edges, centred, which leaves a logic block in each corner. The coefficient macros sit in a row across the middle band. Every macro is found in the netlist by its master and its bank or lane index, and placed by the flow's floorplan script.
+The macros take about two thirds of the die, and their metal blocks met1 to met4, so every signal runs in the channels between them. The four history banks stand in one row along the south edge and the three coefficient macros in one row along the north edge, all turned by 90 degrees. The band between the two rows, the strip, carries the data flow from west to east. The reference and GNSS samples enter it from the west edge. Banks 0 and 1 face each other with their port-0 pins across the column between them, as do banks 2 and 3. Capture and the ring's logic sit above the banks and in the open column between banks 2 and 3, and basis forming sits in the strip between the ring's read port and the lanes. Each lane's logic gathers at the ports of its coefficient macro, whose read port faces the lane column to its west and whose write port faces the column to its east. Error and step sit mostly in the east half, towards the east edge where the cleaned samples leave. The delay search and the AHB front end take the column east of lane 2, under the AHB pins on the north edge. Every macro is found in the netlist by its master and its bank or lane index, and placed by the flow's floorplan script.
 
-The outline is the specified one: the die is 1,918.20 x 1,474.24 um (2,827,887 um², against the specification's 2,831,400 um²) and the core 1,897.96 x 1,452.48 um, the largest outline of whole sites and rows inside the specified area at 1.3:1. The margin of about 10 um carries the routes to the pins and to the history macros' port-1 ties, whose pins face the core edge.
+The outline is the specified one: the die is 1,918.20 x 1,474.24 um (2,827,887 um², against the specification's 2,831,400 um²) and the core 1,897.96 x 1,452.48 um, the largest outline of whole sites and rows inside the specified area at 1.3:1. The margin of about 10 um carries the routes to the pins and to the port-1 ties on the history banks' south edges, which stand at the core's south edge.
+
+The positions below are those of the release layout. Orientations are OpenDB's names, which DEF writes as FE (MYR90), E (R270) and W (R90).
 
 .. list-table::
    :header-rows: 1
@@ -263,65 +269,170 @@ The outline is the specified one: the die is 1,918.20 x 1,474.24 um (2,827,887 u
    * - macro
      - orientation
      - lower left (um, die)
-     - ports facing
-   * - history banks 0 and 1
-     - MX
-     - (246.05, 12.06) and (989.61, 12.06)
-     - port 0 north, into the south strip
-   * - history banks 2 and 3
-     - R0
-     - (246.05, 1,040.16) and (989.61, 1,040.16)
-     - port 0 south, into the north strip
-   * - coefficient macros of lanes 0 to 2
-     - R0
-     - (70.89, 555.50), (719.49, 555.50), (1,308.30, 555.50)
-     - read port up, write port down
+     - met4 pin edges and what they face
+   * - history bank 0
+     - MYR90
+     - (19.875, 11.030)
+     - port 0 on the east edge, facing bank 1 across their column; port-1 ties on the west edge, facing the core edge
+   * - history bank 1
+     - R270
+     - (507.505, 11.030)
+     - port 0 on the west edge, facing bank 0; port-1 ties on the east edge, facing the clock channel
+   * - history bank 2
+     - MYR90
+     - (972.075, 11.030)
+     - port 0 on the east edge, facing bank 3 across their column; port-1 ties on the west edge, facing the clock channel
+   * - history bank 3
+     - R270
+     - (1,487.305, 11.030)
+     - port 0 on the west edge, facing bank 2; port-1 ties on the east edge, facing the core edge
+   * - coefficient macro, lane 0
+     - MYR90
+     - (107.610, 955.550)
+     - read port (port 1) on the west edge, facing the column west of lane 0; write port (port 0) on the east edge, facing the column between lanes 0 and 1
+   * - coefficient macro, lane 1
+     - MYR90
+     - (728.610, 955.550)
+     - read port on the west edge, facing the column between lanes 0 and 1; write port on the east edge, facing the column between lanes 1 and 2
+   * - coefficient macro, lane 2
+     - R90
+     - (1,335.810, 955.550)
+     - read port on the west edge, facing the column between lanes 1 and 2; write port on the east edge, facing the east column
 
-The channel between the two banks of each history row is 60 um wide and carries the clock trunk. Every macro's top edge lies 0.8 um above a multiple of 6.9 um, the global router's cell grid (15 met2 pitches), where the macros' pin rows routed cleanly and other offsets overflowed. The north banks therefore stand 6.66 um below the core's top edge, within one grid step. Within 2.3 um of its planned x, each macro takes the position with the fewest met4 pins on reserved tracks, 11 for a history bank and 10 for a coefficient macro. No position does better for either SRAM, since their met4 pins sit at pitches unrelated to the 4.6 um reserved-track period. A pin must leave its macro on met4, so where a macro pin stands on a reserved track, or within met4 spacing of it, the track's obstruction ends 2 um short of the macro edge. That escape window lets the router reach the pin, and the compliance report counts each wire in it that touches the track. Macros keep a 15 um hard halo on every side that faces logic, and the channels between history banks carry soft blockages, so that the placer leaves them to buffers.
+A history bank has 72 met4 pins on its port-0 edge, 70 of them connected: data in, the 30 used bits of data out, the write mask, two address bits and two tied port-1 address bits. The rest of port 0 (clock, select, write enable and seven address bits) stands on met3 along the north edge at the column's corner and faces the strip. The tie edge has 35 met4 pins. Only three of them, the port-1 clock and two address bits, are connected, to tie cells, and the port-1 read data pins are left open. The other port-1 ties stand on met3 on the south edge. A coefficient macro has 34 met4 pins on its read edge (read data, clock and one address bit) and 74 on its write edge, all connected. The write edge also holds four of the read address bits. The remaining pins are on met3. Port 0's seven address bits, select and write enable stand on the north edge of lanes 0 and 1, facing the north channel, and on the south edge of lane 2, facing the strip. Port 1's select and three address bits stand on the opposite edge. Lanes 0 and 1 are mirrored, so that the clock pin near the top of each coefficient macro is the one nearer the die's middle.
+
+Banks 0 and 3 stand next to the core's west and east edges, and banks 1 and 2 beside the clock channel in the middle. Bank 2 is planned 13.8 um west of its place beside the channel (three reserved-track periods and two router cells). That widens the column between banks 2 and 3 to 98.69 um, where at 84.9 um the first turned run had 525 of its 1,168 tracks of global route overflow (run record "Release 1.1"), and leaves the clock channel 48.03 um, with 18 um of rows between the halos. The column between banks 0 and 1 is 71.09 um. The coefficient row stands one met5 pitch below the highest mesh pair that keeps it inside the core. That leaves 28.03 um between the macros' top edges and the core edge (the north channel), and 261.42 um between the two rows (the strip). Lane 0 stands 97.49 um from the core's west edge, and lane 2 174.77 um from the east edge, which gives room for the logic at lane 2's write port and for the 90 AHB pins (123 um of edge) over the rows of that column. Lane 1 is centred between them. Macros keep a 15 um hard halo on every side.
+
+Macro positions
+~~~~~~~~~~~~~~~
+
+Every fifth met4 track, index 4 mod 5 counted from the core origin, is kept empty for the chip's wires over the block. These reserved tracks stand at x = 0.46 + 4.6k um in the die, a period of 4.6 um. An upright SRAM has its met4 pins in a row along a horizontal edge, at spacings unrelated to that period, so at any x about one pin in five stood on a reserved track, and the wire that left it lay on the track outside the macro (run record "Release 1.1"). Turned by 90 degrees, an SRAM has all its met4 pins on its west and east edges, and every pin of an edge reaches the same 1.06 um into the macro. One x then decides the clearance of a whole edge, and the wires leave the pins on met3, across the tracks.
+
+The floorplan script (``place_at``) tries every manufacturing-grid step within 2.3 um of a macro's planned x. It takes the x with no met4 pin on a reserved track or within the met4 spacing (0.3 um) of one, and with at least 1.045 um from the port-0 edge to the next reserved track outside it. That is room for the via to met3, which the router puts 0.43 um outside the edge, with its 0.165 um pad, the spacing and half a track. Among those it takes the x with the largest least clearance, and then the one nearest the plan. The macro then moves by whole reserved-track periods (0, ±4.6 or ±9.2 um, the first that fits inside the core) until every live pin edge, one whose met4 pins are mostly connected, has at least 3.45 um of its global router cell (6.9 um, 15 met2 pitches) outside the macro, so that the cell's centre lies outside. A whole period keeps every pin's clearance. The script stops if any met4 pin ends on or beside a reserved track. In the release layout the nearest reserved track stands 1.015 to 1.350 um outside each pin edge and 2.190 to 2.525 um inside the pins' inner ends, and each live edge has 3.81 to 5.49 um of its router cell outside (floorplan macro report).
+
+In y, each macro's bottom edge stands under a met5 pair (see Power grid), and its met4 pins must stand on met3 track centres (pitch 0.68 um). The router then places the via to met3 on the pin's own centre line. With pins 0.19 um off the tracks, the router put the vias beside the pins, and a via's met4 pad came within spacing of the macro's obstruction, a DRC violation. All met4 pins of one SRAM share one phase to the met3 tracks, and the mesh offset of 1.48 um puts the pins of both rows on the tracks. The script moves a macro by whatever phase is left, at most 0.15 um so that its ring stays over its pair, and it stops on a larger one. In the release layout no macro moves.
 
 Strips and columns
 ~~~~~~~~~~~~~~~~~~
 
-Every wire between the west and east halves runs in the two strips above and below the coefficient row, beside the macro pins that face them. The south strip meets the coefficient write ports and port 0 of banks 0 and 1 (3 x 74 and 2 x 72 pins), the north strip the read ports and port 0 of banks 2 and 3 (3 x 34 and 2 x 72 pins), so the row sits three 6.9 um steps north of the band's middle. That leaves 126.9 um below the row and 87.2 um above it. Global routing after the tree measured the choice: at two steps it overflowed by 4,590 tracks, at three by 97, at four by 5,803. Global placement keeps the middle 45% of each strip's rows empty over the span of the history rows, which leaves rows along each macro edge for the logic at its pins.
+A wire that passes a coefficient macro from west to east runs through the strip below it or the north channel above it, because the macros block met1 to met4. The columns between the history banks hold the banks' port-0 wires on their way up to the strip, and the lane columns hold the logic and wires at the coefficient macros' ports. The table gives the tracks in each space and the nets that cross it in the release layout. A net counts when a straight piece of its routed wire passes through the named line, vias aside. Tracks are those whose centres lie between the macro edges (or the core edge). Met4 counts leave out the reserved tracks and the tracks beside the supply straps.
 
-The column west of lane 0 is 60 um wide. It carries lane 0's port-0 address and select pins, which sit on the macro's west edge, and the wires between the two west corner blocks. The column east of lane 2 is 120 um wide, since lane 2's logic and the loop part of error and step share it and the south-east block. Lane 1 is centred, which leaves 168.8 um between lanes 0 and 1 and 109.0 um between lanes 1 and 2.
+.. list-table::
+   :header-rows: 1
+
+   * - space
+     - place (um)
+     - size (um)
+     - tracks
+     - nets crossing
+     - placement
+   * - strip
+     - y 694.13 to 955.55, the whole core width
+     - 261.42 high
+     - met1 768, met3 384 across its height
+     - 557 up the line x 948.06 (under lane 1, above the clock channel), at most 649 (x 1,100)
+     - open; the lane tiles take it above y 769.13
+   * - column between banks 0 and 1
+     - x 436.42 to 507.51, y 11.03 to 694.13
+     - 71.09 wide
+     - met2 154, met4 57 (of 78, 16 reserved, 5 beside straps)
+     - 108 at its top
+     - soft blockage over its whole height
+   * - clock channel, between banks 1 and 2
+     - x 924.05 to 972.08, y 11.03 to 694.13
+     - 48.03 wide
+     - met2 104, met4 36 (of 53, 11 reserved, 6 beside straps)
+     - 25 at its top, one of them the clock root net
+     - soft blockage over its whole height
+   * - column between banks 2 and 3
+     - x 1,388.62 to 1,487.31, y 11.03 to 694.13
+     - 98.69 wide
+     - met2 214, met4 82 (of 108, 22 reserved, 4 beside straps)
+     - 220 at its top
+     - open, with a density ceiling of 50% over its whole height during global placement
+   * - column west of lane 0
+     - x 10.12 to 107.61, y 955.55 to the core edge
+     - 97.49 wide
+     - met2 212, met4 79 (of 106)
+     - 204 at its foot
+     - open
+   * - column between lanes 0 and 1
+     - x 505.11 to 728.61
+     - 223.50 wide
+     - met2 486, met4 182 (of 243)
+     - 408 at its foot
+     - open
+   * - column between lanes 1 and 2
+     - x 1,126.11 to 1,335.81
+     - 209.70 wide
+     - met2 456, met4 172 (of 228)
+     - 406 at its foot
+     - open
+   * - east column
+     - x 1,733.31 to 1,908.08
+     - 174.77 wide
+     - met2 380, met4 144 (of 190)
+     - 215 at its foot
+     - AHB front end fenced at its top
+   * - north channel
+     - y 1,435.33 to 1,463.36, over the coefficient row
+     - 28.03 high, 38.91 to the die edge
+     - met1 82, met3 41 (114 and 57 to the die edge)
+     - 37, 79 and 113 over lanes 0, 1 and 2 (38, 86 and 149 to the die edge)
+     - no rows over the macros
+
+The bank columns face 144 met4 pins each, 140 of them connected, and the clock channel faces the tie edges of banks 1 and 2, 35 met4 pins each, of which three are connected. The two banks across a column share their write data and most address pins, so every shared SRAM input pin gets a buffer of its own just outside the halo (see Routing and repair), 62 in the column between banks 0 and 1 and 60 in the column between banks 2 and 3. The clock root net runs up the channel from the pin at its mouth. The columns' counts are taken across their tops (y 694.13) and the lane columns' across their feet (y 955.55), where the wires between the strip and the macro ports pass. The column between banks 2 and 3 holds logic over its whole height, and halfway up (y 360) 170 nets cross it, against 41 in the closed column between banks 0 and 1. The strip's counts are taken up vertical lines through its whole height. Along the strip the count runs from 125 near the east end (x 1,800) to 649 under the east end of lane 1 (x 1,100), where the strip carries the lanes' own wires as well as those that pass. Met3 is its main horizontal layer, since the rows' rails and the cells' pins take much of met1. Up the line at x 948.06, 261 of the 384 met3 tracks carry a wire, and 302 at x 1,100.
+
+The north channel is one mesh pitch high. It carries the wires that cross from one side of a lane macro to the other, and those between lanes, over the coefficient row. Port 0's control pins of lanes 0 and 1 and port 1's of lane 2 face it. The halo cut leaves no rows in it over the macros, so it holds wires only. The margin above the core edge serves it as well, and takes about a quarter of its wires over lane 2.
+
+Soft blockages keep placement out of the column between banks 0 and 1 and the clock channel over the banks' full height. In the first turned run, without them, lane logic spilled from the strip into the tops of the bank columns and wired back up through their mouths, where global routing overflowed. The column between banks 2 and 3 is open instead, with a density ceiling of 50% over its full height during global placement alone. With both bank columns closed, the cells with padding needed 61% of the rows left, above the ceiling of 60% for a region. At the first global placement the open column holds 1,056 cells, 28% of its rows with padding, most of them from the loop part of error and step (753 cells) and the ring (189 cells). The closed column and the clock channel stay all but empty. Later steps may still put cells in the closed spaces: in the release layout the column between banks 0 and 1 holds 295 cells besides taps, fill and decap cells, mostly buffers and inverters, and the clock channel 33. Apart from that column, no part of the lane columns or the history blocks has a density ceiling.
 
 Regions
 ~~~~~~~
 
-Each region's density is measured at the first global placement with padding in, and no region may exceed 60%. Global placement runs without the placer's own timing repair. That repair added about 41,000 um² of buffers and sizing (10% of the cell area) before any region was measured, and took the corner blocks to 65% with padding. The repairs after detailed placement and the tree add what timing needs. The AHB front end is fenced at the top of the north-east block, under its pins. The figures below are from the first global placement of the layout in the sign-off record.
+Each region's density is measured at the first global placement with padding in, and no region may exceed 60%. The regions follow the macros. The lane tiles run from 60 um above the history halo (y 769.13) to the core's north edge, and meet in the middles of the columns between the coefficient macros. The east column lies east of lane 2 over the same height. Below y 769.13, the south-west block reaches from the core's west edge to bank 1's east edge and the south-east block from bank 2's west edge to the core's east edge, each with its banks, their column and the band above them. The clock channel up to y 769.13 is a region of its own, without a limit, since placement keeps out of it beside the banks.
+
+Global placement runs without the placer's own timing repair. That repair added about 41,000 um² of buffers and sizing (10% of the cell area) before any region was measured, and took the corner blocks to 65% with padding in the upright floorplan. The repairs after detailed placement and the tree add what timing needs. The figures below are from the first global placement of the release layout.
 
 .. list-table::
    :header-rows: 1
 
    * - region
+     - place (um)
      - rows (um²)
      - padded density
-   * - lane tile 1 (band, west of a third of the way from lane 0 to lane 1)
-     - 132,625
-     - 55.9%
-   * - lane tile 2 (band, between tiles 1 and 3)
-     - 165,280
-     - 51.8%
-   * - lane tile 3 (band, east of two thirds of the way from lane 1 to lane 2)
-     - 155,270
-     - 55.2%
-   * - south-west block
-     - 92,233
-     - 56.8%
-   * - north-west block
-     - 93,443
+   * - lane tile 1
+     - x 10.12 to 616.86, y 769.13 to 1,463.36
+     - 196,639
      - 58.0%
+   * - lane tile 2
+     - x 616.86 to 1,230.96
+     - 201,749
+     - 58.6%
+   * - lane tile 3
+     - x 1,230.96 to 1,733.31
+     - 132,122
+     - 59.2%
+   * - east column
+     - x 1,733.31 to 1,908.08
+     - 113,377
+     - 58.9%
+   * - south-west block
+     - x 10.12 to 924.05, y 10.88 to 769.13
+     - 82,411
+     - 39.7%
    * - south-east block
-     - 92,040
-     - 58.1%
-   * - north-east block
-     - 93,248
-     - 57.1%
+     - x 972.08 to 1,908.08
+     - 103,011
+     - 45.7%
+   * - clock channel
+     - x 924.05 to 972.08
+     - 15,063
+     - 12.9%
 
-The scan-inserted netlist's 403,019 um² of cells fill 47.5% of the rows outside the macros and their halos at that point.
+Every region stands at or under the 60% ceiling, and the floorplan target check passes. The rows of the south-west block include the closed column between banks 0 and 1, and over its open rows the block stands at 59.7%. The placer counts the cells with padding at 58% of the area that it may use, so it keeps its target density of 0.6. The scan-inserted netlist's 403,019 um² of cells fill 47.7% of the rows outside the macros and their halos.
 
-The placer puts each unit where its wires are shortest, and the table below gives where the padded area of each unit went at the first global placement, by plan region. A gate belongs to the unit of the nearest register that it feeds (``make unit-areas`` gives each unit's area from the netlist). Lane 2 stays in its tile and the south-east block beside it. Lane 0 takes the two west corner blocks, 350 um from its macro at the median, because lane 1 fills the column between lanes 0 and 1 and spills into the south-west block.
+The placer puts each unit where its wires are shortest. The table below gives where the padded area of each unit went at the first global placement, by plan region. A gate belongs to the unit of the nearest register that it feeds (``make unit-areas`` gives each unit's area from the netlist). Lane 0 gathers at its write port in the column between lanes 0 and 1, which the edge of tiles 1 and 2 divides, so a quarter of lane 0 falls in tile 2. Lanes 1 and 2 sit mostly in the strip, lane 1 under its macro and lane 2 at its read port. The rest of error and step gathers in the column between lanes 1 and 2. The loop part is split between tile 1 and the column between banks 2 and 3, which holds 30% of it. The ring's logic sits at port 0 in the top of that column, capture above bank 2, and basis forming above bank 1 and the column between banks 0 and 1.
 
 .. list-table::
    :header-rows: 1
@@ -333,63 +444,129 @@ The placer puts each unit where its wires are shortest, and the table below give
    * - lane 0
      - 8,051
      - 94,187
-     - south-west block 40%, north-west block 36%, tile 1 22%
+     - tile 1 71%, tile 2 26%
    * - lane 1
      - 8,191
      - 98,215
-     - tile 2 53%, tile 1 34%, south-west block 13%
+     - tile 2 63%, tile 1 22%, south-east block 7%, south-west block 6%
    * - lane 2
      - 8,421
      - 100,398
-     - tile 3 57%, south-east block 40%
+     - tile 3 61%, tile 2 17%, south-east block 13%, east column 7%
    * - loop part of error and step
      - 2,013
      - 26,515
-     - south-east block 45%, tile 2 37%, tile 3 11%
+     - south-east block 42%, tile 1 33%, south-west block 14%, tile 3 9%
    * - rest of error and step
      - 1,096
      - 16,461
-     - tile 3 53%, tile 2 43%
+     - tile 3 60%, tile 2 13%, east column 13%, south-west block 11%
    * - delay search
      - 2,436
      - 46,701
-     - north-east block 71%, tile 3 29%
+     - east column 87%, south-east block 12%
    * - basis forming
      - 3,793
      - 36,218
-     - north-west block 51%, tile 1 40%
-   * - ring and capture
-     - 683
-     - 12,432
-     - tile 2 44%, north-east block 29%, tile 1 19%
+     - south-west block 36%, tile 1 33%, tile 2 27%
+   * - ring
+     - 434
+     - 8,253
+     - south-east block 73%, south-west block 19%, tile 3 6%
+   * - capture
+     - 249
+     - 4,179
+     - south-west block 38%, south-east block 37%, tile 3 12%, tile 1 11%
    * - AHB front end
      - 920
      - 14,038
-     - north-east block 100%
+     - east column 100%
 
-Over the rows that placement may fill, leaving out the empty middles of the strips, the three lane tiles stand at 69%, 72% and 67% with padding (the density report's open column). At the specified outline the cells with padding take 54% of all rows outside the macros and their halos, and 63% of the rows left open once the strips keep their middles for wires and the channels for the clock. Fenced units that filled the strips overflowed global routing by 18,000 tracks and more, so the tiles' open rows stay above the ceiling, and the check holds the plan's figure over all rows of each region.
-
-Fenced lanes
-~~~~~~~~~~~~
-
-Fencing each lane into a region beside its macro at the density ceiling was tried first and left out. The band between the history rows holds 450,000 um² of rows outside the coefficient macros and halos, and the three lanes and the loop part need 532,000 um² at 60%, so a fenced lane fills the strips around its macro and wraps round it. The strips then carry the lanes' own wiring on top of every wire between the halves, and each end lane's north and south parts exchanged about 280 nets through a 40 to 55 um column. Global routing after the tree overflowed by 19,000 to 30,000 tracks in four arrangements. The placer also closes a region to every cell outside its group, buffers of its own timing repair included. Fences drawn on the units' own clusters (lanes 0 and 2 with their corner blocks, lane 1 in the middle) came to 2,544 and 3,848 tracks with two seeds, and fencing only the loop part and the basis forming to 2,130 to 3,647. The run record of the outline closure has the figures.
+Only the AHB front end is fenced, at the top of the east column under its pins, with the fence sized for its cells at 50% fill. It holds during global placement only, so that repair and clock tree buffers are free later. Lanes are not fenced. On the upright floorplan every arrangement of fences that was tried, from each lane at its macro to only the loop part and basis forming, overflowed global routing by 2,130 to 30,000 tracks (run record "Layout on the specified outline").
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 The RTL is frozen from the first whole sign-off run of the routed design. Later RTL changes need a reason from a report, a review finding or a failing test.
 
-By the plan's definition the outline comes from the scan-inserted netlist: its 35,646 standard cells (taps aside) have 403,019 um² of area, which over 0.46 gives 876,128 um² of core outside the macros and their halos. With the macros as they were placed at RTL freeze, their 15 um halos clipped to the core took 1,887,570 um², so the core was 2,763,698 um² and a 1.3:1 die with 10 um around the core 1,918.47 x 1,475.75 um. The specification fixes that die area, 2,831,400 um², as the limit, and the layout uses the largest outline of whole sites and rows inside it. ``make outline`` prints the outline by the definition for the macros as now placed (halos 1,895,899 um², die 1,921.33 x 1,477.94 um) beside the layout's.
+By the plan's definition the outline comes from the scan-inserted netlist: its 35,646 standard cells (taps aside) have 403,019 um² of area, which over 0.46 gives 876,128 um² of core outside the macros and their halos. With the macros as they were placed at RTL freeze, their 15 um halos clipped to the core took 1,887,570 um², so the core was 2,763,698 um² and a 1.3:1 die with 10 um around the core 1,918.47 x 1,475.75 um. The specification fixes that die area, 2,831,400 um², as the limit, and the layout uses the largest outline of whole sites and rows inside it. ``make outline`` prints the outline by the definition for the macros as now placed (halos 1,889,800 um², die 1,919.24 x 1,476.34 um) beside the layout's.
 
 Pins
 ~~~~
 
-GNSS and reference inputs and ``rst_n`` are on the west edge, the cleaned samples on the east edge, the AHB ports with ``hclk`` and ``hresetn`` on the north edge, and the test ports on the south edge. ``clk`` is in the middle of the south edge, at the mouth of the channel between the south history banks. Pins are on met2 and met3.
+Each interface sits on its edge in bus order, centred on the space that its wires use. Pins are 1.0 um long and twice the layer's minimum width, three tracks apart. The AHB pins are centred over the rows of the east column, clear of lane 2's halo, since their wires crowded the macro's corner when they were centred on the whole column. The table gives the centres of the first and last pin of each group in the release layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, in order
+     - layer, pitch
+     - span (um)
+   * - west
+     - ``rst_n``, ``gnss_valid``, ``gnss_i``, ``gnss_q``, ``ref_valid``, ``ref_txon``, ``ref_channel``, ``ref_i``, ``ref_q`` (53 pins)
+     - met3, 2.04 um
+     - y 771.46 to 877.54, centred on the strip
+   * - east
+     - ``clean_valid``, ``clean_i``, ``clean_q`` (25 pins)
+     - met3, 2.04 um
+     - y 800.02 to 848.98, centred on the strip
+   * - north
+     - ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hready``, ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_irq`` (90 pins)
+     - met2, 1.38 um
+     - x 1,766.63 to 1,889.45, centred over the east column's rows
+   * - south
+     - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - met2, 1.38 um
+     - x 466.21 to 477.25, at the mouth of the column between banks 0 and 1
+   * - south
+     - ``clk``
+     - met2
+     - x 947.83, at the mouth of the clock channel, where the trunk starts
+   * - south
+     - ``test_mode``, ``scan_in[7:4]``, ``scan_out[7:4]``
+     - met2, 1.38 um
+     - x 1,432.21 to 1,443.25, at the mouth of the column between banks 2 and 3
 
 Power grid
 ----------
 
-Met1 rails, met4 vertical straps and met5 horizontal straps form the grid. The met4 straps are 1.6 um wide at an 82.8 um pitch, half of which is a multiple of the 4.6 um reserved-track period, so the straps of both nets fall between reserved tracks. The wide pitch leaves met4 to the vertical wires in the strips. The met5 straps are 3.2 um wide at a 27.2 um pitch, cross the macros and join their met4 rings. The grid is fed at the met5 strap ends on the west and east edges, as the chip's ring would feed it. Static drop must stay within 3% per rail with 9 mW per macro.
+Met1 rails, met4 vertical straps and met5 horizontal straps form the grid. The met5 straps cross the macros and join the macros' met4 rings, and the grid is fed at the met5 strap ends on the west and east edges, as the chip's ring would feed it. Static drop must stay within 3% per rail with 9 mW per macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - width (um)
+     - pitch (um)
+     - place
+   * - met1
+     - rails on every row
+     - 0.48
+     - 2.72
+     - along the rows
+   * - met4
+     - VPWR and VGND, 41.4 um apart
+     - 1.6
+     - 82.8
+     - halfway between two reserved tracks, the first VPWR at x 16.56 um
+   * - met5
+     - pairs, VGND below VPWR with a 2.0 um gap
+     - 3.2
+     - 27.78
+     - the first VGND centred 1.48 um above the core's bottom edge, 50 pairs
+   * - met5
+     - reversed pairs, VPWR below VGND, one for each macro row
+     - 1.6
+     -
+     - over the rows' top ring pieces, at y 688.50 and 691.90 (history) and 1,429.70 and 1,433.10 (coefficients)
+
+Half the met4 strap pitch is nine reserved-track periods, so the straps of both nets fall between reserved tracks. The wide pitch leaves met4 to the vertical wires in the columns. The pitch allows 18 phases, and the power grid script takes the one that puts a strap of each net into the clock channel (VPWR at x 927.36 um and VGND at 968.76 um). Among those, it prefers straps that cross the rows of the openings between banks, since those rows reach no other strap. Where the rows between macros still reach no strap of a net, the grid generator's channel repair adds one: a VPWR strap at x 467.82 um in the column between banks 0 and 1, and 0.8 um straps of both nets at x 940.70 and 942.54 um in the clock channel, whose regular straps stand in its halos. These too keep the met4 spacing from every reserved track. The met4 straps stop at the macros.
+
+A turned SRAM has the met4 pieces of its ring along its bottom and top edges, parallel to the met5 straps: at the bottom, VGND 1.36 to 3.10 um and VPWR 4.76 to 6.50 um from the edge, and at the top the other way round. The floorplan puts the middle of each macro's two bottom pieces on the middle of a regular met5 pair (pair 0 for the history row and pair 34 for the coefficient row), so that each strap lies along its own net's piece. A reversed pair of narrower straps runs over each row's top pieces. It takes the place of the regular pair that it meets (pair 51), or of the one just below it (pair 24), because the grid generator dropped a reversed VPWR strap 1.82 um above a regular one although the gap is legal. Each ring is therefore fed at both its bottom and top edges, and the power grid stage stops unless every macro shows met4 to met5 vias of both nets on both pieces. The pitch of 27.78 um puts the highest pair that keeps the coefficient row inside the core within 0.25 um of the core edge, and the row stands one pair lower. At 27.2 um it would stand about 20 um lower, taken from the strip.
+
+Every met5 strap runs from the west to the east die edge, and its ends are the supply pins: 52 of each net on the west edge and 52 on the east edge (50 regular and 2 reversed straps each). The stage stops on a supply pin off met5 or away from those edges, or on a net not fed from both edges.
 
 Manufacturability rules
 -----------------------
@@ -407,16 +584,18 @@ Manufacturability rules
      - placement padding on those masters, found from the library's pin lists, in every legalization, also after the router's antenna repair; the clear site holds no device, and only plain fill cells (wells, implants and rails, no diffusion or poly) may stand in it, since an empty site would leave n-well pieces 0.08 um apart and untapped
      - compliance report and the floorplan target check
    * - one met4 track in five left empty
-     - every fifth met4 track (index 4 mod 5 from the core origin) is a routing obstruction outside the macros, open for 2 um outside a macro edge where a macro pin stands on or beside it
-     - compliance report, with the wire in those escape windows counted in a row of its own
+     - every fifth met4 track (index 4 mod 5 from the core origin) is a routing obstruction over the whole die outside the macros; every macro is turned and placed so that no met4 pin lies on a reserved track or within the met4 spacing of one, so no track is opened for a pin; met4 straps stand between the tracks, and pins are on met2 and met3
+     - compliance report: signal and clock wire, pin escapes and power shapes on the tracks, and macro pins within spacing of a track
 
-The third rule cannot be met in full with the macros upright. At any x, at least 11 of a history bank's met4 pins and 10 of a coefficient macro's lie on a reserved track, all but a few of them connected, and the wire that leaves such a pin lies on the track for a micron or two outside the macro edge, where the track ends at the macro anyway. The shortest window that routes without a DRC violation is 0.9 um (the pin's via lands 0.43 um out, with a 0.165 um pad and 0.3 um of spacing), which still leaves a wire and a pad on the track at each pin, and flipped macros put as many connected pins on tracks. Reaching the pin with a via from met3 inside its shape does not fit either: the macro's met3 obstruction starts 0.62 um inside the edge, so the via's met3 pad must end 0.32 um inside it, and the via's met4 pad then reaches 5 nm past the edge onto the track. With every macro turned by 90 degrees the pins stand on vertical edges clear of every track, and two layouts of that kind had no escape shape on a track, but they missed sign-off checks that this floorplan passes (run record "Release 1.1"). The compliance report counts the escape shapes as violations.
+The floorplan meets the third rule by construction. The tracks are obstructions from the floorplan on, in 1,035 pieces that stop only at the macros, so the router can put no wire on them. Every met4 pin of a macro stands on a vertical edge, and the floorplan places each macro so that no pin lies on a reserved track or within 0.3 um of one (see Macro positions), so no pin needs a window in a track's obstruction. The floorplan log shows no track with an escape window. The straps of the power grid are placed between the tracks. In the release layout the compliance report finds no wire or power shape on any of the 417 reserved tracks, no escape window, and none of the 752 macro met4 pins within spacing of a track. With the macros upright, 10 or 11 pins of each macro stood on reserved tracks at any x, and the escape windows left 136 wire shapes on the tracks (run record "Release 1.1").
 
 Routing and repair
 ------------------
 
-Global routing keeps back 0.1 of met1, 0.2 of met2, none of met3 and 0.1 of met4. Detailed routing is to start from a global route with no overflow, and that is not met. The overflow report gives both the first route and the route after antenna and timing repair, from which detailed routing starts. The sign-off layout ends 83 tracks over after both, single tracks on met1 and met2 in the south strip under lane 1. The figure moves from tens to thousands of tracks with small changes to placement or the tree, and detailed routing of this layout is clean. The stage stops above 1,000 tracks, and ``make signoff`` fails on any overflow.
+Global routing keeps back 0.1 of met1, 0.2 of met2, none of met3 and 0.1 of met4. Detailed routing is to start from a global route with no overflow, and that is not fully met. The overflow report gives both the first route and the route after antenna and timing repair, from which detailed routing starts. The release layout ends 5 tracks over after both, single tracks of vertical congestion at the feet of the lane macros' west edges, between lanes 0 and 1 and at the top of the column between banks 2 and 3, and detailed routing is clean. The stage stops above 1,000 tracks, and ``make signoff`` fails on any overflow.
 
 Every input and output port gets a buffer of its own before the placement repair. The layout stages time ``scan_en`` and ``test_mode`` as live inputs, since a net that the functional constraints hold constant would get no repair, and the scan enable tree and the reset bypass selects then broke the slew limit. Antenna repair runs on the global routes with a 30% margin, and each detailed route is followed by a legalization that moves the router's diodes and buffers out of the clear sites, and a route of what moved. The conb_1 and and2_0 cells keep a clear site on each side too, since they break the npc.2 rule beside some neighbours.
 
-The repair stage on the routed design loads the slow and fast corners, extracts each with the kit's maximum and minimum rules, and runs two rounds of design and timing repair (10% slew and 20% capacitance margins, 0.05 ns hold margin), each followed by routing of the changed nets. Fill cells go in last.
+The global-route stage repairs slew, capacitance and timing on the global routes' own parasitics, so that the buffers are sized for the paths that the wires take round the macros. In the first turned layout, repaired on placement estimates alone, 419 pins broke the slew limit once routed, on nets that ran up to 19 times their straight length. The same stage gives every SRAM input pin whose net also reaches another SRAM pin a ``buf_2`` of its own just outside the halo (138 buffers). Banks that face each other across a column share their write data and most address pins, and the sign-off antenna check gave the second SRAM pin of such a net none of the net's diffusion, reading up to 6,200 on met4 against a limit of 400, where the router's own check passed; a diode between the two pins did not count either.
+
+The repair stage on the routed design loads the slow and fast corners and extracts each with the kit's maximum and minimum rules. It balances the clock taps once more on the extracted wires, and runs two rounds of design and timing repair (20% slew and 20% capacitance margins, 0.05 ns hold margin), each followed by routing of the changed nets. The timing repair there resizes only cells of failing paths, since sizing every cell for area gave back 0.28 ns of slack. The slew margin is 20% because the sign-off extraction read up to 13% above the flow's on nets left at a 10% margin. Fill cells go in last.
