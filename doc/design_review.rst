@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. The upright floorplan was kept (run record "Release 1.1"), so the fixes of T1 to T10 live only in the two turned runs. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. Release 1.2 made the turned floorplan the design, and its changes beyond T1 to T10 (macro pins on met3 tracks, the north channel, the bank columns' placement, the column widths and pins, the clock budget, the buffers at shared SRAM pins and the grid's feeds) had one more review by a reviewer who read only the requirements and the plan, which added T11 to T19. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +145,8 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - T2
      - The strip between the turned macro rows must carry 510 to 620 nets across the die against 425 met3 tracks, with no room for a wiring reserve.
      - medium
-     - None needed by the measurement; the overflow settled at the column mouths instead.
-     - turned first run: 45 tracks in the strip under lane 1, of 1,168
+     - None needed by the measurement. The strip carries 125 to 649 nets across its height, and 263 of the 384 met3 tracks up the line at x 948.06 carry a wire.
+     - release run: no overflow in the strip; 5 tracks at the lane feet and the open bank column
    * - T3
      - The bank columns' vertical tracks against the nets that cross them.
      - low
@@ -160,8 +160,8 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - T5
      - The turned floorplan leaves the farthest sinks 2.4 mm from the pin.
      - medium
-     - None: the hand-built tree serves both floorplans.
-     - turned runs: clk 2.61 to 3.05 and 2.65 to 3.23 ns at the slow corner
+     - The first taps gather at the clock channel's mouth, and the routed repair balances once more on extracted wires (design plan, Clock tree).
+     - release run, clock report with the sign-off parasitics: 2.486 to 2.958 ns at the slow corner, skew 0.473 ns
    * - T6
      - The read address of a coefficient macro spans three edges once turned.
      - low
@@ -170,13 +170,13 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - T7
      - 22 live SRAM pins face the north die edge, reached through a 10.94 um margin.
      - medium
-     - None applied.
-     - turned first run: 51 tracks of overflow in the north margin, none in the second
+     - The coefficient row stands one mesh pitch lower, which leaves a 28 um channel above it.
+     - release run: no overflow in the north channel
    * - T8
      - All four banks would feed from one met5 strap per net, 13 to 21 mV of drop from the macros alone.
      - medium
      - Each ring fed from its top edge as well, by a second pair of met5 straps.
-     - static IR of the turned floorplan (not run)
+     - release run: static drop 0.55% (9.9 mV) on each rail
    * - T9
      - At most phases of the met4 straps, the turned clock channel held only one supply net.
      - high
@@ -185,5 +185,50 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - T10
      - The flow's checks, regions and fence assumed upright macros.
      - high
-     - Escape windows for every orientation, turned regions and fence in the runs' scripts; the target check was not adapted.
-     - compliance report of the turned runs (escape row 0)
+     - Escape windows for every orientation, turned regions and fence in the flow, and the target check and both self-tests follow the turned macros.
+     - release run: compliance escape rows 0, target check 0 missed; self-tests of both checks
+   * - T11
+     - The region check averages the band above banks 2 and 3 with the open column below it, so the band can stand at about 61% while its region reads 45.7%.
+     - medium
+     - None in this release; the regions stay the plan's.
+     - not measured on its own; listed
+   * - T12
+     - The balancing cannot hold its 0.15 ns window: a tap 0.15 to 0.3 ns early with more than 150 fF gets no step, and a step down to ``clkbuf_8`` adds only 0.04 to 0.17 ns, so the worst case reaches the 0.6 ns limit.
+     - medium
+     - None; the routed repair's balance on extracted wires narrows the spread in practice.
+     - release run, clock report: skew 0.473 ns at the slow corner
+   * - T13
+     - The column west of lane 0 is 97.49 um, not the 103.8 um of the setting, because the pin-edge shift takes -4.6 um before +9.2 um, and its foot carries 204 nets against about 241 tracks.
+     - medium
+     - None; the plan gives the placed width.
+     - release run: overflow at the lane feet (5 tracks in all)
+   * - T14
+     - The top of the open column between banks 2 and 3 carries 220 nets against about 245 tracks.
+     - medium
+     - None; listed in the overflow row.
+     - release run: one of the 5 tracks of overflow there
+   * - T15
+     - The clock tree adds about 33,000 um² of cells after the regions are measured.
+     - low
+     - None; the regions are the plan's measure at the first global placement.
+     - not measured after the tree
+   * - T16
+     - The clock port's met2 pin takes the whole 1.0 um pin-access allowance of the first trunk net.
+     - low
+     - None.
+     - release run, compliance report: the root net is not among the 23 trunk nets over the allowance
+   * - T17
+     - The leaf clusters' figures disagree: 32 sinks at 2 fF exceed the 60 fF aim, and the macro clock pins are 6.89 fF, not 2 fF.
+     - low
+     - None; the count limit and the load limit act together, and the clock report measures the leaf slew.
+     - release run: largest clock slew 0.226 ns at the slow corner
+   * - T18
+     - The buffers at shared SRAM pins add about 0.27 ns to writes into the banks, and the macros' timing rests on a typical-only view.
+     - low
+     - None needed: about 11 ns of setup remains.
+     - release run, sign-off slack
+   * - T19
+     - Lane 1 is not centred (columns of 223.50 and 209.70 um), and the specification's die area does not equal the plan's outline product.
+     - low
+     - The plan gives lane 1's shift.
+     - design plan

@@ -1,9 +1,9 @@
 Canceller integration notes
 ===========================
 
-The canceller is delivered as a hard block of 1,918.20 x 1,474.24 um (the level ``canceller``), flat sky130 HD logic around seven SRAM macros, routed on met1 to met4 with its power grid on met4 and met5. It runs on the core clock ``clk`` at 81.84 MHz and the AHB fabric clock ``hclk`` at 50 MHz, and has a scan shift mode at 20 MHz. These notes tell the chip team what the block needs at its edge and what its views hold. What the ports and registers do is in the Canceller interface document.
+The canceller is delivered as a hard block of 1,918.20 x 1,474.24 um (the level ``canceller``), flat sky130 HD logic around seven SRAM macros, routed on met1 to met4 with its power grid on met4 and met5. Every SRAM stands turned by 90 degrees. The four history banks lie along the south edge (banks 0 to 3 from west to east, in MYR90, R270, MYR90 and R270), and the coefficient macros of lanes 0 to 2 along the north edge (MYR90, MYR90 and R90), with a channel of 28.03 um, about one mesh pitch, between their top edges and the core's north edge. It runs on the core clock ``clk`` at 81.84 MHz and the AHB fabric clock ``hclk`` at 50 MHz, and has a scan shift mode at 20 MHz. These notes tell the chip team what the block needs at its edge and what its views hold. What the ports and registers do is in the Canceller interface document.
 
-Every figure below names the run that made it. All of them come from the release run, a clean checkout of commit 066a274 (``make signoff``, ``make views``, ``make views-compare``), which is described in the README under "Release 1.1". It built the layout on the specified outline from nothing, ran the sign-off command and the project's own checks on it, and wrote and compared the views. The positions, latencies and drop figures hold for this layout only.
+Every figure below names the run that made it. All of them come from the release run, a clean checkout of commit 0dd9cd4 (``make signoff``, ``make views``, ``make views-compare``), which is described in the README under "Release 1.2". It built the layout on the specified outline from nothing, ran the sign-off command and the project's own checks on it, and wrote and compared the views. The positions, latencies and drop figures hold for this layout only.
 
 Views
 -----
@@ -13,6 +13,8 @@ Views
     make signoff        # layout to GDS, the sign-off command and the project's own checks
     make views          # the views below, into build/views
     make views-compare  # build/views/liberty_compare.txt
+
+In the release run, ``make views`` wrote the thirteen view files below without an error in 63 s, and ``make views-compare`` wrote ``liberty_compare.txt`` in 50 s.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +52,7 @@ The constraints are written in the units of the sky130 HD library, ns and pF. Th
 Pins
 ----
 
-Signal pins are 0.28 x 1.0 um on met2 (north and south edges, at a 1.84 um pitch within a group) or 1.0 x 0.6 um on met3 (west and east edges, at 2.72 um). Positions are pin centres in um from the block's lower left corner, x along the north and south edges and y along the west and east edges. The table is ``canceller.pins.txt`` that ``make views`` wrote in the release run.
+Signal pins are 0.28 x 1.0 um on met2 (north and south edges) or 1.0 x 0.6 um on met3 (west and east edges). Within a group they stand three routing tracks apart, which is 1.38 um on met2 and 2.04 um on met3. The west and east groups face the strip between the two macro rows, the AHB pins stand east of lane 2's macro, the two scan groups face the columns between history banks 0 and 1 and between banks 2 and 3, and ``clk`` enters at the mouth of the clock channel between banks 1 and 2. Positions are pin centres in um from the block's lower left corner, x along the north and south edges and y along the west and east edges. The table is ``canceller.pins.txt`` that ``make views`` wrote in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -64,66 +66,66 @@ Signal pins are 0.28 x 1.0 um on met2 (north and south edges, at a 1.84 um pitch
      - ``rst_n``
      - in
      - met3
-     - 148.58
+     - 771.46
    * - west
      - ``gnss_valid``, ``gnss_i[9:0]``, ``gnss_q[9:0]``
      - in
      - met3
-     - 151.30 to 205.70
+     - 773.50 to 814.30
    * - west
      - ``ref_valid``, ``ref_txon``, ``ref_channel[4:0]``, ``ref_i[11:0]``, ``ref_q[11:0]``
      - in
      - met3
-     - 208.42 to 290.02
+     - 816.34 to 877.54
    * - north
      - ``hclk``, ``hresetn``
      - in
      - met2
-     - 1,708.21 and 1,710.05
+     - 1,766.63 and 1,768.01
    * - north
      - ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hready``, ``ahb_haddr[12:0]``, ``ahb_hwdata[31:0]``
      - in
      - met2
-     - 1,711.89 to 1,807.57
+     - 1,769.39 to 1,841.15
    * - north
      - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_irq``
      - out
      - met2
-     - 1,809.41 to 1,871.97
+     - 1,842.53 to 1,889.45
    * - east
      - ``clean_valid``, ``clean_i[11:0]``, ``clean_q[11:0]``
      - out
      - met3
-     - 721.14 to 786.42
+     - 800.02 to 848.98
    * - south
      - ``clk``
      - in
      - met2
-     - 959.33
+     - 947.83
    * - south
      - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - met2
-     - 120.29 to 135.01
+     - 466.21 to 477.25
    * - south
      - ``test_mode``, ``scan_in[7:4]``, ``scan_out[7:4]``
      - in, out
      - met2
-     - 1,782.73 to 1,797.45
+     - 1,432.21 to 1,443.25
    * - west and east
-     - ``VPWR`` (54 shapes each side), ``VGND`` (53)
+     - ``VPWR`` (52 shapes each side), ``VGND`` (52)
      - supply
      - met5
-     - ``VPWR`` 15.88 to 1,457.48, ``VGND`` 29.48 to 1,443.88, each at a 27.2 um pitch
+     - ``VPWR`` 17.56 to 1,429.70, ``VGND`` 12.36 to 1,433.10, mostly at a 27.78 um pitch (see Power)
 
 Clocks
 ------
 
 ``clk`` (12.218 ns) and ``hclk`` (20 ns) are asynchronous. The block passes everything between them through synchronizers. The chip should declare the two clocks asynchronous and time nothing between them. In shift mode the tester drives both pins at 50 ns.
 
-Sign-off drove every input, the clock pins included, from a ``sky130_fd_sc_hd__buf_4``. That gave the rise slews at the clock pins in the table below, and the block's clock slew (137 ps at the registers at the typical corner, against sign-off's limit of 150 ps) was measured with them. We therefore ask for edges no slower than these at the pins. The timing views hold the latency as a table over the pin slew up to 0.75 ns, the block's slew limit, so a different slew is still timed correctly at the chip. At the slow corner the latest ``clk`` sink moves from 2.944 ns with an ideal edge to 3.045 ns with a 0.224 ns edge.
+Sign-off drove every input, the clock pins included, from a ``sky130_fd_sc_hd__buf_4``. That gave the rise slews at the clock pins in the table below, and the block's clock slew (121 ps at the registers at the typical corner, against sign-off's limit of 150 ps) was measured with them. We therefore ask for edges no slower than these at the pins. The timing views hold the latency as a table over the pin slew up to 0.75 ns, the block's slew limit, so a different slew is still timed correctly at the chip. At the slow corner the latest ``clk`` sink moves from 2.918 ns with an ideal edge to 3.019 ns with a 0.224 ns edge.
 
-For the chip's tree balancing, the latency of each clock is given from the clock pin to the earliest and the latest sink (register or macro clock pin), without OCV derate. The views carry these as their minimum and maximum clock tree delays. The clock report counts from the pin as well. It takes the delay of the driving cell that the constraints put in front of the port (0.057 ns for ``clk`` at the slow corner) off every arrival, and agrees with the views within 1 ps. The port budgets of the constraints count from the mean arrival at the block's registers, which sign-off takes midway between its early and late (derated) arrival. Shift mode has the same tree and the same figures as functional mode.
+For the chip's tree balancing, the latency of each clock is given from the clock pin to the earliest and the latest sink (register or macro clock pin), without OCV derate. The views carry these as their minimum and maximum clock tree delays. The clock report counts from the pin as well. It takes the delay of the driving cell that the constraints put in front of the port (0.063 ns for ``clk`` at the slow corner) off every arrival, and agrees with the views within 1 ps. The port budgets of the constraints count from the mean arrival at the block's registers, which sign-off takes midway between its early and late (derated) arrival. Shift mode has the same tree and the same figures as functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -133,45 +135,52 @@ For the chip's tree balancing, the latency of each clock is given from the clock
      - rise slew at the pin (ns)
      - earliest and latest sink from the pin, timing views (ns)
      - same, clock report (ns)
+     - skew, clock report (ns)
      - mean register arrival, sign-off (ns)
    * - ss
      - ``clk``
-     - 0.084
-     - 2.496 to 2.981
-     - 2.496 to 2.981
-     - 2.736
+     - 0.091
+     - 2.486 to 2.959
+     - 2.486 to 2.958
+     - 0.473
+     - 2.778
    * - ss
      - ``hclk``
-     - 0.110
-     - 0.592 to 0.601
-     - 0.591 to 0.601
-     - 0.676
+     - 0.123
+     - 0.609 to 0.621
+     - 0.608 to 0.620
+     - 0.012
+     - 0.703
    * - tt
      - ``clk``
+     - 0.053
+     - 1.391 to 1.680
+     - 1.390 to 1.680
+     - 0.289
+     - 1.537
+   * - tt
+     - ``hclk``
+     - 0.071
+     - 0.345 to 0.352
+     - 0.344 to 0.351
+     - 0.007
+     - 0.397
+   * - ff
+     - ``clk``
+     - 0.038
+     - 0.914 to 1.115
+     - 0.913 to 1.114
+     - 0.201
+     - 1.016
+   * - ff
+     - ``hclk``
      - 0.050
-     - 1.396 to 1.662
-     - 1.395 to 1.662
-     - 1.523
-   * - tt
-     - ``hclk``
-     - 0.065
-     - 0.336 to 0.344
-     - 0.336 to 0.343
-     - 0.386
-   * - ff
-     - ``clk``
-     - 0.036
-     - 0.913 to 1.080
-     - 0.913 to 1.080
-     - 1.002
-   * - ff
-     - ``hclk``
-     - 0.047
-     - 0.230 to 0.236
-     - 0.230 to 0.235
-     - 0.265
+     - 0.235 to 0.240
+     - 0.234 to 0.239
+     - 0.005
+     - 0.271
 
-The slews come from the sign-off timing of ``make views-compare``, the sink range from the pin from the timing views read at those slews, the clock report range from ``make clock-report`` with the sign-off parasitics, and the mean from the sign-off command's port skew check, all in the release run. Every corner is inside the specification's 3.5 ns of insertion and 0.6 ns of skew.
+The slews come from the sign-off timing of ``make views-compare``, the sink range from the pin from the timing views read at those slews, the clock report range and skew from ``make clock-report`` with the sign-off parasitics, and the mean from the sign-off command's port skew check, all in the release run. Every corner is inside the specification's 3.5 ns of insertion and 0.6 ns of skew.
 
 Resets
 ------
@@ -257,7 +266,7 @@ Minimum delays are 0. The boundary is a ``sky130_fd_sc_hd__buf_4`` driving each 
 Power
 -----
 
-The grid is fed at the ends of its met5 straps on the west and east edges, the supply pins in the table of pins. Each strap end is 1.6 x 3.2 um, and the chip's ring should join all of them, because the drop figures below take each one as an ideal source. The block draws 144.5 mW at the typical corner on the workload run in functional mode, which is 80 mA on each rail at 1.8 V. The largest current in any one segment of the grid is 3.8 mA.
+The grid is fed at the ends of its met5 straps on the west and east edges, the supply pins in the table of pins, 52 for each rail on each edge. The regular straps run in pairs, VGND below VPWR, at a 27.78 um pitch, and each of their ends is 1.6 x 3.2 um. Over the top ring pieces of each macro row, where the turned SRAMs have VPWR below VGND, a narrower pair takes the place of a regular one, with ends of 1.6 x 1.6 um (``VPWR`` at 688.50 and 1,429.70, ``VGND`` at 691.90 and 1,433.10). Every SRAM's ring is thus fed from met5 at both ends, by a regular pair over its bottom ring pieces and a narrower pair over its top ones, and the power grid stage found met4 to met5 vias of both rails on both ends of all seven rings. The chip's ring should join all 208 strap ends, because the drop figures below take each one as an ideal source. The block draws 140.3 mW at the typical corner on the workload run in functional mode, which is about 78 mA on each rail at 1.8 V. The largest current in any one segment of the grid is 4.0 mA.
 
 .. list-table::
    :header-rows: 1
@@ -266,18 +275,20 @@ The grid is fed at the ends of its met5 straps on the west and east edges, the s
      - static drop
      - worst point
    * - ``VPWR``
-     - 0.26% (4.62 mV)
-     - the coefficient macro of lane 1, at (959.38, 754.25)
+     - 0.55% (9.91 mV)
+     - history bank 2, at (1,180.35, 352.58)
    * - ``VGND``
-     - 0.27% (4.78 mV)
-     - a cell beside that macro, at (700.81, 745.28)
+     - 0.55% (9.87 mV)
+     - history bank 1, at (715.78, 352.58)
 
-The figures are from the power and drop checks of the sign-off command in the release run. The specification allows 3% per rail, and the chip's drop up to the strap ends adds to the block's. The SRAMs' power is known only from their typical Liberty view, so each of the seven is counted at the specification's 9 mW on top of the 2.3 to 3.2 mW that this view gives for the workload. That puts 81.7 mW of the 144.5 mW in the macros, and 17.5 mW in the clock network, and makes the power, the current and the drop estimates.
+The figures are from the power and drop checks of the sign-off command in the release run. The specification allows 3% per rail, and the chip's drop up to the strap ends adds to the block's. The SRAMs' power is known only from their typical Liberty view, so each of the seven is counted at the specification's 9 mW on top of the 2.3 to 3.2 mW that this view gives for the workload. That puts 81.6 mW of the 140.3 mW in the macros, and 17.3 mW in the clock network, and makes the power, the current and the drop estimates.
 
 Reserved met4 tracks
 --------------------
 
-Every fifth met4 track from the core origin is left to the chip's routing over the block. In block coordinates these are the vertical tracks at x = 0.46 + 4.6 k um (k = 0 to 416), each 0.3 um wide on the 0.92 um met4 pitch. The abstract leaves them open along their whole length except where a met4 shape of the block comes within 0.45 um of the track (half its width and the met4 spacing). Each SRAM fills its own area with met4, so the tracks are closed over the seven macros and run open over the logic, the routing strips between the macro rows and the channels. 36 tracks are open from the south edge to the north edge, all of them west of the western coefficient macro (x 0.46 to 64.86 um) or east of the eastern one (x 1,794.46 to 1,914.06 um), and 39.9% of the tracks' total length is open (``make views`` in the release run). The met4 power straps lie between reserved tracks. Next to the macros, 136 wire shapes of SRAM pin escapes lie on reserved tracks for up to 2 um outside a macro edge, where those tracks end at the macro anyway (compliance report, same layout).
+Every fifth met4 track from the core origin is left to the chip's routing over the block. In block coordinates these are the vertical tracks at x = 0.46 + 4.6 k um (k = 0 to 416), each 0.3 um wide on the 0.92 um met4 pitch. The abstract leaves them open along their whole length except where a met4 shape of the block comes closer than 0.45 um to a track's centre line (half its width and the met4 spacing). The block's routing and its met4 power straps keep off the tracks, and each SRAM fills its own area with met4, so the tracks are closed over the seven macros and run open over the logic, the strip between the macro rows and the channels. 9 tracks are open from the south edge to the north edge: x 0.46 to 18.86 um west of history bank 0, x 506.46 um between lane 0's macro and bank 1, and x 1,904.86 to 1,914.06 um east of bank 3. The other 408 tracks each cross one or two macros. 40.5% of the tracks' total length is open. These figures are measured on the abstract that ``make views`` wrote in the release run.
+
+No SRAM pin escape lies on a reserved track any more. On the final layout the compliance report finds no escape wire, no other signal or clock wire and no power shape on any of the 417 tracks, and none of the 752 macro pins on met4 within spacing of one. Its one open row is the pin access of the clock trunks (Open items and estimates).
 
 Timing views
 ------------
@@ -296,90 +307,90 @@ Each timing view is one Liberty cell with setup and hold arcs at the inputs, clo
      - sign-off slack (ns)
    * - ss
      - GNSS input setup
-     - ``gnss_i[9]``
-     - 0.160
-     - 0.162
-     - 0.162
-     - 3.274
+     - ``gnss_i[2]``
+     - -1.022
+     - -1.024
+     - -1.024
+     - 4.479
    * - ss
      - cleaned output
-     - ``clean_i[4]``
-     - 4.765
-     - 4.539
-     - 4.766
-     - 4.996
+     - ``clean_i[8]``
+     - 4.674
+     - 4.454
+     - 4.676
+     - 5.124
    * - ss
      - AHB input setup
      - ``ahb_haddr[1]``
-     - 2.253
-     - 2.253
-     - 2.253
-     - 6.726
+     - 2.226
+     - 2.225
+     - 2.225
+     - 6.728
    * - ss
      - AHB output
      - ``ahb_hresp``
-     - 2.553
-     - 2.436
-     - 2.558
-     - 8.703
+     - 2.707
+     - 2.582
+     - 2.712
+     - 8.566
    * - tt
      - GNSS input setup
-     - ``gnss_i[9]``
-     - -0.000
-     - -0.000
-     - -0.000
-     - 4.741
+     - ``gnss_i[2]``
+     - -0.668
+     - -0.669
+     - -0.669
+     - 5.417
    * - tt
      - cleaned output
-     - ``clean_i[4]``
-     - 2.584
-     - 2.462
-     - 2.585
-     - 5.928
+     - ``clean_i[8]``
+     - 2.526
+     - 2.406
+     - 2.527
+     - 5.998
    * - tt
      - AHB input setup
      - ``ahb_haddr[1]``
-     - 1.072
-     - 1.071
-     - 1.071
-     - 8.188
+     - 1.052
+     - 1.051
+     - 1.051
+     - 8.196
    * - tt
      - AHB output
      - ``ahb_hresp``
-     - 1.342
-     - 1.281
-     - 1.345
-     - 9.645
+     - 1.414
+     - 1.349
+     - 1.416
+     - 9.580
    * - ff
      - GNSS input setup
-     - ``gnss_i[9]``
-     - -0.072
-     - -0.072
-     - -0.072
-     - 5.362
+     - ``gnss_i[2]``
+     - -0.506
+     - -0.506
+     - -0.506
+     - 5.798
    * - ff
      - cleaned output
-     - ``clean_i[4]``
-     - 1.675
-     - 1.596
-     - 1.676
-     - 6.301
+     - ``clean_i[8]``
+     - 1.641
+     - 1.563
+     - 1.641
+     - 6.347
    * - ff
      - AHB input setup
      - ``ahb_haddr[1]``
-     - 0.622
-     - 0.621
-     - 0.621
-     - 8.754
+     - 0.606
+     - 0.606
+     - 0.606
+     - 8.763
    * - ff
      - AHB output
      - ``ahb_hresp``
-     - 0.861
-     - 0.822
-     - 0.863
-     - 10.013
+     - 0.904
+     - 0.862
+     - 0.905
+     - 9.974
 
-The setup arcs agree with sign-off within 2 ps. The clock-to-output arcs are about 5% short, because the timing-model writer keeps the OCV derate in the setup arcs but not in the delay arcs. With the derate set on the view, they agree within 5 ps. The chip should therefore put the block's derate on the view's delay arcs, ``set_timing_derate -cell_delay -late 1.05`` and ``-early 0.95`` on the ``canceller`` cell, which leaves its check arcs as they are.
+A negative setup figure means that the data may reach the pin after the clock edge does, because the edge reaches the registers well after the pin (see Clocks). The setup arcs agree with sign-off within 2 ps. The clock-to-output arcs are about 5% short, because the timing-model writer keeps the OCV derate in the setup arcs but not in the delay arcs. With the derate set on the view, they agree within 5 ps. The chip should therefore put the block's derate on the view's delay arcs, ``set_timing_derate -cell_delay -late 1.05`` and ``-early 0.95`` on the ``canceller`` cell, which leaves its check arcs as they are.
 
 The views leave out the following, and the chip's constraints must cover them:
 
@@ -402,11 +413,11 @@ The sign-off command passes on this layout, but the design is not signed off, be
      - run
    * - manufacturability rules
      - no violation
-     - 136 SRAM pin escape shapes on reserved met4 tracks; no trunk or clear-site violation
+     - 23 clock trunk nets, each with a met2 piece of 1.16 to 2.69 um (wire ends included) at a buffer pin, where the trunk rule allows 1.0 um off met3 and met4; no reserved-track, pin escape or clear-site violation
      - compliance report on the final layout, release run
    * - global routing overflow
      - none
-     - 83 tracks over the reserve after the first route and after the repairs, none short of tracks, and detailed routing clean
+     - 5 tracks over the reserve after the first route and 5 after the repairs, and detailed routing clean
      - the flow's global route, release run
 
 The SRAMs have a typical Liberty view only, which the flow and sign-off use at all three corners with twice the block's derate. Each figure that passes through an SRAM is therefore an estimate: the slack of the paths into and out of the macros, the power and drop figures above, and the clock latencies, whose trees load ten SRAM clock pins with their typical capacitance. The port arcs of the timing views pass through no SRAM, since timing the netlist view in the functional mode at the slow corner finds no path from an input or to an output through an SRAM pin. They rest on the typical view only through the clock tree delay.

@@ -301,7 +301,7 @@ The positions below are those of the release layout. Orientations are OpenDB's n
 
 A history bank has 72 met4 pins on its port-0 edge, 70 of them connected: data in, the 30 used bits of data out, the write mask, two address bits and two tied port-1 address bits. The rest of port 0 (clock, select, write enable and seven address bits) stands on met3 along the north edge at the column's corner and faces the strip. The tie edge has 35 met4 pins. Only three of them, the port-1 clock and two address bits, are connected, to tie cells, and the port-1 read data pins are left open. The other port-1 ties stand on met3 on the south edge. A coefficient macro has 34 met4 pins on its read edge (read data, clock and one address bit) and 74 on its write edge, all connected. The write edge also holds four of the read address bits. The remaining pins are on met3. Port 0's seven address bits, select and write enable stand on the north edge of lanes 0 and 1, facing the north channel, and on the south edge of lane 2, facing the strip. Port 1's select and three address bits stand on the opposite edge. Lanes 0 and 1 are mirrored, so that the clock pin near the top of each coefficient macro is the one nearer the die's middle.
 
-Banks 0 and 3 stand next to the core's west and east edges, and banks 1 and 2 beside the clock channel in the middle. Bank 2 is planned 13.8 um west of its place beside the channel (three reserved-track periods and two router cells). That widens the column between banks 2 and 3 to 98.69 um, where at 84.9 um the first turned run had 525 of its 1,168 tracks of global route overflow (run record "Release 1.1"), and leaves the clock channel 48.03 um, with 18 um of rows between the halos. The column between banks 0 and 1 is 71.09 um. The coefficient row stands one met5 pitch below the highest mesh pair that keeps it inside the core. That leaves 28.03 um between the macros' top edges and the core edge (the north channel), and 261.42 um between the two rows (the strip). Lane 0 stands 97.49 um from the core's west edge, and lane 2 174.77 um from the east edge, which gives room for the logic at lane 2's write port and for the 90 AHB pins (123 um of edge) over the rows of that column. Lane 1 is centred between them. Macros keep a 15 um hard halo on every side.
+Banks 0 and 3 stand next to the core's west and east edges, and banks 1 and 2 beside the clock channel in the middle. Bank 2 is planned 13.8 um west of its place beside the channel (three reserved-track periods and two router cells). That widens the column between banks 2 and 3 to 98.69 um, where at 84.9 um the first turned run had 525 of its 1,168 tracks of global route overflow (run record "Release 1.1"), and leaves the clock channel 48.03 um, with 18 um of rows between the halos. The column between banks 0 and 1 is 71.09 um. The coefficient row stands one met5 pitch below the highest mesh pair that keeps it inside the core. That leaves 28.03 um between the macros' top edges and the core edge (the north channel), and 261.42 um between the two rows (the strip). Lane 0 stands 97.49 um from the core's west edge, and lane 2 174.77 um from the east edge, which gives room for the logic at lane 2's write port and for the 90 AHB pins (123 um of edge) over the rows of that column. Lane 1 is planned midway between them and moves by a whole reserved-track period to clear its pin edges' router cells, so it stands 6.9 um east of the middle (columns of 223.50 and 209.70 um). Macros keep a 15 um hard halo on every side.
 
 Macro positions
 ~~~~~~~~~~~~~~~
@@ -372,7 +372,7 @@ A wire that passes a coefficient macro from west to east runs through the strip 
      - x 1,733.31 to 1,908.08
      - 174.77 wide
      - met2 380, met4 144 (of 190)
-     - 215 at its foot
+     - 216 at its foot
      - AHB front end fenced at its top
    * - north channel
      - y 1,435.33 to 1,463.36, over the coefficient row
@@ -381,7 +381,7 @@ A wire that passes a coefficient macro from west to east runs through the strip 
      - 37, 79 and 113 over lanes 0, 1 and 2 (38, 86 and 149 to the die edge)
      - no rows over the macros
 
-The bank columns face 144 met4 pins each, 140 of them connected, and the clock channel faces the tie edges of banks 1 and 2, 35 met4 pins each, of which three are connected. The two banks across a column share their write data and most address pins, so every shared SRAM input pin gets a buffer of its own just outside the halo (see Routing and repair), 62 in the column between banks 0 and 1 and 60 in the column between banks 2 and 3. The clock root net runs up the channel from the pin at its mouth. The columns' counts are taken across their tops (y 694.13) and the lane columns' across their feet (y 955.55), where the wires between the strip and the macro ports pass. The column between banks 2 and 3 holds logic over its whole height, and halfway up (y 360) 170 nets cross it, against 41 in the closed column between banks 0 and 1. The strip's counts are taken up vertical lines through its whole height. Along the strip the count runs from 125 near the east end (x 1,800) to 649 under the east end of lane 1 (x 1,100), where the strip carries the lanes' own wires as well as those that pass. Met3 is its main horizontal layer, since the rows' rails and the cells' pins take much of met1. Up the line at x 948.06, 261 of the 384 met3 tracks carry a wire, and 302 at x 1,100.
+The bank columns face 144 met4 pins each, 140 of them connected, and the clock channel faces the tie edges of banks 1 and 2, 35 met4 pins each, of which three are connected. The two banks across a column share their write data and most address pins, so every shared SRAM input pin gets a buffer of its own just outside the halo (see Routing and repair), 62 in the column between banks 0 and 1 and 60 in the column between banks 2 and 3. The clock root net runs up the channel from the pin at its mouth. The columns' counts are taken across their tops (y 694.13) and the lane columns' across their feet (y 955.55), where the wires between the strip and the macro ports pass. The column between banks 2 and 3 holds logic over its whole height, and halfway up (y 360) 170 nets cross it, against 41 in the closed column between banks 0 and 1. The strip's counts are taken up vertical lines through its whole height. Along the strip the count runs from 125 near the east end (x 1,800) to 649 under the east end of lane 1 (x 1,100), where the strip carries the lanes' own wires as well as those that pass. Met3 is its main horizontal layer, since the rows' rails and the cells' pins take much of met1. Up the line at x 948.06, 263 of the 384 met3 tracks carry a wire.
 
 The north channel is one mesh pitch high. It carries the wires that cross from one side of a lane macro to the other, and those between lanes, over the coefficient row. Port 0's control pins of lanes 0 and 1 and port 1's of lane 2 face it. The halo cut leaves no rows in it over the macros, so it holds wires only. The margin above the core edge serves it as well, and takes about a quarter of its wires over lane 2.
 

@@ -176,5 +176,32 @@ come from the router's own check, and from the sign-off DRC where that ran.
      - 83; 83 after the repairs (reserve 0.1, 0.2, 0.0, 0.1)
      - 0
      - 509,820, 47,484 cells
+   * - `Turned floorplan on the current flow <release_1_2.rst>`_
+     - synthesis, 35,646 cells
+     - routed repair (flow's figures)
+     - -0.969
+     - -16.275
+     - 0.072
+     - 87; 36 after the repairs
+     - 1 (router)
+     - not measured
+   * - `Repair on global routes, closed bank columns, north channel <release_1_2.rst>`_
+     - synthesis, 35,646 cells
+     - routed repair (flow's figures)
+     - 0.575
+     - 0.000
+     - 0.076
+     - 13; 12 after the repairs
+     - 0 (router)
+     - not measured
+   * - `Release 1.2, clean checkout of commit 0dd9cd4 <release_1_2.rst>`_
+     - synthesis, 35,646 cells
+     - GDS and views; SIGNOFF PASS; clock report passes, compliance (23) and overflow fail
+     - 0.113
+     - 0.000
+     - 0.070
+     - 5; 5 after the repairs (reserve 0.1, 0.2, 0.0, 0.1)
+     - 0
+     - 490,753, 45,861 cells
 
 The synthesized and placed cell counts, and the choice of three lanes, are in `Size and lane count <size.rst>`_.
