@@ -212,7 +212,7 @@ proc kind_of {inst stage} {
   if {$stage eq "4_cts" && [regexp {^clk(buf|inv|load)} $name]} {
     return [expr {[is_inverter $inst] ? "clock tree inverters" : "clock tree buffers"}]
   }
-  if {$stage eq "4_cts" && [regexp {^clk_(root|trunk|tap|leaf|delay)} $name]} {
+  if {$stage in {4_cts 5_eco} && [regexp {^clk_(root|trunk|tap|leaf|delay)} $name]} {
     return "clock tree buffers"
   }
   if {$stage eq "4_cts" && [regexp {_copy_[0-9]+$} $name] && [$inst findITerm GCLK] ne "NULL"} {

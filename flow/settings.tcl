@@ -33,7 +33,7 @@ set history_shifts {0 0 -13.8 0}
 # 61% of the rows left, over the plan's 60% per region, so the wider column opens.
 set column_open_depths {0.0 683.1}
 set column_open_max_density 50
-# The east column holds the 91 AHB pins (123 um) and lane 2's write port.
+# The east column holds the 90 AHB pins (123 um) and lane 2's write port.
 set coefficient_inset_west 103.8
 set coefficient_inset_east 175.0
 # Mesh pitches left between the coefficient row and the core's north edge, for the wires
