@@ -162,6 +162,7 @@ foreach bterm [[block] getBTerms] {
 set unrouted {}
 set no_rule {}
 set off_layers {}
+set stray_runs {}
 foreach net $trunks {
   set name [plain [$net getName]]
   set rule [$net getNonDefaultRule]
@@ -187,6 +188,7 @@ foreach net $trunks {
     set length [um [expr {max($x1 - $x0, $y1 - $y0)}]]
     if {$layer ni $trunk_layers && $length > $trunk_access_allowance} {
       set stray 1
+      lappend stray_runs [list $net $shape]
     }
   }
   if {$stray} {
@@ -197,6 +199,96 @@ set trunk_count "[llength $trunks] nets"
 add_row "(a) clock trunks routed" $trunk_count [llength $unrouted] $unrouted
 add_row "(a) trunk rule with [format %g $trunk_spacing_factor]x spacing" $trunk_count [llength $no_rule] $no_rule
 add_row "(a) trunk wire on [join $trunk_layers /] only" $trunk_count [llength $off_layers] $off_layers
+
+# What holds the met3 track over each pin that a long run reaches
+# A long run ends at a via over one of the net's pins. The track over the pin is the met3
+# track nearest that via; its holder is the other net with met3 on that track within the
+# trunk's spacing of the via, or else on a track beside it, the nearer first. Each holder is
+# the pin's own cell's output, another trunk net or a signal net.
+set trunk_set [dict create]
+foreach net $trunks {
+  dict set trunk_set $net 1
+}
+set met3 [$tech findLayer met3]
+set met3_grid [[block] findTrackGrid $met3]
+set met3_tracks [lsort -integer -unique [$met3_grid getGridY]]
+set met3_pitch [expr {[lindex $met3_tracks 1] - [lindex $met3_tracks 0]}]
+set met3_reach [expr {round($trunk_spacing_factor * [$met3 getSpacing]) + [$met3 getWidth]}]
+set access_rows {}
+foreach item $stray_runs {
+  lassign $item net shape
+  lassign $shape layer x0 y0 x1 y1
+  set pin ""
+  set via {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    foreach end [list [list [expr {($x0 + $x1) / 2}] $y0] [list [expr {($x0 + $x1) / 2}] $y1]] {
+      lassign $end ex ey
+      set near [expr {[dbu 0.3]}]
+      if {$ex >= [$box xMin] - $near && $ex <= [$box xMax] + $near && $ey >= [$box yMin] - $near && $ey <= [$box yMax] + $near} {
+        set pin $iterm
+        set via $end
+      }
+    }
+  }
+  if {$pin eq ""} {
+    lappend access_rows [list [plain [$net getName]] "(no pin at either end)" $layer [um $x0] [um $x1] [um $y0] [um $y1] - - - "mid-route"]
+    continue
+  }
+  lassign $via vx vy
+  set index [lsearch -exact -integer -sorted -bisect $met3_tracks $vy]
+  set track [lindex $met3_tracks $index]
+  if {$index + 1 < [llength $met3_tracks] && abs([lindex $met3_tracks $index+1] - $vy) < abs($track - $vy)} {
+    set track [lindex $met3_tracks $index+1]
+  }
+  set holder ""
+  set holder_track ""
+  foreach offset {0 -1 1} {
+    set ty [expr {$track + $offset * $met3_pitch}]
+    foreach other [[block] getNets] {
+      if {$other eq $net || [$other getWire] eq "NULL"} {
+        continue
+      }
+      set reach [dbu 60]
+      set terms [$other getTermBBox]
+      if {$vx < [$terms xMin] - $reach || $vx > [$terms xMax] + $reach || $ty < [$terms yMin] - $reach || $ty > [$terms yMax] + $reach} {
+        continue
+      }
+      foreach other_shape [net_shapes $other] {
+        lassign $other_shape other_layer a0 b0 a1 b1
+        if {$other_layer eq "met3" && $a0 <= $vx + $met3_reach && $a1 >= $vx - $met3_reach && $b0 <= $ty && $b1 >= $ty} {
+          set holder $other
+          set holder_track $ty
+          break
+        }
+      }
+      if {$holder ne ""} {
+        break
+      }
+    }
+    if {$holder ne ""} {
+      break
+    }
+  }
+  set pin_name "[plain [[$pin getInst] getName]]/[[$pin getMTerm] getName]"
+  if {$holder eq ""} {
+    set kind "none found"
+    set holder_name "-"
+  } else {
+    set holder_name [plain [$holder getName]]
+    set kind signal
+    if {[dict exists $trunk_set $holder]} {
+      set kind "other trunk"
+    }
+    foreach iterm [$holder getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getInst] eq [$pin getInst]} {
+        set kind "own output"
+      }
+    }
+  }
+  lappend access_rows [list [plain [$net getName]] $pin_name $layer [um $x0] [um $x1] [um $y0] [um $y1] [um $track] \
+    [expr {$holder_track eq "" ? "-" : [um $holder_track]}] $holder_name $kind]
+}
 puts "clock ports: $clock_ports"
 
 # (b) Clear sites beside scan flops and crowded cells
@@ -523,6 +615,18 @@ if {[info exists ::env(COMPLIANCE_OFFENDERS)]} {
   set handle [open $::env(COMPLIANCE_OFFENDERS) w]
   puts -nonewline $handle [join [lmap item $offenders {string cat $item "\n"}] ""]
   close $handle
+}
+if {$access_rows ne {}} {
+  puts "trunk pin access over [format %g $trunk_access_allowance] um: pin, run (footprint), met3 track nearest the via, and the net"
+  puts "with met3 on that track (or the one beside it) within the trunk spacing"
+  set counts [dict create]
+  foreach row $access_rows {
+    lassign $row name pin layer x0 x1 y0 y1 track held holder kind
+    puts [format "  %-22s %-34s %s x %.2f-%.2f y %.2f-%.2f  track %s  held at %s by %s (%s)" $name $pin $layer $x0 $x1 $y0 $y1 \
+      $track $held $holder $kind]
+    dict incr counts $kind
+  }
+  puts "  by holder: [join [lmap {kind count} $counts {string cat "$count $kind"}] {, }]"
 }
 puts "compliance: $violations violation(s)"
 exit [expr {$violations > 0}]
