@@ -74,7 +74,7 @@ run = mkdir -p $(FLOW_DIR)/logs; start=$$(date +%s); \
 	$(PNR) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(2).log; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/logs/stage_times.log
 
-COMMON := flow/setup.tcl flow/settings.tcl flow/queries.tcl $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(SDC_FILE) $(TRUNK_LAYERS_HOOK)
+COMMON := flow/setup.tcl flow/settings.tcl flow/queries.tcl flow/trunk_access.tcl $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(SDC_FILE) $(TRUNK_LAYERS_HOOK)
 
 $(FLOW_DIR)/1_synth.md5: flow/read_netlist.tcl $(COMMON) $(SYNTH_NETLIST) FORCE ; @$(stamp)
 $(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/1_synth.md5
@@ -310,6 +310,13 @@ check-targets-selftest: $(FLOW_DIR)/3_detail_place.odb $(FLOW_DIR)/reports/3_glo
 	done
 	grep -q -E '^FAIL  gen_lane.* in [A-Z0-9]+, found R0$$' $(FLOW_DIR)/selftest/upright.log
 	grep -q -E '^FAIL  .*gen_bank.\[1.* in [A-Z0-9]+, found [A-Z0-9]+$$' $(FLOW_DIR)/selftest/mirrored.log
+
+# The check that the router kept other nets off the trunk pins' plates must count wires at
+# plates set two tracks off the pins of the routed design.
+.PHONY: trunk-access-selftest
+trunk-access-selftest: $(FLOW_DIR)/5_route.odb flow/trunk_access_faults.tcl
+	$(call run,trunk_access_faults,trunk_access_faults)
+	grep -E '^plates two tracks off: [1-9][0-9]* met3 shape' $(FLOW_DIR)/logs/trunk_access_faults.log
 
 picture: $(PICTURE)
 $(PICTURE): $(FLOW_DIR)/final.def flow/picture.tcl $(LAYOUT_QUERIES)
@@ -609,9 +616,10 @@ compliance-selftest: $(COMPLIANCE_INPUTS) flow/compliance_faults.tcl | $(COMPLIA
 	  fi; \
 	  case $$fault in \
 	    abut) rule='(b) clear site';; reserved) rule='(c) empty met4 tracks: signal';; \
-	    pin) rule='(c) empty met4 tracks: macro pins';; trunk) rule='(a) trunk wire on';; \
+	    pin) rule='(c) empty met4 tracks: macro pins';; trunk|over) rule='(a) trunk wire on';; \
 	  esac; \
 	  echo "== $$fault layout"; \
 	  grep -F "$$rule" $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt; \
 	  grep -F "$$rule" $(COMPLIANCE_DIR)/selftest/$$fault/offenders.txt | grep -F "$$first"; \
+	  if [ $$fault = over ]; then grep -E "^  $$first +$$second/A .*\(own output\)$$" $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt; fi; \
 	done < $(COMPLIANCE_DIR)/selftest/faults.txt

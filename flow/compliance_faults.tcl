@@ -133,6 +133,63 @@ $inst setPlacementStatus $status
 puts $faults "pin [plain [$inst getName]]/$pin"
 puts "pin: [plain [$inst getName]] moved by [um $shift] um, $pin [um [expr {$spacing / 2}]] um from the track at x [um $track] um"
 
+# A trunk cell's output put back over its own input
+# The first delay buffer whose input and output are both trunk nets gets its output's met3
+# along the track over its input pin, and the input reaches that pin by met2 from two tracks
+# away, as the router left 15 such pins in Release 1.2. Both are added to the nets' wires.
+set cell ""
+foreach inst [[block] getInsts] {
+  if {[string match clk_delay_* [$inst getName]]} {
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm X] getNet]
+    if {$in ne "NULL" && $out ne "NULL" && [$in getNonDefaultRule] ne "NULL" && [$out getNonDefaultRule] ne "NULL"
+        && [$in getWire] ne "NULL" && [$out getWire] ne "NULL"} {
+      set cell $inst
+      break
+    }
+  }
+}
+if {$cell eq ""} {
+  error "no delay buffer between two routed trunk nets"
+}
+set met3 [$tech findLayer met3]
+set tracks [lsort -integer -unique [[[block] findTrackGrid $met3] getGridY]]
+set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+set pin [[$cell findITerm A] getBBox]
+set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+set track [lindex $tracks [lsearch -exact -integer -sorted -bisect $tracks $py]]
+# Copies of both wires on a net of their own bring them back once the layout is written.
+set keep [odb::dbNet_create [block] over_fault_keep]
+set saved {}
+foreach net [list $in $out] {
+  set copy [odb::dbWire_create $keep]
+  $copy append [$net getWire]
+  lappend saved $net $copy
+  odb::dbWire_detach $copy
+}
+set encoder [odb::dbWireEncoder]
+$encoder append [$in getWire]
+$encoder newPath [$tech findLayer met2] ROUTED
+$encoder addPoint $px $track
+$encoder addPoint $px [expr {$track - 2 * $pitch}]
+$encoder addTechVia [$tech findVia M2M3_PR]
+$encoder end
+set encoder [odb::dbWireEncoder]
+$encoder append [$out getWire]
+$encoder newPath $met3 ROUTED
+$encoder addPoint [expr {$px - [dbu 2.0]}] $track
+$encoder addPoint [expr {$px + [dbu 2.0]}] $track
+$encoder end
+write_def $folder/over.def
+foreach {net copy} $saved {
+  odb::dbWire_destroy [$net getWire]
+  odb::dbWire_attach $copy $net
+}
+odb::dbNet_destroy $keep
+puts $faults "over [plain [$in getName]] [plain [$cell getName]]"
+puts "over: [plain [$out getName]] over [plain [$cell getName]]/A at y [um $track], [plain [$in getName]] by met2 from two tracks below"
+
 # A clock trunk with the double-spacing rule but a long met2 run
 set rule [odb::dbTechNonDefaultRule_create [block] trunk_double_space]
 foreach layer [$tech getLayers] {

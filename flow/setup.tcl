@@ -1,6 +1,7 @@
 # Libraries, constraints and wire model shared by the stages
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] queries.tcl]
+source [file join [file dirname [info script]] trunk_access.tcl]
 
 set_thread_count $::env(FLOW_THREADS)
 set results $::env(FLOW_RESULTS)
@@ -230,10 +231,13 @@ proc confine_trunks {} {
 # Detailed routing with padded cells kept clear
 # The router's own antenna cure and repair_antennas place diodes and buffers without the
 # padding, so each route is followed by a legalization that moves them out of the clear
-# sites, and a route of the nets that moved.
+# sites, and a route of the nets that moved. The trunk pins are held (trunk_access.tcl)
+# through these routes, with the plates set again after each legalization in case a trunk
+# cell moved. Once they are taken away, a last route mends the metal they covered.
 proc route_clean {name} {
   set bottom [lindex [split $::signal_layers -] 0]
   set top [lindex [split $::signal_layers -] 1]
+  hold_trunk_access
   foreach round {1 2 3} {
     detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
       -output_drc $::results/reports/$name.drc.rpt -verbose 1
@@ -241,13 +245,28 @@ proc route_clean {name} {
       repair_antennas $::antenna_diode
     }
     detailed_placement
+    free_trunk_access
+    hold_trunk_access
   }
-  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-    -output_drc $::results/reports/$name.drc.rpt -verbose 1
+  route_held $name
   clear_trunk_access $name
   check_placement -verbose
   check_antennas
   connect_supplies
+}
+
+# The last route with the plates held, and the route that mends what they covered
+proc route_held {name {first {}}} {
+  set bottom [lindex [split $::signal_layers -] 0]
+  set top [lindex [split $::signal_layers -] 1]
+  set options [expr {$first eq {} ? {} : [list -first_nets $first]}]
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top {*}$options \
+    -output_drc $::results/reports/$name.drc.rpt -verbose 1
+  lassign [plate_intruders] intruders names
+  puts "trunk access: [llength [long_trunk_access]] long run(s) with the plates, $intruders met3 shape(s) of other nets\
+    within spacing of a plate [join $names { }], [free_trunk_access] plate wire(s) taken away"
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top {*}$options \
+    -output_drc $::results/reports/$name.drc.rpt -verbose 1
 }
 
 # Wire segments of a net on some layers
@@ -298,28 +317,23 @@ proc boxes_near {boxes others reach} {
 }
 
 # Trunk pin access
-# Where another net's met3 passes over a trunk pin, the trunk's double spacing keeps its
-# via stack off the pin, and the router reaches the pin with 1 to 3 um of met2. Such trunks
-# are routed again ahead of the nets whose met3 passes within 1.5 um of the long segment.
-# A round settles most of them and moves a few elsewhere, so rounds repeat while they gain.
+# Where the mending route leaves a trunk pin reached by a long run, the trunk and the nets
+# whose met3 passes within 1.5 um of the run are routed again with the plates held, the
+# long trunks first. A round settles most of them and moves a few elsewhere, so rounds
+# repeat while they gain.
 proc clear_trunk_access {name} {
-  set bottom [lindex [split $::signal_layers -] 0]
-  set top [lindex [split $::signal_layers -] 1]
-  set allowance [dbu $::trunk_access_allowance]
   set reach [dbu 1.5]
   set previous {}
   foreach round {1 2 3 4 5 6} {
     set long {}
     set runs {}
-    foreach net_name $::trunk_nets {
-      foreach box [wire_segments [[block] findNet $net_name] {met1 met2}] {
-        lassign $box x0 y0 x1 y1
-        if {max($x1 - $x0, $y1 - $y0) > $allowance} {
-          lappend runs $box
-          if {$net_name ni $long} {
-            lappend long $net_name
-          }
-        }
+    set runs_with_layers {}
+    foreach run [long_trunk_access] {
+      lassign $run net_name layer box
+      lappend runs $box
+      lappend runs_with_layers [list $layer $box]
+      if {$net_name ni $long} {
+        lappend long $net_name
       }
     }
     puts "trunk pin access, round $round: [llength $long] trunk net(s) with met1 or met2 over $::trunk_access_allowance um"
@@ -343,7 +357,26 @@ proc clear_trunk_access {name} {
     foreach net_name $ripped {
       odb::dbWire_destroy [[[block] findNet $net_name] getWire]
     }
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -first_nets $long \
-      -output_drc $::results/reports/$name.drc.rpt -verbose 0
+    # Each long run is barred for the round: its layer is blocked along the run, short of the
+    # vias at its ends, and over the tracks beside it.
+    set blocks {}
+    foreach run $runs_with_layers {
+      lassign $run layer box
+      lassign $box x0 y0 x1 y1
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      set end [dbu 0.35]
+      set side [$tech_layer getPitch]
+      if {$y1 - $y0 > $x1 - $x0} {
+        set box [list [expr {$x0 - $side}] [expr {$y0 + $end}] [expr {$x1 + $side}] [expr {$y1 - $end}]]
+      } else {
+        set box [list [expr {$x0 + $end}] [expr {$y0 - $side}] [expr {$x1 - $end}] [expr {$y1 + $side}]]
+      }
+      lappend blocks [odb::dbObstruction_create [block] $tech_layer {*}$box]
+    }
+    hold_trunk_access
+    route_held $name $long
+    foreach obstruction $blocks {
+      odb::dbObstruction_destroy $obstruction
+    }
   }
 }

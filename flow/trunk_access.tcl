@@ -1,0 +1,326 @@
+# Clock trunk pin access held on the track over each pin
+#
+# A trunk pin is reached by a via stack from the cell's li1 pin to met3. Where another
+# trunk's met3 lies on the track over the pin, or on the track beside it within the trunk's
+# double spacing, the router lands the stack one to three tracks away and joins it to the
+# pin by 1 to 3 um of met2, over the plan's allowance. In Release 1.2 that other wire was
+# the same cell's output in 15 of 27 runs and another trunk in 11, and the router put it
+# back on each reroute, since nothing kept the track for the pin.
+#
+# Through detailed routing each trunk input pin holds a plate: special wiring of the pin's
+# own net on met3, 0.8 um along the track over the pin and as high as that track and the
+# track on each side. The router takes special wiring as fixed metal: other nets keep their
+# spacing from it, so neither the cell's output nor another trunk can lie on those tracks
+# there, while the pin's own net may land its via stack inside the plate. The plates are
+# taken away before the last route, which mends the metal that they had covered (met3 area
+# and width at the stack); setup.tcl gives the order of routes and the rounds that follow.
+#
+# A plate that would come within the trunk spacing of another net's plate or of another
+# pin's track shrinks to its own track, as it does beside the supply grid's met3 within the
+# met3 spacing. Pins are found by query: every input pin on a standard cell of a net with
+# the trunk rule. A block's pins (SRAM clocks) and the port get none, and outputs none
+# unless trunk_access_outputs asks for them (settings.tcl).
+
+# Tracks of a routing layer: the y of a horizontal layer's tracks or the x of a vertical one
+proc layer_tracks {layer_name} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [[block] findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    error "no track grid on $layer_name"
+  }
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    return [lsort -integer -unique [$grid getGridY]]
+  }
+  return [lsort -integer -unique [$grid getGridX]]
+}
+
+# Track nearest a coordinate
+proc nearest_track {tracks value} {
+  set index [lsearch -exact -integer -sorted -bisect $tracks $value]
+  set best [lindex $tracks [expr {max($index, 0)}]]
+  set next [lindex $tracks [expr {$index + 1}]]
+  if {$next ne "" && abs($next - $value) < abs($best - $value)} {
+    set best $next
+  }
+  return $best
+}
+
+# Access point of a pin: {x y}, x on a met2 track and y on a met3 track, or {} for none
+# A point lies on one of the pin's li1 or met1 shapes, where a met2 track crosses the shape
+# and a met3 track runs over it. An input takes the point nearest the pin's middle. An
+# output, given its cell's input point {x y}, takes a point two tracks or more from the
+# input's track, the farthest from the input, so that the input's wire can pass the output
+# on its own track; it gets none where the pin has no such point.
+proc access_point {iterm {input {}}} {
+  set pitch [expr {[lindex $::access_ytracks 1] - [lindex $::access_ytracks 0]}]
+  set candidates {}
+  foreach shape [$iterm getGeometries] {
+    lassign $shape layer rect
+    if {[$layer getName] ni {li1 met1}} {
+      continue
+    }
+    set x0 [$rect xMin]
+    set y0 [$rect yMin]
+    set x1 [$rect xMax]
+    set y1 [$rect yMax]
+    # The via from li1 wants its cut inside the shape, so the met2 track must cross it.
+    set x [nearest_track $::access_xtracks [expr {($x0 + $x1) / 2}]]
+    if {$x < $x0 || $x > $x1} {
+      continue
+    }
+    foreach y $::access_ytracks {
+      if {$y > $y1} {
+        break
+      }
+      if {$y >= $y0} {
+        lappend candidates [list $x $y]
+      }
+    }
+  }
+  set box [$iterm getBBox]
+  set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$input eq {}} {
+    if {$candidates eq {}} {
+      # No shape holds a track: the tracks nearest the pin's middle
+      return [list [nearest_track $::access_xtracks $middle_x] [nearest_track $::access_ytracks $middle_y]]
+    }
+    set scored [lmap point $candidates {
+      lassign $point x y
+      list $point [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    }]
+    return [lindex [lsort -integer -index 1 -increasing $scored] 0 0]
+  }
+  lassign $input input_x input_y
+  set scored {}
+  foreach point $candidates {
+    lassign $point x y
+    if {abs($y - $input_y) >= 2 * $pitch} {
+      lappend scored [list $point [expr {abs($x - $input_x)}]]
+    }
+  }
+  if {$scored eq {}} {
+    return {}
+  }
+  return [lindex [lsort -integer -index 1 -decreasing $scored] 0 0]
+}
+
+# met3 shapes of the supply grid, each {x0 y0 x1 y1 net}, sorted by x0
+proc supply_met3_shapes {} {
+  set shapes {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getTechVia]
+          }
+          if {"met3" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+            continue
+          }
+        } elseif {[[$sbox getTechLayer] getName] ne "met3"} {
+          continue
+        }
+        lappend shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] [$net getName]]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $shapes]
+}
+
+# Whether a box comes within a distance of a box of another net in a list of
+# {x0 y0 x1 y1 net} sorted by x0, whose widest box is no wider than span
+proc box_near {box net sorted span distance} {
+  lassign $box x0 y0 x1 y1
+  set first [lsearch -exact -integer -sorted -bisect -index 0 $sorted [expr {$x0 - $span - $distance}]]
+  for {set index [expr {max($first, 0)}]} {$index < [llength $sorted]} {incr index} {
+    lassign [lindex $sorted $index] a0 b0 a1 b1 other
+    if {$a0 >= $x1 + $distance} {
+      break
+    }
+    if {$other ne $net && $a1 > $x0 - $distance && $b0 < $y1 + $distance && $b1 > $y0 - $distance} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Plates on every trunk pin; returns the number of pins held
+# A plate covers the pin's track and the track on each side. Each is checked against the
+# supply grid, the other nets' pin tracks and the other nets' plates; where it comes too
+# near it shrinks to the pin's own track, and it is left out if that still does not fit.
+proc hold_trunk_access {} {
+  set tech [ord::get_db_tech]
+  set met3 [$tech findLayer met3]
+  set ::access_ytracks [layer_tracks met3]
+  set ::access_xtracks [layer_tracks met2]
+  set pitch [expr {[lindex $::access_ytracks 1] - [lindex $::access_ytracks 0]}]
+  set half_length [expr {[dbu $::trunk_access_length] / 2}]
+  set half_width [expr {[$met3 getWidth] / 2}]
+  set spacing [expr {round($::trunk_access_spacing * [$met3 getSpacing])}]
+
+  # Access points: each input first, then each output apart from its cell's trunk input
+  set points {}
+  set input_points [dict create]
+  set outputs {}
+  foreach name $::trunk_nets {
+    set net [[block] findNet $name]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend outputs [list $name $iterm]
+        continue
+      }
+      set point [access_point $iterm]
+      if {[info exists ::trunk_access_offset]} {
+        # Self-test only: plates off the pin's track
+        lset point 1 [expr {[lindex $point 1] + $::trunk_access_offset * ([lindex $::access_ytracks 1] - [lindex $::access_ytracks 0])}]
+      }
+      lappend points [list $name {*}$point plate]
+      dict set input_points [$inst getName] $point
+    }
+  }
+  set apart 0
+  foreach output $outputs {
+    lassign $output name iterm
+    set inst_name [[$iterm getInst] getName]
+    if {$::trunk_access_outputs eq "none" || ![dict exists $input_points $inst_name]} {
+      continue
+    }
+    set point [access_point $iterm [dict get $input_points $inst_name]]
+    if {$point ne {}} {
+      lappend points [list $name {*}$point own]
+      incr apart
+    }
+  }
+
+  # Plate of each point, the whole plate first and the pin's own track second; an output
+  # gets its own track alone, since its cell's input wire may pass two tracks away.
+  set choices {}
+  foreach point $points {
+    lassign $point name x y kind
+    set x0 [expr {$x - $half_length}]
+    set x1 [expr {$x + $half_length}]
+    set plate [list $x0 [expr {$y - $pitch - $half_width}] $x1 [expr {$y + $pitch + $half_width}] $name]
+    set own [list $x0 [expr {$y - $half_width}] $x1 [expr {$y + $half_width}] $name]
+    lappend choices [expr {$kind eq "plate" ? [list $plate $own] : [list $own]}]
+  }
+
+  # What stands in a plate's way: the supply grid's met3 within the met3 spacing, and within
+  # the trunk spacing the other nets' pin tracks (a via's met3 pad as long as a plate) and
+  # the other nets' whole plates
+  set supply [supply_met3_shapes]
+  set supply_span [tcl::mathfunc::max 0 {*}[lmap box $supply {expr {[lindex $box 2] - [lindex $box 0]}}]]
+  set pads [lsort -integer -index 0 [lmap point $points {
+    lassign $point name x y kind
+    list [expr {$x - $half_length}] [expr {$y - $half_width}] [expr {$x + $half_length}] [expr {$y + $half_width}] $name
+  }]]
+  set firsts [lsort -integer -index 0 [lmap choice $choices {lindex $choice 0}]]
+  set span [expr {2 * $half_length}]
+  set shrunk 0
+  set left_out 0
+  set kept {}
+  foreach choice $choices {
+    set placed ""
+    foreach plate $choice {
+      set box [lrange $plate 0 3]
+      set name [lindex $plate 4]
+      if {![box_near $box $name $supply $supply_span [$met3 getSpacing]] && ![box_near $box $name $pads $span $spacing]
+          && ![box_near $box $name $firsts $span $spacing]} {
+        set placed $plate
+        break
+      }
+    }
+    if {$placed eq ""} {
+      incr left_out
+      continue
+    }
+    if {$placed ne [lindex $choice 0]} {
+      incr shrunk
+    }
+    lappend kept $placed
+  }
+
+  set swires [dict create]
+  foreach plate $kept {
+    lassign $plate x0 y0 x1 y1 name
+    if {![dict exists $swires $name]} {
+      dict set swires $name [odb::dbSWire_create [[block] findNet $name] ROUTED]
+    }
+    odb::dbSBox_create [dict get $swires $name] $met3 $x0 $y0 $x1 $y1 NONE
+  }
+  puts "trunk access held: [llength $points] pins of [llength $::trunk_nets] trunk nets ($apart outputs),\
+    [llength $kept] plates, $shrunk shrunk to the pin's track, $left_out left out"
+  return [llength $points]
+}
+
+# Takes the plates away again; returns the number of special wires removed
+proc free_trunk_access {} {
+  set count 0
+  foreach name $::trunk_nets {
+    foreach swire [[[block] findNet $name] getSWires] {
+      odb::dbSWire_destroy $swire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Trunk nets with met1 or met2 longer than the allowance, and the runs
+proc long_trunk_access {} {
+  set allowance [dbu $::trunk_access_allowance]
+  set runs {}
+  foreach name $::trunk_nets {
+    foreach layer {met1 met2} {
+      foreach box [wire_segments [[block] findNet $name] $layer] {
+        lassign $box x0 y0 x1 y1
+        if {max($x1 - $x0, $y1 - $y0) > $allowance} {
+          lappend runs [list $name $layer $box]
+        }
+      }
+    }
+  }
+  return $runs
+}
+
+# Other nets' met3 that comes within the met3 spacing of a held plate, which a router that
+# honours the plates leaves none of; returns {count first-offenders}
+proc plate_intruders {} {
+  set met3 [[ord::get_db_tech] findLayer met3]
+  set spacing [$met3 getSpacing]
+  set plates {}
+  set span 0
+  foreach name $::trunk_nets {
+    foreach swire [[[block] findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        lappend plates [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] $name]
+        set span [expr {max($span, [$sbox xMax] - [$sbox xMin])}]
+      }
+    }
+  }
+  set plates [lsort -integer -index 0 $plates]
+  set count 0
+  set names {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    foreach box [wire_segments $net met3] {
+      if {[box_near $box $name $plates $span [expr {$spacing - 1}]]} {
+        incr count
+        if {[llength $names] < 5 && $name ni $names} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  return [list $count $names]
+}
