@@ -263,8 +263,9 @@ proc route_held {name {first {}}} {
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top {*}$options \
     -output_drc $::results/reports/$name.drc.rpt -verbose 1
   lassign [plate_intruders] intruders names
+  set named [expr {$names eq {} ? "" : " ([join $names {, }])"}]
   puts "trunk access: [llength [long_trunk_access]] long run(s) with the plates, $intruders met3 shape(s) of other nets\
-    within spacing of a plate [join $names { }], [free_trunk_access] plate wire(s) taken away"
+    within spacing of a plate$named, [free_trunk_access] plate wire(s) taken away"
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top {*}$options \
     -output_drc $::results/reports/$name.drc.rpt -verbose 1
 }

@@ -8,7 +8,7 @@ confine_trunks
 set ::trunk_access_offset 2
 hold_trunk_access
 lassign [plate_intruders] intruders names
-puts "plates two tracks off: $intruders met3 shape(s) of other nets within spacing of a plate ([join $names { }])"
+puts "plates two tracks off: $intruders met3 shape(s) of other nets within spacing of a plate ([join $names {, }])"
 if {$intruders == 0} {
   error "the plate check found no other net's met3 at plates set two tracks off the pins"
 }
