@@ -230,10 +230,8 @@ proc confine_trunks {} {
 
 # Detailed routing with padded cells kept clear
 # The router's own antenna cure and repair_antennas place diodes and buffers without the
-# padding, so each route is followed by a legalization that moves them out of the clear
-# sites, and a route of the nets that moved. The trunk pins are held (trunk_access.tcl)
-# through these routes, with the plates set again after each legalization in case a trunk
-# cell moved. Once they are taken away, a last route mends the metal they covered.
+# padding, so each route is followed by a legalization and a route of what moved. The trunk
+# pin plates are set again after each legalization, in case a trunk cell moved.
 proc route_clean {name} {
   set bottom [lindex [split $::signal_layers -] 0]
   set top [lindex [split $::signal_layers -] 1]
@@ -255,7 +253,9 @@ proc route_clean {name} {
   connect_supplies
 }
 
-# The last route with the plates held, and the route that mends what they covered
+# Last held route, then the mending route
+# With the plates gone, the met3 that they covered at each via stack is left short of the
+# area and width rules until the next route mends it.
 proc route_held {name {first {}}} {
   set bottom [lindex [split $::signal_layers -] 0]
   set top [lindex [split $::signal_layers -] 1]
@@ -317,11 +317,10 @@ proc boxes_near {boxes others reach} {
   return 0
 }
 
-# Trunk pin access
-# Where the mending route leaves a trunk pin reached by a long run, the trunk and the nets
-# whose met3 passes within 1.5 um of the run are routed again with the plates held, the
-# long trunks first. A round settles most of them and moves a few elsewhere, so rounds
-# repeat while they gain.
+# Trunk pin access rounds
+# The mending route moves a few stacks off their track again. Each round routes the long
+# trunks, and the nets whose met3 passes within 1.5 um of their runs, with the plates held
+# and the runs' own layer barred, while the rounds gain.
 proc clear_trunk_access {name} {
   set reach [dbu 1.5]
   set previous {}
@@ -358,8 +357,7 @@ proc clear_trunk_access {name} {
     foreach net_name $ripped {
       odb::dbWire_destroy [[[block] findNet $net_name] getWire]
     }
-    # Each long run is barred for the round: its layer is blocked along the run, short of the
-    # vias at its ends, and over the tracks beside it.
+    # Barred runs, short of their end vias
     set blocks {}
     foreach run $runs_with_layers {
       lassign $run layer box

@@ -1,27 +1,6 @@
-# Clock trunk pin access held on the track over each pin
-#
-# A trunk pin is reached by a via stack from the cell's li1 pin to met3. Where another
-# trunk's met3 lies on the track over the pin, or on the track beside it within the trunk's
-# double spacing, the router lands the stack one to three tracks away and joins it to the
-# pin by 1 to 3 um of met2, over the plan's allowance. In Release 1.2 that other wire was
-# the same cell's output in 15 of 27 runs and another trunk in 11, and the router put it
-# back on each reroute, since nothing kept the track for the pin.
-#
-# Through detailed routing each trunk input pin holds a plate: special wiring of the pin's
-# own net on met3, 0.8 um along the track over the pin and as high as that track and the
-# track on each side. The router takes special wiring as fixed metal: other nets keep their
-# spacing from it, so neither the cell's output nor another trunk can lie on those tracks
-# there, while the pin's own net may land its via stack inside the plate. The plates are
-# taken away before the last route, which mends the metal that they had covered (met3 area
-# and width at the stack); setup.tcl gives the order of routes and the rounds that follow.
-#
-# A plate that would come within the trunk spacing of another net's plate or of another
-# pin's track shrinks to its own track, as it does beside the supply grid's met3 within the
-# met3 spacing. Pins are found by query: every input pin on a standard cell of a net with
-# the trunk rule. A block's pins (SRAM clocks) and the port get none, and outputs none
-# unless trunk_access_outputs asks for them (settings.tcl).
+# Clock trunk pin access plates
 
-# Tracks of a routing layer: the y of a horizontal layer's tracks or the x of a vertical one
+# Track positions of a layer
 proc layer_tracks {layer_name} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [[block] findTrackGrid $layer]
@@ -45,12 +24,9 @@ proc nearest_track {tracks value} {
   return $best
 }
 
-# Access point of a pin: {x y}, x on a met2 track and y on a met3 track, or {} for none
-# A point lies on one of the pin's li1 or met1 shapes, where a met2 track crosses the shape
-# and a met3 track runs over it. An input takes the point nearest the pin's middle. An
-# output, given its cell's input point {x y}, takes a point two tracks or more from the
-# input's track, the farthest from the input, so that the input's wire can pass the output
-# on its own track; it gets none where the pin has no such point.
+# Via point of a pin on the met2 and met3 tracks
+# An output keeps two tracks or more off its cell's input track, so that the input's wire
+# can still pass along that track. It gets no point where the pin has none.
 proc access_point {iterm {input {}}} {
   set pitch [expr {[lindex $::access_ytracks 1] - [lindex $::access_ytracks 0]}]
   set candidates {}
@@ -105,7 +81,7 @@ proc access_point {iterm {input {}}} {
   return [lindex [lsort -integer -index 1 -decreasing $scored] 0 0]
 }
 
-# met3 shapes of the supply grid, each {x0 y0 x1 y1 net}, sorted by x0
+# Supply met3 shapes
 proc supply_met3_shapes {} {
   set shapes {}
   foreach net [[block] getNets] {
@@ -132,8 +108,7 @@ proc supply_met3_shapes {} {
   return [lsort -integer -index 0 $shapes]
 }
 
-# Whether a box comes within a distance of a box of another net in a list of
-# {x0 y0 x1 y1 net} sorted by x0, whose widest box is no wider than span
+# Box near another net's box
 proc box_near {box net sorted span distance} {
   lassign $box x0 y0 x1 y1
   set first [lsearch -exact -integer -sorted -bisect -index 0 $sorted [expr {$x0 - $span - $distance}]]
@@ -149,10 +124,15 @@ proc box_near {box net sorted span distance} {
   return 0
 }
 
-# Plates on every trunk pin; returns the number of pins held
-# A plate covers the pin's track and the track on each side. Each is checked against the
-# supply grid, the other nets' pin tracks and the other nets' plates; where it comes too
-# near it shrinks to the pin's own track, and it is left out if that still does not fit.
+# Plates on trunk input pins
+# Where another trunk's met3 runs over a trunk pin, or one track beside it, the double
+# spacing pushes the pin's via stack one to three tracks away, and the router joins it to
+# the pin with 1 to 3 um of met2. In Release 1.2 the wire there was the cell's own output or
+# another trunk, and every reroute put it back. We give each input pin a met3 plate of its
+# own net over the track above the pin and one track each side. The router keeps other nets
+# off special wiring but lets the pin's own net land inside it, so the stack stays on the
+# pin's track. A plate that crowds another net's plate or pin track, or the supply grid,
+# shrinks to its own track.
 proc hold_trunk_access {} {
   set tech [ord::get_db_tech]
   set met3 [$tech findLayer met3]
@@ -163,7 +143,7 @@ proc hold_trunk_access {} {
   set half_width [expr {[$met3 getWidth] / 2}]
   set spacing [expr {round($::trunk_access_spacing * [$met3 getSpacing])}]
 
-  # Access points: each input first, then each output apart from its cell's trunk input
+  # Via points
   set points {}
   set input_points [dict create]
   set outputs {}
@@ -180,7 +160,6 @@ proc hold_trunk_access {} {
       }
       set point [access_point $iterm]
       if {[info exists ::trunk_access_offset]} {
-        # Self-test only: plates off the pin's track
         lset point 1 [expr {[lindex $point 1] + $::trunk_access_offset * ([lindex $::access_ytracks 1] - [lindex $::access_ytracks 0])}]
       }
       lappend points [list $name {*}$point plate]
@@ -201,8 +180,7 @@ proc hold_trunk_access {} {
     }
   }
 
-  # Plate of each point, the whole plate first and the pin's own track second; an output
-  # gets its own track alone, since its cell's input wire may pass two tracks away.
+  # Full plate, then own track only
   set choices {}
   foreach point $points {
     lassign $point name x y kind
@@ -213,9 +191,7 @@ proc hold_trunk_access {} {
     lappend choices [expr {$kind eq "plate" ? [list $plate $own] : [list $own]}]
   }
 
-  # What stands in a plate's way: the supply grid's met3 within the met3 spacing, and within
-  # the trunk spacing the other nets' pin tracks (a via's met3 pad as long as a plate) and
-  # the other nets' whole plates
+  # Clearance to supply, pin tracks and plates
   set supply [supply_met3_shapes]
   set supply_span [tcl::mathfunc::max 0 {*}[lmap box $supply {expr {[lindex $box 2] - [lindex $box 0]}}]]
   set pads [lsort -integer -index 0 [lmap point $points {
@@ -261,7 +237,7 @@ proc hold_trunk_access {} {
   return [llength $points]
 }
 
-# Takes the plates away again; returns the number of special wires removed
+# Plate removal
 proc free_trunk_access {} {
   set count 0
   foreach name $::trunk_nets {
@@ -273,7 +249,7 @@ proc free_trunk_access {} {
   return $count
 }
 
-# Trunk nets with met1 or met2 longer than the allowance, and the runs
+# Trunk runs over the access allowance
 proc long_trunk_access {} {
   set allowance [dbu $::trunk_access_allowance]
   set runs {}
@@ -290,8 +266,7 @@ proc long_trunk_access {} {
   return $runs
 }
 
-# Other nets' met3 that comes within the met3 spacing of a held plate, which a router that
-# honours the plates leaves none of; returns {count first-offenders}
+# Other nets' met3 at a held plate
 proc plate_intruders {} {
   set met3 [[ord::get_db_tech] findLayer met3]
   set spacing [$met3 getSpacing]
