@@ -616,7 +616,7 @@ compliance-selftest: $(COMPLIANCE_INPUTS) flow/compliance_faults.tcl | $(COMPLIA
 	  fi; \
 	  case $$fault in \
 	    abut) rule='(b) clear site';; reserved) rule='(c) empty met4 tracks: signal';; \
-	    pin) rule='(c) empty met4 tracks: macro pins';; trunk|over) rule='(a) trunk wire on';; \
+	    pin) rule='(c) empty met4 tracks: macro pins';; trunk|over|split) rule='(a) trunk wire on';; \
 	  esac; \
 	  echo "== $$fault layout"; \
 	  grep -F "$$rule" $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt; \

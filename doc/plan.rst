@@ -578,7 +578,7 @@ Manufacturability rules
      - implementation
      - measured by
    * - clock trunks, root to the last buffer level, on met3 and met4 only, double spacing
-     - a non-default rule and layer range on the trunk nets, held in every routing step by the router's hook; through each detailed route every trunk input pin holds a met3 plate of its own net over the track above the pin and the tracks beside it, and the trunks that still reach a pin with more than 1.0 um of met1 or met2 are routed again with the plates held, trunks first; leaf nets are free. The 1.0 um of pin access is the 0.685 um of met2 that moving via2 from a pin to the nearest met3 track takes with its pads, rounded up
+     - a non-default rule and layer range on the trunk nets, held in every routing step by the router's hook; through each detailed route every trunk pin holds a met3 plate of its own net over the track above the pin and the tracks beside it, and the trunks that still reach a pin with more than 1.0 um of met1 or met2 (one connected piece with its via pads) are routed again with the plates held, trunks first; leaf nets are free. The 1.0 um of pin access is the 0.685 um of met2 that moving via2 from a pin to the nearest met3 track takes with its pads, rounded up
      - compliance report on the final database
    * - scan flops and cells with five or more signal pins keep one clear site each side
      - placement padding on those masters, found from the library's pin lists, in every legalization, also after the router's antenna repair; the clear site holds no device, and only plain fill cells (wells, implants and rails, no diffusion or poly) may stand in it, since an empty site would leave n-well pieces 0.08 um apart and untapped
@@ -598,6 +598,6 @@ Every input and output port gets a buffer of its own before the placement repair
 
 The global-route stage repairs slew, capacitance and timing on the global routes' own parasitics, so that the buffers are sized for the paths that the wires take round the macros. In the first turned layout, repaired on placement estimates alone, 419 pins broke the slew limit once routed, on nets that ran up to 19 times their straight length. The same stage gives every SRAM input pin whose net also reaches another SRAM pin a ``buf_2`` of its own just outside the halo (138 buffers). Banks that face each other across a column share their write data and most address pins, and the sign-off antenna check gave the second SRAM pin of such a net none of the net's diffusion, reading up to 6,200 on met4 against a limit of 400, where the router's own check passed; a diode between the two pins did not count either.
 
-Each detailed route keeps the met3 track over every clock trunk input pin for that pin. A trunk reaches its pin by a via stack to met3, and its double spacing shuts the stack out of the track over the pin and of the tracks beside it wherever another trunk's met3 runs there; in Release 1.2 that was the cell's own output or another trunk at 26 of the 27 runs over the allowance (the 27th lay mid-route), and each reroute put the wire back. Through the detailed routes each such pin holds a plate of special wiring of its own net: met3, 0.8 um along the track over the pin and as high as that track and one track on each side (0.8 x 1.66 um). The router keeps other nets' met3 off special wiring and lets the pin's own net land inside it, so the stack lands on the track over the pin. A plate that would come within the trunk spacing of another net's plate or pin track, or within the met3 spacing of the supply grid, shrinks to its own track. The plates are taken away before the last route, which mends the met3 that they had covered at the stacks, and any trunk still reaching a pin by a long run is routed again with the plates held, the long trunks first and the run's own met2 barred for that route. Outputs get no plate: a plate at an output, even on a track two away from its cell's input, blocked inputs that came along their own track past the output.
+Each detailed route keeps the met3 track over every clock trunk pin for that pin. A trunk reaches its pin by a via stack to met3, and its double spacing shuts the stack out of the track over the pin and of the tracks beside it wherever another trunk's met3 runs there; in Release 1.2 that was the cell's own output or another trunk at 26 of the 27 runs over the allowance (the 27th lay mid-route), and each reroute put the wire back. Through the detailed routes each trunk pin on a standard cell, inputs and outputs alike, holds a plate of special wiring of its own net: met3, 0.8 um along the track over the pin and as high as that track and one track on each side (0.8 x 1.66 um). The router keeps other nets' met3 off special wiring and lets the pin's own net land inside it, so the stack lands on the track over the pin. A plate that would come within the trunk spacing of another net's plate or pin track, or within the met3 spacing of the supply grid, shrinks to its own track. The plates are taken away before the last route, which mends the met3 that they had covered at the stacks, and any trunk still reaching a pin by a long run is routed again with the plates held, the long trunks first and the run's own met2 barred for that route. A run is measured as the compliance report measures it, as one connected piece of met1 or met2 with its via pads, which is how the 1.0 um allowance is derived.
 
 The repair stage on the routed design loads the slow and fast corners and extracts each with the kit's maximum and minimum rules. It balances the clock taps once more on the extracted wires, and runs two rounds of design and timing repair (20% slew and 20% capacitance margins, 0.05 ns hold margin), each followed by routing of the changed nets. The timing repair there resizes only cells of failing paths, since sizing every cell for area gave back 0.28 ns of slack. The slew margin is 20% because the sign-off extraction read up to 13% above the flow's on nets left at a 10% margin. Fill cells go in last.

@@ -41,60 +41,6 @@ proc add_note {rule checked count names} {
   lappend ::rows [list $rule $checked "($count)" [first_names $names]]
 }
 
-# Wire segments and via shapes of a net
-# Each item is {layer x0 y0 x1 y1} in DBU, the footprint of a segment with its width
-# and end extensions, or of one via layer.
-proc net_shapes {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set shapes {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer ""
-  set width 0
-  set previous {}
-  while {1} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-        $odb::dbWireDecoder_VWIRE]} {
-      set layer [$decoder getLayer]
-      set width [$layer getWidth]
-      set previous {}
-    } elseif {$op == $odb::dbWireDecoder_RULE} {
-      set width [[$decoder getRule] getWidth]
-    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {$previous ne {} && $previous ne $point} {
-        lassign $previous x0 y0
-        lassign $point x1 y1
-        set half [expr {$width / 2}]
-        lappend shapes [list [$layer getName] [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
-          [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
-      }
-      set previous $point
-    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-      if {$previous ne {}} {
-        lassign $previous x y
-        foreach box [$via getBoxes] {
-          set box_layer [$box getTechLayer]
-          if {$box_layer ne "NULL" && [$box_layer getType] eq "ROUTING"} {
-            lappend shapes [list [$box_layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-          }
-        }
-      }
-      set layer [$decoder getLayer]
-    }
-  }
-  return $shapes
-}
-
 # (a) Clock trunks
 # Clock nets are found by walking from each input port through buffers, inverters and
 # clock gates; a port is a clock root when the walk reaches a register or macro clock pin.
@@ -182,13 +128,19 @@ foreach net $trunks {
     lappend unrouted $name
     continue
   }
+  # Access runs, whole pieces with their via pads
   set stray 0
-  foreach shape $shapes {
-    lassign $shape layer x0 y0 x1 y1
-    set length [um [expr {max($x1 - $x0, $y1 - $y0)}]]
-    if {$layer ni $trunk_layers && $length > $trunk_access_allowance} {
-      set stray 1
-      lappend stray_runs [list $net $shape]
+  set layers [lsort -unique [lmap shape $shapes {lindex $shape 0}]]
+  foreach layer $layers {
+    if {$layer in $trunk_layers} {
+      continue
+    }
+    foreach piece [layer_pieces $shapes $layer] {
+      lassign $piece x0 y0 x1 y1
+      if {[um [expr {max($x1 - $x0, $y1 - $y0)}]] > $trunk_access_allowance} {
+        set stray 1
+        lappend stray_runs [list $net [list $layer {*}$piece]]
+      }
     }
   }
   if {$stray} {

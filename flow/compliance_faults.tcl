@@ -186,6 +186,27 @@ foreach {net copy} $saved {
   odb::dbWire_destroy [$net getWire]
   odb::dbWire_attach $copy $net
 }
+
+# A trunk run split in two
+# Two met2 segments of 0.7 um end to end on the same trunk net, 20 um east of the pin, are
+# one run of 1.4 um, although neither segment alone is over the allowance.
+set copy [odb::dbWire_create $keep]
+$copy append [$in getWire]
+odb::dbWire_detach $copy
+set x [expr {$px + [dbu 20.0]}]
+set encoder [odb::dbWireEncoder]
+$encoder append [$in getWire]
+foreach step {0 1} {
+  $encoder newPath [$tech findLayer met2] ROUTED
+  $encoder addPoint $x [expr {$track - $step * [dbu 0.7]}]
+  $encoder addPoint $x [expr {$track - ($step + 1) * [dbu 0.7]}]
+}
+$encoder end
+write_def $folder/split.def
+puts $faults "split [plain [$in getName]]"
+puts "split: [plain [$in getName]] with two 0.7 um met2 segments end to end at x [um $x]"
+odb::dbWire_destroy [$in getWire]
+odb::dbWire_attach $copy $in
 odb::dbNet_destroy $keep
 puts $faults "over [plain [$in getName]] [plain [$cell getName]]"
 puts "over: [plain [$out getName]] over [plain [$cell getName]]/A at y [um $track], [plain [$in getName]] by met2 from two tracks below"

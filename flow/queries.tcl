@@ -451,3 +451,103 @@ proc unit_labels {} {
   }
   return $label
 }
+
+# Wire segments and via shapes of a net
+# Each item is {layer x0 y0 x1 y1} in DBU, the footprint of a segment with its width
+# and end extensions, or of one via layer.
+proc net_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set width 0
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      set width [$layer getWidth]
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      set width [[$decoder getRule] getWidth]
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne {} && $previous ne $point} {
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        set half [expr {$width / 2}]
+        lappend shapes [list [$layer getName] [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+          [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+      }
+      set previous $point
+    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      if {$previous ne {}} {
+        lassign $previous x y
+        foreach box [$via getBoxes] {
+          set box_layer [$box getTechLayer]
+          if {$box_layer ne "NULL" && [$box_layer getType] eq "ROUTING"} {
+            lappend shapes [list [$box_layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      }
+      set layer [$decoder getLayer]
+    }
+  }
+  return $shapes
+}
+
+# Connected pieces of metal on one layer
+# Shapes that touch or overlap form one piece, so that a run that the router split into
+# several segments, or that ends in via pads, is measured whole. Returns the bounding box
+# {x0 y0 x1 y1} of each piece.
+proc layer_pieces {shapes layer_name} {
+  set boxes [lmap shape $shapes {expr {[lindex $shape 0] eq $layer_name ? [lrange $shape 1 4] : [continue]}}]
+  set count [llength $boxes]
+  set group {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend group $index
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $boxes $i] a0 b0 a1 b1
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $boxes $j] c0 d0 c1 d1
+      if {$a0 <= $c1 && $c0 <= $a1 && $b0 <= $d1 && $d0 <= $b1} {
+        set root_i [piece_root group $i]
+        set root_j [piece_root group $j]
+        if {$root_i != $root_j} {
+          lset group $root_j $root_i
+        }
+      }
+    }
+  }
+  set pieces [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    set root [piece_root group $i]
+    lassign [lindex $boxes $i] x0 y0 x1 y1
+    if {[dict exists $pieces $root]} {
+      lassign [dict get $pieces $root] p0 q0 p1 q1
+      dict set pieces $root [list [expr {min($p0, $x0)}] [expr {min($q0, $y0)}] [expr {max($p1, $x1)}] [expr {max($q1, $y1)}]]
+    } else {
+      dict set pieces $root [list $x0 $y0 $x1 $y1]
+    }
+  }
+  return [dict values $pieces]
+}
+
+proc piece_root {group_name index} {
+  upvar 1 $group_name group
+  while {[lindex $group $index] != $index} {
+    set index [lindex $group $index]
+  }
+  return $index
+}

@@ -198,12 +198,12 @@ set trunk_access_allowance 1.0
 # Plates on trunk pins during detailed routing (trunk_access.tcl): their length along the
 # track in um (0.8 x 0.3 um of met3 meets the 0.24 um2 area rule when a plate shrinks to one
 # track), the clearance they keep from other nets' plates and pin tracks, in met3 spacings,
-# and which outputs get a plate. Plates on outputs as well ("apart": the output's own
-# track, two tracks or more from its cell's input) blocked inputs that came along their own
-# track past the output, and left 1 long run against none without them.
+# and the plates of outputs. Outputs take full plates like inputs ("plate"). With no plate
+# on outputs, 8 runs at X pins stayed over the allowance once via pads count, and with a
+# one-track plate two tracks off the cell's input ("apart"), 7.
 set trunk_access_length 0.8
 set trunk_access_spacing 2.0
-set trunk_access_outputs none
+set trunk_access_outputs plate
 set antenna_diode sky130_fd_sc_hd__diode_2
 set sram_pin_buffer sky130_fd_sc_hd__buf_2
 # Repair on the routed design, with extracted parasitics at the slow and fast corners

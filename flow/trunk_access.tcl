@@ -124,15 +124,15 @@ proc box_near {box net sorted span distance} {
   return 0
 }
 
-# Plates on trunk input pins
+# Plates on trunk pins
 # Where another trunk's met3 runs over a trunk pin, or one track beside it, the double
 # spacing pushes the pin's via stack one to three tracks away, and the router joins it to
 # the pin with 1 to 3 um of met2. In Release 1.2 the wire there was the cell's own output or
-# another trunk, and every reroute put it back. We give each input pin a met3 plate of its
-# own net over the track above the pin and one track each side. The router keeps other nets
-# off special wiring but lets the pin's own net land inside it, so the stack stays on the
-# pin's track. A plate that crowds another net's plate or pin track, or the supply grid,
-# shrinks to its own track.
+# another trunk, and every reroute put it back. We give each pin a met3 plate of its own
+# net over the track above the pin and one track each side. The router keeps other nets off
+# special wiring but lets the pin's own net land inside it, so the stack stays on the pin's
+# track. A plate that crowds another net's plate or pin track, or the supply grid, shrinks
+# to its own track.
 proc hold_trunk_access {} {
   set tech [ord::get_db_tech]
   set met3 [$tech findLayer met3]
@@ -170,6 +170,11 @@ proc hold_trunk_access {} {
   foreach output $outputs {
     lassign $output name iterm
     set inst_name [[$iterm getInst] getName]
+    if {$::trunk_access_outputs eq "plate"} {
+      lappend points [list $name {*}[access_point $iterm] plate]
+      incr apart
+      continue
+    }
     if {$::trunk_access_outputs eq "none" || ![dict exists $input_points $inst_name]} {
       continue
     }
@@ -250,12 +255,15 @@ proc free_trunk_access {} {
 }
 
 # Trunk runs over the access allowance
+# Each run is a connected piece of met1 or met2 with its via pads, as the compliance report
+# measures it.
 proc long_trunk_access {} {
   set allowance [dbu $::trunk_access_allowance]
   set runs {}
   foreach name $::trunk_nets {
+    set shapes [net_shapes [[block] findNet $name]]
     foreach layer {met1 met2} {
-      foreach box [wire_segments [[block] findNet $name] $layer] {
+      foreach box [layer_pieces $shapes $layer] {
         lassign $box x0 y0 x1 y1
         if {max($x1 - $x0, $y1 - $y0) > $allowance} {
           lappend runs [list $name $layer $box]
@@ -288,7 +296,11 @@ proc plate_intruders {} {
       continue
     }
     set name [$net getName]
-    foreach box [wire_segments $net met3] {
+    foreach shape [net_shapes $net] {
+      if {[lindex $shape 0] ne "met3"} {
+        continue
+      }
+      set box [lrange $shape 1 4]
       if {[box_near $box $name $plates $span [expr {$spacing - 1}]]} {
         incr count
         if {[llength $names] < 5 && $name ni $names} {
