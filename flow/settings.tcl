@@ -199,8 +199,8 @@ set trunk_access_allowance 1.0
 # track in um (0.8 x 0.3 um of met3 meets the 0.24 um2 area rule when a plate shrinks to one
 # track), the clearance they keep from other nets' plates and pin tracks, in met3 spacings,
 # and the plates of outputs. Outputs take full plates like inputs ("plate"). With no plate
-# on outputs, 8 runs at X pins stayed over the allowance once via pads count, and with a
-# one-track plate two tracks off the cell's input ("apart"), 7.
+# on outputs, 8 runs stayed over the allowance once via pads count (7 of them at X pins),
+# and with a one-track plate two tracks off the cell's input ("apart"), 7.
 set trunk_access_length 0.8
 set trunk_access_spacing 2.0
 set trunk_access_outputs plate
