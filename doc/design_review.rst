@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. Release 1.2 made the turned floorplan the design, and its changes beyond T1 to T10 (macro pins on met3 tracks, the north channel, the bank columns' placement, the column widths and pins, the clock budget, the buffers at shared SRAM pins and the grid's feeds) had one more review by a reviewer who read only the requirements and the plan, which added T11 to T19. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. Release 1.2 made the turned floorplan the design, and its changes beyond T1 to T10 (macro pins on met3 tracks, the north channel, the bank columns' placement, the column widths and pins, the clock budget, the buffers at shared SRAM pins and the grid's feeds) had one more review by a reviewer who read only the requirements and the plan, which added T11 to T19. Release 1.3's hold on the clock trunks' pin access had one review by a reviewer who read the requirements, the plan and the scripts of the change, which added T20 to T28. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -196,17 +196,17 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - The balancing cannot hold its 0.15 ns window: a tap 0.15 to 0.3 ns early with more than 150 fF gets no step, and a step down to ``clkbuf_8`` adds only 0.04 to 0.17 ns, so the worst case reaches the 0.6 ns limit.
      - medium
      - None; the routed repair's balance on extracted wires narrows the spread in practice.
-     - release run, clock report: skew 0.473 ns at the slow corner
+     - Release 1.3 run, clock report: skew 0.446 ns at the slow corner (0.473 ns in Release 1.2)
    * - T13
      - The column west of lane 0 is 97.49 um, not the 103.8 um of the setting, because the pin-edge shift takes -4.6 um before +9.2 um, and its foot carries 204 nets against about 241 tracks.
      - medium
      - None; the plan gives the placed width.
-     - release run: overflow at the lane feet (5 tracks in all)
+     - Release 1.3 run: overflow at the lane feet (5 tracks in all)
    * - T14
      - The top of the open column between banks 2 and 3 carries 220 nets against about 245 tracks.
      - medium
      - None; listed in the overflow row.
-     - release run: one of the 5 tracks of overflow there
+     - Release 1.3 run: one of the 5 tracks of overflow there
    * - T15
      - The clock tree adds about 33,000 um² of cells after the regions are measured.
      - low
@@ -216,12 +216,12 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - The clock port's met2 pin takes the whole 1.0 um pin-access allowance of the first trunk net.
      - low
      - None.
-     - release run, compliance report: the root net is not among the 23 trunk nets over the allowance
+     - Release 1.3 run, compliance report: no trunk net over the allowance
    * - T17
      - The leaf clusters' figures disagree: 32 sinks at 2 fF exceed the 60 fF aim, and the macro clock pins are 6.89 fF, not 2 fF.
      - low
      - None; the count limit and the load limit act together, and the clock report measures the leaf slew.
-     - release run: largest clock slew 0.226 ns at the slow corner
+     - Release 1.3 run: largest clock slew 0.225 ns at the slow corner
    * - T18
      - The buffers at shared SRAM pins add about 0.27 ns to writes into the banks, and the macros' timing rests on a typical-only view.
      - low
@@ -232,3 +232,48 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - low
      - The plan gives lane 1's shift.
      - design plan
+   * - T20
+     - The compliance report and the route stage measured each met1 or met2 segment of a trunk net alone and without via pads. A run split at a taper point (0.68 and 0.70 um of met1 to ``clk_delay_93/A``) passed, and a stack a whole track from its pin read 0.82 um where the plan's derivation gives about 1.2 um.
+     - high
+     - Both measure connected pieces of met1 or met2 with their via pads. The same layout then read 41 runs over the allowance.
+     - compliance self-test (two 0.7 um segments end to end); release run, compliance report
+   * - T21
+     - Outputs had no plate, and 33 of those 41 runs sat at X pins, most a stack one track from its via1.
+     - high
+     - Outputs take full plates like inputs (8 runs left with no plate and 7 with a one-track plate, 0 with full plates).
+     - release run, compliance report
+   * - T22
+     - The rounds stop after six, or when the set of long nets repeats, and the route stage does not fail on runs that remain.
+     - medium
+     - None; the compliance report in ``make signoff`` fails on any run left.
+     - release run: the route stage reached 0 in its sixth round
+   * - T23
+     - A plate fixes the track over a pin, not where the stack sits along it, so a met1 escape beside the plate stays free. 592 of 1,716 input stacks lay wholly outside their plate, 579 of them at clock gate copies' CLK pins.
+     - medium
+     - None beyond the measure of T20, which counts such escapes.
+     - release run, compliance report
+   * - T24
+     - A plate shrunk to its own track holds it less often: the stack sat on a side track at 62 of 112 shrunk plates against 33 of 1,604 whole ones. A pin is checked against its neighbour's whole plate, so two neighbours can shrink each other.
+     - medium
+     - None.
+     - measured on a layout before T21; listed
+   * - T25
+     - Trunk wire that the router tapers near pins keeps the default spacing, not the double spacing, and neither the compliance report, which checks that the rule is attached, nor the sign-off routing check, which holds such nets to the LEF spacing, measures the spacing that trunk wire keeps. Eleven tapered pieces lay 0.335 to 0.523 um from other metal.
+     - medium
+     - None.
+     - measured on a layout before T21; listed
+   * - T26
+     - The plate check counted other nets' met3 wire segments only, not their via pads, and at the met3 spacing, and its count only goes to the log.
+     - medium
+     - It counts via pads too. It stays at the met3 spacing, which is what the router keeps from special wiring, and stays a log figure.
+     - ``make trunk-access-selftest``; the route stages' logs
+   * - T27
+     - With the runs barred, round 1 of the route stage logged two router violations not counted (shorts on met2) that no check names. The router leaves uncounted only violations among cells, supplies, fill and blockages, so these most likely touch a run's bar.
+     - low
+     - None; the bars go after their round, the later routes end with no violation, and sign-off DRC passes.
+     - release run, sign-off DRC
+   * - T28
+     - No pin so far has a li1 shape without a met3 track over it, so the branch that puts such a pin's plate on the nearest tracks has never run.
+     - low
+     - None.
+     - not tested; listed

@@ -203,5 +203,23 @@ come from the router's own check, and from the sign-off DRC where that ran.
      - 5; 5 after the repairs (reserve 0.1, 0.2, 0.0, 0.1)
      - 0
      - 490,753, 45,861 cells
+   * - `Trunk pin plates on the Release 1.2 global route <release_1_3.rst>`_
+     - synthesis, 35,646 cells
+     - routed repair (flow's figures); 0 trunk runs over the allowance on whole pieces with via pads
+     - -0.001
+     - -0.001
+     - 0.075
+     - 5; 5 after the repairs (same global route)
+     - 0 (router)
+     - not measured
+   * - `Release 1.3, clean checkout of commit 2a1b5f6 <release_1_3.rst>`_
+     - synthesis, 35,646 cells
+     - GDS and views; SIGNOFF PASS; compliance 0, clock report passes, overflow fails
+     - 0.122
+     - 0.000
+     - 0.073
+     - 5; 5 after the repairs (reserve 0.1, 0.2, 0.0, 0.1)
+     - 0
+     - 490,587, 45,845 cells
 
 The synthesized and placed cell counts, and the choice of three lanes, are in `Size and lane count <size.rst>`_.
