@@ -602,9 +602,12 @@ compliance: $(COMPLIANCE_INPUTS) | $(COMPLIANCE_DEF)
 	grep -q '^compliance: 0 violation(s)' $(COMPLIANCE_DIR)/compliance.log || status=1; \
 	exit $$status
 
-# Four layouts with one known violation each: two padded cells abutting, a signal wire on
-# a reserved met4 track, a macro moved so that a reserved track passes beside its met4 pins,
-# and a clock trunk with a long met2 run.
+# Layouts with one known violation each (flow/compliance_faults.tcl): two padded cells
+# abutting, a signal wire on a reserved met4 track, a macro moved so that a reserved track
+# passes beside its met4 pins, a trunk cell's output over its own input, a trunk run split in
+# two, a signal wire at single spacing beside a trunk, a tapered trunk piece at single
+# spacing beside a signal net, and a clock trunk with a long met2 run. It wants a routed
+# layout: COMPLIANCE_DEF=$(FLOW_DIR)/final.def.
 compliance-selftest: $(COMPLIANCE_INPUTS) flow/compliance_faults.tcl | $(COMPLIANCE_DEF)
 	mkdir -p $(COMPLIANCE_DIR)/selftest
 	COMPLIANCE_DEF=$(COMPLIANCE_DEF) FAULT_DIR=$(COMPLIANCE_DIR)/selftest $(OPENROAD) -exit -no_splash flow/compliance_faults.tcl \
@@ -617,9 +620,12 @@ compliance-selftest: $(COMPLIANCE_INPUTS) flow/compliance_faults.tcl | $(COMPLIA
 	  case $$fault in \
 	    abut) rule='(b) clear site';; reserved) rule='(c) empty met4 tracks: signal';; \
 	    pin) rule='(c) empty met4 tracks: macro pins';; trunk|over|split) rule='(a) trunk wire on';; \
+	    spacing|taper) rule='(a) trunk wire at';; \
 	  esac; \
 	  echo "== $$fault layout"; \
 	  grep -F "$$rule" $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt; \
 	  grep -F "$$rule" $(COMPLIANCE_DIR)/selftest/$$fault/offenders.txt | grep -F "$$first"; \
 	  if [ $$fault = over ]; then grep -E "^  $$first +$$second/A .*\(own output\)$$" $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt; fi; \
+	  if [ $$fault = spacing ]; then grep -E "^  $$first +met3 .* wire +x .* 0\.300 um  $$second \(signal\)" $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt; fi; \
+	  if [ $$fault = taper ]; then grep -E "^  $$first +met3 .* wire tapered .* 0\.300 um  $$second \(signal\)" $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt; fi; \
 	done < $(COMPLIANCE_DIR)/selftest/faults.txt

@@ -64,6 +64,7 @@ proc tree_output {iterm} {
 }
 
 set trunks {}
+set clock_leaves {}
 set clock_ports {}
 foreach bterm [[block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
@@ -102,6 +103,11 @@ foreach bterm [[block] getBTerms] {
   if {$sinks > 0} {
     lappend clock_ports [$bterm getName]
     lappend trunks {*}$nets
+    foreach net [dict keys $seen] {
+      if {$net ni $nets} {
+        lappend clock_leaves $net
+      }
+    }
   }
 }
 
@@ -151,6 +157,83 @@ set trunk_count "[llength $trunks] nets"
 add_row "(a) clock trunks routed" $trunk_count [llength $unrouted] $unrouted
 add_row "(a) trunk rule with [format %g $trunk_spacing_factor]x spacing" $trunk_count [llength $no_rule] $no_rule
 add_row "(a) trunk wire on [join $trunk_layers /] only" $trunk_count [llength $off_layers] $off_layers
+
+# Spacing that trunk wire keeps, as drawn
+# Every met3 and met4 shape of every trunk net (wire, via pads, patches and special wiring)
+# is measured edge to edge against every shape on the same layer that is not its own net's:
+# other nets' wire, via pads and patches (signal, clock leaf, other trunk), supply wiring,
+# the pins of macros and ports, and the obstructions of macros, which stand for the macros'
+# own metal. Closer than twice the layer's minimum spacing is a violation, whether the
+# trunk piece was written under its rule or tapered. A violation is one connected trunk
+# piece with one other net (or macro obstruction) too close; its figures are the closest
+# pair of shapes.
+set spacing_kinds [dict create]
+foreach net $trunks {
+  dict set spacing_kinds $net "other trunk"
+}
+foreach net $clock_leaves {
+  if {![dict exists $spacing_kinds $net]} {
+    dict set spacing_kinds $net "clock leaf"
+  }
+}
+set spacing_reach {}
+foreach layer_name $trunk_layers {
+  set layer [$tech findLayer $layer_name]
+  lappend spacing_reach [expr {round($trunk_spacing_factor * [$layer getSpacing])}]
+}
+if {[llength [lsort -unique $spacing_reach]] != 1 || [lindex $spacing_reach 0] <= 0} {
+  error "trunk layers $trunk_layers have minimum spacings [lmap r $spacing_reach {um $r}] / $trunk_spacing_factor: one figure above 0 is needed"
+}
+set spacing_reach [lindex $spacing_reach 0]
+set pairs [trunk_spacing $trunks $trunk_layers $spacing_reach $spacing_kinds]
+# Trunk pieces: shapes of one net on one layer that touch
+set piece_of [dict create]
+foreach net $trunks {
+  set shapes [concat [net_shapes $net] [lmap shape [special_shapes $net] {list {*}$shape special 1}]]
+  foreach layer_name $trunk_layers {
+    set number 0
+    foreach piece [layer_pieces $shapes $layer_name] {
+      dict lappend piece_of "[$net getName] $layer_name" [list $number {*}$piece]
+      incr number
+    }
+  }
+}
+set spacing_violations [dict create]
+foreach pair $pairs {
+  lassign $pair name layer kind ruled x0 y0 x1 y1 other other_kind a0 b0 a1 b1 distance
+  set piece -
+  foreach item [dict get $piece_of "$name $layer"] {
+    lassign $item number p0 q0 p1 q1
+    if {$x0 >= $p0 && $y0 >= $q0 && $x1 <= $p1 && $y1 <= $q1} {
+      set piece $number
+      break
+    }
+  }
+  set key [list $name $layer $piece $other]
+  if {![dict exists $spacing_violations $key] || $distance < [lindex [dict get $spacing_violations $key] end]} {
+    dict set spacing_violations $key $pair
+  }
+}
+set spacing_nets [lsort -unique [lmap key [dict keys $spacing_violations] {lindex $key 0}]]
+set spacing_pieces [lsort -unique [lmap key [dict keys $spacing_violations] {lrange $key 0 2}]]
+set spacing_shapes [dict create]
+foreach pair $pairs {
+  dict set spacing_shapes [lrange $pair 0 7] 1
+}
+set spacing_length 0
+foreach shape [dict keys $spacing_shapes] {
+  lassign $shape - - - - x0 y0 x1 y1
+  incr spacing_length [expr {max($x1 - $x0, $y1 - $y0)}]
+}
+add_row "(a) trunk wire at [format %g $trunk_spacing_factor]x spacing, as drawn" "[llength $trunks] nets" \
+  [dict size $spacing_violations] [lmap name $spacing_nets {plain $name}]
+set spacing_rows {}
+dict for {key pair} $spacing_violations {
+  lassign $pair name layer kind ruled x0 y0 x1 y1 other other_kind a0 b0 a1 b1 distance
+  lappend spacing_rows [list [plain $name] $layer [lindex $key 2] [expr {$kind eq "special" ? "special" : \
+    "$kind[expr {$ruled ? {} : { tapered}}]"}] [um $x0] [um $y0] [um $x1] [um $y1] [um [expr {round($distance)}]] \
+    [plain $other] $other_kind [um $a0] [um $b0] [um $a1] [um $b1]]
+}
 
 # What holds the met3 track over each pin that a long run reaches
 # A long run ends at a via over one of the net's pins. The track over the pin is the met3
@@ -579,6 +662,19 @@ if {$access_rows ne {}} {
     dict incr counts $kind
   }
   puts "  by holder: [join [lmap {kind count} $counts {string cat "$count $kind"}] {, }]"
+}
+if {$spacing_rows ne {}} {
+  puts "trunk wire closer than [um $spacing_reach] um to other metal on its layer: [dict size $spacing_violations] violation(s) at\
+    [llength $spacing_pieces] piece(s) of [llength $spacing_nets] net(s), [format %.2f [um $spacing_length]] um of trunk shapes"
+  puts "  net, layer, piece, trunk shape (kind), distance, other net (kind) and its shape"
+  set counts [dict create]
+  foreach row [lsort -dictionary $spacing_rows] {
+    lassign $row name layer piece kind x0 y0 x1 y1 distance other other_kind a0 b0 a1 b1
+    puts [format "  %-22s %s %3s %-14s x %.3f-%.3f y %.3f-%.3f  %.3f um  %s (%s) x %.3f-%.3f y %.3f-%.3f" $name $layer \
+      $piece $kind $x0 $x1 $y0 $y1 $distance $other $other_kind $a0 $a1 $b0 $b1]
+    dict incr counts "$kind beside $other_kind"
+  }
+  puts "  by kind: [join [lmap {what count} $counts {string cat "$count $what"}] {, }]"
 }
 puts "compliance: $violations violation(s)"
 exit [expr {$violations > 0}]

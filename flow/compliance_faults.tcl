@@ -211,6 +211,90 @@ odb::dbNet_destroy $keep
 puts $faults "over [plain [$in getName]] [plain [$cell getName]]"
 puts "over: [plain [$out getName]] over [plain [$cell getName]]/A at y [um $track], [plain [$in getName]] by met2 from two tracks below"
 
+# A signal wire beside a trunk's met3 at single spacing
+# A net of its own gets 5 um of met3 along the middle of the first trunk met3 segment of
+# 6 um or more that was written under the trunk rule, one wire width and one minimum spacing
+# above its centre line, so that the two stand the default spacing apart.
+set met3 [$tech findLayer met3]
+set width [$met3 getWidth]
+set spacing [$met3 getSpacing]
+set segment ""
+foreach net [[block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach shape [net_shapes $net] {
+    lassign $shape layer x0 y0 x1 y1 kind ruled
+    if {$layer eq "met3" && $kind eq "wire" && $ruled && $y1 - $y0 == $width && $x1 - $x0 >= [dbu 6.0]} {
+      set segment [list $net $x0 $y0 $x1 $y1]
+      break
+    }
+  }
+  if {$segment ne ""} {
+    break
+  }
+}
+if {$segment eq ""} {
+  error "no trunk met3 segment of 6 um under the trunk rule"
+}
+lassign $segment trunk x0 y0 x1 y1
+set middle [expr {($x0 + $x1) / 2}]
+set y [expr {($y0 + $y1) / 2 + $width + $spacing}]
+set net [odb::dbNet_create [block] spacing_fault]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath $met3 ROUTED
+$encoder addPoint [expr {$middle - [dbu 2.5]}] $y
+$encoder addPoint [expr {$middle + [dbu 2.5]}] $y
+$encoder end
+write_def $folder/spacing.def
+odb::dbNet_destroy $net
+puts $faults "spacing [plain [$trunk getName]] spacing_fault"
+puts "spacing: spacing_fault on met3 at y [um $y], [um $spacing] um above [plain [$trunk getName]] from x [um $x0] to [um $x1]"
+
+# A tapered trunk piece at single spacing beside another net
+# The same trunk net gets 1 um of met3 written without its rule, as the router writes its
+# taper, one minimum spacing above the middle of the first signal net's met3 segment of 4 um
+# or more.
+set segment ""
+foreach net [[block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" || [$net getSigType] ne "SIGNAL" || ![regexp {^[A-Za-z0-9_]+$} [$net getName]]} {
+    continue
+  }
+  foreach shape [net_shapes $net] {
+    lassign $shape layer x0 y0 x1 y1 kind
+    if {$layer eq "met3" && $kind eq "wire" && $y1 - $y0 == $width && $x1 - $x0 >= [dbu 4.0]} {
+      set segment [list $net $x0 $y0 $x1 $y1]
+      break
+    }
+  }
+  if {$segment ne ""} {
+    break
+  }
+}
+if {$segment eq ""} {
+  error "no signal met3 segment of 4 um"
+}
+lassign $segment signal x0 y0 x1 y1
+set middle [expr {($x0 + $x1) / 2}]
+set y [expr {($y0 + $y1) / 2 + $width + $spacing}]
+set copy [odb::dbWire_create [odb::dbNet_create [block] taper_fault_keep]]
+$copy append [$trunk getWire]
+odb::dbWire_detach $copy
+set encoder [odb::dbWireEncoder]
+$encoder append [$trunk getWire]
+$encoder newPath $met3 ROUTED
+$encoder addPoint [expr {$middle - [dbu 0.5]}] $y
+$encoder addPoint [expr {$middle + [dbu 0.5]}] $y
+$encoder end
+write_def $folder/taper.def
+odb::dbWire_destroy [$trunk getWire]
+odb::dbWire_attach $copy $trunk
+odb::dbNet_destroy [[block] findNet taper_fault_keep]
+puts $faults "taper [plain [$trunk getName]] [plain [$signal getName]]"
+puts "taper: 1 um of [plain [$trunk getName]] without its rule on met3 at y [um $y], [um $spacing] um above\
+  [plain [$signal getName]] at x [um $middle]"
+
 # A clock trunk with the double-spacing rule but a long met2 run
 set rule [odb::dbTechNonDefaultRule_create [block] trunk_double_space]
 foreach layer [$tech getLayers] {

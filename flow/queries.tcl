@@ -452,9 +452,26 @@ proc unit_labels {} {
   return $label
 }
 
-# Wire segments and via shapes of a net
-# Each item is {layer x0 y0 x1 y1} in DBU, the footprint of a segment with its width
-# and end extensions, or of one via layer.
+# Wire segments, via shapes and patches of a net
+# Each item is {layer x0 y0 x1 y1 kind ruled} in DBU: the footprint of a segment with its
+# width and end extensions (kind wire), of one via layer (via) or of a patch that the router
+# added (patch). Ruled is 1 for a segment or via of a path written under the net's
+# non-default rule, 0 for one written without it (default rule, or a tapered part).
+# The decoder names a patch but gives its offsets only through reference arguments, which
+# Tcl can't pass, so they are read from the wire's own opcode stream, where each patch is
+# the opcode 14 with its four offsets, in the decoder's order.
+proc wire_patches {wire} {
+  set patches {}
+  set count [$wire length]
+  for {set index 0} {$index < $count} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend patches [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+      incr index 3
+    }
+  }
+  return $patches
+}
+
 proc net_shapes {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -465,7 +482,10 @@ proc net_shapes {net} {
   $decoder begin $wire
   set layer ""
   set width 0
+  set ruled 0
   set previous {}
+  set patches {}
+  set patch_count -1
   while {1} {
     set op [$decoder next]
     if {$op == $odb::dbWireDecoder_END_DECODE} {
@@ -475,9 +495,11 @@ proc net_shapes {net} {
         $odb::dbWireDecoder_VWIRE]} {
       set layer [$decoder getLayer]
       set width [$layer getWidth]
+      set ruled 0
       set previous {}
     } elseif {$op == $odb::dbWireDecoder_RULE} {
       set width [[$decoder getRule] getWidth]
+      set ruled 1
     } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
       set point [lrange [$decoder getPoint] 0 1]
       if {$previous ne {} && $previous ne $point} {
@@ -485,7 +507,7 @@ proc net_shapes {net} {
         lassign $point x1 y1
         set half [expr {$width / 2}]
         lappend shapes [list [$layer getName] [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
-          [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+          [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}] wire $ruled]
       }
       set previous $point
     } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
@@ -496,12 +518,28 @@ proc net_shapes {net} {
           set box_layer [$box getTechLayer]
           if {$box_layer ne "NULL" && [$box_layer getType] eq "ROUTING"} {
             lappend shapes [list [$box_layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] via $ruled]
           }
         }
       }
       set layer [$decoder getLayer]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      if {$patch_count < 0} {
+        set patches [wire_patches $wire]
+        set patch_count [llength $patches]
+      }
+      if {$patches eq {} || $previous eq {}} {
+        error "[$net getName]: a patch that the wire's opcodes do not hold or that has no point"
+      }
+      set patches [lassign $patches patch]
+      lassign $patch a0 b0 a1 b1
+      lassign $previous x y
+      lappend shapes [list [$layer getName] [expr {$x + min($a0, $a1)}] [expr {$y + min($b0, $b1)}] \
+        [expr {$x + max($a0, $a1)}] [expr {$y + max($b0, $b1)}] patch $ruled]
     }
+  }
+  if {$patches ne {}} {
+    error "[$net getName]: [llength $patches] of $patch_count patches in the wire's opcodes were not decoded"
   }
   return $shapes
 }
@@ -550,4 +588,180 @@ proc piece_root {group_name index} {
     set index [lindex $group $index]
   }
   return $index
+}
+
+# Shapes of a net's special wiring on routing layers, {layer x0 y0 x1 y1} in DBU, via
+# layers included
+proc special_shapes {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        set layer [$sbox getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          lappend shapes [list [$layer getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+        continue
+      }
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      lassign [$sbox getViaXY] x y
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          lappend shapes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+# Edge-to-edge distance of two boxes in DBU: the straight line between their nearest
+# points, 0 where they touch or overlap.
+proc box_distance {a0 b0 a1 b1 c0 d0 c1 d1} {
+  set dx [expr {max(0, max($a0, $c0) - min($a1, $c1))}]
+  set dy [expr {max(0, max($b0, $d0) - min($b1, $d1))}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+# Metal of anything else near trunk wire
+# Finds each pair of a trunk net's shape on one of the given layers and a shape of anything
+# else on the same layer that stand closer than reach (DBU) edge to edge. A trunk's shapes
+# are its wire, via pads and patches (net_shapes) and its special wiring. Anything else is
+# every other net's shapes of the same kinds, trunks and supplies too, the pins of macros
+# and ports, and the obstructions of macros and cells. Shapes are sorted into square bins
+# of the given size first. Returns items
+#   {net layer kind ruled x0 y0 x1 y1 other other_kind a0 b0 a1 b1 distance}
+# where kind is wire, via, patch or special, other is the other net's name (the instance's
+# for an obstruction), and other_kind comes from the kinds dict (net to kind), or is
+# "signal", "supply", "macro pin", "port" or "obstruction".
+proc trunk_spacing {trunks layer_names reach kinds {bin 4000}} {
+  set trunk_shapes {}
+  set bins [dict create]
+  foreach net $trunks {
+    set shapes [net_shapes $net]
+    foreach shape [special_shapes $net] {
+      lappend shapes [list {*}$shape special 1]
+    }
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      if {$layer ni $layer_names} {
+        continue
+      }
+      set index [llength $trunk_shapes]
+      lappend trunk_shapes [list $net {*}$shape]
+      for {set bx [expr {($x0 - $reach) / $bin}]} {$bx <= ($x1 + $reach) / $bin} {incr bx} {
+        for {set by [expr {($y0 - $reach) / $bin}]} {$by <= ($y1 + $reach) / $bin} {incr by} {
+          dict lappend bins "$layer $bx $by" $index
+        }
+      }
+    }
+  }
+  set found {}
+  # Tests one shape of something else against the trunk shapes in its bins
+  set test {
+    if {$layer in $layer_names} {
+      set near [dict create]
+      for {set bx [expr {$a0 / $bin}]} {$bx <= $a1 / $bin} {incr bx} {
+        for {set by [expr {$b0 / $bin}]} {$by <= $b1 / $bin} {incr by} {
+          if {[dict exists $bins "$layer $bx $by"]} {
+            foreach index [dict get $bins "$layer $bx $by"] {
+              dict set near $index 1
+            }
+          }
+        }
+      }
+      foreach index [dict keys $near] {
+        lassign [lindex $trunk_shapes $index] net - x0 y0 x1 y1 kind ruled
+        if {$net eq $owner} {
+          continue
+        }
+        set distance [box_distance $x0 $y0 $x1 $y1 $a0 $b0 $a1 $b1]
+        if {$distance < $reach} {
+          lappend found [list [$net getName] $layer $kind $ruled $x0 $y0 $x1 $y1 $other_name $other_kind \
+            $a0 $b0 $a1 $b1 $distance]
+        }
+      }
+    }
+  }
+  foreach net [[block] getNets] {
+    set owner $net
+    set other_name [$net getName]
+    if {[dict exists $kinds $net]} {
+      set other_kind [dict get $kinds $net]
+    } elseif {[$net getSigType] in {POWER GROUND}} {
+      set other_kind supply
+    } else {
+      set other_kind signal
+    }
+    foreach shape [concat [net_shapes $net] [special_shapes $net]] {
+      lassign $shape layer a0 b0 a1 b1
+      eval $test
+    }
+  }
+  foreach bterm [[block] getBTerms] {
+    set owner [$bterm getNet]
+    set other_name [$bterm getName]
+    set other_kind port
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] a0 b0 a1 b1
+        eval $test
+      }
+    }
+  }
+  # Pins and obstructions of cells; masters without shapes on the layers are passed over
+  set masters [dict create]
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![dict exists $masters $master]} {
+      set on_layers 0
+      foreach box [$master getObstructions] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $layer_names} {
+          set on_layers 1
+        }
+      }
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $layer_names} {
+              set on_layers 1
+            }
+          }
+        }
+      }
+      dict set masters $master $on_layers
+    }
+    if {![dict get $masters $master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set owner [$iterm getNet]
+      set other_name [expr {$owner eq "NULL" ? "[$inst getName]/[[$iterm getMTerm] getName]" : [$owner getName]}]
+      set other_kind [expr {[$iterm getSigType] in {POWER GROUND} ? "supply pin" : "macro pin"}]
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer_object rect
+        set layer [$layer_object getName]
+        lassign [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] a0 b0 a1 b1
+        eval $test
+      }
+    }
+    set owner ""
+    set other_name [$inst getName]
+    set other_kind obstruction
+    foreach box [$master getObstructions] {
+      if {[$box getTechLayer] eq "NULL"} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      lassign [placed_rect $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]] a0 b0 a1 b1
+      eval $test
+    }
+  }
+  return $found
 }
