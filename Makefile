@@ -318,6 +318,12 @@ trunk-access-selftest: $(FLOW_DIR)/5_route.odb flow/trunk_access_faults.tcl
 	$(call run,trunk_access_faults,trunk_access_faults)
 	grep -E '^plates two tracks off: [1-9][0-9]* met3 shape' $(FLOW_DIR)/logs/trunk_access_faults.log
 
+# Where the trunk via stacks sit against their plates on the routed design
+.PHONY: plate-report
+plate-report: $(FLOW_DIR)/5_eco.odb flow/plate_report.tcl
+	export PLATE_STAGE=5_eco; $(call run,plate_report,plate_report)
+	grep -E '^trunk plates: [0-9]+ pins' $(FLOW_DIR)/logs/plate_report.log
+
 picture: $(PICTURE)
 $(PICTURE): $(FLOW_DIR)/final.def flow/picture.tcl $(LAYOUT_QUERIES)
 	mkdir -p $(@D)

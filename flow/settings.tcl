@@ -204,6 +204,10 @@ set trunk_access_allowance 1.0
 set trunk_access_length 0.8
 set trunk_access_spacing 2.0
 set trunk_access_outputs plate
+# Spacing that trunk wire keeps from other metal on the clock layers, in minimum spacings of
+# the layer, and the most rounds that clear it after each route (setup.tcl)
+set trunk_spacing_factor 2.0
+set trunk_spacing_rounds 6
 set antenna_diode sky130_fd_sc_hd__diode_2
 set sram_pin_buffer sky130_fd_sc_hd__buf_2
 # Repair on the routed design, with extracted parasitics at the slow and fast corners

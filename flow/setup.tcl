@@ -247,7 +247,15 @@ proc route_clean {name} {
     hold_trunk_access
   }
   route_held $name
-  clear_trunk_access $name
+  # The spacing rounds route other nets again, and now and then a trunk that they move
+  # leaves a long access run, so both kinds of round take turns while either leaves any.
+  foreach turn {1 2 3} {
+    clear_trunk_access $name
+    lassign [clear_trunk_spacing $name] pairs runs
+    if {$pairs == 0 && $runs == 0} {
+      break
+    }
+  }
   check_placement -verbose
   check_antennas
   connect_supplies
@@ -323,7 +331,9 @@ proc boxes_near {boxes others reach} {
 # and the runs' own layer barred, while the rounds gain.
 proc clear_trunk_access {name} {
   set reach [dbu 1.5]
+  set layers met3
   set previous {}
+  set widened 0
   foreach round {1 2 3 4 5 6} {
     set long {}
     set runs {}
@@ -337,8 +347,19 @@ proc clear_trunk_access {name} {
       }
     }
     puts "trunk pin access, round $round: [llength $long] trunk net(s) with met1 or met2 over $::trunk_access_allowance um"
-    if {$long eq {} || [lsort $long] eq [lsort $previous]} {
+    if {$long eq {}} {
       break
+    }
+    if {[lsort $long] eq [lsort $previous]} {
+      if {$widened} {
+        break
+      }
+      # A round that gains nothing is tried once more with every net that has metal on
+      # met1 to met3 within 3 um of the runs routed again.
+      set widened 1
+      set reach [dbu 3.0]
+      set layers {met1 met2 met3}
+      puts "trunk pin access, round $round: the same nets again; every net with met1 to met3 within [um $reach] um is routed again"
     }
     set previous $long
 
@@ -350,7 +371,7 @@ proc clear_trunk_access {name} {
       }
       set pins [$net getTermBBox]
       if {[boxes_near [list [list [$pins xMin] [$pins yMin] [$pins xMax] [$pins yMax]]] $runs [dbu 20]]
-          && [boxes_near [wire_segments $net met3] $runs $reach]} {
+          && [boxes_near [wire_segments $net $layers] $runs $reach]} {
         lappend ripped [$net getName]
       }
     }
@@ -378,4 +399,154 @@ proc clear_trunk_access {name} {
       odb::dbObstruction_destroy $obstruction
     }
   }
+}
+
+# Trunk spacing rounds
+# The router writes trunk wire near pins at the default rule (its taper), and the mending
+# route after the plates go lets other nets come up to the default spacing of that metal.
+# Each round measures every trunk net's metal on the clock layers as the compliance report
+# does (trunk_spacing). For each shape of another net closer than the double spacing, a
+# keep-out of the trunk's own net goes over the trunk shape, widened by the rest of the
+# double spacing, so that a net that keeps the default spacing from it keeps the double
+# spacing from the trunk; and the other net's wire is taken away. Of two trunks, the one
+# whose name sorts later is taken away. Beside metal that can't move (supply, macro pins
+# and obstructions, ports) the trunk is taken away, and an obstruction over that metal,
+# widened the same way, keeps it off. A keep-out that would come within spacing of such
+# metal itself is left out. Then the taken nets are routed, keep-outs and obstructions go,
+# and a route mends what they leave. Rounds end at zero, when a round gains nothing, or
+# after trunk_spacing_rounds.
+proc clear_trunk_spacing {name} {
+  set tech [ord::get_db_tech]
+  set bottom [lindex [split $::signal_layers -] 0]
+  set top [lindex [split $::signal_layers -] 1]
+  lassign [split $::clock_layers -] first last
+  set layers {}
+  set inside 0
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    if {[$layer getName] eq $first} {
+      set inside 1
+    }
+    if {$inside} {
+      lappend layers [$layer getName]
+    }
+    if {[$layer getName] eq $last} {
+      break
+    }
+  }
+  set reaches [lsort -unique [lmap layer $layers {expr {round($::trunk_spacing_factor * [[$tech findLayer $layer] getSpacing])}}]]
+  if {[llength $reaches] != 1} {
+    error "clock layers $layers differ in spacing"
+  }
+  set reach [lindex $reaches 0]
+  set fixed_kinds {supply "supply pin" "macro pin" port obstruction}
+  set previous -1
+  for {set round 1} {$round <= $::trunk_spacing_rounds} {incr round} {
+    set trunks [lmap net_name $::trunk_nets {[block] findNet $net_name}]
+    set kinds [dict create]
+    foreach net $trunks {
+      dict set kinds $net "other trunk"
+    }
+    set pairs [trunk_spacing $trunks $layers $reach $kinds]
+    set trunk_names [lsort -unique [lmap pair $pairs {lindex $pair 0}]]
+    puts "trunk spacing, round $round: [llength $pairs] pair(s) of shapes closer than [um $reach] um at\
+      [llength $trunk_names] trunk net(s)"
+    if {$pairs eq {} || ($previous >= 0 && [llength $pairs] >= $previous)} {
+      break
+    }
+    set previous [llength $pairs]
+
+    # Fixed metal near the layers' shapes, for the keep-outs
+    set fixed {}
+    foreach pair $pairs {
+      lassign $pair net_name layer kind ruled x0 y0 x1 y1 other other_kind a0 b0 a1 b1
+      if {$other_kind in $fixed_kinds} {
+        lappend fixed [list $layer $a0 $b0 $a1 $b1]
+      }
+    }
+    foreach net [[block] getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        foreach shape [special_shapes $net] {
+          if {[lindex $shape 0] in $layers} {
+            lappend fixed $shape
+          }
+        }
+      }
+    }
+
+    set ripped {}
+    set keep_outs [dict create]
+    set barred {}
+    foreach pair $pairs {
+      lassign $pair net_name layer kind ruled x0 y0 x1 y1 other other_kind a0 b0 a1 b1
+      set widen [expr {$reach - [[$tech findLayer $layer] getSpacing]}]
+      if {$other_kind in $fixed_kinds} {
+        lappend ripped $net_name
+        lappend barred [list $layer [expr {$a0 - $widen}] [expr {$b0 - $widen}] [expr {$a1 + $widen}] [expr {$b1 + $widen}]]
+        continue
+      }
+      if {$other_kind eq "other trunk" && [lsort [list $net_name $other]] ne [list $net_name $other]} {
+        # The pair the other way round keeps the other trunk and takes this one.
+        continue
+      }
+      lappend ripped $other
+      dict lappend keep_outs $net_name [list $layer [expr {$x0 - $widen}] [expr {$y0 - $widen}] [expr {$x1 + $widen}] \
+        [expr {$y1 + $widen}]]
+    }
+    set ripped [lsort -unique $ripped]
+    foreach net_name $ripped {
+      set wire [[[block] findNet $net_name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set held 0
+    set left_out 0
+    dict for {net_name boxes} $keep_outs {
+      if {$net_name in $ripped} {
+        continue
+      }
+      set swire [odb::dbSWire_create [[block] findNet $net_name] ROUTED]
+      foreach box [lsort -unique $boxes] {
+        lassign $box layer x0 y0 x1 y1
+        set spacing [[$tech findLayer $layer] getSpacing]
+        set clash 0
+        foreach shape $fixed {
+          lassign $shape fixed_layer a0 b0 a1 b1
+          if {$fixed_layer eq $layer && [box_distance $x0 $y0 $x1 $y1 $a0 $b0 $a1 $b1] < $spacing} {
+            set clash 1
+            break
+          }
+        }
+        if {$clash} {
+          incr left_out
+          continue
+        }
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+        incr held
+      }
+    }
+    set blocks {}
+    foreach box $barred {
+      lassign $box layer x0 y0 x1 y1
+      lappend blocks [odb::dbObstruction_create [block] [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+    }
+    puts "trunk spacing, round $round: [llength $ripped] net(s) routed again, $held keep-out(s) held ($left_out left out\
+      beside fixed metal), [llength $blocks] obstruction(s)"
+    set first_nets [lmap net_name $ripped {expr {$net_name in $::trunk_nets ? $net_name : [continue]}}]
+    set options [expr {$first_nets eq {} ? {} : [list -first_nets $first_nets]}]
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top {*}$options \
+      -output_drc $::results/reports/$name.drc.rpt -verbose 1
+    free_trunk_access
+    foreach obstruction $blocks {
+      odb::dbObstruction_destroy $obstruction
+    }
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+      -output_drc $::results/reports/$name.drc.rpt -verbose 1
+  }
+  set runs [llength [long_trunk_access]]
+  puts "trunk spacing: [llength $pairs] pair(s) left; $runs trunk run(s) over the access allowance"
+  return [list [llength $pairs] $runs]
 }

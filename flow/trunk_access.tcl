@@ -162,7 +162,7 @@ proc hold_trunk_access {} {
       if {[info exists ::trunk_access_offset]} {
         lset point 1 [expr {[lindex $point 1] + $::trunk_access_offset * ([lindex $::access_ytracks 1] - [lindex $::access_ytracks 0])}]
       }
-      lappend points [list $name {*}$point plate]
+      lappend points [list $name {*}$point plate $iterm]
       dict set input_points [$inst getName] $point
     }
   }
@@ -171,7 +171,7 @@ proc hold_trunk_access {} {
     lassign $output name iterm
     set inst_name [[$iterm getInst] getName]
     if {$::trunk_access_outputs eq "plate"} {
-      lappend points [list $name {*}[access_point $iterm] plate]
+      lappend points [list $name {*}[access_point $iterm] plate $iterm]
       incr apart
       continue
     }
@@ -180,7 +180,7 @@ proc hold_trunk_access {} {
     }
     set point [access_point $iterm [dict get $input_points $inst_name]]
     if {$point ne {}} {
-      lappend points [list $name {*}$point own]
+      lappend points [list $name {*}$point own $iterm]
       incr apart
     }
   }
@@ -208,7 +208,9 @@ proc hold_trunk_access {} {
   set shrunk 0
   set left_out 0
   set kept {}
-  foreach choice $choices {
+  # Each pin's plate, for the plate report: net, pin, via point, whole or shrunk, and box
+  set ::trunk_plates {}
+  foreach choice $choices point $points {
     set placed ""
     foreach plate $choice {
       set box [lrange $plate 0 3]
@@ -219,13 +221,17 @@ proc hold_trunk_access {} {
         break
       }
     }
+    lassign $point name x y kind iterm
     if {$placed eq ""} {
       incr left_out
+      lappend ::trunk_plates [list $name $iterm $x $y none {}]
       continue
     }
     if {$placed ne [lindex $choice 0]} {
       incr shrunk
     }
+    lappend ::trunk_plates [list $name $iterm $x $y [expr {$placed eq [lindex $choice 0] ? "whole" : "shrunk"}] \
+      [lrange $placed 0 3]]
     lappend kept $placed
   }
 
