@@ -612,8 +612,11 @@ compliance: $(COMPLIANCE_INPUTS) | $(COMPLIANCE_DEF)
 # abutting, a signal wire on a reserved met4 track, a macro moved so that a reserved track
 # passes beside its met4 pins, a trunk cell's output over its own input, a trunk run split in
 # two, a signal wire at single spacing beside a trunk, a tapered trunk piece at single
-# spacing beside a signal net, and a clock trunk with a long met2 run. It wants a routed
-# layout: COMPLIANCE_DEF=$(FLOW_DIR)/final.def.
+# spacing beside a signal net, trunk metal read wrongly if its width after a via or its end
+# extensions were lost, a via pad whose corner stands too close only diagonally, a supply
+# shape beside trunk met4, and a clock trunk with a long met2 run. For the spacing row the
+# fault line names the trunk piece's kind and the distance and other net expected in the
+# report. It wants a routed layout: COMPLIANCE_DEF=$(FLOW_DIR)/final.def.
 compliance-selftest: $(COMPLIANCE_INPUTS) flow/compliance_faults.tcl | $(COMPLIANCE_DEF)
 	mkdir -p $(COMPLIANCE_DIR)/selftest
 	COMPLIANCE_DEF=$(COMPLIANCE_DEF) FAULT_DIR=$(COMPLIANCE_DIR)/selftest $(OPENROAD) -exit -no_splash flow/compliance_faults.tcl \
@@ -626,12 +629,14 @@ compliance-selftest: $(COMPLIANCE_INPUTS) flow/compliance_faults.tcl | $(COMPLIA
 	  case $$fault in \
 	    abut) rule='(b) clear site';; reserved) rule='(c) empty met4 tracks: signal';; \
 	    pin) rule='(c) empty met4 tracks: macro pins';; trunk|over|split) rule='(a) trunk wire on';; \
-	    spacing|taper) rule='(a) trunk wire at';; \
+	    spacing|taper|viawidth|extension|corner|supply) rule='(a) trunk wire at';; \
 	  esac; \
 	  echo "== $$fault layout"; \
 	  grep -F "$$rule" $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt; \
 	  grep -F "$$rule" $(COMPLIANCE_DIR)/selftest/$$fault/offenders.txt | grep -F "$$first"; \
 	  if [ $$fault = over ]; then grep -E "^  $$first +$$second/A .*\(own output\)$$" $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt; fi; \
-	  if [ $$fault = spacing ]; then grep -E "^  $$first +met3 .* wire +x .* 0\.300 um  $$second \(signal\)" $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt; fi; \
-	  if [ $$fault = taper ]; then grep -E "^  $$first +met3 .* wire tapered .* 0\.300 um  $$second \(signal\)" $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt; fi; \
+	  case $$fault in spacing|taper|viawidth|extension|corner|supply) \
+	    grep -F "  $$first " $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt | grep -F "[$${second%%;*}]" \
+	      | grep -F "$${second#*;}";; \
+	  esac; \
 	done < $(COMPLIANCE_DIR)/selftest/faults.txt

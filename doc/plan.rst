@@ -600,8 +600,8 @@ The global-route stage repairs slew, capacitance and timing on the global routes
 
 Each detailed route keeps the met3 track over every clock trunk pin for that pin. A trunk reaches its pin by a via stack to met3, and its double spacing shuts the stack out of the track over the pin and of the tracks beside it wherever another trunk's met3 runs there; in Release 1.2 that was the cell's own output or another trunk at 26 of the 27 runs over the allowance (the 27th lay mid-route), and each reroute put the wire back. Through the detailed routes each trunk pin on a standard cell, inputs and outputs alike, holds a plate of special wiring of its own net: met3, 0.8 um along the track over the pin and as high as that track and one track on each side (0.8 x 1.66 um). The router keeps other nets' met3 off special wiring and lets the pin's own net land inside it, so the stack lands on the track over the pin. A plate that would come within the trunk spacing of another net's plate or pin track, or within the met3 spacing of the supply grid, shrinks to its own track. The plates are taken away before the last route, which mends the met3 that they had covered at the stacks, and any trunk still reaching a pin by a long run is routed again with the plates held, the long trunks first and the run's own met2 barred for that route. A run is measured as the compliance report measures it, as one connected piece of met1 or met2 with its via pads, which is how the 1.0 um allowance is derived.
 
-The trunk rule doubles only the spacing that the router keeps from trunk wire written under the rule. Near pins the router writes trunk wire at the default rule (its taper: 458 um of trunk wire in Release 1.3), so another net may stand at the single spacing from the via pads, patches and short jogs there, and the mending route after the plates go does bring other nets that close. The compliance report therefore measures the spacing as drawn. Every met3 and met4 shape of every trunk net (wire, via pads, the router's patches, and any special wiring) is measured edge to edge, as the straight line between the nearest points of the two rectangles, against every shape on the same layer that is not the trunk's own net: other nets' wire, via pads and patches (signal, clock leaf and other trunk alike), supply wiring and its vias, the pins of macros and ports, and the obstructions of macros. The limit is twice the layer's minimum spacing, 0.6 um on both layers. A violation is one connected trunk piece with one other net or obstruction too close, listed with the closest pair of shapes, its distance and the other net's kind, and the report counts pieces, nets and length. A macro obstruction counts as metal of another net, at the same double spacing, because it stands for the macro's own wiring: the SRAM views draw their met3 and met4 obstructions from 0.62 um inside the macro edge, and what lies under them is unknown to the layout. The wide-metal rows of the spacing table (0.4 um from 3 um of width) are not doubled, as the trunk rule does not double them either. No exception is taken at pins: the trunk pins on standard cells have no met3 or met4 of their own, and the trunks reach no macro pin, so the measure applies in full everywhere (Release 1.3 layout: 24 violations, all at tapered metal, none beside supply, macro pins or obstructions).
+The trunk rule doubles only the spacing that the router keeps from trunk wire written under the rule. Near pins the router writes trunk wire at the default rule (its taper: 458 um of trunk wire in Release 1.3), so another net may stand at the single spacing from the via pads, patches and short jogs there, and the mending route after the plates go does bring other nets that close. The compliance report therefore measures the spacing as drawn. Every met3 and met4 shape of every trunk net (wire, via pads, the router's patches, and any special wiring) is measured edge to edge, as the straight line between the nearest points of the two rectangles, against every shape on the same layer that is not the trunk's own net: other nets' wire, via pads and patches (signal, clock leaf and other trunk alike), supply wiring and its vias, the pins of macros and ports, and the obstructions of macros. The limit is twice the layer's minimum spacing, 0.6 um on both layers. A violation is one connected trunk piece with one other net or obstruction too close, listed with the closest pair of shapes, its distance and the other net's kind, and the report counts pieces, nets and length; two trunks too close count once for each of them, and a shape joins the first piece whose bounding box holds it, so the count can differ from a count of places, though any violation fails the report. Wire is read at its own width on each layer, also after a via inside one path, and with the end extensions written for it. The trunks are the nets that a walk from the input ports through buffers, inverters and clock gates finds, from the root to the last buffer level; the report stops unless the walk finds exactly ``clk`` and ``hclk``, and a net that carries the trunk rule outside those trunks counts in a row of its own, so a tree cell unknown to the walk cannot drop its subtree silently. A macro obstruction counts as metal of another net, at the same double spacing, because it stands for the macro's own wiring: the SRAM views draw their met3 and met4 obstructions from 0.62 um inside the macro edge, and what lies under them is unknown to the layout. The wide-metal rows of the spacing table (0.4 um from 3 um of width) are not doubled, as the trunk rule does not double them either. No exception is taken at pins: the trunk pins on standard cells have no met3 or met4 of their own, and the trunks reach no macro pin, so the measure applies in full everywhere (Release 1.3 layout: 24 violations, all at tapered metal, none beside supply, macro pins or obstructions).
 
-The route stage and each round of the routed repair end with spacing rounds. Each round measures the trunk spacing as the report does. For each pair that is too close, the trunk shape gets a keep-out of special wiring of its own net, the shape widened by 0.3 um (the rest of the double spacing), and the other net's wire is taken away; a net that then keeps the default 0.3 um from the keep-out keeps at least 0.6 um from the trunk metal under it. Of two trunks, the one whose name sorts later is routed again. Beside metal that cannot move (supply, macro pins and obstructions, ports) the trunk itself would be routed again with an obstruction over that metal widened the same way, and a keep-out that would come within spacing of such metal is left out; neither case has arisen. The nets are routed again, the keep-outs go, and one more route mends what they leave. Rounds end at zero, when a round gains nothing, or after six. As rerouting a signal now and then moves a trunk's access off its pin, the access rounds and the spacing rounds take turns, up to three times, until both leave nothing; an access round that gains nothing is tried once more with every net that has met1 to met3 within 3 um of the runs routed again.
+The route stage and each round of the routed repair end with spacing rounds. Each round measures the trunk spacing as the report does. For each pair that is too close, the trunk shape gets a keep-out of special wiring of its own net, the shape widened by 0.3 um (the rest of the double spacing), and the other net's wire is taken away; a net that then keeps the default 0.3 um from the keep-out keeps at least 0.6 um from the trunk metal under it. Of two trunks, the one whose name sorts later is routed again. Beside metal that cannot move (supply, macro pins and obstructions, ports) the trunk itself would be routed again with an obstruction over the window of that metal near the trunk shape, widened the same way, and a keep-out that would come within spacing of supply metal is left out; neither case has arisen. After the last allowed round the layout is measured again, so the stage's log gives what is left. The nets are routed again, the keep-outs go, and one more route mends what they leave. Rounds end at zero, when a round gains nothing, or after six. As rerouting a signal now and then moves a trunk's access off its pin, the access rounds and the spacing rounds take turns, up to three times, until both leave nothing; an access round that gains nothing is tried once more with every net that has met1 to met3 within 3 um of the runs routed again.
 
 The repair stage on the routed design loads the slow and fast corners and extracts each with the kit's maximum and minimum rules. It balances the clock taps once more on the extracted wires, and runs two rounds of design and timing repair (20% slew and 20% capacitance margins, 0.05 ns hold margin), each followed by routing of the changed nets. The timing repair there resizes only cells of failing paths, since sizing every cell for area gave back 0.28 ns of slack. The slew margin is 20% because the sign-off extraction read up to 13% above the flow's on nets left at a 10% margin. Fill cells go in last.

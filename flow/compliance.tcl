@@ -4,8 +4,10 @@ source [file join [file dirname [info script]] queries.tcl]
 read_layout $::env(COMPLIANCE_DEF)
 
 # Rule figures
+# The report keeps its own figures, from the specification, apart from the flow's settings.
+set clock_port_names {clk hclk}
 set trunk_layers {met3 met4}
-set trunk_spacing_factor 2.0
+set rule_spacing_factor 2.0
 set clear_sites 1
 set crowded_signal_pins 5
 set empty_track_layer met4
@@ -111,6 +113,22 @@ foreach bterm [[block] getBTerms] {
   }
 }
 
+# The walk must find both clocks, and every net that carries a trunk rule must be one of
+# the trunks that it finds: a tree cell that the walk does not know would hide its subtree.
+if {[lsort $clock_ports] ne [lsort $clock_port_names]} {
+  error "the tree walk found the clock ports {$clock_ports}, not {$clock_port_names}"
+}
+set walked [dict create]
+foreach net $trunks {
+  dict set walked $net 1
+}
+set ruled_outside {}
+foreach net [[block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $walked $net]} {
+    lappend ruled_outside [plain [$net getName]]
+  }
+}
+
 set unrouted {}
 set no_rule {}
 set off_layers {}
@@ -122,7 +140,7 @@ foreach net $trunks {
   foreach layer_name $trunk_layers {
     set layer [$tech findLayer $layer_name]
     set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
-    if {$layer_rule eq "NULL" || [$layer_rule getSpacing] < $trunk_spacing_factor * [$layer getSpacing]} {
+    if {$layer_rule eq "NULL" || [$layer_rule getSpacing] < $rule_spacing_factor * [$layer getSpacing]} {
       set doubled 0
     }
   }
@@ -154,8 +172,9 @@ foreach net $trunks {
   }
 }
 set trunk_count "[llength $trunks] nets"
+add_row "(a) nets with a trunk rule outside the tree" "[llength $trunks] trunks" [llength $ruled_outside] $ruled_outside
 add_row "(a) clock trunks routed" $trunk_count [llength $unrouted] $unrouted
-add_row "(a) trunk rule with [format %g $trunk_spacing_factor]x spacing" $trunk_count [llength $no_rule] $no_rule
+add_row "(a) trunk rule with [format %g $rule_spacing_factor]x spacing" $trunk_count [llength $no_rule] $no_rule
 add_row "(a) trunk wire on [join $trunk_layers /] only" $trunk_count [llength $off_layers] $off_layers
 
 # Spacing that trunk wire keeps, as drawn
@@ -179,10 +198,10 @@ foreach net $clock_leaves {
 set spacing_reach {}
 foreach layer_name $trunk_layers {
   set layer [$tech findLayer $layer_name]
-  lappend spacing_reach [expr {round($trunk_spacing_factor * [$layer getSpacing])}]
+  lappend spacing_reach [expr {round($rule_spacing_factor * [$layer getSpacing])}]
 }
 if {[llength [lsort -unique $spacing_reach]] != 1 || [lindex $spacing_reach 0] <= 0} {
-  error "trunk layers $trunk_layers have minimum spacings [lmap r $spacing_reach {um $r}] / $trunk_spacing_factor: one figure above 0 is needed"
+  error "trunk layers $trunk_layers have minimum spacings [lmap r $spacing_reach {um $r}] / $rule_spacing_factor: one figure above 0 is needed"
 }
 set spacing_reach [lindex $spacing_reach 0]
 set pairs [trunk_spacing $trunks $trunk_layers $spacing_reach $spacing_kinds]
@@ -225,7 +244,7 @@ foreach shape [dict keys $spacing_shapes] {
   lassign $shape - - - - x0 y0 x1 y1
   incr spacing_length [expr {max($x1 - $x0, $y1 - $y0)}]
 }
-add_row "(a) trunk wire at [format %g $trunk_spacing_factor]x spacing, as drawn" "[llength $trunks] nets" \
+add_row "(a) trunk wire at [format %g $rule_spacing_factor]x spacing, as drawn" "[llength $trunks] nets" \
   [dict size $spacing_violations] [lmap name $spacing_nets {plain $name}]
 set spacing_rows {}
 dict for {key pair} $spacing_violations {
@@ -248,7 +267,7 @@ set met3 [$tech findLayer met3]
 set met3_grid [[block] findTrackGrid $met3]
 set met3_tracks [lsort -integer -unique [$met3_grid getGridY]]
 set met3_pitch [expr {[lindex $met3_tracks 1] - [lindex $met3_tracks 0]}]
-set met3_reach [expr {round($trunk_spacing_factor * [$met3 getSpacing]) + [$met3 getWidth]}]
+set met3_reach [expr {round($rule_spacing_factor * [$met3 getSpacing]) + [$met3 getWidth]}]
 set access_rows {}
 foreach item $stray_runs {
   lassign $item net shape
@@ -670,8 +689,8 @@ if {$spacing_rows ne {}} {
   set counts [dict create]
   foreach row [lsort -dictionary $spacing_rows] {
     lassign $row name layer piece kind x0 y0 x1 y1 distance other other_kind a0 b0 a1 b1
-    puts [format "  %-22s %s %3s %-14s x %.3f-%.3f y %.3f-%.3f  %.3f um  %s (%s) x %.3f-%.3f y %.3f-%.3f" $name $layer \
-      $piece $kind $x0 $x1 $y0 $y1 $distance $other $other_kind $a0 $a1 $b0 $b1]
+    puts [format "  %-22s %s %3s %-16s x %.3f-%.3f y %.3f-%.3f  %.3f um  %s (%s) x %.3f-%.3f y %.3f-%.3f" $name $layer \
+      $piece "\[$kind\]" $x0 $x1 $y0 $y1 $distance $other $other_kind $a0 $a1 $b0 $b1]
     dict incr counts "$kind beside $other_kind"
   }
   puts "  by kind: [join [lmap {what count} $counts {string cat "$count $what"}] {, }]"

@@ -213,14 +213,15 @@ puts "over: [plain [$out getName]] over [plain [$cell getName]]/A at y [um $trac
 
 # A signal wire beside a trunk's met3 at single spacing
 # A net of its own gets 5 um of met3 along the middle of the first trunk met3 segment of
-# 6 um or more that was written under the trunk rule, one wire width and one minimum spacing
-# above its centre line, so that the two stand the default spacing apart.
+# 6 um or more that was written under the trunk rule, on a trunk below the ports' own nets,
+# one wire width and one minimum spacing above its centre line, so that the two stand the
+# default spacing apart.
 set met3 [$tech findLayer met3]
 set width [$met3 getWidth]
 set spacing [$met3 getSpacing]
 set segment ""
 foreach net [[block] getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getBTerms] ne {}} {
     continue
   }
   foreach shape [net_shapes $net] {
@@ -249,7 +250,7 @@ $encoder addPoint [expr {$middle + [dbu 2.5]}] $y
 $encoder end
 write_def $folder/spacing.def
 odb::dbNet_destroy $net
-puts $faults "spacing [plain [$trunk getName]] spacing_fault"
+puts $faults "spacing [plain [$trunk getName]] wire;[format %.3f [um $spacing]] um  spacing_fault (signal)"
 puts "spacing: spacing_fault on met3 at y [um $y], [um $spacing] um above [plain [$trunk getName]] from x [um $x0] to [um $x1]"
 
 # A tapered trunk piece at single spacing beside another net
@@ -291,9 +292,139 @@ write_def $folder/taper.def
 odb::dbWire_destroy [$trunk getWire]
 odb::dbWire_attach $copy $trunk
 odb::dbNet_destroy [[block] findNet taper_fault_keep]
-puts $faults "taper [plain [$trunk getName]] [plain [$signal getName]]"
+puts $faults "taper [plain [$trunk getName]] wire tapered;[format %.3f [um $spacing]] um  [plain [$signal getName]] (signal)"
 puts "taper: 1 um of [plain [$trunk getName]] without its rule on met3 at y [um $y], [um $spacing] um above\
   [plain [$signal getName]] at x [um $middle]"
+
+# Trunk metal that the report must read in full
+# Each of these puts new metal of the same trunk net, and of a net of its own or the supply,
+# near the die's lower left corner, outside the core, with met4 kept off the reserved
+# tracks. Each is one layout, and each pair stands between the single and the double
+# spacing, or closer than the double spacing only as the straight line between corners.
+proc fault_net {name layer x0 y0 x1 y1} {
+  set net [odb::dbNet_create [block] $name]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath [[ord::get_db_tech] findLayer $layer] ROUTED
+  $encoder addPoint $x0 $y0
+  $encoder addPoint $x1 $y1
+  $encoder end
+  return $net
+}
+
+proc saved_wire {net} {
+  set copy [odb::dbWire_create [odb::dbNet_create [block] "[$net getName]_saved"]]
+  $copy append [$net getWire]
+  odb::dbWire_detach $copy
+  odb::dbNet_destroy [[block] findNet "[$net getName]_saved"]
+  return $copy
+}
+
+proc restore_wire {net copy} {
+  odb::dbWire_destroy [$net getWire]
+  odb::dbWire_attach $copy $net
+}
+
+# An x on met4 off the reserved tracks for a shape from x - left to x + right, from x on
+proc free_met4_x {x left right} {
+  set reserved [reserved_tracks]
+  set pitch [[[ord::get_db_tech] findLayer met4] getPitch]
+  while {[on_reserved_track [expr {$x - $left}] [expr {$x + $right}] $reserved]} {
+    incr x $pitch
+  }
+  return $x
+}
+
+set met2 [$tech findLayer met2]
+set met4 [$tech findLayer met4]
+set rule [$trunk getNonDefaultRule]
+
+# A met3 segment after a via, in one path: met2 up to a via2 and on along met3, with a
+# signal 0.53 um from the met3 edge. Read at the met2 width after the via, the gap would
+# be 0.61 um.
+set copy [saved_wire $trunk]
+set encoder [odb::dbWireEncoder]
+$encoder append [$trunk getWire]
+$encoder newPath $met2 ROUTED
+$encoder addPoint [dbu 3.0] [dbu 2.0]
+$encoder addPoint [dbu 3.0] [dbu 3.0]
+$encoder addTechVia [$tech findVia M2M3_PR]
+$encoder addPoint [dbu 8.0] [dbu 3.0]
+$encoder end
+set net [fault_net viawidth_fault met3 [dbu 5.0] [dbu 3.83] [dbu 8.0] [dbu 3.83]]
+write_def $folder/viawidth.def
+odb::dbNet_destroy $net
+restore_wire $trunk $copy
+puts $faults "viawidth [plain [$trunk getName]] wire tapered;0.530 um  viawidth_fault (signal)"
+puts "viawidth: [plain [$trunk getName]] met2 to via2 to 5 um of met3 in one path, viawidth_fault 0.53 um from it"
+
+# A met3 segment with end extensions of 0.45 um, and a signal 0.40 um past its real end.
+# Read with half-width ends, the gap would be 0.70 um.
+set copy [saved_wire $trunk]
+set encoder [odb::dbWireEncoder]
+$encoder append [$trunk getWire]
+$encoder newPath $met3 ROUTED
+$encoder addPoint [dbu 3.0] [dbu 13.0] [dbu 0.45]
+$encoder addPoint [dbu 6.0] [dbu 13.0] [dbu 0.45]
+$encoder end
+set net [fault_net extension_fault met3 [dbu 7.0] [dbu 12.0] [dbu 7.0] [dbu 14.0]]
+write_def $folder/extension.def
+odb::dbNet_destroy $net
+restore_wire $trunk $copy
+puts $faults "extension [plain [$trunk getName]] wire tapered;0.400 um  extension_fault (signal)"
+puts "extension: [plain [$trunk getName]] met3 with 0.45 um end extensions, extension_fault 0.40 um past its end"
+
+# A via3 of the trunk with 2 um of met4 above it, under its rule, and a signal's met4 whose
+# corner stands 0.42 um right of and 0.42 um below the corner of the via's met4 pad: 0.594 um
+# apart on the diagonal, where a measure that added the two gaps would read 0.84 um.
+set via [$tech findVia M3M4_PR]
+set pad ""
+foreach box [$via getBoxes] {
+  if {[$box getTechLayer] eq $met4} {
+    set pad [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+lassign $pad p0 q0 p1 q1
+set gap [dbu 0.42]
+set half4 [expr {[$met4 getWidth] / 2}]
+set x [free_met4_x [dbu 4.0] [expr {-$p0}] [expr {$p1 + $gap + 2 * $half4}]]
+set y [dbu 23.0]
+set copy [saved_wire $trunk]
+set encoder [odb::dbWireEncoder]
+$encoder append [$trunk getWire]
+$encoder newPath $met3 ROUTED [$rule getLayerRule $met3]
+$encoder addPoint [expr {$x - [dbu 1.0]}] $y
+$encoder addPoint $x $y
+$encoder addTechVia $via
+$encoder addPoint $x [expr {$y + [dbu 2.0]}]
+$encoder end
+set signal_x [expr {$x + $p1 + $gap + $half4}]
+set net [fault_net corner_fault met4 $signal_x [expr {$y + $q0 - $gap - [dbu 2.0]}] $signal_x [expr {$y + $q0 - $gap - $half4}]]
+write_def $folder/corner.def
+odb::dbNet_destroy $net
+restore_wire $trunk $copy
+puts $faults "corner [plain [$trunk getName]] via;0.594 um  corner_fault (signal)"
+puts "corner: [plain [$trunk getName]] via3 pad at x [um $x] y [um $y], corner_fault's met4 0.42 um right and below its corner"
+
+# 5 um of trunk met4 under its rule, and a supply strap piece 0.45 um beside it
+set x [free_met4_x [dbu 4.0] $half4 [expr {$half4 + [dbu 0.45] + [dbu 0.5]}]]
+set y [dbu 30.0]
+set copy [saved_wire $trunk]
+set encoder [odb::dbWireEncoder]
+$encoder append [$trunk getWire]
+$encoder newPath $met4 ROUTED [$rule getLayerRule $met4]
+$encoder addPoint $x $y
+$encoder addPoint $x [expr {$y + [dbu 5.0]}]
+$encoder end
+set supply [[block] findNet VPWR]
+set swire [odb::dbSWire_create $supply ROUTED]
+odb::dbSBox_create $swire $met4 [expr {$x + $half4 + [dbu 0.45]}] [expr {$y + [dbu 1.0]}] \
+  [expr {$x + $half4 + [dbu 0.95]}] [expr {$y + [dbu 4.0]}] STRIPE
+write_def $folder/supply.def
+odb::dbSWire_destroy $swire
+restore_wire $trunk $copy
+puts $faults "supply [plain [$trunk getName]] wire;0.450 um  VPWR (supply)"
+puts "supply: [plain [$trunk getName]] 5 um of met4 at x [um $x], a VPWR met4 piece 0.45 um beside it"
 
 # A clock trunk with the double-spacing rule but a long met2 run
 set rule [odb::dbTechNonDefaultRule_create [block] trunk_double_space]

@@ -477,6 +477,7 @@ proc net_shapes {net} {
   if {$wire eq "NULL"} {
     return {}
   }
+  set rule [$net getNonDefaultRule]
   set shapes {}
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -501,15 +502,29 @@ proc net_shapes {net} {
       set width [[$decoder getRule] getWidth]
       set ruled 1
     } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      set point [lrange [$decoder getPoint] 0 1]
+      # A point may carry its own end extension; otherwise a wire ends half its width past
+      # the point.
+      set values [expr {$op == $odb::dbWireDecoder_POINT_EXT ? [$decoder getPoint_ext] : [$decoder getPoint]}]
+      set point [lrange $values 0 1]
+      set extension [expr {[llength $values] > 2 ? [lindex $values 2] : ""}]
       if {$previous ne {} && $previous ne $point} {
         lassign $previous x0 y0
         lassign $point x1 y1
         set half [expr {$width / 2}]
-        lappend shapes [list [$layer getName] [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
-          [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}] wire $ruled]
+        set start [expr {$previous_extension eq "" ? $half : $previous_extension}]
+        set end [expr {$extension eq "" ? $half : $extension}]
+        if {$x0 == $x1} {
+          lassign [expr {$y0 < $y1 ? [list $start $end] : [list $end $start]}] low high
+          lappend shapes [list [$layer getName] [expr {$x0 - $half}] [expr {min($y0, $y1) - $low}] \
+            [expr {$x0 + $half}] [expr {max($y0, $y1) + $high}] wire $ruled]
+        } else {
+          lassign [expr {$x0 < $x1 ? [list $start $end] : [list $end $start]}] low high
+          lappend shapes [list [$layer getName] [expr {min($x0, $x1) - $low}] [expr {min($y0, $y1) - $half}] \
+            [expr {max($x0, $x1) + $high}] [expr {max($y0, $y1) + $half}] wire $ruled]
+        }
       }
       set previous $point
+      set previous_extension $extension
     } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
       set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
       if {$previous ne {}} {
@@ -521,8 +536,17 @@ proc net_shapes {net} {
               [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] via $ruled]
           }
         }
+        set previous_extension ""
       }
+      # The path goes on in the via's other layer, at that layer's width or its rule's.
       set layer [$decoder getLayer]
+      set width [$layer getWidth]
+      if {$ruled && $rule ne "NULL"} {
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} {
+          set width [$layer_rule getWidth]
+        }
+      }
     } elseif {$op == $odb::dbWireDecoder_RECT} {
       if {$patch_count < 0} {
         set patches [wire_patches $wire]

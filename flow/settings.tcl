@@ -190,7 +190,7 @@ set route_adjustments {met1 0.1 met2 0.2 met3 0.0 met4 0.1}
 # stop figure is abandoned, and any overflow at all fails the sign-off target.
 set route_overflow_limit 0
 set route_overflow_stop 1000
-# Longest met1 or met2 segment of a trunk net at a pin, which the router's rerouting of
+# Longest connected piece of met1 or met2, with its via pads, of a trunk net at a pin, which the router's rerouting of
 # trunks and the compliance report both take. Moving via2 from a pin to the nearest met3
 # track (0.68 um pitch) takes up to 0.685 um of met2 with the via pads, and via1 to the
 # nearest met2 track up to 0.535 um of met1.

@@ -483,8 +483,16 @@ proc clear_trunk_spacing {name} {
       lassign $pair net_name layer kind ruled x0 y0 x1 y1 other other_kind a0 b0 a1 b1
       set widen [expr {$reach - [[$tech findLayer $layer] getSpacing]}]
       if {$other_kind in $fixed_kinds} {
+        # Only the window of the fixed shape near the trunk shape is barred, so that a long
+        # strap or a macro's obstruction does not bar its whole length.
         lappend ripped $net_name
-        lappend barred [list $layer [expr {$a0 - $widen}] [expr {$b0 - $widen}] [expr {$a1 + $widen}] [expr {$b1 + $widen}]]
+        set c0 [expr {max($a0 - $widen, $x0 - $reach)}]
+        set d0 [expr {max($b0 - $widen, $y0 - $reach)}]
+        set c1 [expr {min($a1 + $widen, $x1 + $reach)}]
+        set d1 [expr {min($b1 + $widen, $y1 + $reach)}]
+        if {$c0 < $c1 && $d0 < $d1} {
+          lappend barred [list $layer $c0 $d0 $c1 $d1]
+        }
         continue
       }
       if {$other_kind eq "other trunk" && [lsort [list $net_name $other]] ne [list $net_name $other]} {
@@ -545,6 +553,10 @@ proc clear_trunk_spacing {name} {
     }
     detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
       -output_drc $::results/reports/$name.drc.rpt -verbose 1
+  }
+  if {$round > $::trunk_spacing_rounds} {
+    # The last round's routes are measured again.
+    set pairs [trunk_spacing [lmap net_name $::trunk_nets {[block] findNet $net_name}] $layers $reach $kinds]
   }
   set runs [llength [long_trunk_access]]
   puts "trunk spacing: [llength $pairs] pair(s) left; $runs trunk run(s) over the access allowance"
