@@ -426,6 +426,24 @@ restore_wire $trunk $copy
 puts $faults "supply [plain [$trunk getName]] wire;0.450 um  VPWR (supply)"
 puts "supply: [plain [$trunk getName]] 5 um of met4 at x [um $x], a VPWR met4 piece 0.45 um beside it"
 
+# A signal net that carries the trunk rule, outside every clock tree
+set ruled ""
+foreach net [[block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" && [$net getSigType] eq "SIGNAL" && [regexp {^[A-Za-z0-9_]+$} [$net getName]]
+      && [$net getBTerms] eq {}} {
+    set ruled $net
+    break
+  }
+}
+if {$ruled eq ""} {
+  error "no signal net without a rule"
+}
+$ruled setNonDefaultRule $rule
+write_def $folder/ruled.def
+$ruled setNonDefaultRule NULL
+puts $faults "ruled [plain [$ruled getName]]"
+puts "ruled: [plain [$ruled getName]] given [$rule getName]"
+
 # A clock trunk with the double-spacing rule but a long met2 run
 set rule [odb::dbTechNonDefaultRule_create [block] trunk_double_space]
 foreach layer [$tech getLayers] {
