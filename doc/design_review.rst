@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. Release 1.2 made the turned floorplan the design, and its changes beyond T1 to T10 (macro pins on met3 tracks, the north channel, the bank columns' placement, the column widths and pins, the clock budget, the buffers at shared SRAM pins and the grid's feeds) had one more review by a reviewer who read only the requirements and the plan, which added T11 to T19. Release 1.3's hold on the clock trunks' pin access had one review by a reviewer who read the requirements, the plan and the scripts of the change, which added T20 to T28. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. Release 1.2 made the turned floorplan the design, and its changes beyond T1 to T10 (macro pins on met3 tracks, the north channel, the bank columns' placement, the column widths and pins, the clock budget, the buffers at shared SRAM pins and the grid's feeds) had one more review by a reviewer who read only the requirements and the plan, which added T11 to T19. Release 1.3's hold on the clock trunks' pin access had one review by a reviewer who read the requirements, the plan and the scripts of the change, which added T20 to T28. Release 1.4's measure of the trunks' double spacing as drawn, and the routing rounds that clear it, had one review the same way, which added T29 to T40; rows T22 to T28 give the figures of the Release 1.4 layout. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -243,32 +243,32 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - Outputs take full plates like inputs (8 runs left with no plate and 7 with a one-track plate, 0 with full plates).
      - release run, compliance report
    * - T22
-     - The rounds stop after six, or when the set of long nets repeats, and the route stage does not fail on runs that remain.
+     - The access rounds stop after six, or when the set of long nets repeats, and the route stage does not fail on runs that remain. In the Release 1.4 layout the route stage reached 0 only in its sixth round, and the routed repair's first round ended its six with one run (``clk_tap_3_2_net``, a met1 jog to the input of a delay buffer that the repair had added), which its spacing rounds then left at two.
      - medium
-     - None; the compliance report in ``make signoff`` fails on any run left.
-     - release run: the route stage reached 0 in its sixth round
+     - An access round that gains nothing is tried once more with every net that has met1 to met3 within 3 um of the runs routed again, and the access and spacing rounds take turns up to three times; the repair's first round then ended at 0. The stage still does not fail; the compliance report in ``make signoff`` does.
+     - release run: route stage rounds 11, 3, 1, 1, 1, 0; routed repair rounds 13, 3, 2, 1, 1, 1 then 1, 0, and 0 in its second round
    * - T23
-     - A plate fixes the track over a pin, not where the stack sits along it, so a met1 escape beside the plate stays free. 592 of 1,716 input stacks lay wholly outside their plate, 579 of them at clock gate copies' CLK pins.
+     - A plate fixes the track over a pin, not where the stack sits along it, so a met1 escape beside the plate stays free. In the Release 1.4 layout the nearest met3 via pad of 763 of 1,717 plated inputs lies outside the plate (702 on the plate's track beside it), 711 of them at clock gates' CLK pins; at outputs, whose pins are wide, the nearest pad lies outside the plate at 320 of 341.
      - medium
      - None beyond the measure of T20, which counts such escapes.
-     - release run, compliance report
+     - ``make plate-report`` on the release layout
    * - T24
-     - A plate shrunk to its own track holds it less often: the stack sat on a side track at 62 of 112 shrunk plates against 33 of 1,604 whole ones. A pin is checked against its neighbour's whole plate, so two neighbours can shrink each other.
+     - A plate shrunk to its own track holds it less often: the nearest pad sits a track off at 53 of 111 shrunk input plates against 27 of 1,606 whole ones (Release 1.4 layout). A pin is checked against its neighbour's whole plate, so two neighbours can shrink each other.
      - medium
      - None.
-     - measured on a layout before T21; listed
+     - ``make plate-report`` on the release layout
    * - T25
-     - Trunk wire that the router tapers near pins keeps the default spacing, not the double spacing, and neither the compliance report, which checks that the rule is attached, nor the sign-off routing check, which holds such nets to the LEF spacing, measures the spacing that trunk wire keeps. Eleven tapered pieces lay 0.335 to 0.523 um from other metal.
-     - medium
-     - None.
-     - measured on a layout before T21; listed
+     - Trunk wire that the router tapers near pins keeps the default spacing, not the double spacing, and neither the compliance report, which checked that the rule is attached, nor the sign-off routing check, which holds such nets to the LEF spacing, measured the spacing that trunk wire keeps. On the Release 1.3 layout 24 trunk pieces with another net closer than 0.6 um, all at tapered metal.
+     - high
+     - The compliance report measures the spacing of every trunk shape on met3 and met4 as drawn, and the route stage and the routed repair end with spacing rounds that route the other net again around a keep-out (design plan, Routing and repair). The Release 1.4 layout reads 0.
+     - compliance self-test (a signal wire 0.3 um from trunk met3, a tapered trunk piece 0.3 um from a signal); release run, compliance report
    * - T26
      - The plate check counted other nets' met3 wire segments only, not their via pads, and at the met3 spacing, and its count only goes to the log.
      - medium
-     - It counts via pads too. It stays at the met3 spacing, which is what the router keeps from special wiring, and stays a log figure.
+     - It counts via pads too. It stays at the met3 spacing, which is what the router keeps from special wiring, and stays a log figure; the double spacing is now measured by the compliance report and the spacing rounds.
      - ``make trunk-access-selftest``; the route stages' logs
    * - T27
-     - With the runs barred, round 1 of the route stage logged two router violations not counted (shorts on met2) that no check names. The router leaves uncounted only violations among cells, supplies, fill and blockages, so these most likely touch a run's bar.
+     - With the runs barred, rounds log router violations that it does not count (shorts on met2, touching a bar most likely), and no check names them: in the Release 1.4 run two in each of two rounds of the route stage and one in each of two rounds of the routed repair.
      - low
      - None; the bars go after their round, the later routes end with no violation, and sign-off DRC passes.
      - release run, sign-off DRC
@@ -277,3 +277,63 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - low
      - None.
      - not tested; listed
+   * - T29
+     - The wire reader kept the previous layer's width after a via inside one path: trunk met3 written after a via2 in a met2 path was read 0.14 um wide, and a signal 0.53 um from it read 0.61 um, a pass.
+     - high
+     - The width is taken from the new layer, or its trunk rule, after each via.
+     - compliance self-test (layout "viawidth", 0.530 um)
+   * - T30
+     - End extensions were dropped: a trunk met3 end extended by 0.45 um read as extended by 0.15 um, and a signal 0.40 um past the real end read 0.70 um, a pass.
+     - high
+     - Each point's extension, where written, sets the end of its wire.
+     - compliance self-test (layout "extension", 0.400 um)
+   * - T31
+     - The trunks are found by a walk through a fixed list of buffer, inverter and gate cells from the input ports; a tree cell outside the list, or a clock port that is not an input, would drop a subtree from every rule (a) row without notice.
+     - high
+     - The report stops unless the walk finds exactly ``clk`` and ``hclk``, and counts nets that carry the trunk rule outside the walked trunks in a row of their own (0 on the release layout, where the 343 walked trunks are the 343 nets with the rule).
+     - compliance self-test (layout "ruled": a signal net given the trunk rule); release run, compliance report
+   * - T32
+     - The flow's spacing rounds clear the nets that carry the trunk rule, the report measures the walked trunks: a trunk that a repair made without the rule would not be cleared.
+     - medium
+     - None beyond the report, whose rule row fails such a net, and T31's row, which fails the opposite case.
+     - release run, compliance report
+   * - T33
+     - The count is not a count of places: two trunks too close count once for each, and a shape joins the first piece whose bounding box holds it, so two pieces of one net beside one other net can count once.
+     - low
+     - The plan says so. Any violation still fails the report.
+     - design plan
+   * - T34
+     - The self-test covered little of the row: both faults were on met3, beside signal wire, exactly 0.300 um apart in parallel, on the port net ``hclk``, which is a trunk without the walk; its first grep matches the row line even at a count of 0, and the net name went into a regular expression.
+     - medium
+     - Four more faults (via width, end extension, a met4 via pad 0.594 um from a signal on the diagonal, a supply piece 0.45 um from trunk met4); the faults sit on a delay buffer's net, which only the walk finds; lines are matched by fixed strings of kind, distance and other net; the offenders list must name the trunk. Not covered: macro pins, ports, obstructions, other trunks and clock leaves as neighbours, and a pair at exactly 0.6 um.
+     - compliance self-test on the release layout: every bad layout fails on its rule
+   * - T35
+     - Beside fixed metal the spacing rounds barred the whole other shape widened, a full strap or an SRAM obstruction, for every net during the route.
+     - medium
+     - Only the window of that shape within the double spacing of the trunk shape is barred. The branch has never run.
+     - not tested; listed
+   * - T36
+     - A trunk that is the later of a trunk pair is taken away, and its keep-outs against signals go with it, so both are routed again unprotected; a keep-out is checked against supply shapes only, not against other trunks or macro metal near it.
+     - medium
+     - None; the next round measures again.
+     - listed
+   * - T37
+     - Rounds that gain nothing end on the worse layout without going back, and ``route_clean`` ends without an error whatever is left; up to about 76 detailed routes and 18 spacing scans in the worst case.
+     - medium
+     - The last allowed round is measured again, so the log gives what is left; the compliance report in ``make signoff`` is the gate.
+     - release run, route stage logs
+   * - T38
+     - The access rounds take the nets to route again by their pins' box within 20 um and by met3 wire segments without via pads, so a net that passes over a run without a pin near, or holds a track only by a pad, is not routed again; the bars over the runs stay in the mending route.
+     - medium
+     - None beyond T22's widened round.
+     - listed
+   * - T39
+     - The wide-metal rows of the spacing table are not doubled: beside a shape 3 um wide or more the LEF asks 0.4 um, and the report asks 0.6 um, not 0.8 um.
+     - low
+     - The plan states the reading: the trunk rule doubles the minimum spacing only, and the report measures that.
+     - design plan; listed
+   * - T40
+     - The report set its spacing factor again under the flow's name, so a change to either copy would part the flow's rounds from the report; a settings comment spoke of segments where whole pieces are measured.
+     - low
+     - The report keeps its own factor under its own name, and the comment is corrected.
+     - design plan

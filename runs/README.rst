@@ -222,4 +222,23 @@ come from the router's own check, and from the sign-off DRC where that ran.
      - 0
      - 490,587, 45,845 cells
 
+   * - `Trunk spacing rounds on the Release 1.2 global route <release_1_4.rst>`_
+     - synthesis, 35,646 cells
+     - routed repair (flow's figures); 0 trunk pieces closer than 0.6 um to other metal, 0 access runs
+     - 0.001
+     - 0.000
+     - 0.075
+     - 5; 5 after the repairs (same global route)
+     - 0 (router)
+     - not measured
+   * - `Release 1.4, clean checkout of commit 9d76c65 <release_1_4.rst>`_
+     - synthesis, 35,646 cells
+     - GDS and views; SIGNOFF PASS; compliance 0 with the spacing measured as drawn, clock report passes, overflow fails
+     - 0.124
+     - 0.000
+     - 0.073
+     - 5; 5 after the repairs (reserve 0.1, 0.2, 0.0, 0.1)
+     - 0
+     - 490,554, 45,844 cells
+
 The synthesized and placed cell counts, and the choice of three lanes, are in `Size and lane count <size.rst>`_.
