@@ -3,7 +3,7 @@ Canceller integration notes
 
 The canceller is delivered as a hard block of 1,918.20 x 1,474.24 um (the level ``canceller``), flat sky130 HD logic around seven SRAM macros, routed on met1 to met4 with its power grid on met4 and met5. Every SRAM stands turned by 90 degrees. The four history banks lie along the south edge (banks 0 to 3 from west to east, in MYR90, R270, MYR90 and R270), and the coefficient macros of lanes 0 to 2 along the north edge (MYR90, MYR90 and R90), with a channel of 28.03 um, about one mesh pitch, between their top edges and the core's north edge. It runs on the core clock ``clk`` at 81.84 MHz and the AHB fabric clock ``hclk`` at 50 MHz, and has a scan shift mode at 20 MHz. These notes tell the chip team what the block needs at its edge and what its views hold. What the ports and registers do is in the Canceller interface document.
 
-Every figure below names the run that made it. All of them come from the release run, a clean checkout of commit 2a1b5f6 (``make signoff``, ``make views``, ``make views-compare``), which is described in the README under "Release 1.3". It built the layout on the specified outline from nothing, ran the sign-off command and the project's own checks on it, and wrote and compared the views. The positions, latencies and drop figures hold for this layout only.
+Every figure below names the run that made it. All of them come from the release run, a clean checkout of commit 9d76c65 (``make signoff``, ``make views``, ``make views-compare``), which is described in the README under "Release 1.4". It built the layout on the specified outline from nothing, ran the sign-off command and the project's own checks on it, and wrote and compared the views. The positions, latencies and drop figures hold for this layout only.
 
 Views
 -----
@@ -14,7 +14,7 @@ Views
     make views          # the views below, into build/views
     make views-compare  # build/views/liberty_compare.txt
 
-In the release run, ``make views`` wrote the thirteen view files below without an error in 62 s, and ``make views-compare`` wrote ``liberty_compare.txt`` in 47 s.
+In the release run, ``make views`` wrote the thirteen view files below without an error in 62 s, and ``make views-compare`` wrote ``liberty_compare.txt`` in 49 s.
 
 .. list-table::
    :header-rows: 1
@@ -123,9 +123,9 @@ Clocks
 
 ``clk`` (12.218 ns) and ``hclk`` (20 ns) are asynchronous. The block passes everything between them through synchronizers. The chip should declare the two clocks asynchronous and time nothing between them. In shift mode the tester drives both pins at 50 ns.
 
-Sign-off drove every input, the clock pins included, from a ``sky130_fd_sc_hd__buf_4``. That gave the rise slews at the clock pins in the table below, and the block's clock slew (127 ps at the registers at the typical corner, against sign-off's limit of 150 ps) was measured with them. We therefore ask for edges no slower than these at the pins. The timing views hold the latency as a table over the pin slew up to 0.75 ns, the block's slew limit, so a different slew is still timed correctly at the chip. At the slow corner the latest ``clk`` sink moves from 2.898 ns with an ideal edge to 2.999 ns with a 0.224 ns edge.
+Sign-off drove every input, the clock pins included, from a ``sky130_fd_sc_hd__buf_4``. That gave the rise slews at the clock pins in the table below, and the block's clock slew (127 ps at the registers at the typical corner, against sign-off's limit of 150 ps) was measured with them. We therefore ask for edges no slower than these at the pins. The timing views hold the latency as a table over the pin slew up to 0.75 ns, the block's slew limit, so a different slew is still timed correctly at the chip. At the slow corner the latest ``clk`` sink moves from 2.882 ns with an ideal edge to 2.983 ns with a 0.224 ns edge.
 
-For the chip's tree balancing, the latency of each clock is given from the clock pin to the earliest and the latest sink (register or macro clock pin), without OCV derate. The views carry these as their minimum and maximum clock tree delays. The clock report counts from the pin as well. It takes the delay of the driving cell that the constraints put in front of the port (0.063 ns for ``clk`` at the slow corner) off every arrival, and agrees with the views within 1 ps. The port budgets of the constraints count from the mean arrival at the block's registers, which sign-off takes midway between its early and late (derated) arrival. Shift mode has the same tree and the same figures as functional mode.
+For the chip's tree balancing, the latency of each clock is given from the clock pin to the earliest and the latest sink (register or macro clock pin), without OCV derate. The views carry these as their minimum and maximum clock tree delays. The clock report counts from the pin as well. It takes the delay of the driving cell that the constraints put in front of the port (0.063 ns for ``clk`` at the slow corner) off every arrival, and agrees with the views within 2 ps. The port budgets of the constraints count from the mean arrival at the block's registers, which sign-off takes midway between its early and late (derated) arrival. Shift mode has the same tree and the same figures as functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -139,25 +139,25 @@ For the chip's tree balancing, the latency of each clock is given from the clock
      - mean register arrival, sign-off (ns)
    * - ss
      - ``clk``
-     - 0.092
-     - 2.493 to 2.939
-     - 2.493 to 2.938
-     - 0.446
-     - 2.776
+     - 0.091
+     - 2.495 to 2.923
+     - 2.494 to 2.922
+     - 0.428
+     - 2.774
    * - ss
      - ``hclk``
      - 0.122
      - 0.610 to 0.621
-     - 0.609 to 0.620
+     - 0.609 to 0.619
      - 0.011
      - 0.703
    * - tt
      - ``clk``
      - 0.053
-     - 1.390 to 1.669
-     - 1.390 to 1.669
-     - 0.279
-     - 1.536
+     - 1.390 to 1.660
+     - 1.389 to 1.659
+     - 0.270
+     - 1.535
    * - tt
      - ``hclk``
      - 0.071
@@ -168,10 +168,10 @@ For the chip's tree balancing, the latency of each clock is given from the clock
    * - ff
      - ``clk``
      - 0.038
-     - 0.913 to 1.107
-     - 0.913 to 1.107
-     - 0.194
-     - 1.015
+     - 0.913 to 1.101
+     - 0.912 to 1.101
+     - 0.188
+     - 1.014
    * - ff
      - ``hclk``
      - 0.050
@@ -288,7 +288,7 @@ Reserved met4 tracks
 
 Every fifth met4 track from the core origin is left to the chip's routing over the block. In block coordinates these are the vertical tracks at x = 0.46 + 4.6 k um (k = 0 to 416), each 0.3 um wide on the 0.92 um met4 pitch. The abstract leaves them open along their whole length except where a met4 shape of the block comes closer than 0.45 um to a track's centre line (half its width and the met4 spacing). The block's routing and its met4 power straps keep off the tracks, and each SRAM fills its own area with met4, so the tracks are closed over the seven macros and run open over the logic, the strip between the macro rows and the channels. The abstract counts 8 tracks open from the south edge to the north edge, x 0.46 to 18.86 um west of history bank 0 and x 1,904.86 to 1,914.06 um east of bank 3. The track at x 506.46 um, between lane 0's macro and bank 1, is open along its whole length as well, but the count leaves it out, because one met4 shape of the block (at y 701.9 to 702.3 um) ends exactly 0.45 um from its centre line. A wire on that track still keeps the met4 spacing from the shape. The other 408 tracks each cross one or two macros. 40.5% of the tracks' total length is open. These figures are measured on the abstract that ``make views`` wrote in the release run.
 
-No SRAM pin escape lies on a reserved track any more. On the final layout the compliance report finds no escape wire, no other signal or clock wire and no power shape on any of the 417 tracks, and none of the 752 macro pins on met4 within spacing of one. The pin access of the clock trunks, the last open row of the previous release, passes as well. Each of the 343 trunk nets reaches its pins within the 1.0 um of met1 and met2 that the trunk rule allows, measured as whole pieces with their via pads, and the report reads 0 violations.
+No SRAM pin escape lies on a reserved track any more. On the final layout the compliance report finds no escape wire, no other signal or clock wire and no power shape on any of the 417 tracks, and none of the 752 macro pins on met4 within spacing of one. The pin access of the clock trunks, the open row of Release 1.2, passes as well. Each of the 343 trunk nets reaches its pins within the 1.0 um of met1 and met2 that the trunk rule allows, measured as whole pieces with their via pads, and its met3 and met4 keep at least 0.6 um, twice the minimum spacing, from all other metal as drawn. The report reads 0 violations.
 
 Timing views
 ------------
@@ -308,17 +308,17 @@ Each timing view is one Liberty cell with setup and hold arcs at the inputs, clo
    * - ss
      - GNSS input setup
      - ``gnss_i[2]``
-     - -1.005
      - -1.006
-     - -1.006
-     - 4.464
+     - -1.007
+     - -1.007
+     - 4.467
    * - ss
      - cleaned output
      - ``clean_i[8]``
      - 4.670
-     - 4.450
+     - 4.451
      - 4.673
-     - 5.126
+     - 5.124
    * - ss
      - AHB input setup
      - ``ahb_haddr[1]``
@@ -336,17 +336,17 @@ Each timing view is one Liberty cell with setup and hold arcs at the inputs, clo
    * - tt
      - GNSS input setup
      - ``gnss_i[2]``
-     - -0.658
-     - -0.658
-     - -0.658
-     - 5.408
+     - -0.659
+     - -0.659
+     - -0.659
+     - 5.410
    * - tt
      - cleaned output
      - ``clean_i[8]``
      - 2.520
      - 2.401
      - 2.521
-     - 6.003
+     - 6.002
    * - tt
      - AHB input setup
      - ``ahb_haddr[1]``
@@ -364,17 +364,17 @@ Each timing view is one Liberty cell with setup and hold arcs at the inputs, clo
    * - ff
      - GNSS input setup
      - ``gnss_i[2]``
-     - -0.498
-     - -0.498
-     - -0.498
-     - 5.792
+     - -0.499
+     - -0.499
+     - -0.499
+     - 5.793
    * - ff
      - cleaned output
      - ``clean_i[8]``
      - 1.637
      - 1.560
      - 1.638
-     - 6.350
+     - 6.349
    * - ff
      - AHB input setup
      - ``ahb_haddr[1]``

@@ -65,7 +65,7 @@ The spacing and taper layouts fail on the new row alone (1 violation each, every
 Release run
 -----------
 
-A clean checkout of commit 9d76c65, built from nothing with an empty ``build/`` and an empty ``HOME``, gave the final DEF of the trial runs (SHA-256 a235932a...). ``make signoff SIGNOFF_ARGS=--record`` took 1,367 s: the sign-off command gave SIGNOFF PASS with 28 checks (the lock check is not applicable in a clone) and renewed the record, and of the own checks the compliance report (0 violations, the new rows included), the clock report at every corner and mode, the scan shift (8 of 8 chains, 6,233 scan flops), the four-state runs and both netlist proofs (557 of 557 and 27,272 of 27,272 compare points) passed, while the overflow check (5 and 5) failed. ``signoff run --release`` on the same build gave SIGNOFF PASS with 29 checks (941 s), ``make views`` wrote every view without error (62 s), and ``make views-compare`` put the setup arcs of the timing models within 1 ps of sign-off, with the clock-to-output arcs about 5% short as before and within 3 ps with the OCV derate set (49 s). ``make plate-report`` and ``make trunk-access-selftest`` ran in the same checkout afterwards (the plates two tracks off counted 1,384 other-net shapes). Two earlier checkouts gave no figures used here: one of commit 4276dc4 was stopped during its sign-off once the review's fixes were due (its DRC, IR and RTL checks had passed), and one of commit 5052d10, cloned to the same path, failed its ``make signoff`` at once because the stopped run wrote a traceback into the new checkout's sign-off folder on its way out; that checkout was set aside and the release built anew in another folder.
+A clean checkout of commit 9d76c65, built from nothing with an empty ``build/`` and an empty ``HOME``, gave the final DEF of the trial runs (SHA-256 a235932a...). ``make signoff SIGNOFF_ARGS=--record`` took 1,367 s: the sign-off command gave SIGNOFF PASS with 28 checks (the lock check is not applicable in a clone) and renewed the record, and of the own checks the compliance report (0 violations, the new rows included), the clock report at every corner and mode, the scan shift (8 of 8 chains, 6,233 scan flops), the four-state runs and both netlist proofs (557 of 557 and 27,272 of 27,272 compare points) passed, while the overflow check (5 and 5) failed. ``signoff run --release`` on the same build gave SIGNOFF PASS with 29 checks (941 s), ``make views`` wrote every view without error (62 s), and ``make views-compare`` put the setup arcs of the timing models within 1 ps of sign-off, with the clock-to-output arcs about 5% short as before and within 4 ps with the OCV derate set (49 s). ``make plate-report`` and ``make trunk-access-selftest`` ran in the same checkout afterwards (the plates two tracks off counted 1,384 other-net shapes). Two earlier checkouts gave no figures used here: one of commit 4276dc4 was stopped during its sign-off once the review's fixes were due (its DRC, IR and RTL checks had passed), and one of commit 5052d10, cloned to the same path, failed its ``make signoff`` at once because the stopped run wrote a traceback into the new checkout's sign-off folder on its way out; that checkout was set aside and the release built anew in another folder.
 
 The compliance report of the release layout::
 
