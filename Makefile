@@ -614,8 +614,8 @@ compliance: $(COMPLIANCE_INPUTS) | $(COMPLIANCE_DEF)
 # two, a signal wire at single spacing beside a trunk, a tapered trunk piece at single
 # spacing beside a signal net, trunk metal read wrongly if its width after a via or its end
 # extensions were lost, a via pad whose corner stands too close only diagonally, a supply
-# shape beside trunk met4, a signal net that carries the trunk rule, and a clock trunk with a
-# long met2 run. For the spacing row the
+# shape beside trunk met4, a clock leaf, another trunk and a macro obstruction beside trunk
+# met3, a signal net that carries the trunk rule, and a clock trunk with a long met2 run. For the spacing row the
 # fault line names the trunk piece's kind and the distance and other net expected in the
 # report. It wants a routed layout: COMPLIANCE_DEF=$(FLOW_DIR)/final.def.
 compliance-selftest: $(COMPLIANCE_INPUTS) flow/compliance_faults.tcl | $(COMPLIANCE_DEF)
@@ -630,14 +630,14 @@ compliance-selftest: $(COMPLIANCE_INPUTS) flow/compliance_faults.tcl | $(COMPLIA
 	  case $$fault in \
 	    abut) rule='(b) clear site';; reserved) rule='(c) empty met4 tracks: signal';; \
 	    pin) rule='(c) empty met4 tracks: macro pins';; trunk|over|split) rule='(a) trunk wire on';; \
-	    spacing|taper|viawidth|extension|corner|supply) rule='(a) trunk wire at';; \
+	    spacing|taper|viawidth|extension|corner|supply|leaf|trunks|obstruction) rule='(a) trunk wire at';; \
 	    ruled) rule='(a) nets with a trunk rule outside';; \
 	  esac; \
 	  echo "== $$fault layout"; \
 	  grep -F "$$rule" $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt; \
 	  grep -F "$$rule" $(COMPLIANCE_DIR)/selftest/$$fault/offenders.txt | grep -F "$$first"; \
 	  if [ $$fault = over ]; then grep -E "^  $$first +$$second/A .*\(own output\)$$" $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt; fi; \
-	  case $$fault in spacing|taper|viawidth|extension|corner|supply) \
+	  case $$fault in spacing|taper|viawidth|extension|corner|supply|leaf|trunks|obstruction) \
 	    grep -F "  $$first " $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt | grep -F "[$${second%%;*}]" \
 	      | grep -F "$${second#*;}";; \
 	  esac; \

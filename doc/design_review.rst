@@ -305,7 +305,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - T34
      - The self-test covered little of the row: both faults were on met3, beside signal wire, exactly 0.300 um apart in parallel, on the port net ``hclk``, which is a trunk without the walk; its first grep matches the row line even at a count of 0, and the net name went into a regular expression.
      - medium
-     - Four more faults (via width, end extension, a met4 via pad 0.594 um from a signal on the diagonal, a supply piece 0.45 um from trunk met4); the faults sit on a delay buffer's net, which only the walk finds; lines are matched by fixed strings of kind, distance and other net; the offenders list must name the trunk. Not covered: macro pins, ports, obstructions, other trunks and clock leaves as neighbours, and a pair at exactly 0.6 um.
+     - Seven more faults (via width, end extension, a met4 via pad 0.594 um from a signal on the diagonal, a supply piece 0.45 um from trunk met4, a clock leaf and another trunk 0.45 um from trunk met3, trunk met3 0.45 um from an SRAM's obstruction); the faults sit on a delay buffer's net, which only the walk finds; lines are matched by fixed strings of kind, distance and other net; the offenders list must name the trunk. Not covered: macro pins and ports as neighbours, and a pair at exactly 0.6 um, which must pass.
      - compliance self-test on the release layout: every bad layout fails on its rule
    * - T35
      - Beside fixed metal the spacing rounds barred the whole other shape widened, a full strap or an SRAM obstruction, for every net during the route.

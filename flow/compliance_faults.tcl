@@ -239,6 +239,7 @@ if {$segment eq ""} {
   error "no trunk met3 segment of 6 um under the trunk rule"
 }
 lassign $segment trunk x0 y0 x1 y1
+set trunk_segment [list $x0 $y0 $x1 $y1]
 set middle [expr {($x0 + $x1) / 2}]
 set y [expr {($y0 + $y1) / 2 + $width + $spacing}]
 set net [odb::dbNet_create [block] spacing_fault]
@@ -425,6 +426,71 @@ odb::dbSWire_destroy $swire
 restore_wire $trunk $copy
 puts $faults "supply [plain [$trunk getName]] wire;0.450 um  VPWR (supply)"
 puts "supply: [plain [$trunk getName]] 5 um of met4 at x [um $x], a VPWR met4 piece 0.45 um beside it"
+
+# A clock leaf and another trunk beside the trunk's met3, and trunk met3 beside a macro's
+# obstruction
+# The leaf net and the other trunk each get 2 um of met3 appended to their wires along the
+# middle of the spacing fault's trunk segment, 0.45 um from its edge, between the single and
+# the double spacing. The trunk gets 1 um of met3 0.45 um above the top edge of the first met3
+# obstruction of the first coefficient macro, over its middle.
+proc beside_segment {net layer_name x y} {
+  set copy [saved_wire $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$net getWire]
+  $encoder newPath [[ord::get_db_tech] findLayer $layer_name] ROUTED
+  $encoder addPoint [expr {$x - [dbu 1.0]}] $y
+  $encoder addPoint [expr {$x + [dbu 1.0]}] $y
+  $encoder end
+  return $copy
+}
+lassign $trunk_segment x0 y0 x1 y1
+set middle [expr {($x0 + $x1) / 2}]
+set y [expr {$y1 + [dbu 0.45] + $width / 2}]
+set leaf ""
+set other_trunk ""
+foreach net [[block] getNets] {
+  if {$leaf eq "" && [$net getNonDefaultRule] eq "NULL" && [string match clk_leaf_*_net [$net getName]] && [$net getWire] ne "NULL"} {
+    set leaf $net
+  }
+  if {$other_trunk eq "" && [$net getNonDefaultRule] ne "NULL" && $net ne $trunk && [$net getWire] ne "NULL"} {
+    set other_trunk $net
+  }
+}
+if {$leaf eq "" || $other_trunk eq ""} {
+  error "no routed clock leaf net or second trunk net"
+}
+foreach {fault net kind} [list leaf $leaf "clock leaf" trunks $other_trunk "other trunk"] {
+  set copy [beside_segment $net met3 $middle $y]
+  write_def $folder/$fault.def
+  restore_wire $net $copy
+  puts $faults "$fault [plain [$trunk getName]] wire;0.450 um  [plain [$net getName]] ($kind)"
+  puts "$fault: 2 um of [plain [$net getName]] on met3 0.45 um above [plain [$trunk getName]] at x [um $middle]"
+}
+set macro [lindex [find_macros $coefficient_master $coefficient_pattern $coefficient_keys] 0]
+set obstruction ""
+foreach box [[$macro getMaster] getObstructions] {
+  if {[$box getTechLayer] eq $met3} {
+    set obstruction [placed_rect $macro [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    break
+  }
+}
+if {$obstruction eq ""} {
+  error "[$macro getName] has no met3 obstruction"
+}
+lassign $obstruction a0 b0 a1 b1
+set copy [saved_wire $trunk]
+set encoder [odb::dbWireEncoder]
+$encoder append [$trunk getWire]
+$encoder newPath $met3 ROUTED
+set x [expr {($a0 + $a1) / 2}]
+set y [expr {$b1 + [dbu 0.45] + $width / 2}]
+$encoder addPoint [expr {$x - [dbu 0.5]}] $y
+$encoder addPoint [expr {$x + [dbu 0.5]}] $y
+$encoder end
+write_def $folder/obstruction.def
+restore_wire $trunk $copy
+puts $faults "obstruction [plain [$trunk getName]] wire tapered;um  [plain [$macro getName]] (obstruction)"
+puts "obstruction: 1 um of [plain [$trunk getName]] on met3 0.45 um above a met3 obstruction of [plain [$macro getName]] at x [um $x]"
 
 # A signal net that carries the trunk rule, outside every clock tree
 set ruled ""

@@ -50,7 +50,7 @@ The review and the self-test
 
 One review of the change to the report and the flow, by a reviewer who read only the requirements, the plan and the changed scripts, found twelve faults (design review, rows T29 to T40). Two let the row pass a bad layout and were shown by runs: the wire reader kept the old layer's width after a via inside one path (a 0.53 um gap read 0.61 um), and it dropped end extensions (a 0.40 um gap read 0.70 um). Both are fixed before this release, and the layout did not change with them. The report now also stops unless its tree walk finds exactly ``clk`` and ``hclk``, and counts nets that carry the trunk rule outside the walked trunks in a row of its own.
 
-``make compliance-selftest`` on the release layout (the same final DEF, built in the working tree) fails each of its 13 bad layouts on its own rule; the seven that bear on the new rows::
+``make compliance-selftest`` on the release layout (the same final DEF, built in the working tree) fails each of its 16 bad layouts on its own rule; the ten that bear on the new rows::
 
     spacing    clk_delay_0_net  met3 [wire]          0.300 um  spacing_fault (signal)
     taper      clk_delay_0_net  met3 [wire tapered]  0.300 um  gnss_valid (signal)
@@ -58,6 +58,9 @@ One review of the change to the report and the flow, by a reviewer who read only
     extension  clk_delay_0_net  met3 [wire tapered]  0.400 um  extension_fault (signal)
     corner     clk_delay_0_net  met4 [via]           0.594 um  corner_fault (signal)
     supply     clk_delay_0_net  met4 [wire]          0.450 um  VPWR (supply)
+    leaf       clk_delay_0_net  met3 [wire]          0.450 um  clk_leaf_0_net (clock leaf)
+    trunks     clk_delay_0_net  met3 [wire]          0.450 um  clk (other trunk)
+    obstruction clk_delay_0_net met3 [wire tapered]  0.140 um  gen_lane[0].u_lane.u_ram.u_sram (obstruction)
     ruled      (a) nets with a trunk rule outside the tree: 1, _00001_
 
 The spacing and taper layouts fail on the new row alone (1 violation each, every other row 0).
@@ -130,4 +133,4 @@ The route-overflow check ran again on this release's layout and reads 5 tracks a
 Not run or not checked
 ----------------------
 
-Every SRAM figure rests on the macros' typical-only views. The trial figures are the flow's, not the sign-off command's. The review's open rows stand in the design review: the self-test has no fault beside a macro pin, a port, a macro obstruction, another trunk or a clock leaf, and none at exactly 0.6 um; the flow's branch for trunks beside fixed metal has never run; the rounds do not go back when a round makes things worse, and a stage ends without an error whatever is left (the compliance report in ``make signoff`` is the gate); a trunk taken away in a trunk pair loses its keep-outs for that round; the wide-metal rows of the spacing table are not doubled. The count of the new row counts a pair of trunks once for each and may join two pieces of a net beside one other net. The plates hold the pin's track less well where they shrink, and a stack often lands on the plate's track beside the plate (design review, T23 and T24, with the plate report's figures).
+Every SRAM figure rests on the macros' typical-only views. The trial figures are the flow's, not the sign-off command's. The review's open rows stand in the design review: the self-test has no fault beside a macro pin or a port, and no layout with a pair at exactly 0.6 um that must pass; the flow's branch for trunks beside fixed metal has never run; the rounds do not go back when a round makes things worse, and a stage ends without an error whatever is left (the compliance report in ``make signoff`` is the gate); a trunk taken away in a trunk pair loses its keep-outs for that round; the wide-metal rows of the spacing table are not doubled. The count of the new row counts a pair of trunks once for each and may join two pieces of a net beside one other net. The plates hold the pin's track less well where they shrink, and a stack often lands on the plate's track beside the plate (design review, T23 and T24, with the plate report's figures).
