@@ -12,6 +12,9 @@ EQUIV = eqcheck --config
 # Router hook that holds the clock trunk nets to their layers
 export TRUNK_LAYERS_HOOK := tools/trunk_layers.tcl
 
+# Router hook that judges a placed design for routes
+export ROUTABILITY_HOOK := tools/routability.tcl
+
 # Design description
 design_field = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; \
     print(*([f"{name}={setting}" for name, setting in value.items()] if isinstance(value, dict) else value if isinstance(value, list) else [value]))' \
