@@ -266,12 +266,23 @@ route-overflow: $(FLOW_DIR)/5_global_route.odb
 # These read the DEF in OpenROAD, so they do not depend on the router's database format.
 LAYOUT_QUERIES := flow/queries.tcl flow/settings.tcl
 
+# Overflowing gcell edges of the global route after the repairs, with the nets that use each
+# and a map excerpt around it
+.PHONY: overflow-map
+overflow-map: $(FLOW_DIR)/reports/5_global_route.overflow_map.rpt
+$(FLOW_DIR)/reports/5_global_route.overflow_map.rpt: $(FLOW_DIR)/5_global_route.odb flow/overflow_map.tcl $(LAYOUT_QUERIES)
+	OVERFLOW_DB=$(FLOW_DIR)/5_global_route.odb OVERFLOW_CONGESTION=$(FLOW_DIR)/reports/5_global_route.congestion.rpt \
+	  OVERFLOW_MAP=$@ $(PNR) flow/overflow_map.tcl > $(FLOW_DIR)/logs/overflow_map.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/logs/overflow_map.log; exit 1; }
+	grep -E '^[a-z]+ edge|^  (met|[a-z ]+ +[0-9]+ )' $@ | cut -c1-150
+
 $(FLOW_DIR)/reports/%.density.rpt: $(FLOW_DIR)/%.odb flow/region_density.tcl $(LAYOUT_QUERIES)
 	LAYOUT_DEF=$(FLOW_DIR)/$*.def DENSITY_REPORT=$@ $(OPENROAD) -exit flow/region_density.tcl \
 	  > $(FLOW_DIR)/logs/$*.density.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$*.density.log; exit 1; }
 	cat $@
 
-$(FLOW_DIR)/reports/3_detail_place.congestion.rpt: $(FLOW_DIR)/3_detail_place.odb flow/route_estimate.tcl
+$(FLOW_DIR)/reports/3_detail_place.congestion.rpt: $(FLOW_DIR)/3_detail_place.odb flow/route_estimate.tcl flow/overflow_map.tcl \
+	$(LAYOUT_QUERIES) $(ROUTABILITY_HOOK)
 	$(call run,route_estimate,route_estimate)
 
 # Outline that the plan's utilization definition gives, against the layout's

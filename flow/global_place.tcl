@@ -57,7 +57,17 @@ foreach {west east} [list [lindex $history 0] [lindex $history 1] [lindex $histo
 # detailed placement and the tree buffer what timing needs.
 set_padding
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_placement -density $place_density -random_seed $place_seed
+set options [list -density $place_density -random_seed $place_seed]
+if {$place_routability} {
+  dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  lappend options -routability_driven -routability_target_rc_metric $place_routability_target \
+    -routability_max_density $place_routability_max_density \
+    -routability_inflation_ratio_coef $place_routability_inflation \
+    -routability_max_inflation_ratio $place_routability_max_inflation
+}
+global_placement {*}$options
 connect_supplies
 
 foreach ceiling $ceilings {

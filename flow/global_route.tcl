@@ -9,9 +9,11 @@ set_padding
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+file delete $results/reports/5_global_route.congestion.rpt
 tee -variable messages [list global_route -verbose -allow_congestion \
   -congestion_report_file $results/reports/5_global_route.congestion.rpt]
 check_overflow $messages
+keep_congestion_report $results/reports/5_global_route.first.congestion.rpt
 
 # Antennas
 # The margin keeps each net 30% under the ratio, for the longer wires that detailed
@@ -67,8 +69,10 @@ detailed_placement
 repair_design -slew_margin 10 -cap_margin 20
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
+file delete $results/reports/5_global_route.congestion.rpt
 tee -variable messages {global_route -end_incremental -verbose}
 check_final_overflow $messages
+keep_congestion_report $results/reports/5_global_route.congestion.rpt
 check_placement -verbose
 connect_supplies
 

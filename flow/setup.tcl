@@ -210,6 +210,25 @@ proc check_final_overflow {messages} {
   close $report
 }
 
+# Congestion report of the last route under a name of its own
+# The router writes no report for a route without overflow, so an empty file stands for
+# one, and a missing report of a route with overflow is an error.
+proc keep_congestion_report {name} {
+  set report $::results/reports/5_global_route.congestion.rpt
+  if {![file exists $report]} {
+    set handle [open $::results/reports/5_global_route.overflow.rpt]
+    set last [lindex [split [string trim [read $handle]] "\n"] end]
+    close $handle
+    if {![regexp {overflow: 0 tracks} $last]} {
+      error "no congestion report of a route with overflow: $last"
+    }
+    close [open $report w]
+  }
+  if {$name ne $report} {
+    file copy -force $report $name
+  }
+}
+
 # Clock trunk layers
 # set_routing_layers holds trunks to the clock layers in global routing only, and the
 # detailed router then took up to 500 um of a trunk net onto met1 and met2. A hook of the
