@@ -271,10 +271,13 @@ LAYOUT_QUERIES := flow/queries.tcl flow/settings.tcl
 .PHONY: overflow-map
 overflow-map: $(FLOW_DIR)/reports/5_global_route.overflow_map.rpt
 $(FLOW_DIR)/reports/5_global_route.overflow_map.rpt: $(FLOW_DIR)/5_global_route.odb flow/overflow_map.tcl $(LAYOUT_QUERIES)
+	total=$$(sed -n 's/^global route overflow: \([0-9][0-9]*\) tracks .*after the repairs$$/\1/p' \
+	  $(FLOW_DIR)/reports/5_global_route.overflow.rpt); \
+	test -n "$$total" || { echo "FAIL  no overflow figure after the repairs in $(FLOW_DIR)/reports/5_global_route.overflow.rpt"; exit 1; }; \
 	OVERFLOW_DB=$(FLOW_DIR)/5_global_route.odb OVERFLOW_CONGESTION=$(FLOW_DIR)/reports/5_global_route.congestion.rpt \
-	  OVERFLOW_MAP=$@ $(PNR) flow/overflow_map.tcl > $(FLOW_DIR)/logs/overflow_map.log 2>&1 \
+	  OVERFLOW_TOTAL=$$total OVERFLOW_MAP=$@ $(PNR) flow/overflow_map.tcl > $(FLOW_DIR)/logs/overflow_map.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/logs/overflow_map.log; exit 1; }
-	grep -E '^[a-z]+ edge|^  (met|[a-z ]+ +[0-9]+ )' $@ | cut -c1-150
+	grep -E '^(no overflowing|[0-9]+ overflowing|[a-z]+ edge|  (met|[a-z ,]+ +[0-9]+ ))' $@ | cut -c1-150
 
 $(FLOW_DIR)/reports/%.density.rpt: $(FLOW_DIR)/%.odb flow/region_density.tcl $(LAYOUT_QUERIES)
 	LAYOUT_DEF=$(FLOW_DIR)/$*.def DENSITY_REPORT=$@ $(OPENROAD) -exit flow/region_density.tcl \

@@ -7,15 +7,25 @@ if {[info exists ::env(OVERFLOW_DB)]} {
 }
 
 # Overflowing edges of the router's congestion report
-set text [read [open $::env(OVERFLOW_CONGESTION)]]
+# Each entry gives the edge's gcell, the router's capacity, usage and overflow, and the
+# nets on the edge. The overflow figures must add up to the route's total where it is given.
+set channel [open $::env(OVERFLOW_CONGESTION)]
+set text [read $channel]
+close $channel
 set spots {}
-set pattern {violation type: (\w+) congestion\s+srcs:[^\n]*\n\s+comment: capacity:([0-9]+) usage:([0-9]+)[^\n]*\n\s+bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)}
-foreach {all direction capacity usage x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
-  lappend spots [list [string tolower $direction] $capacity $usage [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+set pattern {violation type: (\w+) congestion\s+srcs:([^\n]*)\n\s+comment: capacity:([0-9]+) usage:([0-9]+) congestion:([0-9]+)[^\n]*\n\s+bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)}
+set overflow 0
+foreach {all direction sources capacity usage over x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+  set nets [lsort [lmap item [regexp -all -inline {net:\S+} $sources] {string range $item 4 end}]]
+  lappend spots [list [string tolower $direction] $capacity $usage $over [dbu $x0] [dbu $y0] $nets]
+  incr overflow $over
 }
 set entries [regexp -all {violation type:} $text]
 if {[llength $spots] != $entries} {
   error "read [llength $spots] of $entries entries in $::env(OVERFLOW_CONGESTION)"
+}
+if {[info exists ::env(OVERFLOW_TOTAL)] && $overflow != $::env(OVERFLOW_TOTAL)} {
+  error "the entries add up to $overflow tracks of overflow, the route to $::env(OVERFLOW_TOTAL)"
 }
 set output [open $::env(OVERFLOW_MAP) w]
 proc say {line} {
@@ -23,10 +33,26 @@ proc say {line} {
   puts $::output $line
 }
 if {$spots eq {}} {
-  say "no overflowing gcell edge"
-  set cell 1
-} else {
-  set cell [expr {[lindex $spots 0 5] - [lindex $spots 0 3]}]
+  say "no overflowing gcell edge in $::env(OVERFLOW_CONGESTION)"
+}
+
+# Gcell grid
+# Gcells are square from the die's origin, and the last row and column take what is left
+# of the die, so that the top row is 11.44 um high.
+set cell [dbu $route_cell]
+set die [[block] getDieArea]
+set columns [expr {[$die dx] / $cell}]
+set rows [expr {[$die dy] / $cell}]
+proc gcell_x {gx} {
+  set start [expr {[$::die xMin] + $gx * $::cell}]
+  return [list $start [expr {$gx >= $::columns - 1 ? [$::die xMax] : $start + $::cell}]]
+}
+proc gcell_y {gy} {
+  set start [expr {[$::die yMin] + $gy * $::cell}]
+  return [list $start [expr {$gy >= $::rows - 1 ? [$::die yMax] : $start + $::cell}]]
+}
+proc gcell_index {coordinate low count} {
+  return [expr {min($count - 1, ($coordinate - $low) / $::cell)}]
 }
 
 # Edge geometry
@@ -45,9 +71,10 @@ foreach {name adjustment} $route_adjustments {
 set reach [expr {[info exists ::env(OVERFLOW_REACH)] ? $::env(OVERFLOW_REACH) : 2}]
 set windows {}
 foreach spot $spots {
-  lassign $spot direction capacity usage x0 y0
-  lappend windows [list [expr {$x0 / $cell - $reach}] [expr {$y0 / $cell - $reach}] \
-    [expr {$x0 / $cell + $reach + 1}] [expr {$y0 / $cell + $reach + 1}]]
+  lassign $spot direction capacity usage over x0 y0
+  set gx [gcell_index $x0 [$die xMin] $columns]
+  set gy [gcell_index $y0 [$die yMin] $rows]
+  lappend windows [list [expr {$gx - $reach}] [expr {$gy - $reach}] [expr {$gx + $reach + 1}] [expr {$gy + $reach + 1}]]
 }
 proc in_windows {gx gy} {
   foreach window $::windows {
@@ -61,33 +88,36 @@ proc in_windows {gx gy} {
 
 # Nets by gcell and layer, from the saved route guides
 set nets_at [dict create]
-foreach net [[block] getNets] {
+foreach item [lsort -index 0 [lmap net [[block] getNets] {list [$net getName] $net}]] {
+  set net [lindex $item 1]
   foreach guide [$net getGuides] {
     set name [[$guide getLayer] getName]
     if {![dict exists $route_adjustments $name]} {
       continue
     }
     set box [$guide getBox]
-    for {set gx [expr {[$box xMin] / $cell}]} {$gx * $cell < [$box xMax]} {incr gx} {
-      for {set gy [expr {[$box yMin] / $cell}]} {$gy * $cell < [$box yMax]} {incr gy} {
+    set gx1 [gcell_index [expr {[$box xMax] - 1}] [$die xMin] $columns]
+    set gy1 [gcell_index [expr {[$box yMax] - 1}] [$die yMin] $rows]
+    for {set gx [gcell_index [$box xMin] [$die xMin] $columns]} {$gx <= $gx1} {incr gx} {
+      for {set gy [gcell_index [$box yMin] [$die yMin] $rows]} {$gy <= $gy1} {incr gy} {
         if {[in_windows $gx $gy]} {
-          dict lappend nets_at "$name,$gx,$gy" $net
+          dict set nets_at "$name,$gx,$gy" [$net getName] 1
         }
       }
     }
   }
 }
-proc edge_nets {layer direction gx gy} {
+
+# Nets with guides on a layer in both gcells of an edge, of those given, or of all
+proc edge_nets {layer direction gx gy {among {}}} {
   set key "$layer,$gx,$gy"
   set next [expr {$direction eq "vertical" ? "$layer,$gx,[expr {$gy + 1}]" : "$layer,[expr {$gx + 1}],$gy"}]
   if {![dict exists $::nets_at $key] || ![dict exists $::nets_at $next]} {
     return {}
   }
-  set here [lsort -unique [dict get $::nets_at $key]]
-  set there [lsort -unique [dict get $::nets_at $next]]
   set both {}
-  foreach net $here {
-    if {$net in $there} {
+  foreach net [lsort [dict keys [dict get $::nets_at $key]]] {
+    if {[dict exists $::nets_at $next $net] && ($among eq {} || $net in $among)} {
       lappend both $net
     }
   }
@@ -95,12 +125,13 @@ proc edge_nets {layer direction gx gy} {
 }
 
 # Metal that blocks tracks: supply wiring and vias, routing obstructions (the reserved met4
-# tracks among them), and the macros, which hold metal on every routing layer over their
-# whole outline
+# tracks among them), and the macros' own obstructions and pins
 set blocking [dict create]
 proc block_box {layer x0 y0 x1 y1} {
-  for {set gx [expr {max(0, $x0 / $::cell - 1)}]} {$gx * $::cell <= $x1 + $::cell} {incr gx} {
-    for {set gy [expr {max(0, $y0 / $::cell - 1)}]} {$gy * $::cell <= $y1 + $::cell} {incr gy} {
+  set gx1 [gcell_index $x1 [$::die xMin] $::columns]
+  set gy1 [gcell_index $y1 [$::die yMin] $::rows]
+  for {set gx [expr {max(0, [gcell_index $x0 [$::die xMin] $::columns] - 1)}]} {$gx <= $gx1 + 1} {incr gx} {
+    for {set gy [expr {max(0, [gcell_index $y0 [$::die yMin] $::rows] - 1)}]} {$gy <= $gy1 + 1} {incr gy} {
       if {[in_windows $gx $gy]} {
         dict lappend ::blocking "$layer,$gx,$gy" [list $x0 $y0 $x1 $y1]
       }
@@ -122,29 +153,43 @@ foreach net [[block] getNets] {
   }
 }
 foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    foreach name [dict keys $route_adjustments] {
-      block_box $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [dict exists $route_adjustments [$layer getName]]} {
+      block_box [$layer getName] {*}[placed_rect $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
 }
 
-# Tracks of a layer that cross an edge outside blocking metal, with the layer's reserve
+# Tracks of a layer across an edge, with the layer's reserve
+# A track counts as blocked where blocking metal, widened by half a wire and the spacing,
+# meets it anywhere in the two gcells of the edge. This gave the router's own capacity at
+# all 58 overflowing edges of three trial routes (top row and macro edges among them).
 proc edge_capacity {layer_name direction gx gy} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [[block] findTrackGrid $layer]
   set clear [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
   if {$direction eq "vertical"} {
     lassign [$grid getGridPatternX 0] origin count step
-    set low [expr {$gx * $::cell}]
-    set edge [expr {($gy + 1) * $::cell}]
+    lassign [gcell_x $gx] low high
+    set low_across [lindex [gcell_y $gy] 0]
+    set high_across [lindex [gcell_y [expr {$gy + 1}]] 1]
   } else {
     lassign [$grid getGridPatternY 0] origin count step
-    set low [expr {$gy * $::cell}]
-    set edge [expr {($gx + 1) * $::cell}]
+    lassign [gcell_y $gy] low high
+    set low_across [lindex [gcell_x $gx] 0]
+    set high_across [lindex [gcell_x [expr {$gx + 1}]] 1]
   }
-  set high [expr {$low + $::cell}]
   set first [expr {$origin + max(0, ($low - $origin + $step - 1) / $step) * $step}]
   set tracks 0
   set free 0
@@ -156,9 +201,9 @@ proc edge_capacity {layer_name direction gx gy} {
     foreach box $boxes {
       lassign $box x0 y0 x1 y1
       if {$direction eq "vertical"} {
-        set hit [expr {$track > $x0 - $clear && $track < $x1 + $clear && $edge >= $y0 && $edge <= $y1}]
+        set hit [expr {$track > $x0 - $clear && $track < $x1 + $clear && $y1 > $low_across && $y0 < $high_across}]
       } else {
-        set hit [expr {$track > $y0 - $clear && $track < $y1 + $clear && $edge >= $x0 && $edge <= $x1}]
+        set hit [expr {$track > $y0 - $clear && $track < $y1 + $clear && $x1 > $low_across && $x0 < $high_across}]
       }
       if {$hit} {
         set blocked 1
@@ -174,26 +219,26 @@ proc edge_capacity {layer_name direction gx gy} {
 }
 
 # Kind of a net
-# Trunks carry the clock trunk rule, leaves are the other clock nets. A net that reaches an
-# SRAM pin counts as that macro's pin escape, and a net whose pins all lie within two
-# gcells of the edge is local.
+# Trunks carry the clock trunk rule, and other clock nets (before the tree, the clock ports'
+# own nets) count as clock. A net that reaches an SRAM pin counts as that macro's pin
+# escape, and a net whose pins all lie within two gcells of the edge is local.
 proc net_kind {net gx gy} {
   if {[$net getNonDefaultRule] ne "NULL"} {
     return "clock trunk"
   }
   if {[$net getSigType] eq "CLOCK"} {
-    return "clock leaf"
+    return "clock, not a trunk"
   }
   set local 1
   set macro ""
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
-      set macro [$inst getName]
+      set macro [regsub {\.u_sram$} [string map {\\ {}} [$inst getName]] {}]
     }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2 / $::cell}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2 / $::cell}]
+    set box [$iterm getBBox]
+    set x [gcell_index [expr {([$box xMin] + [$box xMax]) / 2}] [$::die xMin] $::columns]
+    set y [gcell_index [expr {([$box yMin] + [$box yMax]) / 2}] [$::die yMin] $::rows]
     if {abs($x - $gx) > 2 || abs($y - $gy) > 2} {
       set local 0
     }
@@ -202,25 +247,17 @@ proc net_kind {net gx gy} {
     set local 0
   }
   if {$macro ne ""} {
-    if {[regexp {^([^.]+)\.} $macro -> unit]} {
-      return "pin escape of [string map {\\ {}} $unit]"
-    }
     return "pin escape of $macro"
   }
   return [expr {$local ? "local" : "passing"}]
 }
 
-# Pins' outline of a net, in um
+# Outline of a net's pins, in um
 proc net_span {net} {
   set xs {}
   set ys {}
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
     lappend xs [$box xMin] [$box xMax]
     lappend ys [$box yMin] [$box yMax]
   }
@@ -229,79 +266,101 @@ proc net_span {net} {
   return [format "%.0f-%.0f,%.0f-%.0f" [um [lindex $xs 0]] [um [lindex $xs end]] [um [lindex $ys 0]] [um [lindex $ys end]]]
 }
 
-# Cell area of a gcell, padded cells and their padding counted apart
+# Cells of a gcell, and how many keep clear sites beside them: the padded masters, the
+# clock trunk buffers and the clock leaf drivers
 set padded [dict create]
 foreach master [concat [padded_masters] $npc_padded_masters] {
   dict set padded $master 1
 }
 proc gcell_cells {gx gy} {
+  lassign [gcell_x $gx] x0 x1
+  lassign [gcell_y $gy] y0 y1
   set area 0.0
   set count 0
   set padded_count 0
-  set x0 [expr {$gx * $::cell}]
-  set y0 [expr {$gy * $::cell}]
   foreach inst [[block] getInsts] {
     set bbox [$inst getBBox]
-    set w [expr {min([$bbox xMax], $x0 + $::cell) - max([$bbox xMin], $x0)}]
-    set h [expr {min([$bbox yMax], $y0 + $::cell) - max([$bbox yMin], $y0)}]
-    if {$w <= 0 || $h <= 0 || [[$inst getMaster] isBlock]} {
+    set width [expr {min([$bbox xMax], $x1) - max([$bbox xMin], $x0)}]
+    set height [expr {min([$bbox yMax], $y1) - max([$bbox yMin], $y0)}]
+    if {$width <= 0 || $height <= 0 || [[$inst getMaster] isBlock]} {
       continue
     }
-    set area [expr {$area + double($w) * $h}]
+    set area [expr {$area + double($width) * $height}]
     incr count
-    if {[dict exists $::padded [[$inst getMaster] getName]]} {
+    set name [$inst getName]
+    if {[dict exists $::padded [[$inst getMaster] getName]] || [regexp $::clock_trunk_cells $name]
+        || [regexp $::clock_leaf_cells $name]} {
       incr padded_count
     }
   }
-  return [list $count $padded_count [expr {100.0 * $area / (double($::cell) * $::cell)}]]
+  return [list $count $padded_count [expr {100.0 * $area / (double($x1 - $x0) * ($y1 - $y0))}]]
 }
 
 # Each overflowing edge
 if {$spots ne {}} {
-  say [format "%d overflowing gcell edges, gcell %.2f um, from %s" [llength $spots] [um $cell] $::env(OVERFLOW_CONGESTION)]
+  say [format "%d overflowing gcell edges, %d tracks over, gcell %.2f um, from %s" [llength $spots] $overflow \
+    [um $cell] $::env(OVERFLOW_CONGESTION)]
 }
 foreach spot $spots {
-  lassign $spot direction capacity usage x0 y0 x1 y1
-  set gx [expr {$x0 / $cell}]
-  set gy [expr {$y0 / $cell}]
+  lassign $spot direction capacity usage over x0 y0 nets
+  set gx [gcell_index $x0 [$die xMin] $columns]
+  set gy [gcell_index $y0 [$die yMin] $rows]
   set layers [expr {$direction eq "vertical" ? $vertical_layers : $horizontal_layers}]
   say ""
-  say [format "%s edge from gcell (%.1f, %.1f) to the %s: usage %d, capacity %d (router)" $direction [um $x0] [um $y0] \
-    [expr {$direction eq "vertical" ? "one above" : "one on the right"}] $usage $capacity]
-  set kinds [dict create]
-  set estimate 0
+  say [format "%s edge from gcell (%.1f, %.1f) to the %s: router usage %d, capacity %d, %d over, %d nets" \
+    $direction [um $x0] [um $y0] [expr {$direction eq "vertical" ? "one above" : "one on the right"}] \
+    $usage $capacity $over [llength $nets]]
+  set computed 0
   foreach layer $layers {
     lassign [edge_capacity $layer $direction $gx $gy] tracks free reserved
-    set nets [edge_nets $layer $direction $gx $gy]
-    incr estimate $reserved
-    say [format "  %-5s %2d tracks, %2d clear of supply and macro metal, %2d after the reserve, %2d nets" \
-      $layer $tracks $free $reserved [llength $nets]]
-    foreach net $nets {
-      set kind [net_kind $net $gx $gy]
-      dict lappend kinds $kind "[$net getName]/$layer\[[net_span $net]\]"
+    incr computed $reserved
+    say [format "  %-5s %2d tracks, %2d clear of supply and macro metal, %2d after the reserve; %2d of the nets have guides across" \
+      $layer $tracks $free $reserved [llength [edge_nets $layer $direction $gx $gy $nets]]]
+  }
+  if {$computed != $capacity} {
+    say "  the tracks above add up to $computed, not the router's $capacity"
+  }
+  set kinds [dict create]
+  foreach name $nets {
+    set net [[block] findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+      set net [[block] findNet $name]
     }
+    if {$net eq "NULL"} {
+      error "net $name of the congestion report is not in the design"
+    }
+    dict lappend kinds [net_kind $net $gx $gy] "[$net getName]\[[net_span $net]\]"
   }
-  dict for {kind nets} $kinds {
-    say [format "  %-26s %2d  %s" $kind [llength $nets] [join $nets { }]]
+  foreach kind [lsort [dict keys $kinds]] {
+    set members [dict get $kinds $kind]
+    say [format "  %-34s %2d  %s" $kind [llength $members] [join $members { }]]
   }
-  foreach {name dy} [list below 0 above 1] {
-    set ty [expr {$direction eq "vertical" ? $gy + $dy : $gy}]
-    set tx [expr {$direction eq "vertical" ? $gx : $gx + $dy}]
+  foreach {name step} [list below 0 above 1] {
+    set tx [expr {$direction eq "vertical" ? $gx : $gx + $step}]
+    set ty [expr {$direction eq "vertical" ? $gy + $step : $gy}]
     lassign [gcell_cells $tx $ty] count padded_count fill
-    say [format "  gcell %s: %d cells (%d padded), %.0f%% of its area" \
-      [expr {$direction eq "vertical" ? $name : ($dy ? "right" : "left")}] $count $padded_count $fill]
+    say [format "  gcell %s: %d cells (%d with clear sites), %.0f%% of its area" \
+      [expr {$direction eq "vertical" ? $name : ($step ? "right" : "left")}] $count $padded_count $fill]
   }
 
-  # Map excerpt: nets over capacity for each edge of this direction around the spot
-  say "  map, nets/capacity of the $direction edges around it (columns x, rows y, top row highest):"
+  # Map excerpt: nets with guides across each edge of this direction around the spot,
+  # over its capacity
+  say "  map, nets with guides in both gcells/capacity of the $direction edges around it (columns x, rows y, top row highest):"
   set header "        "
   for {set x [expr {$gx - $reach}]} {$x <= $gx + $reach} {incr x} {
-    append header [format "%9.1f" [um [expr {$x * $cell}]]]
+    append header [format "%9.1f" [um [lindex [gcell_x $x] 0]]]
   }
   say $header
   for {set y [expr {$gy + $reach}]} {$y >= $gy - $reach} {incr y -1} {
-    set line [format "  %6.1f" [um [expr {$y * $cell}]]]
+    if {$y < 0 || $y >= $rows} {
+      continue
+    }
+    set line [format "  %6.1f" [um [lindex [gcell_y $y] 0]]]
     for {set x [expr {$gx - $reach}]} {$x <= $gx + $reach} {incr x} {
+      if {$x < 0 || $x >= $columns} {
+        append line [format "%9s" -]
+        continue
+      }
       set used 0
       set room 0
       foreach layer $layers {

@@ -23,10 +23,17 @@ if {![file exists $report]} {
 # Crowded places
 set ::env(OVERFLOW_CONGESTION) $results/reports/3_detail_place.congestion.rpt
 set ::env(OVERFLOW_MAP) $results/reports/3_detail_place.overflow_map.rpt
+set ::env(OVERFLOW_TOTAL) $overflow
 source [file join [file dirname [info script]] overflow_map.tcl]
 
 # The router's own judgement of the placement, where the router has one
+# Without a hook the report says so, since another router may have no such check.
+set ::routability_report $results/reports/3_detail_place.routability.rpt
 if {[info exists ::env(ROUTABILITY_HOOK)] && $::env(ROUTABILITY_HOOK) ne ""} {
-  set ::routability_report $results/reports/3_detail_place.routability.rpt
   source $::env(ROUTABILITY_HOOK)
+} else {
+  set channel [open $::routability_report w]
+  puts $channel "placed design: not judged, since no routability hook is set (ROUTABILITY_HOOK)"
+  close $channel
+  puts "routability: no hook set, not judged"
 }

@@ -93,12 +93,11 @@ set place_density 0.6
 set place_seed 1
 # Routability mode of the placer
 # The placer routes its placement globally with the router's own reserves and swells cells
-# where the demand passes the target share of the capacity that is left. The target is
-# that capacity itself, since the reserves already hold back 10 to 20% of met1, met2 and
-# met4. Bins may fill only to the plan's 60% region ceiling while cells swell: with 70%
-# the swollen cells took the east column to 62.8% at a target of 0.9 and to 65.1% at 0.8.
-# A cell may swell to three times its area, with the usual steepness. The crowded gcells
-# of Release 1.4 ran at 106% of their tracks, and the ceiling bounds the swelling first.
+# where the demand passes the target share of the tracks. Bins may fill only to the plan's
+# 60% region ceiling while cells swell: with 70% the swollen cells took the east column to
+# 62.8% at a target of 0.9 and to 65.1% at 0.8. Under the ceiling the cells with padding
+# already need 57.9% of the free rows, so they can hardly swell, and the target and the
+# swelling's steepness and limit stay at the placer's own values.
 set place_routability 1
 set place_routability_target 1.0
 set place_routability_max_density 0.6
