@@ -629,14 +629,26 @@ compliance: $(COMPLIANCE_INPUTS) | $(COMPLIANCE_DEF)
 # spacing beside a signal net, trunk metal read wrongly if its width after a via or its end
 # extensions were lost, a via pad whose corner stands too close only diagonally, a supply
 # shape beside trunk met4, a clock leaf, another trunk and a macro obstruction beside trunk
-# met3, a signal net that carries the trunk rule, and a clock trunk with a long met2 run. For the spacing row the
-# fault line names the trunk piece's kind and the distance and other net expected in the
-# report. It wants a routed layout: COMPLIANCE_DEF=$(FLOW_DIR)/final.def.
+# met3, trunk metal at single spacing beside a macro pin, a signal net that carries the
+# trunk rule, and a clock trunk with a long met2 run. For the spacing row the fault line
+# names the trunk piece's kind and the distance and other net expected in the report. Two
+# layouts must pass instead: a signal wire exactly 0.6 um from trunk met3 (exact) and trunk
+# metal 0.6 um from a macro pin (pinpass). It wants a routed layout that passes the report:
+# COMPLIANCE_DEF=$(FLOW_DIR)/final.def.
 compliance-selftest: $(COMPLIANCE_INPUTS) flow/compliance_faults.tcl | $(COMPLIANCE_DEF)
 	mkdir -p $(COMPLIANCE_DIR)/selftest
 	COMPLIANCE_DEF=$(COMPLIANCE_DEF) FAULT_DIR=$(COMPLIANCE_DIR)/selftest $(OPENROAD) -exit -no_splash flow/compliance_faults.tcl \
 	  > $(COMPLIANCE_DIR)/selftest/faults.log 2>&1 || { tail -5 $(COMPLIANCE_DIR)/selftest/faults.log; exit 1; }
 	while read -r fault first second; do \
+	  case $$fault in exact|pinpass) \
+	    if ! $(MAKE) --no-print-directory compliance COMPLIANCE_DEF=$(COMPLIANCE_DIR)/selftest/$$fault.def \
+	        COMPLIANCE_DIR=$(COMPLIANCE_DIR)/selftest/$$fault > $(COMPLIANCE_DIR)/selftest/$$fault.log 2>&1; then \
+	      echo "$$fault layout failed the compliance report"; exit 1; \
+	    fi; \
+	    echo "== $$fault layout (must pass)"; \
+	    grep -F '(a) trunk wire at' $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt; \
+	    continue;; \
+	  esac; \
 	  if $(MAKE) --no-print-directory compliance COMPLIANCE_DEF=$(COMPLIANCE_DIR)/selftest/$$fault.def \
 	      COMPLIANCE_DIR=$(COMPLIANCE_DIR)/selftest/$$fault > $(COMPLIANCE_DIR)/selftest/$$fault.log 2>&1; then \
 	    echo "$$fault layout passed the compliance report"; exit 1; \
@@ -644,14 +656,14 @@ compliance-selftest: $(COMPLIANCE_INPUTS) flow/compliance_faults.tcl | $(COMPLIA
 	  case $$fault in \
 	    abut) rule='(b) clear site';; reserved) rule='(c) empty met4 tracks: signal';; \
 	    pin) rule='(c) empty met4 tracks: macro pins';; trunk|over|split) rule='(a) trunk wire on';; \
-	    spacing|taper|viawidth|extension|corner|supply|leaf|trunks|obstruction) rule='(a) trunk wire at';; \
+	    spacing|taper|viawidth|extension|corner|supply|leaf|trunks|obstruction|macropin) rule='(a) trunk wire at';; \
 	    ruled) rule='(a) nets with a trunk rule outside';; \
 	  esac; \
 	  echo "== $$fault layout"; \
 	  grep -F "$$rule" $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt; \
 	  grep -F "$$rule" $(COMPLIANCE_DIR)/selftest/$$fault/offenders.txt | grep -F "$$first"; \
 	  if [ $$fault = over ]; then grep -E "^  $$first +$$second/A .*\(own output\)$$" $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt; fi; \
-	  case $$fault in spacing|taper|viawidth|extension|corner|supply|leaf|trunks|obstruction) \
+	  case $$fault in spacing|taper|viawidth|extension|corner|supply|leaf|trunks|obstruction|macropin) \
 	    grep -F "  $$first " $(COMPLIANCE_DIR)/selftest/$$fault/compliance.rpt | grep -F "[$${second%%;*}]" \
 	      | grep -F "$${second#*;}";; \
 	  esac; \

@@ -183,9 +183,11 @@ add_row "(a) trunk wire on [join $trunk_layers /] only" $trunk_count [llength $o
 # other nets' wire, via pads and patches (signal, clock leaf, other trunk), supply wiring,
 # the pins of macros and ports, and the obstructions of macros, which stand for the macros'
 # own metal. Closer than twice the layer's minimum spacing is a violation, whether the
-# trunk piece was written under its rule or tapered. A violation is one connected trunk
-# piece with one other net (or macro obstruction) too close; its figures are the closest
-# pair of shapes.
+# trunk piece was written under its rule or tapered.
+# A violation is one place: a connected trunk piece and the metal of one other net, port
+# or macro too close to it, shown by its closest pair of shapes. Two trunks too close are
+# one violation for each pair of their pieces, listed under the trunk whose name sorts
+# first, as the flow's spacing rounds order them.
 set spacing_kinds [dict create]
 foreach net $trunks {
   dict set spacing_kinds $net "other trunk"
@@ -205,36 +207,86 @@ if {[llength [lsort -unique $spacing_reach]] != 1 || [lindex $spacing_reach 0] <
 }
 set spacing_reach [lindex $spacing_reach 0]
 set pairs [trunk_spacing $trunks $trunk_layers $spacing_reach $spacing_kinds]
-# Trunk pieces: shapes of one net on one layer that touch
+# Trunk pieces
+# Shapes of one net on one layer that touch or overlap are one piece. Each shape takes the
+# number of its own piece, since a piece's bounding box can hold shapes of another piece.
 set piece_of [dict create]
 foreach net $trunks {
-  set shapes [concat [net_shapes $net] [lmap shape [special_shapes $net] {list {*}$shape special 1}]]
+  set shapes [concat [net_shapes $net] [special_shapes $net]]
   foreach layer_name $trunk_layers {
-    set number 0
-    foreach piece [layer_pieces $shapes $layer_name] {
-      dict lappend piece_of "[$net getName] $layer_name" [list $number {*}$piece]
-      incr number
+    set boxes [lmap shape $shapes {expr {[lindex $shape 0] eq $layer_name ? [lrange $shape 1 4] : [continue]}}]
+    set count [llength $boxes]
+    set group {}
+    for {set i 0} {$i < $count} {incr i} {
+      lappend group $i
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $boxes $i] a0 b0 a1 b1
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $boxes $j] c0 d0 c1 d1
+        if {$a0 <= $c1 && $c0 <= $a1 && $b0 <= $d1 && $d0 <= $b1} {
+          lset group [piece_root group $j] [piece_root group $i]
+        }
+      }
+    }
+    set numbers [dict create]
+    for {set i 0} {$i < $count} {incr i} {
+      set root [piece_root group $i]
+      if {![dict exists $numbers $root]} {
+        dict set numbers $root [dict size $numbers]
+      }
+      dict set piece_of [list [$net getName] $layer_name {*}[lindex $boxes $i]] [dict get $numbers $root]
     }
   }
 }
+
+# Violations
+# The measure finds a pair of trunks from both sides. The side of the trunk that sorts
+# first is kept, and the report stops if a pair was found from one side only.
 set spacing_violations [dict create]
+set mirrored [dict create]
 foreach pair $pairs {
   lassign $pair name layer kind ruled x0 y0 x1 y1 other other_kind a0 b0 a1 b1 distance
-  set piece -
-  foreach item [dict get $piece_of "$name $layer"] {
-    lassign $item number p0 q0 p1 q1
-    if {$x0 >= $p0 && $y0 >= $q0 && $x1 <= $p1 && $y1 <= $q1} {
-      set piece $number
-      break
-    }
+  set piece [dict get $piece_of [list $name $layer $x0 $y0 $x1 $y1]]
+  if {$other_kind ne "other trunk"} {
+    set key [list $name $layer $piece $other]
+  } elseif {[lsort [list $name $other]] eq [list $name $other]} {
+    set key [list $name $layer $piece $other [dict get $piece_of [list $other $layer $a0 $b0 $a1 $b1]]]
+  } else {
+    dict set mirrored [list $other $layer [dict get $piece_of [list $other $layer $a0 $b0 $a1 $b1]] $name $piece] 1
+    continue
   }
-  set key [list $name $layer $piece $other]
   if {![dict exists $spacing_violations $key] || $distance < [lindex [dict get $spacing_violations $key] end]} {
     dict set spacing_violations $key $pair
   }
 }
-set spacing_nets [lsort -unique [lmap key [dict keys $spacing_violations] {lindex $key 0}]]
-set spacing_pieces [lsort -unique [lmap key [dict keys $spacing_violations] {lrange $key 0 2}]]
+set one_sided {}
+foreach key [dict keys $spacing_violations] {
+  if {[llength $key] == 5 && ![dict exists $mirrored $key]} {
+    lappend one_sided $key
+  }
+}
+foreach key [dict keys $mirrored] {
+  if {![dict exists $spacing_violations $key]} {
+    lappend one_sided $key
+  }
+}
+if {$one_sided ne {}} {
+  error "trunk pairs found from one side only: [lmap key $one_sided {plain $key}]"
+}
+
+set spacing_net_set [dict create]
+set spacing_pieces [dict create]
+foreach key [dict keys $spacing_violations] {
+  lassign $key name layer piece other other_piece
+  dict set spacing_net_set $name 1
+  dict set spacing_pieces [list $name $layer $piece] 1
+  if {$other_piece ne ""} {
+    dict set spacing_net_set $other 1
+    dict set spacing_pieces [list $other $layer $other_piece] 1
+  }
+}
+set spacing_nets [lsort [dict keys $spacing_net_set]]
 set spacing_shapes [dict create]
 foreach pair $pairs {
   dict set spacing_shapes [lrange $pair 0 7] 1
@@ -251,7 +303,7 @@ dict for {key pair} $spacing_violations {
   lassign $pair name layer kind ruled x0 y0 x1 y1 other other_kind a0 b0 a1 b1 distance
   lappend spacing_rows [list [plain $name] $layer [lindex $key 2] [expr {$kind eq "special" ? "special" : \
     "$kind[expr {$ruled ? {} : { tapered}}]"}] [um $x0] [um $y0] [um $x1] [um $y1] [um [expr {round($distance)}]] \
-    [plain $other] $other_kind [um $a0] [um $b0] [um $a1] [um $b1]]
+    [plain $other] $other_kind [um $a0] [um $b0] [um $a1] [um $b1] [lindex $key 4]]
 }
 
 # What holds the met3 track over each pin that a long run reaches
@@ -684,13 +736,14 @@ if {$access_rows ne {}} {
 }
 if {$spacing_rows ne {}} {
   puts "trunk wire closer than [um $spacing_reach] um to other metal on its layer: [dict size $spacing_violations] violation(s) at\
-    [llength $spacing_pieces] piece(s) of [llength $spacing_nets] net(s), [format %.2f [um $spacing_length]] um of trunk shapes"
-  puts "  net, layer, piece, trunk shape (kind), distance, other net (kind) and its shape"
+    [dict size $spacing_pieces] piece(s) of [llength $spacing_nets] net(s), [format %.2f [um $spacing_length]] um of trunk shapes"
+  puts "  net, layer, piece, trunk shape (kind), distance, other net (kind), its shape and, for a trunk, its piece"
   set counts [dict create]
   foreach row [lsort -dictionary $spacing_rows] {
-    lassign $row name layer piece kind x0 y0 x1 y1 distance other other_kind a0 b0 a1 b1
-    puts [format "  %-22s %s %3s %-16s x %.3f-%.3f y %.3f-%.3f  %.3f um  %s (%s) x %.3f-%.3f y %.3f-%.3f" $name $layer \
-      $piece "\[$kind\]" $x0 $x1 $y0 $y1 $distance $other $other_kind $a0 $a1 $b0 $b1]
+    lassign $row name layer piece kind x0 y0 x1 y1 distance other other_kind a0 b0 a1 b1 other_piece
+    puts [format "  %-22s %s %3s %-16s x %.3f-%.3f y %.3f-%.3f  %.3f um  %s (%s) x %.3f-%.3f y %.3f-%.3f%s" $name $layer \
+      $piece "\[$kind\]" $x0 $x1 $y0 $y1 $distance $other $other_kind $a0 $a1 $b0 $b1 \
+      [expr {$other_piece eq "" ? "" : "  piece $other_piece"}]]
     dict incr counts "$kind beside $other_kind"
   }
   puts "  by kind: [join [lmap {what count} $counts {string cat "$count $what"}] {, }]"

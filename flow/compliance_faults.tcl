@@ -254,6 +254,67 @@ odb::dbNet_destroy $net
 puts $faults "spacing [plain [$trunk getName]] wire;[format %.3f [um $spacing]] um  spacing_fault (signal)"
 puts "spacing: spacing_fault on met3 at y [um $y], [um $spacing] um above [plain [$trunk getName]] from x [um $x0] to [um $x1]"
 
+# A signal wire at exactly the double spacing from trunk met3, which must pass
+# A net of its own gets 5 um of met3 along the middle of a trunk met3 segment of 6 um or
+# more written under the trunk rule, on a trunk below the ports' own nets, its edge 0.6 um
+# above or below the segment's edge, at the first such place where no other trunk met3
+# comes within 0.6 um of it.
+set reach [expr {2 * $spacing}]
+set gap $reach
+set trunk_met3 {}
+foreach net [[block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    foreach shape [concat [net_shapes $net] [special_shapes $net]] {
+      if {[lindex $shape 0] eq "met3"} {
+        lappend trunk_met3 [list $net {*}[lrange $shape 1 6]]
+      }
+    }
+  }
+}
+set exact ""
+foreach item $trunk_met3 {
+  lassign $item net x0 y0 x1 y1 kind ruled
+  if {$kind ne "wire" || !$ruled || [$net getBTerms] ne {} || $y1 - $y0 != $width || $x1 - $x0 < [dbu 6.0]} {
+    continue
+  }
+  set middle [expr {($x0 + $x1) / 2}]
+  foreach side {1 -1} {
+    set y [expr {($y0 + $y1) / 2 + $side * ($width + $gap)}]
+    set box [list [expr {$middle - [dbu 2.5] - $width / 2}] [expr {$y - $width / 2}] \
+      [expr {$middle + [dbu 2.5] + $width / 2}] [expr {$y + $width / 2}]]
+    set clear 1
+    foreach other $trunk_met3 {
+      lassign $other - a0 b0 a1 b1
+      if {[list $a0 $b0 $a1 $b1] ne [list $x0 $y0 $x1 $y1] && [box_distance {*}$box $a0 $b0 $a1 $b1] < $reach} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set exact [list $net $middle $y]
+      break
+    }
+  }
+  if {$exact ne ""} {
+    break
+  }
+}
+if {$exact eq ""} {
+  error "no trunk met3 segment of 6 um under the trunk rule with room for a wire at [um $gap] um"
+}
+lassign $exact exact_trunk middle y
+set net [odb::dbNet_create [block] exact_pass]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath $met3 ROUTED
+$encoder addPoint [expr {$middle - [dbu 2.5]}] $y
+$encoder addPoint [expr {$middle + [dbu 2.5]}] $y
+$encoder end
+write_def $folder/exact.def
+odb::dbNet_destroy $net
+puts $faults "exact [plain [$exact_trunk getName]]"
+puts "exact: exact_pass on met3 at y [um $y], [um $gap] um from [plain [$exact_trunk getName]] at x [um $middle]"
+
 # A tapered trunk piece at single spacing beside another net
 # The same trunk net gets 1 um of met3 written without its rule, as the router writes its
 # taper, one minimum spacing above the middle of the first signal net's met3 segment of 4 um
@@ -463,7 +524,12 @@ foreach {fault net kind} [list leaf $leaf "clock leaf" trunks $other_trunk "othe
   set copy [beside_segment $net met3 $middle $y]
   write_def $folder/$fault.def
   restore_wire $net $copy
-  puts $faults "$fault [plain [$trunk getName]] wire;0.450 um  [plain [$net getName]] ($kind)"
+  # A pair of trunks is listed under the one whose name sorts first.
+  if {$fault eq "trunks" && [lindex [lsort [list [$trunk getName] [$net getName]]] 0] ne [$trunk getName]} {
+    puts $faults "$fault [plain [$net getName]] wire tapered;0.450 um  [plain [$trunk getName]] ($kind)"
+  } else {
+    puts $faults "$fault [plain [$trunk getName]] wire;0.450 um  [plain [$net getName]] ($kind)"
+  }
   puts "$fault: 2 um of [plain [$net getName]] on met3 0.45 um above [plain [$trunk getName]] at x [um $middle]"
 }
 set macro [lindex [find_macros $coefficient_master $coefficient_pattern $coefficient_keys] 0]
@@ -491,6 +557,122 @@ write_def $folder/obstruction.def
 restore_wire $trunk $copy
 puts $faults "obstruction [plain [$trunk getName]] wire tapered;um  [plain [$macro getName]] (obstruction)"
 puts "obstruction: 1 um of [plain [$trunk getName]] on met3 0.45 um above a met3 obstruction of [plain [$macro getName]] at x [um $x]"
+
+# Trunk metal beside a macro pin, at the double spacing, which must pass, and at single
+# spacing
+# Both are 1 um of trunk met3 or met4 under the rule, on the layer of a macro's signal
+# pin, standing out from one side of the pin 0.6 um and 0.45 um away, beside the pin's
+# middle or just past either end of that side. Every pin is connected and its own wire
+# leaves it outward, so the place is the first where the metal at 0.6 um has nothing
+# within 0.6 um and the metal at 0.45 um has only the pin's net, with the pin closest, as
+# the report measures it. Met4 stays off the reserved tracks. All candidates are measured
+# at once as special wiring of a probe net.
+set reserved [reserved_tracks]
+set length [dbu 1.0]
+set probe [odb::dbNet_create [block] macro_pin_probe]
+set probe_wire [odb::dbSWire_create $probe ROUTED]
+set candidates {}
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set owner [$iterm getNet]
+    set pin_name [expr {$owner eq "NULL" ? "[$inst getName]/[[$iterm getMTerm] getName]" : [$owner getName]}]
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] ni {met3 met4}} {
+        continue
+      }
+      set rule_width [[$rule getLayerRule $layer] getWidth]
+      lassign [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] p0 q0 p1 q1
+      foreach side {east west north south} {
+        lassign [expr {$side in {east west} ? [list $q0 $q1] : [list $p0 $p1]}] low high
+        set middle [expr {($low + $high - $rule_width) / 2}]
+        foreach across [list [expr {$low - $rule_width}] $middle $high] {
+          set boxes {}
+          foreach gap [list [expr {2 * [$layer getSpacing]}] [dbu 0.45]] {
+            switch $side {
+              east {set box [list [expr {$p1 + $gap}] $across [expr {$p1 + $gap + $length}] [expr {$across + $rule_width}]]}
+              west {set box [list [expr {$p0 - $gap - $length}] $across [expr {$p0 - $gap}] [expr {$across + $rule_width}]]}
+              north {set box [list $across [expr {$q1 + $gap}] [expr {$across + $rule_width}] [expr {$q1 + $gap + $length}]]}
+              south {set box [list $across [expr {$q0 - $gap - $length}] [expr {$across + $rule_width}] [expr {$q0 - $gap}]]}
+            }
+            lappend boxes $box
+            odb::dbSBox_create $probe_wire $layer {*}$box STRIPE
+          }
+          lappend candidates [list [$layer getName] $pin_name {*}$boxes]
+        }
+      }
+    }
+  }
+}
+set near [dict create]
+foreach pair [trunk_spacing [list $probe] {met3 met4} [expr {2 * [$met3 getSpacing]}] [dict create]] {
+  lassign $pair - layer - - x0 y0 x1 y1 other other_kind a0 b0 a1 b1 distance
+  dict lappend near [list $layer $x0 $y0 $x1 $y1] [list $other $other_kind $distance]
+}
+odb::dbNet_destroy $probe
+set beside ""
+foreach candidate $candidates {
+  lassign $candidate layer_name pin_name pass fail
+  set key [list $layer_name {*}$fail]
+  if {($layer_name eq "met4" && ([on_reserved_track [lindex $pass 0] [lindex $pass 2] $reserved]
+      || [on_reserved_track [lindex $fail 0] [lindex $fail 2] $reserved]))
+      || [dict exists $near [list $layer_name {*}$pass]] || ![dict exists $near $key]} {
+    continue
+  }
+  set pin_distance ""
+  set other_distance ""
+  foreach item [dict get $near $key] {
+    lassign $item other other_kind distance
+    if {$other ne $pin_name} {
+      set pin_distance ""
+      break
+    }
+    if {$other_kind eq "macro pin"} {
+      set pin_distance [expr {$pin_distance eq "" ? $distance : min($pin_distance, $distance)}]
+    } else {
+      set other_distance [expr {$other_distance eq "" ? $distance : min($other_distance, $distance)}]
+    }
+  }
+  if {$pin_distance ne "" && ($other_distance eq "" || $pin_distance < $other_distance)} {
+    set beside $candidate
+    break
+  }
+}
+if {$beside eq ""} {
+  error "no macro pin with room for trunk metal at the double spacing beside it"
+}
+lassign $beside layer_name pin_name pass fail
+set layer [$tech findLayer $layer_name]
+foreach {fault box} [list pinpass $pass macropin $fail] {
+  lassign $box x0 y0 x1 y1
+  set half_width [expr {[[$rule getLayerRule $layer] getWidth] / 2}]
+  set copy [saved_wire $trunk]
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$trunk getWire]
+  $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+  if {$x1 - $x0 > $y1 - $y0} {
+    set y [expr {($y0 + $y1) / 2}]
+    $encoder addPoint [expr {$x0 + $half_width}] $y
+    $encoder addPoint [expr {$x1 - $half_width}] $y
+  } else {
+    set x [expr {($x0 + $x1) / 2}]
+    $encoder addPoint $x [expr {$y0 + $half_width}]
+    $encoder addPoint $x [expr {$y1 - $half_width}]
+  }
+  $encoder end
+  write_def $folder/$fault.def
+  restore_wire $trunk $copy
+  puts "$fault: 1 um of [plain [$trunk getName]] on $layer_name at x [um $x0]-[um $x1] y [um $y0]-[um $y1], beside the pin of\
+    [plain $pin_name]"
+}
+puts $faults "pinpass [plain [$trunk getName]]"
+puts $faults "macropin [plain [$trunk getName]] wire;0.450 um  [plain $pin_name] (macro pin)"
 
 # A signal net that carries the trunk rule, outside every clock tree
 set ruled ""
