@@ -392,7 +392,9 @@ Regions
 
 Each region's density is measured at the first global placement with padding in, and no region may exceed 60%. The regions follow the macros. The lane tiles run from 60 um above the history halo (y 769.13) to the core's north edge, and meet in the middles of the columns between the coefficient macros. The east column lies east of lane 2 over the same height. Below y 769.13, the south-west block reaches from the core's west edge to bank 1's east edge and the south-east block from bank 2's west edge to the core's east edge, each with its banks, their column and the band above them. The clock channel up to y 769.13 is a region of its own, without a limit, since placement keeps out of it beside the banks.
 
-Global placement runs without the placer's own timing repair. That repair added about 41,000 um² of buffers and sizing (10% of the cell area) before any region was measured, and took the corner blocks to 65% with padding in the upright floorplan. The repairs after detailed placement and the tree add what timing needs. The figures below are from the first global placement of the release layout.
+Global placement runs without the placer's own timing repair. That repair added about 41,000 um² of buffers and sizing (10% of the cell area) before any region was measured, and took the corner blocks to 65% with padding in the upright floorplan. The repairs after detailed placement and the tree add what timing needs.
+
+Global placement runs in the placer's routability mode. The placer routes its placement globally with the router's own layer reserves, and where the demand passes the capacity left after them it swells the cells, up to three times their area. The bins may fill only to the 60% region ceiling while cells swell. With 70% allowed, the swollen cells took the east column to 62.8%, and to 65.1% with the target at 90% of the capacity, over the ceiling. Under the ceiling there is little room to swell, since the regions stand at 58 to 59% before it, so the placement moves little. The placed design is then judged for routes before the clock tree: ``make place`` routes it globally on trial and writes the congestion report, an overflow map and the router's own routability verdict under ``reports/``. On the release layout that trial route reads 6 tracks of overflow, and the router finds 5% of the die above what detailed routing fills with ease, as for Release 1.4, while the first route after the clock tree reads none (5 in Release 1.4). The figures below are from the first global placement of the release layout.
 
 .. list-table::
    :header-rows: 1
@@ -404,11 +406,11 @@ Global placement runs without the placer's own timing repair. That repair added 
    * - lane tile 1
      - x 10.12 to 616.86, y 769.13 to 1,463.36
      - 196,639
-     - 58.0%
+     - 58.3%
    * - lane tile 2
      - x 616.86 to 1,230.96
      - 201,749
-     - 58.6%
+     - 58.5%
    * - lane tile 3
      - x 1,230.96 to 1,733.31
      - 132,122
@@ -416,21 +418,21 @@ Global placement runs without the placer's own timing repair. That repair added 
    * - east column
      - x 1,733.31 to 1,908.08
      - 113,377
-     - 58.9%
+     - 58.5%
    * - south-west block
      - x 10.12 to 924.05, y 10.88 to 769.13
      - 82,411
-     - 39.7%
+     - 39.5%
    * - south-east block
      - x 972.08 to 1,908.08
      - 103,011
-     - 45.7%
+     - 45.8%
    * - clock channel
      - x 924.05 to 972.08
      - 15,063
-     - 12.9%
+     - 13.1%
 
-Every region stands at or under the 60% ceiling, and the floorplan target check passes. The rows of the south-west block include the closed column between banks 0 and 1, and over its open rows the block stands at 59.7%. The placer counts the cells with padding at 58% of the area that it may use, so it keeps its target density of 0.6. The scan-inserted netlist's 403,019 um² of cells fill 47.7% of the rows outside the macros and their halos.
+Every region stands at or under the 60% ceiling, and the floorplan target check passes. The rows of the south-west block include the closed column between banks 0 and 1, and over its open rows the block stands at 59.5%. The placer counts the cells with padding at 58% of the area that it may use, so it keeps its target density of 0.6. The scan-inserted netlist's 403,019 um² of cells fill 47.7% of the rows outside the macros and their halos.
 
 The placer puts each unit where its wires are shortest. The table below gives where the padded area of each unit went at the first global placement, by plan region. A gate belongs to the unit of the nearest register that it feeds (``make unit-areas`` gives each unit's area from the netlist). Lane 0 gathers at its write port in the column between lanes 0 and 1, which the edge of tiles 1 and 2 divides, so a quarter of lane 0 falls in tile 2. Lanes 1 and 2 sit mostly in the strip, lane 1 under its macro and lane 2 at its read port. The rest of error and step gathers in the column between lanes 1 and 2. The loop part is split between tile 1 and the column between banks 2 and 3, which holds 30% of it. The ring's logic sits at port 0 in the top of that column, capture above bank 2, and basis forming above bank 1 and the column between banks 0 and 1.
 
@@ -456,11 +458,11 @@ The placer puts each unit where its wires are shortest. The table below gives wh
    * - loop part of error and step
      - 2,013
      - 26,515
-     - south-east block 42%, tile 1 33%, south-west block 14%, tile 3 9%
+     - south-east block 43%, tile 1 33%, south-west block 14%, tile 3 9%
    * - rest of error and step
      - 1,096
      - 16,461
-     - tile 3 60%, tile 2 13%, east column 13%, south-west block 11%
+     - tile 3 61%, east column 13%, tile 2 12%, south-west block 12%
    * - delay search
      - 2,436
      - 46,701
@@ -468,15 +470,15 @@ The placer puts each unit where its wires are shortest. The table below gives wh
    * - basis forming
      - 3,793
      - 36,218
-     - south-west block 36%, tile 1 33%, tile 2 27%
+     - south-west block 36%, tile 1 33%, tile 2 26%
    * - ring
      - 434
      - 8,253
-     - south-east block 73%, south-west block 19%, tile 3 6%
+     - south-east block 73%, south-west block 19%, tile 3 7%
    * - capture
      - 249
      - 4,179
-     - south-west block 38%, south-east block 37%, tile 3 12%, tile 1 11%
+     - south-west block 37%, south-east block 36%, tile 3 13%, tile 1 12%
    * - AHB front end
      - 920
      - 14,038
@@ -592,7 +594,7 @@ The floorplan meets the third rule by construction. The tracks are obstructions 
 Routing and repair
 ------------------
 
-Global routing keeps back 0.1 of met1, 0.2 of met2, none of met3 and 0.1 of met4. Detailed routing is to start from a global route with no overflow, and that is not fully met. The overflow report gives both the first route and the route after antenna and timing repair, from which detailed routing starts. The release layout ends 5 tracks over after both, single tracks of vertical congestion at the feet of the lane macros' west edges, between lanes 0 and 1 and at the top of the column between banks 2 and 3, and detailed routing is clean. The stage stops above 1,000 tracks, and ``make signoff`` fails on any overflow.
+Global routing keeps back 0.1 of met1, 0.2 of met2, none of met3 and 0.1 of met4. Detailed routing is to start from a global route with no overflow, and that is not fully met. The overflow report gives both the first route and the route after antenna and timing repair, from which detailed routing starts. The release layout ends with no overflow after the first route and 1 track over after the repairs, on met4 at lane 2's north-east corner. There 15 nets climb between the east column and the north channel to cross over lane 2, each joining logic east of the macro (the AHB front end's registers among it) to logic west of it, and the gcell on the macro's edge keeps 14 of the usual 16 to 18 tracks. Detailed routing is clean. ``make overflow-map`` lists each overflowing gcell edge of the route after the repairs with its tracks by layer, the nets that use it by kind and a map excerpt around it. The stage stops above 1,000 tracks, and ``make signoff`` fails on any overflow.
 
 Every input and output port gets a buffer of its own before the placement repair. The layout stages time ``scan_en`` and ``test_mode`` as live inputs, since a net that the functional constraints hold constant would get no repair, and the scan enable tree and the reset bypass selects then broke the slew limit. Antenna repair runs on the global routes with a 30% margin, and each detailed route is followed by a legalization that moves the router's diodes and buffers out of the clear sites, and a route of what moved. The conb_1 and and2_0 cells keep a clear site on each side too, since they break the npc.2 rule beside some neighbours.
 
@@ -600,7 +602,7 @@ The global-route stage repairs slew, capacitance and timing on the global routes
 
 Each detailed route keeps the met3 track over every clock trunk pin for that pin. A trunk reaches its pin by a via stack to met3, and its double spacing shuts the stack out of the track over the pin and of the tracks beside it wherever another trunk's met3 runs there; in Release 1.2 that was the cell's own output or another trunk at 26 of the 27 runs over the allowance (the 27th lay mid-route), and each reroute put the wire back. Through the detailed routes each trunk pin on a standard cell, inputs and outputs alike, holds a plate of special wiring of its own net: met3, 0.8 um along the track over the pin and as high as that track and one track on each side (0.8 x 1.66 um). The router keeps other nets' met3 off special wiring and lets the pin's own net land inside it, so the stack lands on the track over the pin. A plate that would come within the trunk spacing of another net's plate or pin track, or within the met3 spacing of the supply grid, shrinks to its own track. The plates are taken away before the last route, which mends the met3 that they had covered at the stacks, and any trunk still reaching a pin by a long run is routed again with the plates held, the long trunks first and the run's own met2 barred for that route. A run is measured as the compliance report measures it, as one connected piece of met1 or met2 with its via pads, which is how the 1.0 um allowance is derived.
 
-The trunk rule doubles only the spacing that the router keeps from trunk wire written under the rule. Near pins the router writes trunk wire at the default rule (its taper: 458 um of trunk wire in Release 1.3), so another net may stand at the single spacing from the via pads, patches and short jogs there, and the mending route after the plates go does bring other nets that close. The compliance report therefore measures the spacing as drawn. Every met3 and met4 shape of every trunk net (wire, via pads, the router's patches, and any special wiring) is measured edge to edge, as the straight line between the nearest points of the two rectangles, against every shape on the same layer that is not the trunk's own net: other nets' wire, via pads and patches (signal, clock leaf and other trunk alike), supply wiring and its vias, the pins of macros and ports, and the obstructions of macros. The limit is twice the layer's minimum spacing, 0.6 um on both layers. A violation is one connected trunk piece with one other net or obstruction too close, listed with the closest pair of shapes, its distance and the other net's kind, and the report counts pieces, nets and length; two trunks too close count once for each of them, and a shape joins the first piece whose bounding box holds it, so the count can differ from a count of places, though any violation fails the report. Wire is read at its own width on each layer, also after a via inside one path, and with the end extensions written for it. The trunks are the nets that a walk from the input ports through buffers, inverters and clock gates finds, from the root to the last buffer level; the report stops unless the walk finds exactly ``clk`` and ``hclk``, and a net that carries the trunk rule outside those trunks counts in a row of its own, so a tree cell unknown to the walk cannot drop its subtree silently. A macro obstruction counts as metal of another net, at the same double spacing, because it stands for the macro's own wiring: the SRAM views draw their met3 and met4 obstructions from 0.62 um inside the macro edge, and what lies under them is unknown to the layout. The wide-metal rows of the spacing table (0.4 um from 3 um of width) are not doubled, as the trunk rule does not double them either. No exception is taken at pins: the trunk pins on standard cells have no met3 or met4 of their own, and the trunks reach no macro pin, so the measure applies in full everywhere (Release 1.3 layout: 24 violations, all at tapered metal, none beside supply, macro pins or obstructions).
+The trunk rule doubles only the spacing that the router keeps from trunk wire written under the rule. Near pins the router writes trunk wire at the default rule (its taper: 458 um of trunk wire in Release 1.3), so another net may stand at the single spacing from the via pads, patches and short jogs there, and the mending route after the plates go does bring other nets that close. The compliance report therefore measures the spacing as drawn. Every met3 and met4 shape of every trunk net (wire, via pads, the router's patches, and any special wiring) is measured edge to edge, as the straight line between the nearest points of the two rectangles, against every shape on the same layer that is not the trunk's own net: other nets' wire, via pads and patches (signal, clock leaf and other trunk alike), supply wiring and its vias, the pins of macros and ports, and the obstructions of macros. The limit is twice the layer's minimum spacing, 0.6 um on both layers. A violation is one place: a connected trunk piece and the metal of one other net, port or macro too close to it, listed with the closest pair of shapes, its distance and the other net's kind. Each shape belongs to the piece that it touches. Two trunks too close are one violation for each pair of their pieces, listed under the trunk whose name sorts first, and the report counts the pieces, nets and length of trunk metal involved on both sides. Wire is read at its own width on each layer, also after a via inside one path, and with the end extensions written for it. The trunks are the nets that a walk from the input ports through buffers, inverters and clock gates finds, from the root to the last buffer level; the report stops unless the walk finds exactly ``clk`` and ``hclk``, and a net that carries the trunk rule outside those trunks counts in a row of its own, so a tree cell unknown to the walk cannot drop its subtree silently. A macro obstruction counts as metal of another net, at the same double spacing, because it stands for the macro's own wiring: the SRAM views draw their met3 and met4 obstructions from 0.62 um inside the macro edge, and what lies under them is unknown to the layout. The wide-metal rows of the spacing table (0.4 um from 3 um of width) are not doubled, as the trunk rule does not double them either. No exception is taken at pins: the trunk pins on standard cells have no met3 or met4 of their own, and the trunks reach no macro pin, so the measure applies in full everywhere (Release 1.3 layout: 24 violations, all at tapered metal, none beside supply, macro pins or obstructions).
 
 The route stage and each round of the routed repair end with spacing rounds. Each round measures the trunk spacing as the report does. For each pair that is too close, the trunk shape gets a keep-out of special wiring of its own net, the shape widened by 0.3 um (the rest of the double spacing), and the other net's wire is taken away; a net that then keeps the default 0.3 um from the keep-out keeps at least 0.6 um from the trunk metal under it. Of two trunks, the one whose name sorts later is routed again. Beside metal that cannot move (supply, macro pins and obstructions, ports) the trunk itself would be routed again with an obstruction over the window of that metal near the trunk shape, widened the same way, and a keep-out that would come within spacing of supply metal is left out; neither case has arisen. After the last allowed round the layout is measured again, so the stage's log gives what is left. The nets are routed again, the keep-outs go, and one more route mends what they leave. Rounds end at zero, when a round gains nothing, or after six. As rerouting a signal now and then moves a trunk's access off its pin, the access rounds and the spacing rounds take turns, up to three times, until both leave nothing; an access round that gains nothing is tried once more with every net that has met1 to met3 within 3 um of the runs routed again.
 
