@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. Release 1.2 made the turned floorplan the design, and its changes beyond T1 to T10 (macro pins on met3 tracks, the north channel, the bank columns' placement, the column widths and pins, the clock budget, the buffers at shared SRAM pins and the grid's feeds) had one more review by a reviewer who read only the requirements and the plan, which added T11 to T19. Release 1.3's hold on the clock trunks' pin access had one review by a reviewer who read the requirements, the plan and the scripts of the change, which added T20 to T28. Release 1.4's measure of the trunks' double spacing as drawn, and the routing rounds that clear it, had one review the same way, which added T29 to T40; rows T22 to T28 give the figures of the Release 1.4 layout. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. Release 1.2 made the turned floorplan the design, and its changes beyond T1 to T10 (macro pins on met3 tracks, the north channel, the bank columns' placement, the column widths and pins, the clock budget, the buffers at shared SRAM pins and the grid's feeds) had one more review by a reviewer who read only the requirements and the plan, which added T11 to T19. Release 1.3's hold on the clock trunks' pin access had one review by a reviewer who read the requirements, the plan and the scripts of the change, which added T20 to T28. Release 1.4's measure of the trunks' double spacing as drawn, and the routing rounds that clear it, had one review the same way, which added T29 to T40. Release 1.5's placement in the placer's routability mode, with the judgement of the placed design and the overflow map, had one review by a reviewer who read only the requirements, the plan and the changed scripts, which added T41 to T50. Rows T22 to T40 give the figures of the Release 1.5 layout. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -246,21 +246,21 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - The access rounds stop after six, or when the set of long nets repeats, and the route stage does not fail on runs that remain. In the Release 1.4 layout the route stage reached 0 only in its sixth round, and the routed repair's first round ended its six with one run (``clk_tap_3_2_net``, a met1 jog to the input of a delay buffer that the repair had added), which its spacing rounds then left at two.
      - medium
      - An access round that gains nothing is tried once more with every net that has met1 to met3 within 3 um of the runs routed again, and the access and spacing rounds take turns up to three times; the repair's first round then ended at 0. The stage still does not fail; the compliance report in ``make signoff`` does.
-     - release run: route stage rounds 11, 3, 1, 1, 1, 0; routed repair rounds 13, 3, 2, 1, 1, 1 then 1, 0, and 0 in its second round
+     - release run of Release 1.5: route stage access rounds 9, 1, 1, then the widened round and 0, spacing 125 pairs of shapes at 26 trunks, 2, 0, then two more turns, access 1, 0 with spacing 2 pairs, 0, and access 1, 0 with spacing 0; routed repair access 7, 0 and spacing 4 pairs, 0 in its first round, access 0 and spacing 10 pairs, 0 in its second
    * - T23
-     - A plate fixes the track over a pin, not where the stack sits along it, so a met1 escape beside the plate stays free. In the Release 1.4 layout the nearest met3 via pad of 763 of 1,717 plated inputs lies outside the plate (702 on the plate's track beside it), 711 of them at clock gates' CLK pins; at outputs, whose pins are wide, the nearest pad lies outside the plate at 320 of 341.
+     - A plate fixes the track over a pin, not where the stack sits along it, so a met1 escape beside the plate stays free. In the Release 1.5 layout the nearest met3 via pad of 770 of 1,755 plated inputs lies outside the plate (713 on the plate's track beside it), 705 of them at clock gates' CLK pins; at outputs, whose pins are wide, the nearest pad lies outside the plate at 356 of 380 (Release 1.4: 763 of 1,717 and 320 of 341).
      - medium
      - None beyond the measure of T20, which counts such escapes.
      - ``make plate-report`` on the release layout
    * - T24
-     - A plate shrunk to its own track holds it less often: the nearest pad sits a track off at 53 of 111 shrunk input plates against 27 of 1,606 whole ones (Release 1.4 layout). A pin is checked against its neighbour's whole plate, so two neighbours can shrink each other.
+     - A plate shrunk to its own track holds it less often: the nearest pad sits a track off at 52 of 106 shrunk input plates against 20 of 1,649 whole ones (Release 1.5 layout; 53 of 111 and 27 of 1,606 in Release 1.4). A pin is checked against its neighbour's whole plate, so two neighbours can shrink each other.
      - medium
      - None.
      - ``make plate-report`` on the release layout
    * - T25
      - Trunk wire that the router tapers near pins keeps the default spacing, not the double spacing, and neither the compliance report, which checked that the rule is attached, nor the sign-off routing check, which holds such nets to the LEF spacing, measured the spacing that trunk wire keeps. On the Release 1.3 layout 24 trunk pieces with another net closer than 0.6 um, all at tapered metal.
      - high
-     - The compliance report measures the spacing of every trunk shape on met3 and met4 as drawn, and the route stage and the routed repair end with spacing rounds that route the other net again around a keep-out (design plan, Routing and repair). The Release 1.4 layout reads 0.
+     - The compliance report measures the spacing of every trunk shape on met3 and met4 as drawn, and the route stage and the routed repair end with spacing rounds that route the other net again around a keep-out (design plan, Routing and repair). The Release 1.4 and 1.5 layouts read 0. The router still writes trunk wire at the default rule near pins: 546 um after the routed repair in Release 1.5 (444 um in Release 1.4).
      - compliance self-test (a signal wire 0.3 um from trunk met3, a tapered trunk piece 0.3 um from a signal); release run, compliance report
    * - T26
      - The plate check counted other nets' met3 wire segments only, not their via pads, and at the met3 spacing, and its count only goes to the log.
@@ -270,7 +270,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - T27
      - With the runs barred, rounds log router violations that it does not count (shorts on met2, touching a bar most likely), and no check names them: in the Release 1.4 run two in each of two rounds of the route stage and one in each of two rounds of the routed repair.
      - low
-     - None; the bars go after their round, the later routes end with no violation, and sign-off DRC passes.
+     - None; the bars go after their round, the later routes end with no violation, and sign-off DRC passes. The Release 1.5 run logged none.
      - release run, sign-off DRC
    * - T28
      - No pin so far has a li1 shape without a met3 track over it, so the branch that puts such a pin's plate on the nearest tracks has never run.
@@ -290,7 +290,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - T31
      - The trunks are found by a walk through a fixed list of buffer, inverter and gate cells from the input ports; a tree cell outside the list, or a clock port that is not an input, would drop a subtree from every rule (a) row without notice.
      - high
-     - The report stops unless the walk finds exactly ``clk`` and ``hclk``, and counts nets that carry the trunk rule outside the walked trunks in a row of their own (0 on the release layout, where the 343 walked trunks are the 343 nets with the rule).
+     - The report stops unless the walk finds exactly ``clk`` and ``hclk``, and counts nets that carry the trunk rule outside the walked trunks in a row of their own (0 on the Release 1.5 layout, where the 382 walked trunks are the 382 nets with the rule; 343 in Release 1.4).
      - compliance self-test (layout "ruled": a signal net given the trunk rule); release run, compliance report
    * - T32
      - The flow's spacing rounds clear the nets that carry the trunk rule, the report measures the walked trunks: a trunk that a repair made without the rule would not be cleared.
@@ -300,18 +300,18 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - T33
      - The count is not a count of places: two trunks too close count once for each, and a shape joins the first piece whose bounding box holds it, so two pieces of one net beside one other net can count once.
      - low
-     - The plan says so. Any violation still fails the report.
-     - design plan
+     - Each shape belongs to the piece that it touches, and two trunks too close are one violation for each pair of their pieces, listed under the trunk whose name sorts first; the report stops if it finds a trunk pair from one side only, and counts pieces and nets on both sides.
+     - compliance self-test (layout "trunks": 1 violation at 2 pieces of 2 nets, 2 before); a layout with two pieces of one trunk 0.45 um from one signal read 2 (1 before)
    * - T34
      - The self-test covered little of the row: both faults were on met3, beside signal wire, exactly 0.300 um apart in parallel, on the port net ``hclk``, which is a trunk without the walk; its first grep matches the row line even at a count of 0, and the net name went into a regular expression.
      - medium
-     - Seven more faults (via width, end extension, a met4 via pad 0.594 um from a signal on the diagonal, a supply piece 0.45 um from trunk met4, a clock leaf and another trunk 0.45 um from trunk met3, trunk met3 0.45 um from an SRAM's obstruction); the faults sit on a delay buffer's net, which only the walk finds; lines are matched by fixed strings of kind, distance and other net; the offenders list must name the trunk. Not covered: macro pins and ports as neighbours, and a pair at exactly 0.6 um, which must pass.
-     - compliance self-test on the release layout: every bad layout fails on its rule
+     - Seven more faults (via width, end extension, a met4 via pad 0.594 um from a signal on the diagonal, a supply piece 0.45 um from trunk met4, a clock leaf and another trunk 0.45 um from trunk met3, trunk met3 0.45 um from an SRAM's obstruction); the faults sit on a delay buffer's net, which only the walk finds; lines are matched by fixed strings of kind, distance and other net; the offenders list must name the trunk. Then a trunk met4 piece 0.45 um from an SRAM pin (must fail), and two layouts that must pass, a signal 0.600 um from trunk met3 under the rule and trunk met4 0.6 um from an SRAM pin; with the first moved to 0.59 um the self-test failed. Not covered: ports as neighbours.
+     - compliance self-test on the release layout: every bad layout fails on its rule, and both good ones pass
    * - T35
      - Beside fixed metal the spacing rounds barred the whole other shape widened, a full strap or an SRAM obstruction, for every net during the route.
      - medium
-     - Only the window of that shape within the double spacing of the trunk shape is barred. The branch has never run.
-     - not tested; listed
+     - Only the window of that shape within the double spacing of the trunk shape is barred. The branch first ran in the Release 1.5 route stage: its first spacing round barred 6 windows, and the next rounds read 2 pairs and then 0.
+     - release run, route stage log
    * - T36
      - A trunk that is the later of a trunk pair is taken away, and its keep-outs against signals go with it, so both are routed again unprotected; a keep-out is checked against supply shapes only, not against other trunks or macro metal near it.
      - medium
@@ -337,3 +337,53 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - low
      - The report keeps its own factor under its own name, and the comment is corrected.
      - design plan
+   * - T41
+     - The overflow map looped without end on a route without overflow: with no entry it took the gcell as one database unit and walked every route guide unit by unit, so ``make place``, and with it CI, would hang once the trial route of the placed design came out clean (32 minutes at full load before it was stopped).
+     - high
+     - The gcell comes from the settings, and a report without entries gives one line that says so.
+     - the map on an empty congestion report (0.3 s, one line)
+   * - T42
+     - ``make overflow-map`` failed on a clean route: its closing grep matched no line of a map without entries, and the rule then deleted the map.
+     - medium
+     - The grep takes the line of a map without entries.
+     - the rule's grep on that map
+   * - T43
+     - The placer's routability mode, as set, moves the placement little: the bins' cap of 0.6 equals the target density, so the target never rises and cells can hardly swell, and three of the four options restate the placer's own values. The trial route of the placed design reads 6 tracks with the mode and 5 without; the mode acts only with a cap of 0.7, where the east column goes over the 60% ceiling.
+     - medium
+     - None under the plan's ceiling, since the cells with padding already need 57.9% of the free rows; the settings and the plan say so, and the run record does not credit the lower overflow after the clock tree to the swelling.
+     - run record "Release 1.5", placement trials
+   * - T44
+     - The map's track counts were wrong where they matter: the top gcell row is 11.44 um high, not 6.9 um, and a whole macro outline was taken as blocked where its obstructions start inside the edge, so an edge could read full where the router found room and the other way round.
+     - medium
+     - The last row and column take the rest of the die, macros block by their own obstructions and pins, and a track counts as blocked where metal meets it anywhere in the two gcells of the edge; this gave the router's own capacity at all 58 entries of three trial routes, and the map prints a line where the two differ.
+     - the map on three trial routes (run record "Release 1.5")
+   * - T45
+     - The map's net lists came from route guides, which count a net that crosses on two layers twice and a net whose guides touch both gcells without crossing, so they did not match the router's usage.
+     - low
+     - Each entry lists the router's own nets; the per-layer counts and the map excerpt say that they count nets with guides in both gcells.
+     - release run, overflow map
+   * - T46
+     - The map dropped the router's overflow field, so an overflow on one layer beside room on the other read as spare room, and nothing held the entries to the route's total.
+     - medium
+     - The field is read and printed, and the map stops unless its entries add up to the route's total.
+     - the map with a total of 3 given for a route of 1 stops with an error
+   * - T47
+     - The settings gave reasons that the runs do not bear out: the router's reserves do not make the placer's target the router's capacity, since the placer's figure falls as the reserves rise.
+     - low
+     - The comment now gives the trials' figures and says that the swelling can hardly act under the ceiling.
+     - design plan
+   * - T48
+     - The router's routability verdict has no consequence, and without the hook the check was skipped without a word.
+     - low
+     - The report gives the value that the check returned, and without a hook it says that the design was not judged. It stays a report: the overflow check of the global route is the gate.
+     - trial route without the hook (report line seen)
+   * - T49
+     - The map's net kinds and spans misled: every history bank was named as the ring, spans came from instance outlines, the clock ports' nets before the tree were called leaves, and clock cells with clear sites were not counted as padded.
+     - low
+     - Pin escapes name their macro, spans come from the pins, clock nets without the trunk rule are called so, and the clock trunk and leaf cells count with the padded ones.
+     - release run, overflow map
+   * - T50
+     - The map listed nets in the order of their database handles, which need not repeat, and the plan did not describe the routability mode or the trial route of the placed design.
+     - low
+     - Guides are read in name order and nets listed by name; the plan's Regions section describes both.
+     - design plan; two runs of the map alike

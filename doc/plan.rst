@@ -394,7 +394,7 @@ Each region's density is measured at the first global placement with padding in,
 
 Global placement runs without the placer's own timing repair. That repair added about 41,000 um² of buffers and sizing (10% of the cell area) before any region was measured, and took the corner blocks to 65% with padding in the upright floorplan. The repairs after detailed placement and the tree add what timing needs.
 
-Global placement runs in the placer's routability mode. The placer routes its placement globally with the router's own layer reserves, and where the demand passes the capacity left after them it swells the cells, up to three times their area. The bins may fill only to the 60% region ceiling while cells swell. With 70% allowed, the swollen cells took the east column to 62.8%, and to 65.1% with the target at 90% of the capacity, over the ceiling. Under the ceiling there is little room to swell, since the regions stand at 58 to 59% before it, so the placement moves little. The placed design is then judged for routes before the clock tree: ``make place`` routes it globally on trial and writes the congestion report, an overflow map and the router's own routability verdict under ``reports/``. On the release layout that trial route reads 6 tracks of overflow, and the router finds 5% of the die above what detailed routing fills with ease, as for Release 1.4, while the first route after the clock tree reads none (5 in Release 1.4). The figures below are from the first global placement of the release layout.
+Global placement runs in the placer's routability mode. The placer routes its placement globally with the router's layer reserves set, and swells cells where its routes pass the target share of the tracks, up to three times their area. The bins may fill only to the 60% region ceiling while cells swell. With 70% allowed, the swollen cells took the east column to 62.8% at a target of 0.9 and to 65.1% at 0.8, over the ceiling. Under the ceiling there is little room to swell, since with padding the cells need 57.9% of the free rows, so the placement moves little. The placed design is then judged for routes before the clock tree: ``make place`` routes it globally on trial and writes the congestion report, an overflow map and the router's own routability verdict under ``reports/``. On the release layout that trial route reads 6 tracks of overflow, and the router finds 5% of the die above what detailed routing fills with ease, as for Release 1.4, while the first route after the clock tree reads none (5 in Release 1.4). The figures below are from the first global placement of the release layout.
 
 .. list-table::
    :header-rows: 1

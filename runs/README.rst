@@ -240,5 +240,23 @@ come from the router's own check, and from the sign-off DRC where that ran.
      - 5; 5 after the repairs (reserve 0.1, 0.2, 0.0, 0.1)
      - 0
      - 490,554, 45,844 cells
+   * - `Routability placement trials on the Release 1.4 netlist <release_1_5.rst>`_
+     - synthesis, 35,646 cells
+     - global route (flow's figures), seven placements in ten runs; each placed design routed on trial before the tree
+     - not measured
+     - not measured
+     - not measured
+     - 0 to 16; 1 to 37 after the repairs
+     - not routed
+     - not measured
+   * - `Release 1.5, clean checkout of commit 7cd8975 <release_1_5.rst>`_
+     - synthesis, 35,646 cells
+     - GDS and views; SIGNOFF PASS; compliance 0, clock report passes, overflow fails
+     - 0.080
+     - 0.000
+     - 0.075
+     - 0; 1 after the repairs (reserve 0.1, 0.2, 0.0, 0.1)
+     - 0
+     - 491,001, 45,767 cells
 
 The synthesized and placed cell counts, and the choice of three lanes, are in `Size and lane count <size.rst>`_.
