@@ -108,7 +108,7 @@ $(FLOW_DIR)/4_cts.md5: flow/clock.tcl flow/clock_tree.tcl $(COMMON) $(FLOW_DIR)/
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.md5
 	$(call run,clock,4_cts)
 
-$(FLOW_DIR)/5_global_route.md5: flow/global_route.tcl $(COMMON) $(FLOW_DIR)/4_cts.odb FORCE ; @$(stamp)
+$(FLOW_DIR)/5_global_route.md5: flow/global_route.tcl flow/track_count.tcl flow/gcells.tcl $(COMMON) $(FLOW_DIR)/4_cts.odb FORCE ; @$(stamp)
 $(FLOW_DIR)/5_global_route.odb: $(FLOW_DIR)/5_global_route.md5
 	$(call run,global_route,5_global_route)
 
@@ -239,10 +239,12 @@ views-compare: flow/liberty_compare.tcl $(SRAM_LIBS)
 	  { echo "FAIL  $(VIEWS_COMPARE) lacks rows"; rm -f $(VIEWS_COMPARE); exit 1; }
 	cat $(VIEWS_COMPARE)
 
-# Standard-cell area of each unit in the scan-inserted netlist, with padding
+# Standard-cell area of each unit in the scan-inserted netlist, with padding, and where it lies
+# by plan region at the first global placement. Global placement leaves the netlist as it is,
+# so its database gives the same unit areas as the scan-inserted one.
 .PHONY: unit-areas
-unit-areas: $(FLOW_DIR)/3_scan_swap.odb flow/unit_areas.tcl
-	UNIT_AREAS_DB=$(FLOW_DIR)/3_scan_swap.odb UNIT_AREAS_REPORT=$(FLOW_DIR)/reports/unit_areas.rpt \
+unit-areas: $(FLOW_DIR)/3_global_place.odb flow/unit_areas.tcl
+	UNIT_AREAS_DB=$(FLOW_DIR)/3_global_place.odb UNIT_AREAS_REPORT=$(FLOW_DIR)/reports/unit_areas.rpt \
 	  $(PNR) flow/unit_areas.tcl > $(FLOW_DIR)/logs/unit_areas.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/unit_areas.log; exit 1; }
 	cat $(FLOW_DIR)/reports/unit_areas.rpt
 
@@ -270,7 +272,7 @@ LAYOUT_QUERIES := flow/queries.tcl flow/settings.tcl
 # and a map excerpt around it
 .PHONY: overflow-map
 overflow-map: $(FLOW_DIR)/reports/5_global_route.overflow_map.rpt
-$(FLOW_DIR)/reports/5_global_route.overflow_map.rpt: $(FLOW_DIR)/5_global_route.odb flow/overflow_map.tcl $(LAYOUT_QUERIES)
+$(FLOW_DIR)/reports/5_global_route.overflow_map.rpt: $(FLOW_DIR)/5_global_route.odb flow/overflow_map.tcl flow/gcells.tcl $(LAYOUT_QUERIES)
 	total=$$(sed -n 's/^global route overflow: \([0-9][0-9]*\) tracks .*after the repairs$$/\1/p' \
 	  $(FLOW_DIR)/reports/5_global_route.overflow.rpt); \
 	test -n "$$total" || { echo "FAIL  no overflow figure after the repairs in $(FLOW_DIR)/reports/5_global_route.overflow.rpt"; exit 1; }; \
@@ -279,12 +281,31 @@ $(FLOW_DIR)/reports/5_global_route.overflow_map.rpt: $(FLOW_DIR)/5_global_route.
 	  || { tail -5 $(FLOW_DIR)/logs/overflow_map.log; exit 1; }
 	grep -E '^(no overflowing|[0-9]+ overflowing|[a-z]+ edge|  (met|[a-z ,]+ +[0-9]+ ))' $@ | cut -c1-150
 
+# Tracks and nets at the north-east corner of the coefficient row, on the global route after
+# the repairs, with the nets that the repairs made
+.PHONY: track-count
+track-count: $(FLOW_DIR)/reports/5_global_route.track_count.rpt
+$(FLOW_DIR)/reports/5_global_route.track_count.rpt: $(FLOW_DIR)/5_global_route.odb $(FLOW_DIR)/4_cts.def flow/track_count.tcl \
+	flow/gcells.tcl $(LAYOUT_QUERIES)
+	TRACK_DB=$(FLOW_DIR)/5_global_route.odb TRACK_TREE_DEF=$(FLOW_DIR)/4_cts.def TRACK_REPORT=$@ \
+	  $(PNR) flow/track_count.tcl > $(FLOW_DIR)/logs/track_count.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/track_count.log; exit 1; }
+	cat $@
+
+# Tracks and crossing nets of the strip, the bank openings, the lane columns and the north
+# channel, on the final routed layout
+.PHONY: space-report
+space-report: $(FLOW_DIR)/reports/6_final.space.rpt
+$(FLOW_DIR)/reports/6_final.space.rpt: $(FLOW_DIR)/6_final.odb flow/space_report.tcl $(LAYOUT_QUERIES)
+	SPACE_DB=$(FLOW_DIR)/6_final.odb SPACE_REPORT=$@ \
+	  $(PNR) flow/space_report.tcl > $(FLOW_DIR)/logs/space_report.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/space_report.log; exit 1; }
+	cat $@
+
 $(FLOW_DIR)/reports/%.density.rpt: $(FLOW_DIR)/%.odb flow/region_density.tcl $(LAYOUT_QUERIES)
 	LAYOUT_DEF=$(FLOW_DIR)/$*.def DENSITY_REPORT=$@ $(OPENROAD) -exit flow/region_density.tcl \
 	  > $(FLOW_DIR)/logs/$*.density.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$*.density.log; exit 1; }
 	cat $@
 
-$(FLOW_DIR)/reports/3_detail_place.congestion.rpt: $(FLOW_DIR)/3_detail_place.odb flow/route_estimate.tcl flow/overflow_map.tcl \
+$(FLOW_DIR)/reports/3_detail_place.congestion.rpt: $(FLOW_DIR)/3_detail_place.odb flow/route_estimate.tcl flow/overflow_map.tcl flow/gcells.tcl \
 	$(LAYOUT_QUERIES) $(ROUTABILITY_HOOK)
 	$(call run,route_estimate,route_estimate)
 
@@ -305,7 +326,9 @@ check-targets: $(FLOW_DIR)/3_detail_place.odb $(FLOW_DIR)/reports/3_global_place
 
 # The check must fail on a layout whose first coefficient macro stands upright (R0), and on
 # one whose history bank 1 is mirrored, which turns its port 0 away from bank 0.
-CHECK_FAULTS := upright mirrored
+# Lane 2 one mesh pitch higher, as in the floorplan before its north channel was widened
+MESH_PITCH_DBU := 27780
+CHECK_FAULTS := upright mirrored raised
 
 check-targets-selftest: $(FLOW_DIR)/3_detail_place.odb $(FLOW_DIR)/reports/3_global_place.density.rpt flow/check_targets.tcl $(LAYOUT_QUERIES)
 	mkdir -p $(FLOW_DIR)/selftest
@@ -313,6 +336,8 @@ check-targets-selftest: $(FLOW_DIR)/3_detail_place.odb $(FLOW_DIR)/reports/3_glo
 	  $(FLOW_DIR)/3_detail_place.def > $(FLOW_DIR)/selftest/upright.def
 	sed -E '/gen_bank\\\[1\\\][^ ]* sky130_sram_2kbyte_1rw1r_32x512_8 \+ FIXED /{s/ F([NSEW]) ;$$/ \1 ;/;t;s/ ([NSEW]) ;$$/ F\1 ;/}' \
 	  $(FLOW_DIR)/3_detail_place.def > $(FLOW_DIR)/selftest/mirrored.def
+	awk '/gen_lane\\\[2\\\][^ ]* sky130_sram_1kbyte_1rw1r_32x256_8 \+ FIXED \(/ { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 2) += $(MESH_PITCH_DBU); break } } { print }' \
+	  $(FLOW_DIR)/3_detail_place.def > $(FLOW_DIR)/selftest/raised.def
 	for fault in $(CHECK_FAULTS); do \
 	  if cmp -s $(FLOW_DIR)/3_detail_place.def $(FLOW_DIR)/selftest/$$fault.def; then echo "no macro was changed for $$fault"; exit 1; fi; \
 	  if LAYOUT_DEF=$(FLOW_DIR)/selftest/$$fault.def DENSITY_REPORT=$(FLOW_DIR)/reports/3_global_place.density.rpt \
@@ -324,6 +349,7 @@ check-targets-selftest: $(FLOW_DIR)/3_detail_place.odb $(FLOW_DIR)/reports/3_glo
 	done
 	grep -q -E '^FAIL  gen_lane.* in [A-Z0-9]+, found R0$$' $(FLOW_DIR)/selftest/upright.log
 	grep -q -E '^FAIL  .*gen_bank.\[1.* in [A-Z0-9]+, found [A-Z0-9]+$$' $(FLOW_DIR)/selftest/mirrored.log
+	grep -q -E '^FAIL  coefficient macros of lanes 0 to 2 .* 28.03 28.03 28\.[0-9]+ um below it' $(FLOW_DIR)/selftest/raised.log
 
 # The check that the router kept other nets off the trunk pins' plates must count wires at
 # plates set two tracks off the pins of the routed design.

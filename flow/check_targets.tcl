@@ -147,9 +147,10 @@ foreach inst $macros {
 }
 
 # Macro rows
-# The floorplan stands the history row on the lowest met5 pair in the core, and the
-# coefficient row on the highest one less the pitches of the north channel, so each macro
-# lies less than one more mesh pitch from its core edge.
+# The floorplan stands the history row on the lowest met5 pair in the core, and each
+# coefficient macro on the highest one less the pitches of the north channel over it, so each
+# macro lies less than one more mesh pitch from its core edge, and a coefficient macro at
+# least its channel's pitches.
 proc row_order {insts} {
   set previous ""
   foreach inst $insts {
@@ -167,8 +168,15 @@ check [expr {[tcl::mathfunc::max {*}$gaps] < $pitch && [row_order $history]}] \
   "history banks 0 to 3 west to east along the south core edge, [lmap gap $gaps {um $gap}] um above it"
 set gaps [lmap inst $coefficient {expr {[$core yMax] - [[$inst getBBox] yMax]}}]
 set coefficient_bottom [tcl::mathfunc::min {*}[lmap inst $coefficient {[$inst getBBox] yMin}]]
-check [expr {[tcl::mathfunc::max {*}$gaps] < ($north_channel_pitches + 1) * $pitch && [row_order $coefficient]}] \
-  "coefficient macros of lanes 0 to 2 west to east along the north core edge, [lmap gap $gaps {um $gap}] um below it"
+set channels_ok [expr {[llength $north_channel_pitches] == [llength $coefficient]}]
+foreach gap $gaps pitches $north_channel_pitches {
+  if {$gap eq "" || $pitches eq "" || $gap < $pitches * $pitch || $gap >= ($pitches + 1) * $pitch} {
+    set channels_ok 0
+  }
+}
+check [expr {$channels_ok && [row_order $coefficient]}] \
+  "coefficient macros of lanes 0 to 2 west to east along the north core edge, [lmap gap $gaps {um $gap}] um below it\
+  (north channel of $north_channel_pitches mesh pitches)"
 set strip [list $history_top $coefficient_bottom]
 check [expr {[lindex $strip 1] - [lindex $strip 0] > 2 * [dbu $macro_halo]}] \
   "strip of [um [expr {[lindex $strip 1] - [lindex $strip 0]}]] um between the macro rows"

@@ -45,14 +45,38 @@ foreach round {1 2} {
   if {$round == 1} {
     estimate_parasitics -global_routing
   }
+  if {$round == 1} {
+    # Tie cells
+    # Synthesis shares a few tie cells across the die, and repair merged and buffered their
+    # nets, one of them over 1.3 mm. The layout's timing takes a constant net to have no
+    # slew, but sign-off times it and read 0.758 ns (limit 0.75) at four flop inputs on that
+    # net. Each load of a tie cell gets one of its own beside it, which also keeps repair
+    # from merging them again. The ties of SRAM pins keep their cells.
+    set held {}
+    foreach net [[block] getNets] {
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock] && ![$net isDoNotTouch]} {
+          $net setDoNotTouch 1
+          lappend held $net
+          break
+        }
+      }
+    }
+    repair_tie_fanout -separation $tie_separation
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+  }
   repair_design -slew_margin $eco_slew_margin -cap_margin 20
   repair_timing -setup -hold -hold_margin $eco_hold_margin -few_cells
+  puts "[buffer_shared_sram_pins] buffers at SRAM pins that the repairs shared again"
   detailed_placement
   global_route -end_incremental
   route_clean 5_eco
   extract_corners 5_eco
 }
 
+check_sram_pin_nets
 write_stage 5_eco
 report_slack 5_eco extracted
 tee -file $results/reports/5_eco.limits.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}

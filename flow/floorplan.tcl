@@ -319,8 +319,8 @@ foreach inst $history x $history_x orient $history_orient {
 
 # Coefficient row
 # Lanes 0 to 2 from west to east along the north edge, read port (port 1) on the west edge.
-# Lane 1 is centred between the others. The row takes the highest mesh pair that keeps it
-# inside the core.
+# Lane 1 is centred between the others. Each macro stands on the highest mesh pair that keeps
+# it inside the core, less the pitches of the north channel over it.
 set coefficient [find_macros $coefficient_master $coefficient_pattern $coefficient_keys]
 if {[llength $coefficient] != 3} {
   error "the floorplan has three lane tiles, found [llength $coefficient] coefficient macros"
@@ -335,20 +335,24 @@ set k [expr {($core_y1 - $core_y0) / [dbu $mesh_pitch]}]
 while {[pair_bottom [lindex $coefficient 0] $k] + $coefficient_height > $core_y1} {
   incr k -1
 }
-incr k -$north_channel_pitches
-set coefficient_y [pair_bottom [lindex $coefficient 0] $k]
+if {[llength $north_channel_pitches] != [llength $coefficient]} {
+  error "north_channel_pitches gives [llength $north_channel_pitches] lanes, the netlist has [llength $coefficient]"
+}
 foreach inst [lrange $coefficient 1 end] {
-  if {[pair_bottom $inst $k] != $coefficient_y} {
+  if {[pair_bottom $inst $k] != [pair_bottom [lindex $coefficient 0] $k]} {
     error "[$inst getName]: its ring sits differently from lane 0's in [$inst getOrient]"
   }
 }
+set lane_y [lmap inst $coefficient pitches $north_channel_pitches {pair_bottom $inst [expr {$k - $pitches}]}]
+# The strip's centre, on which the west and east pins stand, is taken under lane 0.
+set coefficient_y [lindex $lane_y 0]
 set west_x [expr {$core_x0 + [dbu $coefficient_inset_west]}]
 set east_x [expr {$core_x1 - [dbu $coefficient_inset_east] - $coefficient_width}]
 set lane_x [list $west_x [expr {($west_x + $east_x) / 2}] $east_x]
-foreach inst $coefficient x $lane_x orient $coefficient_orient {
-  place_at $inst $x $coefficient_y $orient
+foreach inst $coefficient x $lane_x y $lane_y orient $coefficient_orient {
+  place_at $inst $x $y $orient
 }
-puts "north channel [um [expr {$core_y1 - [[[lindex $coefficient 0] getBBox] yMax]}]] um"
+puts "north channel [lmap inst $coefficient {um [expr {$core_y1 - [[$inst getBBox] yMax]}]}] um over lanes 0 to 2"
 close $macro_report
 
 # Gaps to the core edge
@@ -362,6 +366,49 @@ foreach inst [concat $history $coefficient] {
 
 # Hard halos and taps
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# North channel
+# The channel over each coefficient macro holds wires only: rows above a macro and its side
+# halos, up to the core edge, are cut, so no cell draws wires into the channel or up the
+# macro's corners. With one pitch the halo leaves no rows to cut.
+proc cut_rows_in {x0 y0 x1 y1} {
+  set cut 0
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y0 || [$box yMax] > $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set width [$site getWidth]
+    lassign [$row getOrigin] ox oy
+    set name [$row getName]
+    set orient [$row getOrient]
+    set pieces {}
+    if {$x0 - [$box xMin] >= $width} {
+      lappend pieces [list [$box xMin] [expr {($x0 - [$box xMin]) / $width}]]
+    }
+    if {[$box xMax] - $x1 >= $width} {
+      set start [expr {[$box xMin] + (($x1 - [$box xMin] + $width - 1) / $width) * $width}]
+      lappend pieces [list $start [expr {([$box xMax] - $start) / $width}]]
+    }
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $pieces {
+      lassign $piece x count
+      if {$count > 0} {
+        odb::dbRow_create [block] ${name}_[incr index] $site $x $oy $orient HORIZONTAL $count $width
+      }
+    }
+    incr cut
+  }
+  return $cut
+}
+foreach inst $coefficient {
+  set box [$inst getBBox]
+  set top [expr {$north_channel_clear eq "" ? $core_y1 : min($core_y1, [$box yMax] + [dbu $north_channel_clear])}]
+  set cut [cut_rows_in [expr {[$box xMin] - [dbu $macro_halo]}] [$box yMax] [expr {[$box xMax] + [dbu $macro_halo]}] $top]
+  puts "[$inst getName]: $cut rows cut over it"
+}
 tapcell -distance $tap_distance -tapcell_master $tap_master
 
 # Clock channel

@@ -19,6 +19,7 @@ set core_y0 [$core yMin]
 # the most openings between history banks wins, since a row there reaches no other strap.
 lassign [reserved_tracks] reserved_start reserved_period
 set pitch [dbu $strap_pitch]
+set pair_gap [dbu $strap_pair_gap]
 set half_width [expr {[dbu $strap_width] / 2}]
 set halo [dbu $macro_halo]
 set openings {}
@@ -29,7 +30,7 @@ set channel [lindex $openings 1]
 
 proc straps_inside {first x0 x1} {
   set nets {}
-  foreach net {VPWR VGND} shift [list 0 [expr {$::pitch / 2}]] {
+  foreach net {VPWR VGND} shift [list 0 $::pair_gap] {
     set centre [expr {$first + $shift}]
     set centre [expr {$centre + (($x0 + $::half_width - $centre + $::pitch - 1) / $::pitch) * $::pitch}]
     if {$centre + $::half_width <= $x1} {
@@ -65,7 +66,7 @@ if {$best eq ""} {
 }
 lassign $best crossed strap_centre
 set strap_offset [um [expr {$strap_centre - $core_x0}]]
-set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
+set strap_spacing [expr {$strap_pair_gap - $strap_width}]
 puts [format "met4 straps from %.2f um: both nets in the clock channel, %d net rows crossed in the %d openings between banks" \
   [um $strap_centre] $crossed [llength $openings]]
 
@@ -115,18 +116,16 @@ proc pin_boxes {inst layer types} {
 }
 
 set met5_spacing [[[ord::get_db_tech] findLayer met5] getSpacing]
+# One reversed pair for each height at which top ring pieces stand: one for the history row,
+# and one for each height of the coefficient macros.
 set reversed {}
-foreach row [list $history $coefficient] {
-  set pairs {}
-  foreach inst $row {
-    lassign [ring_piece $inst POWER top] power0 power1
-    lassign [ring_piece $inst GROUND top] ground0 ground1
-    lappend pairs [list [expr {($power0 + $power1) / 2}] [expr {($ground0 + $ground1) / 2}]]
+foreach inst [concat $history $coefficient] {
+  lassign [ring_piece $inst POWER top] power0 power1
+  lassign [ring_piece $inst GROUND top] ground0 ground1
+  set pair [list [expr {($power0 + $power1) / 2}] [expr {($ground0 + $ground1) / 2}]]
+  if {$pair ni $reversed} {
+    lappend reversed $pair
   }
-  if {[llength [lsort -unique $pairs]] != 1} {
-    error "the top ring pieces of [[lindex $row 0] getName] and its row differ: $pairs"
-  }
-  lappend reversed [lindex $pairs 0]
 }
 set ring_half [expr {[dbu $ring_strap_width] / 2}]
 set lowest_reversed [tcl::mathfunc::min {*}[lmap pair $reversed {lindex $pair 0}]]

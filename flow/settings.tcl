@@ -23,11 +23,13 @@ set coefficient_orient {MYR90 MYR90 R90}
 # closer than about 60 um overflowed global routing at the channel mouths.
 set history_channel 60.0
 set history_edge_inset 2.3
-# Bank 2 stands 13.8 um west of its place beside the clock channel. The column between banks
-# 2 and 3 carried 525 of the 1,168 tracks of overflow in the first turned run at 84.9 um, and
-# grows to 98.7 um; the channel keeps 48.0 um (18 um of rows, over the 14 um that taps need).
+# Banks 1 and 2 stand west of their places beside the clock channel, bank 2 by 13.8 um more,
+# so the channel keeps 48.0 um (18 um of rows, over the 14 um that taps need). The column
+# between banks 2 and 3 had 525 of the 1,168 tracks of overflow of the first turned run at
+# 84.9 um, and at 98.7 um it still carried up to 218 nets in 231 tracks a row near its top
+# (make track-count), against 104 nets at the top of the closed column between banks 0 and 1.
 # 13.8 um is three reserved-track periods and two router cells, so every pin clearance holds.
-set history_shifts {0 0 -13.8 0}
+set history_shifts {0 -13.8 -27.6 0}
 # Rows of the columns between banks 0 and 1 and between banks 2 and 3, from the top, open to
 # placement under a density ceiling. With both columns closed, the cells with padding needed
 # 61% of the rows left, over the plan's 60% per region, so the wider column opens.
@@ -36,9 +38,16 @@ set column_open_max_density 50
 # The east column holds the 90 AHB pins (123 um) and lane 2's write port.
 set coefficient_inset_west 103.8
 set coefficient_inset_east 175.0
-# Mesh pitches left between the coefficient row and the core's north edge, for the wires
-# that cross over the lane macros
-set north_channel_pitches 1
+# Mesh pitches left between each coefficient macro and the core's north edge, for the wires
+# that cross over the lane macros, lanes 0 to 2. At the first route of Release 1.5 the
+# channel over lane 2 carried 148 nets in 159 tracks, 144 of them with pins on both sides of
+# the macro, and the edges at its north-east corner, where they climb into it, were full
+# (make track-count). A second pitch over lane 2 gives the channel 273 tracks.
+set north_channel_pitches {1 1 2}
+# Depth over a coefficient macro's top edge kept free of rows, empty for the whole channel.
+# With rows open over lane 2, the placer put lane logic there, whose wires to the write port
+# climbed the macro's corner again.
+set north_channel_clear ""
 # Rows above the history halo that the plan gives to the history blocks
 set history_band_depth 60.0
 set macro_x_search 2.3
@@ -67,11 +76,15 @@ set tap_distance 14
 
 # Power grid
 set rail_width 0.48
-# Half the strap pitch is a multiple of the 4.6 um reserved-track period, so the straps of
-# both nets fall between reserved tracks. At 82.8 um rather than 27.6 um they leave more met4
-# for vertical wires and fewer via stacks in the strips, and the static drop stays near 0.6%.
+# The pitch and the pair gap are multiples of the 4.6 um reserved-track period, so the
+# straps of both nets fall between reserved tracks. A gcell under a strap keeps 10 of its 16
+# to 18 vertical tracks, since the strap's via stacks reach the rails in every row. Pairs
+# every 165.6 um, rather than a strap every 41.4 um, give those tracks back beside the macros,
+# and the static drop rises from 0.55% to 0.69%.
 set strap_width 1.6
-set strap_pitch 82.8
+set strap_pitch 165.6
+# Centre to centre from a VPWR strap to the VGND strap east of it
+set strap_pair_gap 41.4
 # Met5 straps come in pairs, VGND below VPWR with a 2.0 um gap, which matches the two met4
 # pieces at the bottom of a turned SRAM's ring (VGND 1.36 to 3.10 um, VPWR 4.76 to 6.50 um
 # from its edge). The floorplan puts every macro's bottom edge under a pair. 35 pitches
@@ -115,6 +128,8 @@ set padding_min_signal_pins 5
 # These break the kit's npc.2 rule beside some neighbours (and2_0 gave all 11 markers of the
 # first sign-off run), so they keep a site clear on each side too.
 set npc_padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+# Gap from a tie cell to its load, um
+set tie_separation 2.0
 
 # Units
 # Register name patterns of each unit, in the order in which units claim shared gates. The

@@ -180,6 +180,72 @@ proc report_clock_tree {stage} {
 # The figure is the total of the final congestion table that global_route prints. It goes
 # to a report of its own with the plan's limit, which the sign-off target holds it to, and
 # the stage stops only far above that.
+# Buffers at shared SRAM pins
+# Every SRAM input pin whose net reaches another SRAM pin gets a buffer of its own just
+# outside the halo. The buffers and their nets are kept from repair, but on the first layout
+# with banks 1 and 2 further west repair still hung two SRAM pins on one net four times,
+# which the sign-off antenna check failed once, so the stages run this again after repair.
+proc buffer_shared_sram_pins {} {
+  set master [[ord::get_db] findMaster $::sram_pin_buffer]
+  set shared {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        lappend pins $iterm
+      }
+    }
+    if {[llength $pins] > 1} {
+      lappend shared {*}$pins
+    }
+  }
+  set index 0
+  set added 0
+  foreach iterm $shared {
+    while {[[ord::get_db_block] findInst "sram_pin_buffer_$index"] ne "NULL"} {
+      incr index
+    }
+    set net [$iterm getNet]
+    set pin [$iterm getBBox]
+    set macro [[$iterm getInst] getBBox]
+    set step [ord::microns_to_dbu [expr {$::macro_halo + 2.0}]]
+    set x [expr {[$pin xMin] == [$macro xMin] ? [$pin xMin] - $step : [$pin xMax] + $step}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set buffer [odb::dbInst_create [ord::get_db_block] $master "sram_pin_buffer_$index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create [ord::get_db_block] "sram_pin_buffer_${index}_net"]
+    $iterm disconnect
+    $iterm connect $out
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $buffer setDoNotTouch 1
+    $out setDoNotTouch 1
+    incr added
+  }
+  return $added
+}
+
+# Every net into an SRAM input pin reaches no other SRAM pin
+proc check_sram_pin_nets {} {
+  set shared {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        incr pins
+      }
+    }
+    if {$pins > 1} {
+      lappend shared "[$net getName] ($pins SRAM pins)"
+    }
+  }
+  if {$shared ne {}} {
+    error "nets into more than one SRAM input pin: $shared"
+  }
+  puts "every net into an SRAM input pin reaches one SRAM pin"
+}
+
 proc check_overflow {messages} {
   set table_total {GRT-0096[^\n]*\n(?:[^\n]*\n)*?Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s*/\s*[0-9]+\s*/\s*([0-9]+)}
   if {![regexp $table_total $messages -> overflow]} {
