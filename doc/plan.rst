@@ -257,7 +257,7 @@ Full scan uses eight chains. Chains 0 to 6 hold ``clk`` registers and chain 7 ho
 Floorplan
 ---------
 
-The macros take about two thirds of the die, and their metal blocks met1 to met4, so every signal runs in the channels between them. The four history banks stand in one row along the south edge and the three coefficient macros in one row along the north edge, all turned by 90 degrees. The band between the two rows, the strip, carries the data flow from west to east. The reference and GNSS samples enter it from the west edge. Banks 0 and 1 face each other with their port-0 pins across the column between them, as do banks 2 and 3. Capture and the ring's logic sit above the banks and in the open column between banks 2 and 3, and basis forming sits in the strip between the ring's read port and the lanes. Each lane's logic gathers at the ports of its coefficient macro, whose read port faces the lane column to its west and whose write port faces the column to its east. Error and step sit mostly in the east half, towards the east edge where the cleaned samples leave. The delay search and the AHB front end take the column east of lane 2, under the AHB pins on the north edge. Every macro is found in the netlist by its master and its bank or lane index, and placed by the flow's floorplan script.
+The macros take about two thirds of the die, and their metal blocks met1 to met4, so every signal runs in the channels between them. The four history banks stand in one row along the south edge and the three coefficient macros along the north edge, lane 2 one mesh pitch lower than lanes 0 and 1, all turned by 90 degrees. The band between the two rows, the strip, carries the data flow from west to east. The reference and GNSS samples enter it from the west edge. Banks 0 and 1 face each other with their port-0 pins across the column between them, as do banks 2 and 3. Capture and the ring's logic sit above the banks and in the open column between banks 2 and 3, and basis forming sits in the strip between the ring's read port and the lanes. Each lane's logic gathers at the ports of its coefficient macro, whose read port faces the lane column to its west and whose write port faces the column to its east. Error and step sit mostly in the east half, towards the east edge where the cleaned samples leave. The delay search and the AHB front end take the column east of lane 2, under the AHB pins on the north edge. Every macro is found in the netlist by its master and its bank or lane index, and placed by the flow's floorplan script.
 
 The outline is the specified one: the die is 1,918.20 x 1,474.24 um (2,827,887 um², against the specification's 2,831,400 um²) and the core 1,897.96 x 1,452.48 um, the largest outline of whole sites and rows inside the specified area at 1.3:1. The margin of about 10 um carries the routes to the pins and to the port-1 ties on the history banks' south edges, which stand at the core's south edge.
 
@@ -276,11 +276,11 @@ The positions below are those of the release layout. Orientations are OpenDB's n
      - port 0 on the east edge, facing bank 1 across their column; port-1 ties on the west edge, facing the core edge
    * - history bank 1
      - R270
-     - (507.505, 11.030)
+     - (493.705, 11.030)
      - port 0 on the west edge, facing bank 0; port-1 ties on the east edge, facing the clock channel
    * - history bank 2
      - MYR90
-     - (972.075, 11.030)
+     - (958.275, 11.030)
      - port 0 on the east edge, facing bank 3 across their column; port-1 ties on the west edge, facing the clock channel
    * - history bank 3
      - R270
@@ -296,12 +296,12 @@ The positions below are those of the release layout. Orientations are OpenDB's n
      - read port on the west edge, facing the column between lanes 0 and 1; write port on the east edge, facing the column between lanes 1 and 2
    * - coefficient macro, lane 2
      - R90
-     - (1,335.810, 955.550)
+     - (1,335.810, 927.670)
      - read port on the west edge, facing the column between lanes 1 and 2; write port on the east edge, facing the east column
 
 A history bank has 72 met4 pins on its port-0 edge, 70 of them connected: data in, the 30 used bits of data out, the write mask, two address bits and two tied port-1 address bits. The rest of port 0 (clock, select, write enable and seven address bits) stands on met3 along the north edge at the column's corner and faces the strip. The tie edge has 35 met4 pins. Only three of them, the port-1 clock and two address bits, are connected, to tie cells, and the port-1 read data pins are left open. The other port-1 ties stand on met3 on the south edge. A coefficient macro has 34 met4 pins on its read edge (read data, clock and one address bit) and 74 on its write edge, all connected. The write edge also holds four of the read address bits. The remaining pins are on met3. Port 0's seven address bits, select and write enable stand on the north edge of lanes 0 and 1, facing the north channel, and on the south edge of lane 2, facing the strip. Port 1's select and three address bits stand on the opposite edge. Lanes 0 and 1 are mirrored, so that the clock pin near the top of each coefficient macro is the one nearer the die's middle.
 
-Banks 0 and 3 stand next to the core's west and east edges, and banks 1 and 2 beside the clock channel in the middle. Bank 2 is planned 13.8 um west of its place beside the channel (three reserved-track periods and two router cells). That widens the column between banks 2 and 3 to 98.69 um, where at 84.9 um the first turned run had 525 of its 1,168 tracks of global route overflow (run record "Release 1.1"), and leaves the clock channel 48.03 um, with 18 um of rows between the halos. The column between banks 0 and 1 is 71.09 um. The coefficient row stands one met5 pitch below the highest mesh pair that keeps it inside the core. That leaves 28.03 um between the macros' top edges and the core edge (the north channel), and 261.42 um between the two rows (the strip). Lane 0 stands 97.49 um from the core's west edge, and lane 2 174.77 um from the east edge, which gives room for the logic at lane 2's write port and for the 90 AHB pins (123 um of edge) over the rows of that column. Lane 1 is planned midway between them and moves by a whole reserved-track period to clear its pin edges' router cells, so it stands 6.9 um east of the middle (columns of 223.50 and 209.70 um). Macros keep a 15 um hard halo on every side.
+Banks 0 and 3 stand next to the core's west and east edges, and banks 1 and 2 beside the clock channel in the middle. Bank 1 is planned 13.8 um west of its place beside the channel and bank 2 27.6 um west of its place (three and six reserved-track periods, two and four router cells). That leaves the clock channel 48.03 um, with 18 um of rows between the halos, widens the column between banks 2 and 3 to 112.49 um and narrows the column between banks 0 and 1 to 57.29 um (see Channel and column sizes). At 84.9 um the column between banks 2 and 3 had 525 of the 1,168 tracks of global route overflow of the first turned run (run record "Release 1.1"). Lanes 0 and 1 stand one met5 pitch below the highest mesh pair that keeps them inside the core, which leaves 28.03 um between their top edges and the core edge (the north channel), and 261.42 um between the two rows (the strip). Lane 2 stands one pitch lower still, so the north channel over it is 55.91 um high and the strip under it 233.54 um. Lane 0 stands 97.49 um from the core's west edge, and lane 2 174.77 um from the east edge, which gives room for the logic at lane 2's write port and for the 90 AHB pins (123 um of edge) over the rows of that column. Lane 1 is planned midway between them and moves by a whole reserved-track period to clear its pin edges' router cells, so it stands 6.9 um east of the middle (columns of 223.50 and 209.70 um). Macros keep a 15 um hard halo on every side.
 
 Macro positions
 ~~~~~~~~~~~~~~~
@@ -310,12 +310,12 @@ Every fifth met4 track, index 4 mod 5 counted from the core origin, is kept empt
 
 The floorplan script (``place_at``) tries every manufacturing-grid step within 2.3 um of a macro's planned x. It takes the x with no met4 pin on a reserved track or within the met4 spacing (0.3 um) of one, and with at least 1.045 um from the port-0 edge to the next reserved track outside it. That is room for the via to met3, which the router puts 0.43 um outside the edge, with its 0.165 um pad, the spacing and half a track. Among those it takes the x with the largest least clearance, and then the one nearest the plan. The macro then moves by whole reserved-track periods (0, ±4.6 or ±9.2 um, the first that fits inside the core) until every live pin edge, one whose met4 pins are mostly connected, has at least 3.45 um of its global router cell (6.9 um, 15 met2 pitches) outside the macro, so that the cell's centre lies outside. A whole period keeps every pin's clearance. The script stops if any met4 pin ends on or beside a reserved track. In the release layout the nearest reserved track stands 1.015 to 1.350 um outside each pin edge and 2.190 to 2.525 um inside the pins' inner ends, and each live edge has 3.81 to 5.49 um of its router cell outside (floorplan macro report).
 
-In y, each macro's bottom edge stands under a met5 pair (see Power grid), and its met4 pins must stand on met3 track centres (pitch 0.68 um). The router then places the via to met3 on the pin's own centre line. With pins 0.19 um off the tracks, the router put the vias beside the pins, and a via's met4 pad came within spacing of the macro's obstruction, a DRC violation. All met4 pins of one SRAM share one phase to the met3 tracks, and the mesh offset of 1.48 um puts the pins of both rows on the tracks. The script moves a macro by whatever phase is left, at most 0.15 um so that its ring stays over its pair, and it stops on a larger one. In the release layout no macro moves.
+In y, each macro's bottom edge stands under a met5 pair (see Power grid), and its met4 pins must stand on met3 track centres (pitch 0.68 um). The router then places the via to met3 on the pin's own centre line. With pins 0.19 um off the tracks, the router put the vias beside the pins, and a via's met4 pad came within spacing of the macro's obstruction, a DRC violation. All met4 pins of one SRAM share one phase to the met3 tracks, and the mesh offset of 1.48 um puts the pins of both rows on the tracks. The script moves a macro by whatever phase is left, at most 0.15 um so that its ring stays over its pair, and it stops on a larger one. A mesh pitch is 0.58 um past a whole number of met3 tracks, so lane 2, one pitch lower, moves down by 0.10 um onto the tracks. No other macro moves.
 
 Strips and columns
 ~~~~~~~~~~~~~~~~~~
 
-A wire that passes a coefficient macro from west to east runs through the strip below it or the north channel above it, because the macros block met1 to met4. The columns between the history banks hold the banks' port-0 wires on their way up to the strip, and the lane columns hold the logic and wires at the coefficient macros' ports. The table gives the tracks in each space and the nets that cross it in the release layout. A net counts when a straight piece of its routed wire passes through the named line, vias aside. Tracks are those whose centres lie between the macro edges (or the core edge). Met4 counts leave out the reserved tracks and the tracks beside the supply straps.
+A wire that passes a coefficient macro from west to east runs through the strip below it or the north channel above it, because the macros block met1 to met4. The columns between the history banks hold the banks' port-0 wires on their way up to the strip, and the lane columns hold the logic and wires at the coefficient macros' ports. The table gives the tracks in each space and the nets that cross it in the release layout (``make space-report``). A net counts when a straight piece of its routed wire passes through the named line, vias aside. Tracks are those whose centres lie between the macro edges (or the core edge). Met4 counts leave out the reserved tracks and the tracks beside the supply straps.
 
 .. list-table::
    :header-rows: 1
@@ -327,65 +327,108 @@ A wire that passes a coefficient macro from west to east runs through the strip 
      - nets crossing
      - placement
    * - strip
-     - y 694.13 to 955.55, the whole core width
-     - 261.42 high
-     - met1 768, met3 384 across its height
-     - 557 up the line x 948.06 (under lane 1, above the clock channel), at most 649 (x 1,100)
+     - y 694.13 to 955.55 (927.67 under lane 2), the whole core width
+     - 261.42 high, 233.54 under lane 2
+     - met1 768, met3 384 across its height (686 and 343 under lane 2)
+     - 401 up the line x 934.26 (the clock channel's middle), 397 under the middle of lane 2, at most 564 (x 1,101)
      - open; the lane tiles take it above y 769.13
    * - column between banks 0 and 1
-     - x 436.42 to 507.51, y 11.03 to 694.13
-     - 71.09 wide
-     - met2 154, met4 57 (of 78, 16 reserved, 5 beside straps)
-     - 108 at its top
+     - x 436.42 to 493.70, y 11.03 to 694.13
+     - 57.29 wide
+     - met2 124, met4 45 (of 63, 13 reserved, 5 beside straps)
+     - 85 at its top
      - soft blockage over its whole height
    * - clock channel, between banks 1 and 2
-     - x 924.05 to 972.08, y 11.03 to 694.13
+     - x 910.25 to 958.27, y 11.03 to 694.13
      - 48.03 wide
      - met2 104, met4 36 (of 53, 11 reserved, 6 beside straps)
-     - 25 at its top, one of them the clock root net
+     - 21 at its top, one of them the clock root net
      - soft blockage over its whole height
    * - column between banks 2 and 3
-     - x 1,388.62 to 1,487.31, y 11.03 to 694.13
-     - 98.69 wide
-     - met2 214, met4 82 (of 108, 22 reserved, 4 beside straps)
-     - 220 at its top
+     - x 1,374.82 to 1,487.31, y 11.03 to 694.13
+     - 112.49 wide
+     - met2 244, met4 94 (of 123, 25 reserved, 4 beside straps)
+     - 206 at its top
      - open, with a density ceiling of 50% over its whole height during global placement
    * - column west of lane 0
      - x 10.12 to 107.61, y 955.55 to the core edge
      - 97.49 wide
-     - met2 212, met4 79 (of 106)
-     - 204 at its foot
+     - met2 212, met4 80 (of 106)
+     - 194 at its foot
      - open
    * - column between lanes 0 and 1
      - x 505.11 to 728.61
      - 223.50 wide
-     - met2 486, met4 182 (of 243)
-     - 408 at its foot
+     - met2 486, met4 190 (of 243)
+     - 261 at its foot
      - open
    * - column between lanes 1 and 2
      - x 1,126.11 to 1,335.81
      - 209.70 wide
-     - met2 456, met4 172 (of 228)
-     - 406 at its foot
+     - met2 456, met4 178 (of 228)
+     - 355 at lane 1's foot
      - open
    * - east column
-     - x 1,733.31 to 1,908.08
+     - x 1,733.31 to 1,908.08, y 927.67 to the core edge
      - 174.77 wide
-     - met2 380, met4 144 (of 190)
-     - 216 at its foot
+     - met2 380, met4 146 (of 190)
+     - 209 at its foot
      - AHB front end fenced at its top
-   * - north channel
-     - y 1,435.33 to 1,463.36, over the coefficient row
+   * - north channel over lanes 0 and 1
+     - y 1,435.33 to 1,463.36
      - 28.03 high, 38.91 to the die edge
      - met1 82, met3 41 (114 and 57 to the die edge)
-     - 37, 79 and 113 over lanes 0, 1 and 2 (38, 86 and 149 to the die edge)
+     - 36 and 80 over lanes 0 and 1 (36 and 98 to the die edge)
      - no rows over the macros
+   * - north channel over lane 2
+     - y 1,407.45 to 1,463.36
+     - 55.91 high, 66.79 to the die edge
+     - met1 164, met3 82 (196 and 98 to the die edge)
+     - 142 (152 to the die edge)
+     - rows cut over the macro and its side halos
 
-The bank columns face 144 met4 pins each, 140 of them connected, and the clock channel faces the tie edges of banks 1 and 2, 35 met4 pins each, of which three are connected. The two banks across a column share their write data and most address pins, so every shared SRAM input pin gets a buffer of its own just outside the halo (see Routing and repair), 62 in the column between banks 0 and 1 and 60 in the column between banks 2 and 3. The clock root net runs up the channel from the pin at its mouth. The columns' counts are taken across their tops (y 694.13) and the lane columns' across their feet (y 955.55), where the wires between the strip and the macro ports pass. The column between banks 2 and 3 holds logic over its whole height, and halfway up (y 360) 170 nets cross it, against 41 in the closed column between banks 0 and 1. The strip's counts are taken up vertical lines through its whole height. Along the strip the count runs from 125 near the east end (x 1,800) to 649 under the east end of lane 1 (x 1,100), where the strip carries the lanes' own wires as well as those that pass. Met3 is its main horizontal layer, since the rows' rails and the cells' pins take much of met1. Up the line at x 948.06, 263 of the 384 met3 tracks carry a wire.
+The bank columns face 144 met4 pins each, 140 of them connected, and the clock channel faces the tie edges of banks 1 and 2, 35 met4 pins each, of which three are connected. The two banks across a column share their write data and most address pins, so every shared SRAM input pin gets a buffer of its own just outside the halo (see Routing and repair), 136 in all. The clock root net runs up the channel from the pin at its mouth. The columns' counts are taken across their tops (y 694.13) and the lane columns' across the foot of the lane to their west (y 955.55, or 927.67 for the east column), where the wires between the strip and the macro ports pass. The column between banks 2 and 3 holds logic over its whole height, and halfway up (y 352.58) 170 nets cross it, against 37 in the closed column between banks 0 and 1. The strip's counts are taken up vertical lines through its whole height. Along the strip the count runs from 105 halfway between lane 2 and the east edge (x 1,820.69) to 564 under the east end of lane 1 (x 1,101), where the strip carries the lanes' own wires as well as those that pass. Met3 is its main horizontal layer, since the rows' rails and the cells' pins take much of met1. The counts of Release 1.5 by the same script are in the run record "Release 1.6".
 
-The north channel is one mesh pitch high. It carries the wires that cross from one side of a lane macro to the other, and those between lanes, over the coefficient row. Port 0's control pins of lanes 0 and 1 and port 1's of lane 2 face it. The halo cut leaves no rows in it over the macros, so it holds wires only. The margin above the core edge serves it as well, and takes about a quarter of its wires over lane 2.
+The north channel carries the wires that cross from one side of a lane macro to the other, and those between lanes, over the coefficient row. Port 0's control pins of lanes 0 and 1 and port 1's of lane 2 face it. Over lanes 0 and 1 it is one mesh pitch high and the halo cut leaves no rows in it. Over lane 2 it is two pitches high, and the floorplan cuts the rows above the macro and its side halos up to the core edge, so it holds wires only there too. The margin above the core edge serves it as well.
 
-Soft blockages keep placement out of the column between banks 0 and 1 and the clock channel over the banks' full height. In the first turned run, without them, lane logic spilled from the strip into the tops of the bank columns and wired back up through their mouths, where global routing overflowed. The column between banks 2 and 3 is open instead, with a density ceiling of 50% over its full height during global placement alone. With both bank columns closed, the cells with padding needed 61% of the rows left, above the ceiling of 60% for a region. At the first global placement the open column holds 1,056 cells, 28% of its rows with padding, most of them from the loop part of error and step (753 cells) and the ring (189 cells). The closed column and the clock channel stay all but empty. Later steps may still put cells in the closed spaces: in the release layout the column between banks 0 and 1 holds 295 cells besides taps, fill and decap cells, mostly buffers and inverters, and the clock channel 33. Apart from that column, no part of the lane columns or the history blocks has a density ceiling.
+Soft blockages keep placement out of the column between banks 0 and 1 and the clock channel over the banks' full height. In the first turned run, without them, lane logic spilled from the strip into the tops of the bank columns and wired back up through their mouths, where global routing overflowed. The column between banks 2 and 3 is open instead, with a density ceiling of 50% over its full height during global placement alone. With both bank columns closed, the cells with padding needed 61% of the rows left, above the ceiling of 60% for a region. In the Release 1.2 layout, the last in which they were counted, the open column held 1,056 cells at the first global placement, 28% of its rows with padding, most of them from the loop part of error and step (753 cells) and the ring (189 cells), and the closed column and the clock channel stayed all but empty. Later steps may still put cells in the closed spaces (295 cells besides taps, fill and decap cells in the column between banks 0 and 1 of that layout, mostly buffers and inverters, and 33 in the clock channel). Apart from that column, no part of the lane columns or the history blocks has a density ceiling.
+
+Channel and column sizes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The channels are sized from the global router's own tracks at the places where the routes ran full. ``make track-count`` counts, for each gcell edge around lane 2's north-east corner, in the north channel over lane 2, in the column between banks 2 and 3 and at the feet of the lane macros, the router's tracks after supply, macro metal and the layer reserves, and the nets whose route guides cross the edge, sorted by kind. The global route stage writes the same count after its first route. A net with guides in both gcells of an edge need not cross it on that layer, so the count is an upper bound on the router's use, and it can read above the capacity where the router reports no overflow. The table compares the first routes of Release 1.5 and of the release layout. The figures of Release 1.5 come from its placement and tree, routed again by the present global route stage, whose first route is the same as that of Release 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - Release 1.5: tracks, nets
+     - this floorplan: tracks, nets
+   * - north channel over lane 2, horizontal edges through the macro's middle, summed over the rows to the die edge
+     - 159 (met1 102, met3 57), 148; 144 of them join logic east and west of the macro
+     - 273 (met1 175, met3 98), 153; 147 join east and west
+   * - lane 2's north-east corner, the five vertical edges beside the macro's east edge at its top edge
+     - 76, 76 (14, 16, 18, 10 and 18 each)
+     - 80, 75 (14, 14, 18, 16 and 13 of 14, 14, 18, 16 and 18)
+   * - the 27 vertical edges across the east column at lane 2's top edge
+     - 432, 302; 7 edges full
+     - 442, 258; 4 edges full
+   * - column between banks 2 and 3, fullest row of vertical edges in its top 90 um
+     - 231, 218
+     - 265, 223
+   * - strip under lane 2, horizontal edges through the macro's middle
+     - 908, 473
+     - 814, 404
+
+Three changes follow from the count. The first is lane 2's channel. The 144 nets that cross over lane 2 join lane 2's read-port logic in the column west of it to its write-port logic and the AHB front end in the east column. They left the north channel 11 tracks, and they climb along the macro's east edge to reach it, which filled the corner. The strip under lane 2 was half used. Lane 2 therefore stands one mesh pitch (27.78 um) lower than lanes 0 and 1, and the floorplan cuts the rows above it and its side halos, so the channel over it holds wires only. Its 273 tracks carry the 153 nets with 120 to spare. The strip under lane 2 keeps 814 tracks for 404 nets. With the rows open, in a trial, the placer put some of lane 2's logic into the channel, its wires to the write port climbed the macro's east edge, and the corner overflowed again. The cut takes 11,224 um² of rows from lane tile 3, whose padded density at the first global placement rises to 59.4%.
+
+The second is the column between banks 2 and 3. In every row of its top 90 um the column carried 199 to 218 nets in 231 tracks, from the logic that it holds and the buffers at the banks' shared pins. The closed column between banks 0 and 1 had 154 met2 and 57 met4 tracks for the 104 nets that cross its top (``make space-report``, Release 1.5). Banks 1 and 2 therefore stand 13.8 um further west. The clock channel between them keeps its 48.03 um. The column between banks 2 and 3 widens to 112.49 um and 265 tracks a row, for up to 223 nets, and the column between banks 0 and 1 narrows to 57.29 um, with 124 met2 and 45 met4 tracks for the 85 nets at its top. In the trial with lane 2 lower alone, the cells pushed out of lane tile 3 crowded the column between banks 2 and 3, and its mouth overflowed by 4 tracks at the first route and 8 after the repairs.
+
+The third is the met4 strap pitch. A gcell that a supply strap crosses keeps 10 of its 16 to 18 vertical tracks, because the strap's via stacks reach down to the rails in every row. At a strap every 41.4 um, one gcell in six lost them, and one such gcell fell in every 41.4 um band beside a macro's edge, where lane 2's corner, the feet of the lane macros and the column between banks 2 and 3 run full. The straps now stand in pairs every 165.6 um, VPWR and VGND 41.4 um apart as before, so two gcells in 24 lose tracks. The static drop rises from 0.55% to 0.69% of the supply (sign-off, see Power grid), within the limit of 3%. With the other two changes and the old strap pitch, the first route had 2 tracks of overflow at the feet of lane 0's west edge and lane 1's east edge, and with the new pitch and the old floorplan 3.
+
+The other places that the corner suggested were not changed. A wider east column, with lane 2 further west, adds tracks at the column's east end, where the count found room (302 nets in 432 tracks across it), not beside the macro, where the crossing nets climb. The nets of the AHB ports on the north edge reach the corner's rows at one at most, so their span does not matter there. Of the two changes to the AHB front end's fence that Release 1.5 tried, both moved the crowding to the column between banks 2 and 3. Lane 2 flush with the core edge, so that the crossing nets would take the strip, overflowed by 440 tracks at the first route.
+
+The figures of this floorplan leave little margin at two places. The two corner edges next to the macro are still full by the guide count, so the corner has no spare track on those edges where the aim was two, and the feet of lane 0's west edge and lane 1's east edge read 91 and 100 nets over 89 and 98 tracks. The router reports no overflow at either.
 
 Regions
 ~~~~~~~
@@ -394,7 +437,7 @@ Each region's density is measured at the first global placement with padding in,
 
 Global placement runs without the placer's own timing repair. That repair added about 41,000 um² of buffers and sizing (10% of the cell area) before any region was measured, and took the corner blocks to 65% with padding in the upright floorplan. The repairs after detailed placement and the tree add what timing needs.
 
-Global placement runs in the placer's routability mode. The placer routes its placement globally with the router's layer reserves set, and swells cells where its routes pass the target share of the tracks, up to three times their area. The bins may fill only to the 60% region ceiling while cells swell. With 70% allowed, the swollen cells took the east column to 62.8% at a target of 0.9 and to 65.1% at 0.8, over the ceiling. Under the ceiling there is little room to swell, since with padding the cells need 57.9% of the free rows, so the placement moves little. The placed design is then judged for routes before the clock tree: ``make place`` routes it globally on trial and writes the congestion report, an overflow map and the router's own routability verdict under ``reports/``. On the release layout that trial route reads 6 tracks of overflow, and the router finds 5% of the die above what detailed routing fills with ease, as for Release 1.4, while the first route after the clock tree reads none (5 in Release 1.4). The figures below are from the first global placement of the release layout.
+Global placement runs in the placer's routability mode. The placer routes its placement globally with the router's layer reserves set, and swells cells where its routes pass the target share of the tracks, up to three times their area. The bins may fill only to the 60% region ceiling while cells swell. With 70% allowed, the swollen cells took the east column to 62.8% at a target of 0.9 and to 65.1% at 0.8, over the ceiling. Under the ceiling there is little room to swell, since with padding the cells need 58.4% of the free rows, so the placement moves little. The placed design is then judged for routes before the clock tree: ``make place`` routes it globally on trial and writes the congestion report, an overflow map and the router's own routability verdict under ``reports/``. On the release layout that trial route reads 3 tracks of overflow (6 in Release 1.5), and the router finds 5% of the die above what detailed routing fills with ease, while the first route after the clock tree reads none. The figures below are from the first global placement of the release layout.
 
 .. list-table::
    :header-rows: 1
@@ -406,35 +449,35 @@ Global placement runs in the placer's routability mode. The placer routes its pl
    * - lane tile 1
      - x 10.12 to 616.86, y 769.13 to 1,463.36
      - 196,639
-     - 58.3%
+     - 59.4%
    * - lane tile 2
      - x 616.86 to 1,230.96
      - 201,749
      - 58.5%
    * - lane tile 3
      - x 1,230.96 to 1,733.31
-     - 132,122
-     - 59.2%
+     - 120,898
+     - 59.4%
    * - east column
      - x 1,733.31 to 1,908.08
-     - 113,377
-     - 58.5%
+     - 112,965
+     - 59.3%
    * - south-west block
-     - x 10.12 to 924.05, y 10.88 to 769.13
-     - 82,411
-     - 39.5%
+     - x 10.12 to 910.25, y 10.88 to 769.13
+     - 71,947
+     - 45.1%
    * - south-east block
-     - x 972.08 to 1,908.08
-     - 103,011
-     - 45.8%
+     - x 958.27 to 1,908.08
+     - 113,475
+     - 44.8%
    * - clock channel
-     - x 924.05 to 972.08
+     - x 910.25 to 958.27
      - 15,063
-     - 13.1%
+     - 12.9%
 
-Every region stands at or under the 60% ceiling, and the floorplan target check passes. The rows of the south-west block include the closed column between banks 0 and 1, and over its open rows the block stands at 59.5%. The placer counts the cells with padding at 58% of the area that it may use, so it keeps its target density of 0.6. The scan-inserted netlist's 403,019 um² of cells fill 47.7% of the rows outside the macros and their halos.
+Every region stands at or under the 60% ceiling, and the floorplan target check passes. The rows of the south-west block include the closed column between banks 0 and 1, and over its open rows the block stands at 60.4% (59.5% in Release 1.5). The ceiling applies to all of a region's rows, as the target check measures it, so the check passes, but the open rows of this block are filled a little past 60%. The placer counts the cells with padding at 58.4% of the area that it may use, so it keeps its target density of 0.6. The scan-inserted netlist's 403,019 um² of cells fill 48.4% of the rows outside the macros and their halos.
 
-The placer puts each unit where its wires are shortest. The table below gives where the padded area of each unit went at the first global placement, by plan region. A gate belongs to the unit of the nearest register that it feeds (``make unit-areas`` gives each unit's area from the netlist). Lane 0 gathers at its write port in the column between lanes 0 and 1, which the edge of tiles 1 and 2 divides, so a quarter of lane 0 falls in tile 2. Lanes 1 and 2 sit mostly in the strip, lane 1 under its macro and lane 2 at its read port. The rest of error and step gathers in the column between lanes 1 and 2. The loop part is split between tile 1 and the column between banks 2 and 3, which holds 30% of it. The ring's logic sits at port 0 in the top of that column, capture above bank 2, and basis forming above bank 1 and the column between banks 0 and 1.
+The placer puts each unit where its wires are shortest. The table below gives where the padded area of each unit went at the first global placement, by plan region, with a cell that straddles two regions split between them (``make unit-areas``). A gate belongs to the unit of the nearest register that it feeds. Lane 0 gathers at its write port in the column between lanes 0 and 1, which the edge of tiles 1 and 2 divides, so almost a third of lane 0 falls in tile 2. Lanes 1 and 2 sit mostly in the strip, lane 1 under its macro and lane 2 at its read port. The rest of error and step gathers in the column between lanes 1 and 2. The loop part is split between tile 1 and the column between banks 2 and 3. The ring's logic sits at port 0 in the top of that column, capture above bank 2, and basis forming in the strip above bank 1 and the column between banks 0 and 1.
 
 .. list-table::
    :header-rows: 1
@@ -446,39 +489,39 @@ The placer puts each unit where its wires are shortest. The table below gives wh
    * - lane 0
      - 8,051
      - 94,187
-     - tile 1 71%, tile 2 26%
+     - tile 1 69%, tile 2 30%
    * - lane 1
      - 8,191
      - 98,215
-     - tile 2 63%, tile 1 22%, south-east block 7%, south-west block 6%
+     - tile 2 51%, tile 1 25%, south-west block 14%, south-east block 8%
    * - lane 2
      - 8,421
      - 100,398
-     - tile 3 61%, tile 2 17%, south-east block 13%, east column 7%
+     - tile 3 57%, tile 2 15%, south-east block 15%, east column 8%
    * - loop part of error and step
      - 2,013
      - 26,515
-     - south-east block 43%, tile 1 33%, south-west block 14%, tile 3 9%
+     - south-east block 48%, tile 1 35%, south-west block 13%
    * - rest of error and step
      - 1,096
      - 16,461
-     - tile 3 61%, east column 13%, tile 2 12%, south-west block 12%
+     - tile 3 60%, tile 2 17%, east column 9%, tile 1 8%, south-west block 6%
    * - delay search
      - 2,436
      - 46,701
-     - east column 87%, south-east block 12%
+     - east column 88%, south-east block 11%
    * - basis forming
      - 3,793
      - 36,218
-     - south-west block 36%, tile 1 33%, tile 2 26%
+     - tile 2 49%, south-west block 24%, tile 1 22%
    * - ring
      - 434
      - 8,253
-     - south-east block 73%, south-west block 19%, tile 3 7%
+     - south-east block 71%, south-west block 20%, tile 3 6%
    * - capture
      - 249
      - 4,179
-     - south-west block 37%, south-east block 36%, tile 3 13%, tile 1 12%
+     - south-east block 47%, south-west block 35%, tile 1 14%
    * - AHB front end
      - 920
      - 14,038
@@ -520,15 +563,15 @@ Each interface sits on its edge in bus order, centred on the space that its wire
    * - south
      - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - met2, 1.38 um
-     - x 466.21 to 477.25, at the mouth of the column between banks 0 and 1
+     - x 459.31 to 470.35, at the mouth of the column between banks 0 and 1
    * - south
      - ``clk``
      - met2
-     - x 947.83, at the mouth of the clock channel, where the trunk starts
+     - x 934.03, at the mouth of the clock channel, where the trunk starts
    * - south
      - ``test_mode``, ``scan_in[7:4]``, ``scan_out[7:4]``
      - met2, 1.38 um
-     - x 1,432.21 to 1,443.25, at the mouth of the column between banks 2 and 3
+     - x 1,425.31 to 1,436.35, at the mouth of the column between banks 2 and 3
 
 Power grid
 ----------
@@ -549,26 +592,26 @@ Met1 rails, met4 vertical straps and met5 horizontal straps form the grid. The m
      - 2.72
      - along the rows
    * - met4
-     - VPWR and VGND, 41.4 um apart
+     - pairs, VPWR and VGND 41.4 um apart
      - 1.6
-     - 82.8
-     - halfway between two reserved tracks, the first VPWR at x 16.56 um
+     - 165.6
+     - halfway between two reserved tracks, the first VPWR at x 85.56 um
    * - met5
      - pairs, VGND below VPWR with a 2.0 um gap
      - 3.2
      - 27.78
-     - the first VGND centred 1.48 um above the core's bottom edge, 50 pairs
+     - the first VGND centred 1.48 um above the core's bottom edge, 49 pairs
    * - met5
-     - reversed pairs, VPWR below VGND, one for each macro row
+     - reversed pairs, VPWR below VGND, one for each height of the macros' top edges
      - 1.6
      -
-     - over the rows' top ring pieces, at y 688.50 and 691.90 (history) and 1,429.70 and 1,433.10 (coefficients)
+     - over the top ring pieces, at y 688.50 and 691.90 (history), 1,429.70 and 1,433.10 (lanes 0 and 1) and 1,401.82 and 1,405.22 (lane 2)
 
-Half the met4 strap pitch is nine reserved-track periods, so the straps of both nets fall between reserved tracks. The wide pitch leaves met4 to the vertical wires in the columns. The pitch allows 18 phases, and the power grid script takes the one that puts a strap of each net into the clock channel (VPWR at x 927.36 um and VGND at 968.76 um). Among those, it prefers straps that cross the rows of the openings between banks, since those rows reach no other strap. Where the rows between macros still reach no strap of a net, the grid generator's channel repair adds one: a VPWR strap at x 467.82 um in the column between banks 0 and 1, and 0.8 um straps of both nets at x 940.70 and 942.54 um in the clock channel, whose regular straps stand in its halos. These too keep the met4 spacing from every reserved track. The met4 straps stop at the macros.
+The met4 straps stand in pairs, VGND 41.4 um east of VPWR, every 165.6 um. The pair gap is nine reserved-track periods and the pitch 36, so the straps of both nets fall between reserved tracks. The wide pitch leaves met4 and the tracks under the straps' via stacks to the vertical wires (see Channel and column sizes). The pitch allows 36 phases, and the power grid script takes the one that puts a strap of each net into the clock channel (VPWR at x 913.56 um and VGND at 954.96 um). Among those, it prefers straps that cross the rows of the openings between banks, since those rows reach no other strap. Where the rows between macros still reach no strap of a net, the grid generator's channel repair adds one: a VPWR strap at x 453.10 um in the column between banks 0 and 1, a VGND strap at x 30.82 um in the column west of lane 0, and 0.8 um straps of both nets at x 926.90 and 928.74 um in the clock channel, whose regular straps stand in its halos. These too keep the met4 spacing from every reserved track. The met4 straps stop at the macros.
 
-A turned SRAM has the met4 pieces of its ring along its bottom and top edges, parallel to the met5 straps: at the bottom, VGND 1.36 to 3.10 um and VPWR 4.76 to 6.50 um from the edge, and at the top the other way round. The floorplan puts the middle of each macro's two bottom pieces on the middle of a regular met5 pair (pair 0 for the history row and pair 34 for the coefficient row), so that each strap lies along its own net's piece. A reversed pair of narrower straps runs over each row's top pieces. It takes the place of the regular pair that it meets (pair 51), or of the one just below it (pair 24), because the grid generator dropped a reversed VPWR strap 1.82 um above a regular one although the gap is legal. Each ring is therefore fed at both its bottom and top edges, and the power grid stage stops unless every macro shows met4 to met5 vias of both nets on both pieces. The pitch of 27.78 um puts the highest pair that keeps the coefficient row inside the core within 0.25 um of the core edge, and the row stands one pair lower. At 27.2 um it would stand about 20 um lower, taken from the strip.
+A turned SRAM has the met4 pieces of its ring along its bottom and top edges, parallel to the met5 straps: at the bottom, VGND 1.36 to 3.10 um and VPWR 4.76 to 6.50 um from the edge, and at the top the other way round. The floorplan puts the middle of each macro's two bottom pieces on the middle of a regular met5 pair (pair 0 for the history row, pair 34 for lanes 0 and 1 and pair 33 for lane 2), so that each strap lies along its own net's piece. A reversed pair of narrower straps runs over the top pieces at each height. It takes the place of the regular pair that it meets (pairs 50 and 51), or of the one just below it (pair 24), because the grid generator dropped a reversed VPWR strap 1.82 um above a regular one although the gap is legal. Each ring is therefore fed at both its bottom and top edges, and the power grid stage stops unless every macro shows met4 to met5 vias of both nets on both pieces. The pitch of 27.78 um puts the highest pair that keeps the coefficient row inside the core within 0.25 um of the core edge, and lanes 0 and 1 stand one pair lower, lane 2 two. At 27.2 um it would stand about 20 um lower, taken from the strip.
 
-Every met5 strap runs from the west to the east die edge, and its ends are the supply pins: 52 of each net on the west edge and 52 on the east edge (50 regular and 2 reversed straps each). The stage stops on a supply pin off met5 or away from those edges, or on a net not fed from both edges.
+Every met5 strap runs from the west to the east die edge, and its ends are the supply pins: 52 of each net on the west edge and 52 on the east edge (49 regular and 3 reversed straps each). The stage stops on a supply pin off met5 or away from those edges, or on a net not fed from both edges.
 
 Manufacturability rules
 -----------------------
@@ -594,11 +637,11 @@ The floorplan meets the third rule by construction. The tracks are obstructions 
 Routing and repair
 ------------------
 
-Global routing keeps back 0.1 of met1, 0.2 of met2, none of met3 and 0.1 of met4. Detailed routing is to start from a global route with no overflow, and that is not fully met. The overflow report gives both the first route and the route after antenna and timing repair, from which detailed routing starts. The release layout ends with no overflow after the first route and 1 track over after the repairs, on met4 at lane 2's north-east corner. There 15 nets climb between the east column and the north channel to cross over lane 2, each joining logic east of the macro (the AHB front end's registers among it) to logic west of it, and the gcell on the macro's edge keeps 14 of the usual 16 to 18 tracks. Detailed routing is clean. ``make overflow-map`` lists each overflowing gcell edge of the route after the repairs with its tracks by layer, the nets that use it by kind and a map excerpt around it. The stage stops above 1,000 tracks, and ``make signoff`` fails on any overflow.
+Global routing keeps back 0.1 of met1, 0.2 of met2, none of met3 and 0.1 of met4. Detailed routing starts from a global route with no overflow. The overflow report gives both the first route and the route after antenna and timing repair, from which detailed routing starts, and the release layout has no overflow in either. Releases 1.1 to 1.5 ended with 83 to 1 tracks over, last on met4 at lane 2's north-east corner, where the nets that cross over lane 2 climbed into a north channel that had 11 tracks to spare. The floorplan now gives that channel two mesh pitches, the column between banks 2 and 3 more width and the vertical wires the tracks of three met4 straps in four (see Channel and column sizes). ``make overflow-map`` lists each overflowing gcell edge of the route after the repairs with its tracks by layer, the nets that use it by kind and a map excerpt around it, and ``make track-count`` counts tracks and nets at the places that ran full. The stage stops above 1,000 tracks, and ``make signoff`` fails on any overflow.
 
 Every input and output port gets a buffer of its own before the placement repair. The layout stages time ``scan_en`` and ``test_mode`` as live inputs, since a net that the functional constraints hold constant would get no repair, and the scan enable tree and the reset bypass selects then broke the slew limit. Antenna repair runs on the global routes with a 30% margin, and each detailed route is followed by a legalization that moves the router's diodes and buffers out of the clear sites, and a route of what moved. The conb_1 and and2_0 cells keep a clear site on each side too, since they break the npc.2 rule beside some neighbours.
 
-The global-route stage repairs slew, capacitance and timing on the global routes' own parasitics, so that the buffers are sized for the paths that the wires take round the macros. In the first turned layout, repaired on placement estimates alone, 419 pins broke the slew limit once routed, on nets that ran up to 19 times their straight length. The same stage gives every SRAM input pin whose net also reaches another SRAM pin a ``buf_2`` of its own just outside the halo (138 buffers). Banks that face each other across a column share their write data and most address pins, and the sign-off antenna check gave the second SRAM pin of such a net none of the net's diffusion, reading up to 6,200 on met4 against a limit of 400, where the router's own check passed; a diode between the two pins did not count either.
+The global-route stage repairs slew, capacitance and timing on the global routes' own parasitics, so that the buffers are sized for the paths that the wires take round the macros. In the first turned layout, repaired on placement estimates alone, 419 pins broke the slew limit once routed, on nets that ran up to 19 times their straight length. The same stage gives every SRAM input pin whose net also reaches another SRAM pin a ``buf_2`` of its own just outside the halo (136 buffers). The buffers and their nets are kept from repair, and the insertion runs again after the stage's repairs and after each round of the routed repair, since on the first layout of this floorplan timing repair still hung two SRAM pins on one net four times. Both stages stop unless every net into an SRAM input pin reaches one SRAM pin. Banks that face each other across a column share their write data and most address pins, and the sign-off antenna check gave the second SRAM pin of such a net none of the net's diffusion, reading up to 6,200 on met4 against a limit of 400, where the router's own check passed; a diode between the two pins did not count either.
 
 Each detailed route keeps the met3 track over every clock trunk pin for that pin. A trunk reaches its pin by a via stack to met3, and its double spacing shuts the stack out of the track over the pin and of the tracks beside it wherever another trunk's met3 runs there; in Release 1.2 that was the cell's own output or another trunk at 26 of the 27 runs over the allowance (the 27th lay mid-route), and each reroute put the wire back. Through the detailed routes each trunk pin on a standard cell, inputs and outputs alike, holds a plate of special wiring of its own net: met3, 0.8 um along the track over the pin and as high as that track and one track on each side (0.8 x 1.66 um). The router keeps other nets' met3 off special wiring and lets the pin's own net land inside it, so the stack lands on the track over the pin. A plate that would come within the trunk spacing of another net's plate or pin track, or within the met3 spacing of the supply grid, shrinks to its own track. The plates are taken away before the last route, which mends the met3 that they had covered at the stacks, and any trunk still reaching a pin by a long run is routed again with the plates held, the long trunks first and the run's own met2 barred for that route. A run is measured as the compliance report measures it, as one connected piece of met1 or met2 with its via pads, which is how the 1.0 um allowance is derived.
 
@@ -606,4 +649,4 @@ The trunk rule doubles only the spacing that the router keeps from trunk wire wr
 
 The route stage and each round of the routed repair end with spacing rounds. Each round measures the trunk spacing as the report does. For each pair that is too close, the trunk shape gets a keep-out of special wiring of its own net, the shape widened by 0.3 um (the rest of the double spacing), and the other net's wire is taken away; a net that then keeps the default 0.3 um from the keep-out keeps at least 0.6 um from the trunk metal under it. Of two trunks, the one whose name sorts later is routed again. Beside metal that cannot move (supply, macro pins and obstructions, ports) the trunk itself would be routed again with an obstruction over the window of that metal near the trunk shape, widened the same way, and a keep-out that would come within spacing of supply metal is left out; neither case has arisen. After the last allowed round the layout is measured again, so the stage's log gives what is left. The nets are routed again, the keep-outs go, and one more route mends what they leave. Rounds end at zero, when a round gains nothing, or after six. As rerouting a signal now and then moves a trunk's access off its pin, the access rounds and the spacing rounds take turns, up to three times, until both leave nothing; an access round that gains nothing is tried once more with every net that has met1 to met3 within 3 um of the runs routed again.
 
-The repair stage on the routed design loads the slow and fast corners and extracts each with the kit's maximum and minimum rules. It balances the clock taps once more on the extracted wires, and runs two rounds of design and timing repair (20% slew and 20% capacitance margins, 0.05 ns hold margin), each followed by routing of the changed nets. The timing repair there resizes only cells of failing paths, since sizing every cell for area gave back 0.28 ns of slack. The slew margin is 20% because the sign-off extraction read up to 13% above the flow's on nets left at a 10% margin. Fill cells go in last.
+The repair stage on the routed design loads the slow and fast corners and extracts each with the kit's maximum and minimum rules. It balances the clock taps once more on the extracted wires, gives each load of a tie cell a tie cell of its own beside it (the ties of SRAM pins keep theirs), and runs two rounds of design and timing repair (20% slew and 20% capacitance margins, 0.05 ns hold margin), each followed by routing of the changed nets. The timing repair there resizes only cells of failing paths, since sizing every cell for area gave back 0.28 ns of slack. The slew margin is 20% because the sign-off extraction read up to 13% above the flow's on nets left at a 10% margin. Synthesis shares a few tie cells across the die, and repair merged and buffered their nets, one of them over 1.3 mm. The flow's timing takes a constant net to carry no slew, but sign-off times it and read 0.758 ns at four flop inputs on that net, against the limit of 0.75 ns, which is why each load gets its own tie cell before the repair rounds. Fill cells go in last.
