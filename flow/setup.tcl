@@ -176,15 +176,12 @@ proc report_clock_tree {stage} {
   close $report
 }
 
-# Global route overflow
-# The figure is the total of the final congestion table that global_route prints. It goes
-# to a report of its own with the plan's limit, which the sign-off target holds it to, and
-# the stage stops only far above that.
 # Buffers at shared SRAM pins
 # Every SRAM input pin whose net reaches another SRAM pin gets a buffer of its own just
-# outside the halo. The buffers and their nets are kept from repair, but on the first layout
-# with banks 1 and 2 further west repair still hung two SRAM pins on one net four times,
-# which the sign-off antenna check failed once, so the stages run this again after repair.
+# outside the halo. On the first layout with banks 1 and 2 further west, repair hung two
+# SRAM pins on one net again at 50 nets, which the sign-off antenna check failed. The
+# buffers and their nets are now kept from repair, but in one trial repair still did so at
+# four nets, so the stages run this again after repair.
 proc buffer_shared_sram_pins {} {
   set master [[ord::get_db] findMaster $::sram_pin_buffer]
   set shared {}
@@ -246,6 +243,10 @@ proc check_sram_pin_nets {} {
   puts "every net into an SRAM input pin reaches one SRAM pin"
 }
 
+# Global route overflow
+# The figure is the total of the final congestion table that global_route prints. It goes
+# to a report of its own with the plan's limit, which the sign-off target holds it to, and
+# the stage stops only far above that.
 proc check_overflow {messages} {
   set table_total {GRT-0096[^\n]*\n(?:[^\n]*\n)*?Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s*/\s*[0-9]+\s*/\s*([0-9]+)}
   if {![regexp $table_total $messages -> overflow]} {

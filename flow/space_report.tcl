@@ -38,6 +38,47 @@ set coefficient_bottom [tcl::mathfunc::min {*}[lmap box $lanes {$box yMin}]]
 if {$history_top >= $coefficient_bottom} {
   error "the history banks reach y [um $history_top], above the coefficient row's bottom at [um $coefficient_bottom]"
 }
+foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
+  if {[$west xMax] >= [$east xMin]} {
+    error "coefficient macros overlap in x at [um [$east xMin]]"
+  }
+}
+
+# Top of the strip at x
+# Under a coefficient macro the strip ends at its bottom edge. Between lanes it ends at the
+# lower bottom edge of the two lanes beside it, and at the core's sides at the one lane's.
+proc strip_top {x} {
+  set top {}
+  foreach box $::lanes {
+    if {$x >= [$box xMin] && $x <= [$box xMax]} {
+      return [$box yMin]
+    }
+    if {[$box xMax] < $x} {
+      set top [$box yMin]
+    } elseif {$top eq {}} {
+      return [$box yMin]
+    } else {
+      return [expr {min($top, [$box yMin])}]
+    }
+  }
+  return $top
+}
+
+# Strip windows, west to east, as {x0 x1 top} with equal neighbours merged
+set windows {}
+set edges [concat [$core xMin] {*}[lmap box $lanes {list [$box xMin] [$box xMax]}] [$core xMax]]
+foreach x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
+  if {$x1 <= $x0} {
+    continue
+  }
+  set top [strip_top [expr {($x0 + $x1) / 2}]]
+  if {$windows ne {} && [lindex $windows end 2] == $top} {
+    lset windows end 1 $x1
+  } else {
+    lappend windows [list $x0 $x1 $top]
+  }
+}
+set strip_highest [tcl::mathfunc::max {*}[lmap window $windows {lindex $window 2}]]
 
 # Track centres of a layer from low to high, across its preferred direction
 proc tracks_between {layer_name low high} {
@@ -127,17 +168,17 @@ proc line_position {name} {
 # Strip and north channel
 lassign $banks bank0 bank1 bank2 bank3
 set channel_x [middle [$bank1 xMax] [$bank2 xMin]]
-add_line strip,channel vertical $channel_x $history_top $coefficient_bottom
+add_line strip,channel vertical $channel_x $history_top [strip_top $channel_x]
 set index 0
 foreach box $lanes {
   set x [middle [$box xMin] [$box xMax]]
-  add_line strip,lane$index vertical $x $history_top $coefficient_bottom
+  add_line strip,lane$index vertical $x $history_top [strip_top $x]
   add_line north,core,$index vertical $x [$box yMax] [$core yMax]
   add_line north,die,$index vertical $x [$box yMax] [$die yMax]
   incr index
 }
 set east_x [middle [[lindex $lanes end] xMax] [$core xMax]]
-add_line strip,east vertical $east_x $history_top $coefficient_bottom
+add_line strip,east vertical $east_x $history_top [strip_top $east_x]
 
 # Openings between the banks
 set openings {}
@@ -151,7 +192,6 @@ foreach west [lrange $banks 0 end-1] east [lrange $banks 1 end] index {0 1 2} {
 
 # Lane columns, with the foot line at the bottom edge of the lane to the west, else to the east
 set columns {}
-set edges [concat [$core xMin] {*}[lmap box $lanes {list [$box xMin] [$box xMax]}] [$core xMax]]
 for {set index 0} {$index <= [llength $lanes]} {incr index} {
   set x0 [lindex $edges [expr {2 * $index}]]
   set x1 [lindex $edges [expr {2 * $index + 1}]]
@@ -163,16 +203,33 @@ for {set index 0} {$index <= [llength $lanes]} {incr index} {
 
 # Sweep across the strip
 # One vertical line a micron, from the core's west edge to its east edge. A net adds one to
-# the lines that the union of its horizontal pieces in the strip covers, through a
-# difference array. A fixed line on the sweep's grid checks the sweep against the direct count.
+# the lines that the union of its horizontal pieces inside each line's window covers, through
+# a difference array. The lines fall into intervals of one window top, and a piece is clipped
+# to each interval whose window holds its y. Fixed lines on the sweep's grid, at the clock
+# channel and under the last lane, check the sweep against the direct count.
 set step [dbu 1.0]
 set sweep_first [expr {([$core xMin] + $step - 1) / $step}]
 set sweep_last [expr {[$core xMax] / $step}]
+set intervals {}
 for {set k $sweep_first} {$k <= $sweep_last + 1} {incr k} {
   set rise($k) 0
+  if {$k > $sweep_last} {
+    break
+  }
+  set top [strip_top [expr {$k * $step}]]
+  if {$intervals ne {} && [lindex $intervals end 2] == $top} {
+    lset intervals end 1 $k
+  } else {
+    lappend intervals [list $k $k $top]
+  }
 }
-set check_x [expr {(($channel_x + $step / 2) / $step) * $step}]
-add_line strip,check vertical $check_x $history_top $coefficient_bottom
+set checks {}
+set last_lane [lindex $lanes end]
+foreach {name x} [list channel $channel_x lane [middle [$last_lane xMin] [$last_lane xMax]]] {
+  set x [expr {(($x + $step / 2) / $step) * $step}]
+  add_line strip,check,$name vertical $x $history_top [strip_top $x]
+  lappend checks [list strip,check,$name $x]
+}
 
 # Straight pieces of a net's routed wire, {layer x0 y0 x1 y1} along the centre line
 proc wire_pieces {net} {
@@ -262,11 +319,17 @@ foreach net [[block] getNets] {
         set crossed($name,$layer) 1
       }
     }
-    if {$flat && $y0 >= $history_top && $y0 <= $coefficient_bottom} {
-      set first [expr {max($sweep_first, ($x0 + $step - 1) / $step)}]
-      set last [expr {min($sweep_last, $x1 / $step)}]
-      if {$first <= $last} {
-        lappend spans [list $first $last]
+    if {$flat && $y0 >= $history_top && $y0 <= $strip_highest} {
+      foreach interval $intervals {
+        lassign $interval k0 k1 top
+        if {$y0 > $top} {
+          continue
+        }
+        set first [expr {max($k0, ($x0 + $step - 1) / $step)}]
+        set last [expr {min($k1, $x1 / $step)}]
+        if {$first <= $last} {
+          lappend spans [list $first $last]
+        }
       }
     }
   }
@@ -307,9 +370,11 @@ for {set k $sweep_first} {$k <= $sweep_last} {incr k} {
     set least_x [expr {$k * $step}]
   }
 }
-if {$sweep([expr {$check_x / $step}]) != $crossings(strip,check)} {
-  error "the sweep gives $sweep([expr {$check_x / $step}]) nets at x [um $check_x], the direct count\
-    $crossings(strip,check)"
+foreach check $checks {
+  lassign $check name x
+  if {$sweep([expr {$x / $step}]) != $crossings($name)} {
+    error "the sweep gives $sweep([expr {$x / $step}]) nets at x [um $x], the direct count $crossings($name)"
+  }
 }
 if {$most <= 0} {
   error "no net crosses the strip along the sweep"
@@ -364,22 +429,33 @@ foreach box $lanes {
 # Strip
 say ""
 say "Strip"
-say [format "y %s (%.2f high), from the highest bank's top edge to the lowest coefficient macro's bottom edge" \
-  [span $history_top $coefficient_bottom] [um [expr {$coefficient_bottom - $history_top}]]]
-say [format "tracks across its height: met1 %d, met3 %d" [llength [tracks_between met1 $history_top $coefficient_bottom]] \
-  [llength [tracks_between met3 $history_top $coefficient_bottom]]]
-say [format "%-44s %8s %5s  %s" "vertical line over the strip's height" x nets "by layer"]
-say [format "%-44s %8.2f %5d  %s" "middle of the clock channel" [um $channel_x] $crossings(strip,channel) \
-  [by_layer strip,channel]]
-for {set index 0} {$index < [llength $lanes]} {incr index} {
-  say [format "%-44s %8.2f %5d  %s" "middle of lane $index" [um [line_position strip,lane$index]] \
-    $crossings(strip,lane$index) [by_layer strip,lane$index]]
+say [format "The strip runs up from the highest bank's top edge at y %.2f. Under a coefficient macro it ends at that\
+macro's bottom edge. In a column between lanes it ends at the lower of the two lanes' bottom edges, and west of the\
+first lane or east of the last at that lane's bottom edge." [um $history_top]]
+say [format "%-20s %-20s %7s %5s %5s" "window x" y height met1 met3]
+foreach window $windows {
+  lassign $window x0 x1 top
+  say [format "%-20s %-20s %7.2f %5d %5d" [span $x0 $x1] [span $history_top $top] [um [expr {$top - $history_top}]] \
+    [llength [tracks_between met1 $history_top $top]] [llength [tracks_between met3 $history_top $top]]]
 }
-say [format "%-44s %8.2f %5d  %s" "midway from lane [expr {[llength $lanes] - 1}] to the core's east edge" [um $east_x] \
-  $crossings(strip,east) [by_layer strip,east]]
-say [format "%-44s %8.2f %5d" "most, lines every 1 um across the core" [um $most_x] $most]
-say [format "%-44s %8.2f %5d" "least, lines every 1 um across the core" [um $least_x] $least]
-say [format "The sweep agrees with the direct count at x %.2f (%d nets)." [um $check_x] $crossings(strip,check)]
+set rows [list strip,channel "middle of the clock channel"]
+for {set index 0} {$index < [llength $lanes]} {incr index} {
+  lappend rows strip,lane$index "middle of lane $index"
+}
+lappend rows strip,east "midway from lane [expr {[llength $lanes] - 1}] to the core's east edge"
+say [format "%-44s %8s %8s %5s  %s" "vertical line over the strip's window" x "top y" nets "by layer"]
+foreach {name label} $rows {
+  set line [lindex $lines [lsearch -exact -index 0 $lines $name]]
+  say [format "%-44s %8.2f %8.2f %5d  %s" $label [um [lindex $line 2]] [um [lindex $line 4]] $crossings($name) \
+    [by_layer $name]]
+}
+say [format "%-44s %8.2f %8.2f %5d" "most, lines every 1 um across the core" [um $most_x] [um [strip_top $most_x]] $most]
+say [format "%-44s %8.2f %8.2f %5d" "least, lines every 1 um across the core" [um $least_x] [um [strip_top $least_x]] \
+  $least]
+say "The sweep agrees with the direct count at [join [lmap check $checks {
+  lassign $check name x
+  format "x %.2f (%d nets)" [um $x] $crossings($name)
+}] " and "]."
 
 # Openings between the banks
 say ""

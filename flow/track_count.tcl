@@ -83,6 +83,9 @@ proc in_windows {gx gy} {
 }
 collect_guides
 collect_blocking
+if {[dict size $nets_at] == 0} {
+  error "no route guides in the counted windows: the database holds no global route"
+}
 
 set output [open $::env(TRACK_REPORT) w]
 proc say {line} {
@@ -272,16 +275,16 @@ foreach inst $coefficient_macros index {0 1 2} {
 proc horizontal_cut {title gy0 gy1} {
 say ""
 say $title
-say [format "%-22s %-16s %5s %5s %5s %5s %5s %5s %5s %5s %7s %7s" "line x (um)" "rows (um)" \
-  capac used trunk clock north across other repair "met1" "met3"]
+say [format "%-22s %-16s %5s %5s %5s %5s %5s %5s %5s %5s %5s %7s %7s" "line x (um)" "rows (um)" \
+  capac used trunk clock north across bank other repair "met1" "met3"]
 foreach gx $::cuts {
-  set totals [dict create capacity 0 nets 0 trunk 0 clock 0 north 0 across 0 other 0 repair 0]
+  set totals [dict create capacity 0 nets 0 trunk 0 clock 0 north 0 across 0 bank 0 other 0 repair 0]
   set m1 {0 0}
   set m3 {0 0}
   set label [expr {$gx == $::lane_gx0 ? "west edge" : ($gx == [lindex $::cuts end] ? "east edge" : "middle")}]
   for {set gy $gy0} {$gy <= $gy1} {incr gy} {
     set counts [edge_count horizontal $gx $gy]
-    foreach key {capacity nets trunk clock north across other repair} {
+    foreach key {capacity nets trunk clock north across bank other repair} {
       dict incr totals $key [dict get $counts $key]
     }
     lassign $m1 a b
@@ -289,11 +292,12 @@ foreach gx $::cuts {
     lassign $m3 a b
     set m3 [list [expr {$a + [dict get $counts nets,met3]}] [expr {$b + [dict get $counts capacity,met3]}]]
   }
-  say [format "%-22s %-16s %5d %5d %5d %5d %5d %5d %5d %5d %7s %7s" \
+  say [format "%-22s %-16s %5d %5d %5d %5d %5d %5d %5d %5d %5d %7s %7s" \
     [format "%.1f (%s)" [um [lindex [gcell_x $gx] 1]] $label] \
     [format "%.1f-%.1f" [um [lindex [gcell_y $gy0] 0]] [um [lindex [gcell_y $gy1] 1]]] \
     [dict get $totals capacity] [dict get $totals nets] [dict get $totals trunk] [dict get $totals clock] \
-    [dict get $totals north] [dict get $totals across] [dict get $totals other] [dict get $totals repair] \
+    [dict get $totals north] [dict get $totals across] [dict get $totals bank] [dict get $totals other] \
+    [dict get $totals repair] \
     [join $m1 /] [join $m3 /]]
 }
 }
