@@ -192,7 +192,7 @@ proc kind_of {inst stage} {
     return "synthesized netlist"
   }
   if {[string match *__conb_* $master]} {
-    return "tie cells (repair_design)"
+    return "tie cells"
   }
   if {[string match scan_out_gate_* $name]} {
     return "scan-out gates"
