@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. Release 1.2 made the turned floorplan the design, and its changes beyond T1 to T10 (macro pins on met3 tracks, the north channel, the bank columns' placement, the column widths and pins, the clock budget, the buffers at shared SRAM pins and the grid's feeds) had one more review by a reviewer who read only the requirements and the plan, which added T11 to T19. Release 1.3's hold on the clock trunks' pin access had one review by a reviewer who read the requirements, the plan and the scripts of the change, which added T20 to T28. Release 1.4's measure of the trunks' double spacing as drawn, and the routing rounds that clear it, had one review the same way, which added T29 to T40. Release 1.5's placement in the placer's routability mode, with the judgement of the placed design and the overflow map, had one review by a reviewer who read only the requirements, the plan and the changed scripts, which added T41 to T50. Rows T22 to T40 give the figures of the Release 1.5 layout. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. Release 1.2 made the turned floorplan the design, and its changes beyond T1 to T10 (macro pins on met3 tracks, the north channel, the bank columns' placement, the column widths and pins, the clock budget, the buffers at shared SRAM pins and the grid's feeds) had one more review by a reviewer who read only the requirements and the plan, which added T11 to T19. Release 1.3's hold on the clock trunks' pin access had one review by a reviewer who read the requirements, the plan and the scripts of the change, which added T20 to T28. Release 1.4's measure of the trunks' double spacing as drawn, and the routing rounds that clear it, had one review the same way, which added T29 to T40. Release 1.5's placement in the placer's routability mode, with the judgement of the placed design and the overflow map, had one review by a reviewer who read only the requirements, the plan and the changed scripts, which added T41 to T50. Release 1.6's floorplan change (lane 2's channel, the bank columns and the strap pitch, with the track count, the space report and the repairs' hold on SRAM pin buffers and tie cells) had one review by a reviewer who read only the requirements, the plan and the changed scripts, and worked cases through the layout databases, which added T51 to T59, and one more weakness found while the integration notes were brought up to the release, T60. Rows T22 to T40 give the figures of the Release 1.5 layout. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -387,3 +387,53 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - low
      - Guides are read in name order and nets listed by name; the plan's Regions section describes both.
      - design plan; two runs of the map alike
+   * - T51
+     - The clock channel's rows, where the clock root and four clock gates stand, reach only the grid generator's 0.8 um repair straps (x 926.90 and 928.74 um), which get no via to met5 at any crossing; the regular pair stands in the banks' halos. Their supply runs about 700 um up 0.8 um met4 to the first strip rail, about 9 mV more at the clock root by estimate. It was so in Release 1.5 as well.
+     - medium
+     - Open. The plan's Power grid section says where these straps stand; no pair phase puts both nets on the channel's 18 um of rows with the 41.4 um pair gap.
+     - sign-off IR drop (release run); no check yet that every strap reaches met5
+   * - T52
+     - The space report took the strip's top at the lowest lane's bottom edge for every line, so under lanes 0 and 1 it left out the 27.88 um band below them (400 against 468 nets up the clock channel's line).
+     - medium
+     - Each line and each part of the sweep runs to the bottom edge of the lane above it, or the lower of its neighbours between lanes.
+     - ``make space-report`` on the Release 1.5 and 1.6 layouts, Release 1.5's figures unchanged
+   * - T53
+     - The track count wrote full capacities and zero nets on a database without route guides, and its horizontal tables left out the bank kind, so the kinds did not add up.
+     - medium
+     - It stops when the counted windows hold no guides, and every table gives the bank kind.
+     - the count on the tree stage's database stops; on the release route the kinds add up
+   * - T54
+     - The south-west block's open rows read 60.4% at the first global placement (59.5% in Release 1.5), while the target check reads 45.1% over all its rows, closed column included; the clock channel region's open rows read 62.4% and have no limit.
+     - medium
+     - Open. The plan states the ceiling as the target check measures it and gives the open-row figure.
+     - floorplan target check; density report
+   * - T55
+     - A VPWR strap at x 1,741.56 um stands in lane 2's east halo, reaches no row above y 912.67 um, and takes two tracks from the corner's second edge (16 to 14, full at the first route).
+     - medium
+     - Open.
+     - track count after a change that stops straps at halos without rows
+   * - T56
+     - The plan said two corner edges stayed full; four of the five are full at the first route.
+     - low
+     - The plan and the run record give all four.
+     - design plan, run record "Release 1.6"
+   * - T57
+     - Nothing checks the tie step of the routed repair, and it takes antenna diodes for loads: two new tie cells drive only a diode and one drives a leftover ``buf_6``.
+     - low
+     - Open. The tie nets of standard cells are short, and a diode on a constant net does no harm.
+     - none yet
+   * - T58
+     - The target check holds each lane to the channel pitches of the settings, so settings of one pitch over every lane would pass, and nothing checks that the rows over lane 2 are cut.
+     - low
+     - Open. The self-test's raised layout fails on a lane one pitch off its setting.
+     - ``make check-targets-selftest``
+   * - T59
+     - The buffer insertion at SRAM pins looks for a free instance name but not a free net name, takes clock pins too, and its run after the routed repair's rounds has never inserted a buffer on a real case.
+     - low
+     - Open. Each SRAM clock pin has a net of its own, and a name clash stops the stage with an error.
+     - none yet
+   * - T60
+     - The LEF abstract's count of reserved tracks open from edge to edge builds the track positions by adding the period again and again, so a met4 shape that ends exactly 0.45 um from the track at x 1,904.86 um counts as blocking it: the views log 7 open tracks where 8 are open by the rule.
+     - low
+     - Open. The integration notes give 8 and say why the log reads 7.
+     - ``make views`` log against the integration notes

@@ -1,9 +1,9 @@
 Canceller integration notes
 ===========================
 
-The canceller is delivered as a hard block of 1,918.20 x 1,474.24 um (the level ``canceller``), flat sky130 HD logic around seven SRAM macros, routed on met1 to met4 with its power grid on met4 and met5. Every SRAM stands turned by 90 degrees. The four history banks lie along the south edge (banks 0 to 3 from west to east, in MYR90, R270, MYR90 and R270), and the coefficient macros of lanes 0 to 2 along the north edge (MYR90, MYR90 and R90), with a channel of 28.03 um, about one mesh pitch, between their top edges and the core's north edge. It runs on the core clock ``clk`` at 81.84 MHz and the AHB fabric clock ``hclk`` at 50 MHz, and has a scan shift mode at 20 MHz. These notes tell the chip team what the block needs at its edge and what its views hold. What the ports and registers do is in the Canceller interface document.
+The canceller is delivered as a hard block of 1,918.20 x 1,474.24 um (the level ``canceller``), flat sky130 HD logic around seven SRAM macros, routed on met1 to met4 with its power grid on met4 and met5. Every SRAM stands turned by 90 degrees. The four history banks lie along the south edge (banks 0 to 3 from west to east, in MYR90, R270, MYR90 and R270), and the coefficient macros of lanes 0 to 2 along the north edge (MYR90, MYR90 and R90). Lanes 0 and 1 leave a channel of 28.03 um, about one mesh pitch, between their top edges and the core's north edge. Lane 2 stands one mesh pitch lower, and the rows over it are cut, so the channel of 55.91 um over it holds wires only. The block runs on the core clock ``clk`` at 81.84 MHz and the AHB fabric clock ``hclk`` at 50 MHz, and has a scan shift mode at 20 MHz. These notes tell the chip team what the block needs at its edge and what its views hold. What the ports and registers do is in the Canceller interface document.
 
-Every figure below names the run that made it. All of them come from the release run, a clean checkout of commit 7cd8975 (``make signoff``, ``make views``, ``make views-compare``), which is described in the README under "Release 1.5". It built the layout on the specified outline from nothing, ran the sign-off command and the project's own checks on it, and wrote and compared the views. The positions, latencies and drop figures hold for this layout only.
+Every figure below names the run that made it. All of them come from the release run, a clean checkout of commit 7ac327d (``make signoff``, ``make views``, ``make views-compare``), which is described in the README under "Release 1.6". It built the layout on the specified outline from nothing, ran the sign-off command and the project's own checks on it, and wrote and compared the views. The positions, latencies and drop figures hold for this layout only.
 
 Views
 -----
@@ -14,7 +14,7 @@ Views
     make views          # the views below, into build/views
     make views-compare  # build/views/liberty_compare.txt
 
-In the release run, ``make views`` wrote the thirteen view files below without an error in 63 s, and ``make views-compare`` wrote ``liberty_compare.txt`` in 52 s.
+In the release run, ``make views`` wrote the thirteen view files below without an error in 62 s, and ``make views-compare`` wrote ``liberty_compare.txt`` in 48 s.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,7 @@ In the release run, ``make views`` wrote the thirteen view files below without a
      - ``liberty_compare.txt``
      - ``make views-compare``, below
 
-The constraints are written in the units of the sky130 HD library, ns and pF. Their port budgets count from a named register clock pin, the one whose arrival is closest to the mean of its clock's registers at the slow corner, so they need the netlist view. Sign-off chose the same two pins at the slow corner, and other registers near the mean at the typical and fast corners.
+The constraints are written in the units of the sky130 HD library, ns and pF. Their port budgets count from a named register clock pin, the one whose arrival is closest to the mean of its clock's registers at the slow corner, so they need the netlist view. Sign-off chose the same two pins at the slow corner and the same ``hclk`` pin at the typical corner. Elsewhere it chose other registers near the mean.
 
 Pins
 ----
@@ -101,17 +101,17 @@ Signal pins are 0.28 x 1.0 um on met2 (north and south edges) or 1.0 x 0.6 um on
      - ``clk``
      - in
      - met2
-     - 947.83
+     - 934.03
    * - south
      - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - met2
-     - 466.21 to 477.25
+     - 459.31 to 470.35
    * - south
      - ``test_mode``, ``scan_in[7:4]``, ``scan_out[7:4]``
      - in, out
      - met2
-     - 1,432.21 to 1,443.25
+     - 1,425.31 to 1,436.35
    * - west and east
      - ``VPWR`` (52 shapes each side), ``VGND`` (52)
      - supply
@@ -123,9 +123,9 @@ Clocks
 
 ``clk`` (12.218 ns) and ``hclk`` (20 ns) are asynchronous. The block passes everything between them through synchronizers. The chip should declare the two clocks asynchronous and time nothing between them. In shift mode the tester drives both pins at 50 ns.
 
-Sign-off drove every input, the clock pins included, from a ``sky130_fd_sc_hd__buf_4``. That gave the rise slews at the clock pins in the table below, and the block's clock slew (112 ps at the registers at the typical corner, against sign-off's limit of 150 ps) was measured with them. We therefore ask for edges no slower than these at the pins. The timing views hold the latency as a table over the pin slew up to 0.75 ns, the block's slew limit, so a different slew is still timed correctly at the chip. At the slow corner the latest ``clk`` sink moves from 2.950 ns with an ideal edge to 3.051 ns with a 0.224 ns edge.
+Sign-off drove every input, the clock pins included, from a ``sky130_fd_sc_hd__buf_4``. That gave the rise slews at the clock pins in the table below, and the block's clock slew (110 ps at the registers at the typical corner, against sign-off's limit of 150 ps) was measured with them. We therefore ask for edges no slower than these at the pins. The timing views hold the latency as a table over the pin slew up to 0.75 ns, the block's slew limit, so a different slew is still timed correctly at the chip. At the slow corner the latest ``clk`` sink moves from 2.878 ns with an ideal edge to 2.979 ns with a 0.224 ns edge.
 
-For the chip's tree balancing, the latency of each clock is given from the clock pin to the earliest and the latest sink (register or macro clock pin), without OCV derate. The views carry these as their minimum and maximum clock tree delays. The clock report counts from the pin as well. It takes the delay of the driving cell that the constraints put in front of the port (0.065 ns for ``clk`` at the slow corner) off every arrival, and agrees with the views within 2 ps. The port budgets of the constraints count from the mean arrival at the block's registers, which sign-off takes midway between its early and late (derated) arrival. Shift mode has the same tree and the same figures as functional mode.
+For the chip's tree balancing, the latency of each clock is given from the clock pin to the earliest and the latest sink (register or macro clock pin), without OCV derate. The views carry these as their minimum and maximum clock tree delays. The clock report counts from the pin as well. It takes the delay of the driving cell that the constraints put in front of the port (0.070 ns for ``clk`` at the slow corner) off every arrival, and agrees with the views within 2 ps. The port budgets of the constraints count from the mean arrival at the block's registers, which sign-off takes midway between its early and late (derated) arrival. Shift mode has the same tree and the same figures as functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -139,45 +139,45 @@ For the chip's tree balancing, the latency of each clock is given from the clock
      - mean register arrival, sign-off (ns)
    * - ss
      - ``clk``
-     - 0.093
-     - 2.574 to 2.992
-     - 2.573 to 2.991
-     - 0.418
-     - 2.832
+     - 0.099
+     - 2.502 to 2.922
+     - 2.501 to 2.921
+     - 0.420
+     - 2.790
    * - ss
      - ``hclk``
-     - 0.112
-     - 0.601 to 0.609
-     - 0.601 to 0.609
-     - 0.008
-     - 0.685
+     - 0.106
+     - 0.599 to 0.608
+     - 0.598 to 0.608
+     - 0.010
+     - 0.679
    * - tt
      - ``clk``
-     - 0.054
-     - 1.419 to 1.668
-     - 1.418 to 1.667
-     - 0.249
-     - 1.564
+     - 0.057
+     - 1.378 to 1.650
+     - 1.377 to 1.649
+     - 0.272
+     - 1.544
    * - tt
      - ``hclk``
-     - 0.065
-     - 0.340 to 0.345
-     - 0.339 to 0.344
-     - 0.005
-     - 0.389
+     - 0.062
+     - 0.340 to 0.347
+     - 0.339 to 0.346
+     - 0.007
+     - 0.387
    * - ff
      - ``clk``
-     - 0.039
-     - 0.936 to 1.101
-     - 0.935 to 1.101
-     - 0.166
-     - 1.033
+     - 0.041
+     - 0.907 to 1.091
+     - 0.907 to 1.090
+     - 0.183
+     - 1.021
    * - ff
      - ``hclk``
-     - 0.046
-     - 0.232 to 0.236
-     - 0.232 to 0.235
-     - 0.004
+     - 0.045
+     - 0.233 to 0.238
+     - 0.232 to 0.238
+     - 0.006
      - 0.266
 
 The slews come from the sign-off timing of ``make views-compare``, the sink range from the pin from the timing views read at those slews, the clock report range and skew from ``make clock-report`` with the sign-off parasitics, and the mean from the sign-off command's port skew check, all in the release run. Every corner is inside the specification's 3.5 ns of insertion and 0.6 ns of skew.
@@ -266,7 +266,7 @@ Minimum delays are 0. The boundary is a ``sky130_fd_sc_hd__buf_4`` driving each 
 Power
 -----
 
-The grid is fed at the ends of its met5 straps on the west and east edges, the supply pins in the table of pins, 52 for each rail on each edge. The regular straps run in pairs, VGND below VPWR, at a 27.78 um pitch, and each of their ends is 1.6 x 3.2 um. Over the top ring pieces of each macro row, where the turned SRAMs have VPWR below VGND, a narrower pair takes the place of a regular one, with ends of 1.6 x 1.6 um (``VPWR`` at 688.50 and 1,429.70, ``VGND`` at 691.90 and 1,433.10). Every SRAM's ring is thus fed from met5 at both ends, by a regular pair over its bottom ring pieces and a narrower pair over its top ones, and the power grid stage found met4 to met5 vias of both rails on both ends of all seven rings. The chip's ring should join all 208 strap ends, because the drop figures below take each one as an ideal source. The block draws 140.4 mW at the typical corner on the workload run in functional mode, which is about 78 mA on each rail at 1.8 V. The largest current in any one segment of the grid is 4.0 mA.
+The grid is fed at the ends of its met5 straps on the west and east edges, the supply pins in the table of pins, 52 for each rail on each edge. The regular straps run in pairs, VGND below VPWR, at a 27.78 um pitch, and each of their ends is 1.6 x 3.2 um. Over the top ring pieces of the bank row, of lanes 0 and 1 and of lane 2, where the turned SRAMs have VPWR below VGND, a narrower pair takes the place of a regular one, with ends of 1.6 x 1.6 um (``VPWR`` at 688.50, 1,401.82 and 1,429.70, ``VGND`` at 691.90, 1,405.22 and 1,433.10). The pair over lane 2 stands one mesh pitch below the one over lanes 0 and 1, as the macro does, and 49 regular pairs remain. Every SRAM's ring is thus fed from met5 at both ends, by a regular pair over its bottom ring pieces and a narrower pair over its top ones, and the power grid stage found met4 to met5 vias of both rails on both ends of all seven rings. The chip's ring should join all 208 strap ends, because the drop figures below take each one as an ideal source. The block draws 140.4 mW at the typical corner on the workload run in functional mode, which is about 78 mA on each rail at 1.8 V. The largest current in any one segment of the grid is 4.0 mA.
 
 .. list-table::
    :header-rows: 1
@@ -275,20 +275,20 @@ The grid is fed at the ends of its met5 straps on the west and east edges, the s
      - static drop
      - worst point
    * - ``VPWR``
-     - 0.55% (9.90 mV)
-     - history bank 2, at (1,180.35, 352.58)
+     - 0.67% (12.07 mV)
+     - coefficient macro of lane 1, at (927.36, 1,195.44)
    * - ``VGND``
-     - 0.55% (9.87 mV)
-     - history bank 1, at (715.78, 352.58)
+     - 0.69% (12.35 mV)
+     - coefficient macro of lane 1, at (927.36, 1,195.44)
 
-The figures are from the power and drop checks of the sign-off command in the release run. The specification allows 3% per rail, and the chip's drop up to the strap ends adds to the block's. The SRAMs' power is known only from their typical Liberty view, so each of the seven is counted at the specification's 9 mW on top of the 2.3 to 3.2 mW that this view gives for the workload. That puts 81.6 mW of the 140.4 mW in the macros, and 17.4 mW in the clock network, and makes the power, the current and the drop estimates.
+The figures are from the power and drop checks of the sign-off command in the release run. The specification allows 3% per rail, and the chip's drop up to the strap ends adds to the block's. The SRAMs' power is known only from their typical Liberty view, so each of the seven is counted at the specification's 9 mW on top of the 2.3 to 3.2 mW that this view gives for the workload. That puts 81.6 mW of the 140.4 mW in the macros, and 17.2 mW in the clock network, and makes the power, the current and the drop estimates.
 
 Reserved met4 tracks
 --------------------
 
-Every fifth met4 track from the core origin is left to the chip's routing over the block. In block coordinates these are the vertical tracks at x = 0.46 + 4.6 k um (k = 0 to 416), each 0.3 um wide on the 0.92 um met4 pitch. The abstract leaves them open along their whole length except where a met4 shape of the block comes closer than 0.45 um to a track's centre line (half its width and the met4 spacing). The block's routing and its met4 power straps keep off the tracks, and each SRAM fills its own area with met4, so the tracks are closed over the seven macros and run open over the logic, the strip between the macro rows and the channels. The abstract counts 9 tracks open from the south edge to the north edge, x 0.46 to 18.86 um west of history bank 0, x 1,904.86 to 1,914.06 um east of bank 3, and the track at x 506.46 um between lane 0's macro and bank 1. On this layout no met4 shape of the block comes within 0.45 um of that track's centre line, so the count includes it. The other 408 tracks each cross one or two macros. 40.5% of the tracks' total length is open. These figures are measured on the abstract that ``make views`` wrote in the release run.
+Every fifth met4 track from the core origin is left to the chip's routing over the block. In block coordinates these are the vertical tracks at x = 0.46 + 4.6 k um (k = 0 to 416), each 0.3 um wide on the 0.92 um met4 pitch. The abstract leaves them open along their whole length except where a met4 shape of the block comes closer than 0.45 um to a track's centre line (half its width and the met4 spacing). The block's routing and its met4 power straps keep off the tracks, and each SRAM fills its own area with met4, so the tracks are closed over the seven macros and run open over the logic, the strip between the macro rows and the channels. In the abstract 8 tracks are open from the south edge to the north edge, x 0.46 to 18.86 um west of history bank 0 and x 1,904.86 to 1,914.06 um east of bank 3. The track at x 506.46 um, open in Release 1.5, now crosses bank 1, which stands 13.8 um further west. The summary line of ``make views`` counts 7 open tracks, because it takes the track at x 1,904.86 um as closed at y 817.7 um. A met4 shape of the block ends there exactly 0.45 um from the centre line, so the track is open at that point by the rule above. The other 409 tracks each cross one or two macros. 40.5% of the tracks' total length is open. These figures are measured on the abstract that ``make views`` wrote in the release run.
 
-No SRAM pin escape lies on a reserved track any more. On the final layout the compliance report finds no escape wire, no other signal or clock wire and no power shape on any of the 417 tracks, and none of the 752 macro pins on met4 within spacing of one. The pin access of the clock trunks, the open row of Release 1.2, passes as well. Each of the 382 trunk nets reaches its pins within the 1.0 um of met1 and met2 that the trunk rule allows, measured as whole pieces with their via pads, and its met3 and met4 keep at least 0.6 um, twice the minimum spacing, from all other metal as drawn. The report reads 0 violations.
+No SRAM pin escape lies on a reserved track any more. On the final layout the compliance report finds no escape wire, no other signal or clock wire and no power shape on any of the 417 tracks, and none of the 752 macro pins on met4 within spacing of one. The pin access of the clock trunks, the open row of Release 1.2, passes as well. Each of the 363 trunk nets reaches its pins within the 1.0 um of met1 and met2 that the trunk rule allows, measured as whole pieces with their via pads, and its met3 and met4 keep at least 0.6 um, twice the minimum spacing, from all other metal as drawn. The report reads 0 violations.
 
 Timing views
 ------------
@@ -307,90 +307,90 @@ Each timing view is one Liberty cell with setup and hold arcs at the inputs, clo
      - sign-off slack (ns)
    * - ss
      - GNSS input setup
-     - ``gnss_i[0]``
-     - -0.273
-     - -0.274
-     - -0.274
-     - 3.681
+     - ``gnss_i[8]``
+     - -0.969
+     - -0.971
+     - -0.971
+     - 4.434
    * - ss
      - cleaned output
-     - ``clean_i[9]``
-     - 4.773
-     - 4.548
-     - 4.776
-     - 5.081
+     - ``clean_i[8]``
+     - 5.031
+     - 4.793
+     - 5.033
+     - 4.774
    * - ss
      - AHB input setup
      - ``ahb_hsize[2]``
-     - 2.284
-     - 2.283
-     - 2.283
-     - 6.685
+     - 2.336
+     - 2.336
+     - 2.336
+     - 6.632
    * - ss
      - AHB output
      - ``ahb_hresp``
-     - 2.679
-     - 2.556
-     - 2.684
-     - 8.585
+     - 2.644
+     - 2.522
+     - 2.649
+     - 8.620
    * - tt
      - GNSS input setup
-     - ``gnss_i[0]``
-     - -0.312
-     - -0.313
-     - -0.313
-     - 5.038
+     - ``gnss_i[8]``
+     - -0.644
+     - -0.644
+     - -0.644
+     - 5.397
    * - tt
      - cleaned output
-     - ``clean_i[9]``
-     - 2.573
-     - 2.451
-     - 2.574
-     - 5.978
+     - ``clean_i[8]``
+     - 2.709
+     - 2.582
+     - 2.711
+     - 5.818
    * - tt
      - AHB input setup
      - ``ahb_hsize[2]``
-     - 1.093
-     - 1.093
-     - 1.093
-     - 8.162
+     - 1.119
+     - 1.119
+     - 1.119
+     - 8.134
    * - tt
      - AHB output
      - ``ahb_hresp``
-     - 1.398
-     - 1.333
-     - 1.400
-     - 9.592
+     - 1.380
+     - 1.316
+     - 1.382
+     - 9.611
    * - ff
      - GNSS input setup
-     - ``gnss_i[0]``
-     - -0.267
-     - -0.268
-     - -0.268
-     - 5.545
+     - ``gnss_i[8]``
+     - -0.490
+     - -0.491
+     - -0.491
+     - 5.785
    * - ff
      - cleaned output
-     - ``clean_i[9]``
-     - 1.659
-     - 1.581
-     - 1.660
-     - 6.346
+     - ``clean_i[8]``
+     - 1.754
+     - 1.671
+     - 1.755
+     - 6.237
    * - ff
      - AHB input setup
      - ``ahb_hsize[2]``
-     - 0.638
-     - 0.638
-     - 0.638
-     - 8.736
+     - 0.645
+     - 0.645
+     - 0.645
+     - 8.726
    * - ff
      - AHB output
      - ``ahb_hresp``
-     - 0.898
-     - 0.857
-     - 0.899
-     - 9.977
+     - 0.883
+     - 0.842
+     - 0.884
+     - 9.995
 
-A negative setup figure means that the data may reach the pin after the clock edge does, because the edge reaches the registers well after the pin (see Clocks). The setup arcs agree with sign-off within 1 ps. The clock-to-output arcs are about 5% short, because the timing-model writer keeps the OCV derate in the setup arcs but not in the delay arcs. With the derate set on the view, they agree within 5 ps. The chip should therefore put the block's derate on the view's delay arcs, ``set_timing_derate -cell_delay -late 1.05`` and ``-early 0.95`` on the ``canceller`` cell, which leaves its check arcs as they are.
+A negative setup figure means that the data may reach the pin after the clock edge does, because the edge reaches the registers well after the pin (see Clocks). The setup arcs agree with sign-off within 2 ps. The clock-to-output arcs are about 5% short, because the timing-model writer keeps the OCV derate in the setup arcs but not in the delay arcs. With the derate set on the view, they agree within 5 ps. The chip should therefore put the block's derate on the view's delay arcs, ``set_timing_derate -cell_delay -late 1.05`` and ``-early 0.95`` on the ``canceller`` cell, which leaves its check arcs as they are.
 
 The views leave out the following, and the chip's constraints must cover them:
 
@@ -402,7 +402,7 @@ The views leave out the following, and the chip's constraints must cover them:
 Open items and estimates
 ------------------------
 
-The sign-off command passes on this layout, but the design is not signed off, because one of the project's own checks fails on it. It stands in the sign-off pending list.
+The sign-off command and every one of the project's own checks pass on this layout, so the design is signed off, and no item stands in the sign-off pending list. The last item to close was the global routing overflow, which the floorplan of this release brought to zero.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +413,7 @@ The sign-off command passes on this layout, but the design is not signed off, be
      - run
    * - global routing overflow
      - none
-     - 0 tracks over the reserve after the first route and 1 after the repairs, and detailed routing clean
+     - 0 tracks over the reserve after the first route and 0 after the repairs, and detailed routing clean
      - the flow's global route, release run
 
 The SRAMs have a typical Liberty view only, which the flow and sign-off use at all three corners with twice the block's derate. Each figure that passes through an SRAM is therefore an estimate: the slack of the paths into and out of the macros, the power and drop figures above, and the clock latencies, whose trees load ten SRAM clock pins with their typical capacitance. The port arcs of the timing views pass through no SRAM, since timing the netlist view in the functional mode at the slow corner finds no path from an input or to an output through an SRAM pin. They rest on the typical view only through the clock tree delay.

@@ -162,15 +162,15 @@ Clock tree
 
 The ``clk`` pin sits in the middle of the south edge, at the foot of the clock channel between history banks 1 and 2, and the farthest sinks, at the tops of the lane columns, are about 2.4 mm of Manhattan distance from it. We build the ``clk`` tree ourselves, to a budget of levels, because the tree builder's trees stayed near 3.6 to 3.9 ns at the slow corner on the earlier floorplan (run record "Release 1.1"). The tree has a root buffer next to the pin, three levels of taps and one level of leaf drivers, so every register and macro clock pin sits behind five cells, or more where delay buffers balance its last tap:
 
-* Leaf drivers. The sinks of each clock gate, and the ungated sinks with the macro clock pins, are cut into clusters by halving across the longer side until the estimated load of a cluster (2 fF a pin and 0.25 fF a micron of wire) fits its driver's slew aim of 0.22 ns at the slow corner. That is about 30 fF for a clock gate and 60 fF for a buffer. Each ungated cluster gets a ``clkbuf_8``. Each clock gate is copied once for each cluster of its registers (``sdlclkp_4``, with the same enable and test enable), and the copy drives its cluster directly, so a gated register is exactly as deep as an ungated one. At three lanes there are 1,372 leaf drivers: 173 buffers over 1,171 ungated sinks, and 30 gates with 1,169 copies over the rest.
+* Leaf drivers. The sinks of each clock gate, and the ungated sinks with the macro clock pins, are cut into clusters by halving across the longer side until the estimated load of a cluster (2 fF a pin and 0.25 fF a micron of wire) fits its driver's slew aim of 0.22 ns at the slow corner. That is about 30 fF for a clock gate and 60 fF for a buffer. Each ungated cluster gets a ``clkbuf_8``. Each clock gate is copied once for each cluster of its registers (``sdlclkp_4``, with the same enable and test enable), and the copy drives its cluster directly, so a gated register is exactly as deep as an ungated one. At three lanes there are 1,346 leaf drivers in the release layout: 164 buffers over 1,171 ungated sinks, and 30 gates with 1,152 copies over the rest.
 * Taps. The root net runs up the clock channel to its mouth at the top of the bank row (y 709 um). The levels split the leaf drivers 4, 4 and 8 ways into parts of equal count, with a ``clkbuf_16`` at the middle of each part, and at every level the tap moves halfway back towards its parent; the first taps move towards the channel's mouth, since halfway to the pin they landed in the bank columns.
 * Balancing. The latest sink under each of the 128 last taps is held to the latest before balancing. A tap more than 0.3 ns early gets a ``clkbuf_8`` 20 um towards its parent (about 0.3 ns), and one 0.15 to 0.3 ns early steps down to ``clkbuf_8`` where its net carries less than 150 fF. A tap delayed twice gets its second buffer in front of the first, so that the chain runs back towards the parent. The routed repair stage balances once more on the extracted wires, where the long last-tap nets had left some sinks 0.13 ns earlier than the placement estimate.
 
-The budget leaves each gate copy its own small cluster. The 1,169 copies drive about four registers each (368 leaf clusters hold up to three sinks, 839 four to seven, 165 eight or more), because the gated registers of a lane or of the search are spread over their unit and a cluster is cut by its load, not its count. Thirty femtofarads is about 100 um of wire and four pins, which keeps the gate's output slew at 0.22 ns at the slow corner. Larger clusters would save copies but give longer, slower leaf nets, and the gate's own delay grows with its load faster than a buffer's.
+The budget leaves each gate copy its own small cluster. The 1,152 copies drive about four registers each (339 leaf clusters hold up to three sinks, 834 four to seven, 173 eight or more), because the gated registers of a lane or of the search are spread over their unit and a cluster is cut by its load, not its count. Thirty femtofarads is about 100 um of wire and four pins, which keeps the gate's output slew at 0.22 ns at the slow corner. Larger clusters would save copies but give longer, slower leaf nets, and the gate's own delay grows with its load faster than a buffer's.
 
 The tree builder makes the ``hclk`` tree, with leaf clusters of at most 40 sinks within 100 um and the same slew aim. The trunk nets, from the root to the last buffer level (the taps and the delay buffers), carry a non-default rule of double spacing and are held to met3 and met4 in global and detailed routing; the leaf nets are free. Trunk buffers keep four free sites on each side and leaf drivers two, for the pins' access. After the trees the constraints are read again with ``clock_tree_built`` set, and setup and hold are repaired with a hold margin of 0.05 ns, the specification's hold uncertainty.
 
-The budget below is for the latest sink at the slow corner. A level's delay is mostly its cell's own delay and the load of its net's wire, about 0.3 ns plus 1.2 ns per pF for a ``clkbuf_16``. The measured column is the latest sink with the sign-off parasitics of the release layout.
+The budget below is for the latest sink at the slow corner. A level's delay is mostly its cell's own delay and the load of its net's wire, about 0.3 ns plus 1.2 ns per pF for a ``clkbuf_16``. The measured column is the path to the latest sink with the sign-off parasitics of the release layout (``make clock-report``). On that path the last tap stands behind a delay buffer that the routed repair's balancing added, so that level takes 0.80 ns against its 0.70, and the other levels make it up.
 
 .. list-table::
    :header-rows: 1
@@ -198,37 +198,37 @@ The budget below is for the latest sink at the slow corner. A level's delay is m
      - 8 taps
      - 690
      - 0.60
-     - 0.53
+     - 0.45
    * - last taps (with delay buffers where early)
      - ``clkbuf_16`` or ``clkbuf_8``
      - about 10 leaf drivers
      - 750
      - 0.70
-     - 0.67
+     - 0.80 (0.49, and 0.31 in a delay buffer)
    * - leaf drivers
      - ``sdlclkp_4`` or ``clkbuf_8``
      - up to 32 sinks, 30 or 60 fF
      - 200
      - 0.55
-     - 0.51
+     - 0.50
    * - wires between levels
      -
      -
      -
      - 0.25
-     - 0.19
+     - 0.11
    * - total
      -
      -
      -
      - 3.30
-     - 2.96
+     - 2.92
 
 The skew budget is 0.5 ns: the balancing window of 0.15 ns, 0.1 to 0.2 ns under each last tap, and about 0.1 ns between the flow's extraction and the sign-off parasitics.
 
 Insertion delay counts from the block's ``clk`` pin to each register and macro clock pin, on the rising edge (falling at a ``CLK_N`` pin), at each corner with its extraction rules and without the OCV derates. The constraints put a driving cell in front of every input port, and the timer counts its delay into the port's net, so the clock report takes the arrival at the nearest load of that net off every sink. Skew is the spread of the same arrivals.
 
-The specification's limits are 3.5 ns of insertion and 0.6 ns of skew. The routed tree reaches 2.49 to 2.96 ns at the slow corner with the sign-off parasitics (skew 0.47 ns), 1.39 to 1.68 ns at the typical corner and 0.91 to 1.11 ns at the fast one.
+The specification's limits are 3.5 ns of insertion and 0.6 ns of skew. The routed tree reaches 2.50 to 2.92 ns at the slow corner with the sign-off parasitics (skew 0.42 ns), 1.38 to 1.65 ns at the typical corner and 0.91 to 1.09 ns at the fast one.
 
 Bridge and crossings
 --------------------
@@ -330,7 +330,7 @@ A wire that passes a coefficient macro from west to east runs through the strip 
      - y 694.13 to 955.55 (927.67 under lane 2), the whole core width
      - 261.42 high, 233.54 under lane 2
      - met1 768, met3 384 across its height (686 and 343 under lane 2)
-     - 401 up the line x 934.26 (the clock channel's middle), 397 under the middle of lane 2, at most 564 (x 1,101)
+     - 468 up the line x 934.26 (the clock channel's middle), 397 under the middle of lane 2, at most 638 (x 1,101)
      - open; the lane tiles take it above y 769.13
    * - column between banks 0 and 1
      - x 436.42 to 493.70, y 11.03 to 694.13
@@ -348,7 +348,7 @@ A wire that passes a coefficient macro from west to east runs through the strip 
      - x 1,374.82 to 1,487.31, y 11.03 to 694.13
      - 112.49 wide
      - met2 244, met4 94 (of 123, 25 reserved, 4 beside straps)
-     - 206 at its top
+     - 204 at its top
      - open, with a density ceiling of 50% over its whole height during global placement
    * - column west of lane 0
      - x 10.12 to 107.61, y 955.55 to the core edge
@@ -360,19 +360,19 @@ A wire that passes a coefficient macro from west to east runs through the strip 
      - x 505.11 to 728.61
      - 223.50 wide
      - met2 486, met4 190 (of 243)
-     - 261 at its foot
+     - 260 at its foot
      - open
    * - column between lanes 1 and 2
      - x 1,126.11 to 1,335.81
      - 209.70 wide
      - met2 456, met4 178 (of 228)
-     - 355 at lane 1's foot
+     - 354 at lane 1's foot
      - open
    * - east column
      - x 1,733.31 to 1,908.08, y 927.67 to the core edge
      - 174.77 wide
      - met2 380, met4 146 (of 190)
-     - 209 at its foot
+     - 211 at its foot
      - AHB front end fenced at its top
    * - north channel over lanes 0 and 1
      - y 1,435.33 to 1,463.36
@@ -387,7 +387,7 @@ A wire that passes a coefficient macro from west to east runs through the strip 
      - 142 (152 to the die edge)
      - rows cut over the macro and its side halos
 
-The bank columns face 144 met4 pins each, 140 of them connected, and the clock channel faces the tie edges of banks 1 and 2, 35 met4 pins each, of which three are connected. The two banks across a column share their write data and most address pins, so every shared SRAM input pin gets a buffer of its own just outside the halo (see Routing and repair), 136 in all. The clock root net runs up the channel from the pin at its mouth. The columns' counts are taken across their tops (y 694.13) and the lane columns' across the foot of the lane to their west (y 955.55, or 927.67 for the east column), where the wires between the strip and the macro ports pass. The column between banks 2 and 3 holds logic over its whole height, and halfway up (y 352.58) 170 nets cross it, against 37 in the closed column between banks 0 and 1. The strip's counts are taken up vertical lines through its whole height. Along the strip the count runs from 105 halfway between lane 2 and the east edge (x 1,820.69) to 564 under the east end of lane 1 (x 1,101), where the strip carries the lanes' own wires as well as those that pass. Met3 is its main horizontal layer, since the rows' rails and the cells' pins take much of met1. The counts of Release 1.5 by the same script are in the run record "Release 1.6".
+The bank columns face 144 met4 pins each, 140 of them connected, and the clock channel faces the tie edges of banks 1 and 2, 35 met4 pins each, of which three are connected. The two banks across a column share their write data and most address pins, so every shared SRAM input pin gets a buffer of its own just outside the halo (see Routing and repair), 136 in all. The clock root net runs up the channel from the pin at its mouth. The columns' counts are taken across their tops (y 694.13) and the lane columns' across the foot of the lane to their west (y 955.55, or 927.67 for the east column), where the wires between the strip and the macro ports pass. The column between banks 2 and 3 holds logic over its whole height, and halfway up (y 352.58) 168 nets cross it, against 37 in the closed column between banks 0 and 1. The strip's counts are taken up vertical lines through its whole height. The strip runs up to the bottom edge of the lane over each line. Along the strip the count runs from 105 halfway between lane 2 and the east edge (x 1,820.69) to 638 under the east end of lane 1 (x 1,101), where the strip carries the lanes' own wires as well as those that pass. Met3 is its main horizontal layer, since the rows' rails and the cells' pins take much of met1. The counts of Release 1.5 by the same script are in the run record "Release 1.6".
 
 The north channel carries the wires that cross from one side of a lane macro to the other, and those between lanes, over the coefficient row. Port 0's control pins of lanes 0 and 1 and port 1's of lane 2 face it. Over lanes 0 and 1 it is one mesh pitch high and the halo cut leaves no rows in it. Over lane 2 it is two pitches high, and the floorplan cuts the rows above the macro and its side halos up to the core edge, so it holds wires only there too. The margin above the core edge serves it as well.
 
@@ -420,15 +420,15 @@ The channels are sized from the global router's own tracks at the places where t
      - 908, 473
      - 814, 404
 
-Three changes follow from the count. The first is lane 2's channel. The 144 nets that cross over lane 2 join lane 2's read-port logic in the column west of it to its write-port logic and the AHB front end in the east column. They left the north channel 11 tracks, and they climb along the macro's east edge to reach it, which filled the corner. The strip under lane 2 was half used. Lane 2 therefore stands one mesh pitch (27.78 um) lower than lanes 0 and 1, and the floorplan cuts the rows above it and its side halos, so the channel over it holds wires only. Its 273 tracks carry the 153 nets with 120 to spare. The strip under lane 2 keeps 814 tracks for 404 nets. With the rows open, in a trial, the placer put some of lane 2's logic into the channel, its wires to the write port climbed the macro's east edge, and the corner overflowed again. The cut takes 11,224 um² of rows from lane tile 3, whose padded density at the first global placement rises to 59.4%.
+Three changes follow from the count. The first is lane 2's channel. The 144 nets that cross over lane 2 join logic west of it, in the column at its read port, to logic east of it, where its write port, the AHB front end and the delay search sit. They left the north channel 11 tracks, and they climb along the macro's east edge to reach it, which filled the corner. The strip under lane 2 was half used. Lane 2 therefore stands one mesh pitch (27.78 um) lower than lanes 0 and 1, and the floorplan cuts the rows above it and its side halos, so the channel over it holds wires only. Its 273 tracks carry the 153 nets with 120 to spare. The strip under lane 2 keeps 814 tracks for 404 nets. With the rows open, in a trial, the placer put some of lane 2's logic into the channel, its wires to the write port climbed the macro's east edge, and the corner overflowed again. The cut takes 11,224 um² of rows from lane tile 3, whose padded density at the first global placement rises to 59.4%.
 
 The second is the column between banks 2 and 3. In every row of its top 90 um the column carried 199 to 218 nets in 231 tracks, from the logic that it holds and the buffers at the banks' shared pins. The closed column between banks 0 and 1 had 154 met2 and 57 met4 tracks for the 104 nets that cross its top (``make space-report``, Release 1.5). Banks 1 and 2 therefore stand 13.8 um further west. The clock channel between them keeps its 48.03 um. The column between banks 2 and 3 widens to 112.49 um and 265 tracks a row, for up to 223 nets, and the column between banks 0 and 1 narrows to 57.29 um, with 124 met2 and 45 met4 tracks for the 85 nets at its top. In the trial with lane 2 lower alone, the cells pushed out of lane tile 3 crowded the column between banks 2 and 3, and its mouth overflowed by 4 tracks at the first route and 8 after the repairs.
 
-The third is the met4 strap pitch. A gcell that a supply strap crosses keeps 10 of its 16 to 18 vertical tracks, because the strap's via stacks reach down to the rails in every row. At a strap every 41.4 um, one gcell in six lost them, and one such gcell fell in every 41.4 um band beside a macro's edge, where lane 2's corner, the feet of the lane macros and the column between banks 2 and 3 run full. The straps now stand in pairs every 165.6 um, VPWR and VGND 41.4 um apart as before, so two gcells in 24 lose tracks. The static drop rises from 0.55% to 0.69% of the supply (sign-off, see Power grid), within the limit of 3%. With the other two changes and the old strap pitch, the first route had 2 tracks of overflow at the feet of lane 0's west edge and lane 1's east edge, and with the new pitch and the old floorplan 3.
+The third is the met4 strap pitch. A gcell that a supply strap crosses keeps 10 of its 16 to 18 vertical tracks, because the strap's via stacks reach down to the rails in every row. At a strap every 41.4 um, one gcell in six lost them, and one such gcell fell in every 41.4 um band beside a macro's edge, where lane 2's corner, the feet of the lane macros and the column between banks 2 and 3 run full. The straps now stand in pairs every 165.6 um, VPWR and VGND 41.4 um apart as before, so two gcells in 24 lose tracks. The static drop rises from 0.55% to 0.69% of the supply (sign-off of the release layout), within the limit of 3%. With the other two changes and the old strap pitch, the first route had 2 tracks of overflow at the feet of lane 0's west edge and lane 1's east edge, and with the new pitch and the old floorplan 3.
 
 The other places that the corner suggested were not changed. A wider east column, with lane 2 further west, adds tracks at the column's east end, where the count found room (302 nets in 432 tracks across it), not beside the macro, where the crossing nets climb. The nets of the AHB ports on the north edge reach the corner's rows at one at most, so their span does not matter there. Of the two changes to the AHB front end's fence that Release 1.5 tried, both moved the crowding to the column between banks 2 and 3. Lane 2 flush with the core edge, so that the crossing nets would take the strip, overflowed by 440 tracks at the first route.
 
-The figures of this floorplan leave little margin at two places. The two corner edges next to the macro are still full by the guide count, so the corner has no spare track on those edges where the aim was two, and the feet of lane 0's west edge and lane 1's east edge read 91 and 100 nets over 89 and 98 tracks. The router reports no overflow at either.
+The figures of this floorplan leave little margin at two places. Four of the five corner edges beside the macro are still full by the guide count at the first route (14/14, 14/14, 18/18 and 16/16), so the corner has no spare track there where the aim was two, and the feet of lane 0's west edge and lane 1's east edge read 91 and 100 nets over 89 and 98 tracks. The router reports no overflow at either.
 
 Regions
 ~~~~~~~

@@ -258,5 +258,23 @@ come from the router's own check, and from the sign-off DRC where that ran.
      - 0; 1 after the repairs (reserve 0.1, 0.2, 0.0, 0.1)
      - 0
      - 491,001, 45,767 cells
+   * - `Floorplan trials at lane 2's corner, from track counts <release_1_6.rst>`_
+     - synthesis, 35,646 cells
+     - global route (flow's figures), thirteen floorplans in fourteen runs; each placed design routed on trial before the tree
+     - not measured
+     - not measured
+     - not measured
+     - 0 to 440; 0 to 288 after the repairs
+     - not routed
+     - not measured
+   * - `Release 1.6, clean checkout of commit 7ac327d <release_1_6.rst>`_
+     - synthesis, 35,646 cells
+     - GDS and views; SIGNOFF PASS; every own check passes, the overflow check included; signed off
+     - 0.237
+     - 0.000
+     - 0.073
+     - 0; 0 after the repairs (reserve 0.1, 0.2, 0.0, 0.1)
+     - 0
+     - 495,403, 45,732 cells
 
 The synthesized and placed cell counts, and the choice of three lanes, are in `Size and lane count <size.rst>`_.

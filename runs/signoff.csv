@@ -1,16 +1,16 @@
 name,figure,value
 canceller,bench_cycles,97903
 canceller,bench_cycles_per_sample,8
-canceller,cell_area_um2,491001
+canceller,cell_area_um2,495403
 canceller,core_area_um2,2.75675e+06
 canceller,die_area_um2,2.82789e+06
 canceller,excepted_endpoints,3808
 canceller,exceptions,12
-canceller,hold_slack_ns,0.075489
+canceller,hold_slack_ns,0.072572
 canceller,max_delays_ns,76.218
 canceller,period_ns,12.218
-canceller,power_mw,140.399
-canceller,setup_slack_ns,0.080251
+canceller,power_mw,140.424
+canceller,setup_slack_ns,0.236805
 canceller,synth_cells,35646
-canceller,timed_endpoints,31587
-canceller,wire_length_um,2.41695e+06
+canceller,timed_endpoints,31563
+canceller,wire_length_um,2.35554e+06
