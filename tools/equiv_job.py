@@ -38,6 +38,9 @@ def arguments():
     parser.add_argument("--defines", default="")
     parser.add_argument("--scan-outputs", default="scan_out", help="outputs that only scan drives")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--hold-scan", action="store_true",
+                        help="against --golden: hold the scan enable at 0 and leave the scan outputs out, for a golden "
+                             "netlist without scan")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600, help="budget in seconds")
     parser.add_argument("--golden-x", choices=("free", "dont_care"), default="free",
@@ -178,8 +181,10 @@ def main():
     # Netlist against netlist
     # Both sides keep their scan ports and scan_en is left free, so the scan paths are proved as well.
     if options.golden:
-        golden = netlist_copy(options.golden, options.top, [], os.path.join(inputs, "golden.v"))
-        candidate = netlist_copy(options.netlist, options.top, [], os.path.join(inputs, "net.v"))
+        # A golden netlist without scan, such as a synthesized one, is compared in functional mode only
+        scan_outputs = options.scan_outputs.split() if options.hold_scan else []
+        golden = netlist_copy(options.golden, options.top, scan_outputs, os.path.join(inputs, "golden.v"))
+        candidate = netlist_copy(options.netlist, options.top, scan_outputs, os.path.join(inputs, "net.v"))
         lines = ["input_paths: ['in/golden.v', 'in/net.v']"] + common_lines(options, clocks, libraries) + [
             "registers: paired",
             "mode: strict",
@@ -187,10 +192,13 @@ def main():
             # cloned_gates instead the good netlist proved, but every bad one ended undecided.
             "clock_gates: as_enables",
         ]
+        if options.hold_scan:
+            lines.append(f"constants: {{{options.scan_enable}: 0}}")
+        scan = "held at 0" if options.hold_scan else "free"
         powered = golden["powered"] or candidate["powered"]
         record = {"golden": options.golden, "golden_sha256": golden["sha256"], "golden_removed": golden["removed"],
-                  "golden_clock_gates": golden["clock_gates"], "registers": "paired", "scan": "free"}
-        description = f"{options.netlist} against {options.golden}, registers paired, {options.scan_enable} free"
+                  "golden_clock_gates": golden["clock_gates"], "registers": "paired", "scan": scan}
+        description = f"{options.netlist} against {options.golden}, registers paired, {options.scan_enable} {scan}"
 
     # Netlist against the RTL
     else:
@@ -334,6 +342,11 @@ def findings(report, prepared, netlist):
         if "mode strict, register by register" not in report["claim"]:
             problems.append("the claim is not strict and register by register")
         allowed.append(r"clock_gates: as_enables \(.*\)")
+        if prepared["scan"] == "held at 0":
+            held = f"inputs held at constants: {prepared['scan_enable']}=0"
+            if held not in report["assumes"]:
+                problems.append(f"the claim does not hold {prepared['scan_enable']} at 0")
+            allowed.append(re.escape(held))
 
     # Free registers against the RTL: scan_en held, as the job asked
     else:

@@ -52,12 +52,13 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR ?= $(SYN_DIR)/equiv
 EQUIV_GOLDEN_X ?= free
 EQUIV_GOLDEN_NETLIST ?=
+EQUIV_OPTIONS ?=
 equiv_reference = $(if $(EQUIV_GOLDEN_NETLIST),--golden $(EQUIV_GOLDEN_NETLIST),--hints $(SYN_DIR)/stages \
     --golden-x $(EQUIV_GOLDEN_X) --includes '$(RTL_INCLUDES)' --defines '$(RTL_DEFINES)' $(RTL_FILES))
 
 equiv: $(EQUIV_NETLIST) | $(EQUIV_GOLDEN_NETLIST)
 	python3 tools/equiv_job.py --folder $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) --top $(RTL_TOP) \
-	    --clocks '$(RTL_CLOCKS)' --threads $(TOOL_THREADS) $(equiv_reference)
+	    --clocks '$(RTL_CLOCKS)' --threads $(TOOL_THREADS) $(EQUIV_OPTIONS) $(equiv_reference)
 	status=0; \
 	( cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) job.yaml > equiv.log 2>&1 ) || { status=1; tail -20 $(EQUIV_DIR)/equiv.log; }; \
 	python3 tools/equiv_job.py summary --folder $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) || status=1; \
