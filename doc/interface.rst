@@ -186,6 +186,45 @@ The update of sample n is dropped, and no coefficient changes, unless all of the
 
 The order of a coefficient read for sample n + 3 and the write of sample n's update is fixed: the read always returns the updated value.
 
+Alignment change
+~~~~~~~~~~~~~~~~
+
+From Release 1.7 on, a write of ``ALIGN`` restarts the warm-up as a rise of the aligned transmit-on flag does, so that no update is formed while the tap window still holds samples aligned by the old D. Release 1.6 leaves this out, and there firmware must clear ``ADAPT`` for at least 4L slots around the write.
+
+The core takes a register write in one ``clk`` cycle, and the register holds the new value from the next cycle on. We say that the write reaches the core in that cycle. Sample n takes D in phase 2 of its slot, so a write that reaches the core in phase 0 or 1 of a slot is used by that slot's sample, and one that reaches it in phases 2 to 7 is used from the next slot's sample on.
+
+The warm-up count of sample n is taken 13 cycles after its ``gnss_valid``, in phase 5 of the next slot when the stream is continuous. A write of ``ALIGN`` is held until the first warm-up count taken in a later cycle, and that sample then counts as the sample of a rise. If its transmit-on flag is 1, its update and the updates of the next 31 samples with transmit-on are dropped, and ``STATUS.WARM`` reads 0 from that count until the 33rd sample with transmit-on, counted from it, has been counted. If its flag is 0, the count is 0 anyway and the write has no further effect. For a continuous stream and a write that reaches the core in phase p of the slot of sample m:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase p
+     - first sample with the new D
+     - sample counted as the rise
+     - first sample whose update can be applied
+   * - 0 or 1
+     - m
+     - m - 1
+     - m + 31
+   * - 2, 3 or 4
+     - m + 1
+     - m - 1
+     - m + 31
+   * - 5, 6 or 7
+     - m + 1
+     - m
+     - m + 32
+
+The last column assumes transmit-on stays 1 and every other condition of the update holds. In each row the first update comes at least 20 samples after the first sample with the new D, so its window of 4L = 12 samples holds only samples aligned by the new D. Other cases:
+
+* A write of the value that ``ALIGN`` already holds counts the same way.
+* Several writes before one count restart the warm-up once.
+* A write that ends with ERROR, during the clear that follows a core reset, changes nothing.
+* When the sample counted as the rise is also a real rise of the flag, it is sample 1 after the rise either way.
+* ``COMMAND.CLEAR`` neither takes nor drops a held write, and the count runs during a clear as it always does.
+* A core reset drops a held write. A request that ``hresetn`` drops before it reaches the core is no write.
+* ``ENABLE`` and ``ADAPT`` do not matter. Firmware that clears ``ADAPT``, writes ``ALIGN`` and sets ``ADAPT`` again gets the same hold-off, however short the gap.
+
 Delay search
 ~~~~~~~~~~~~
 
@@ -323,7 +362,7 @@ Where requests meet
    * - firmware coefficient read while the filter runs
      - Allowed with ``ADAPT`` = 0; port 0 reads while port 1 reads.
    * - ``ALIGN``, ``BASIS_SCALE``, ``STEP``, ``CONTROL`` written while running
-     - Used from the first slot that starts after the write reaches the core. The slot in which it lands may use either value, and all fields of ``CONTROL`` and ``BASIS_SCALE`` are taken together. ``STEP`` is taken by each coefficient's update, so in that slot each coefficient may use either value. Changing ``ALIGN`` with ``ADAPT`` = 1 leaves the tap window holding older samples aligned by the old D for up to 4L slots, and firmware should clear ``ADAPT`` first.
+     - Used from the first slot that starts after the write reaches the core. The slot in which it lands may use either value, and all fields of ``CONTROL`` and ``BASIS_SCALE`` are taken together. ``STEP`` is taken by each coefficient's update, so in that slot each coefficient may use either value. ``ALIGN`` is taken exactly as the section Alignment change says, and its write holds the updates off for 32 samples with transmit-on.
    * - ``SEARCH_START`` while a search runs
      - The search restarts from pass 0.
    * - ``SEARCH_ABORT`` with no search running
