@@ -144,12 +144,18 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds_merge.py $(LAYER_TECH) $(T
 	  > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
 	grep -E '^(cells merged|pin shapes|via cuts|wrote)' $(FLOW_DIR)/logs/gds.log
 
+# The hand-off views come from the database of the last ECO and its sign-off run. Those of
+# Release 1.6 stay buildable with VIEWS_FLOW=$(FLOW_DIR) VIEWS_SIGNOFF=$(SIGNOFF_OUT) and
+# folders of their own.
+ECO1_DIR ?= build/eco1
+VIEWS_FLOW ?= $(ECO1_DIR)/flow
+VIEWS_SIGNOFF ?= build/signoff/canceller_eco1
 VIEWS_DIR ?= build/views
 VIEWS_WORK ?= build/views-work
 VIEWS_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_SLOW ?= ss_100C_1v60
 VIEWS_MODES ?= func shift
-VIEWS_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+VIEWS_SPEF_DIR ?= $(VIEWS_SIGNOFF)/parasitics
 VIEWS_SDC_COPIES := $(patsubst constraints/%,$(VIEWS_WORK)/sdc/%,$(wildcard constraints/*.sdc))
 VIEWS_FILES = $(RTL_TOP).gds $(RTL_TOP).lef $(RTL_TOP).v $(RTL_TOP).pg.v $(RTL_TOP).pins.txt \
 	$(VIEWS_MODES:%=$(RTL_TOP).%.sdc) $(VIEWS_CORNERS:%=$(RTL_TOP).%.lib) $(VIEWS_CORNERS:%=$(RTL_TOP).%.spef)
@@ -174,20 +180,20 @@ $(VIEWS_WORK)/sdc/%.sdc: constraints/%.sdc
 # The mode constraints are resolved on the netlist view with the slow corner's parasitics in
 # the same timer as sign-off, so that the port budgets name the clock reference pins that
 # sign-off timed with. They must then read cleanly on the netlist view alone.
-views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.gds flow/views.tcl flow/lef_abstract.py $(VIEWS_SDC_COPIES) $(SRAM_LIBS)
+views: $(VIEWS_FLOW)/6_final.odb $(VIEWS_FLOW)/final.gds flow/views.tcl flow/lef_abstract.py $(VIEWS_SDC_COPIES) $(SRAM_LIBS)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)/logs
 	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(VIEWS_WORK)/logs/*.log $(VIEWS_WORK)/full.lef*
-	layout=$$(sha256sum $(FLOW_DIR)/final.def | cut -d ' ' -f 1); \
-	grep -q "$$layout" $(SIGNOFF_OUT)/report.json || \
-	  { echo "FAIL  $(SIGNOFF_OUT) holds no sign-off run of $(FLOW_DIR)/final.def: run make signoff first"; exit 1; }
-	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(RTL_TOP).gds
+	layout=$$(sha256sum $(VIEWS_FLOW)/final.def | cut -d ' ' -f 1); \
+	grep -q "$$layout" $(VIEWS_SIGNOFF)/report.json || \
+	  { echo "FAIL  $(VIEWS_SIGNOFF) holds no sign-off run of $(VIEWS_FLOW)/final.def: run make signoff first"; exit 1; }
+	cp $(VIEWS_FLOW)/final.gds $(VIEWS_DIR)/$(RTL_TOP).gds
 	status=0; \
 	for corner in $(VIEWS_CORNERS); do \
-	  $(call views_session,$$corner,$$corner,VIEWS_DB=$(FLOW_DIR)/6_final.odb VIEWS_SDC=$(VIEWS_WORK)/sdc/func.sdc \
+	  $(call views_session,$$corner,$$corner,VIEWS_DB=$(VIEWS_FLOW)/6_final.odb VIEWS_SDC=$(VIEWS_WORK)/sdc/func.sdc \
 	    VIEWS_SPEF_IN=$(VIEWS_SPEF_DIR)/$$corner.spef VIEWS_SPEF=$(VIEWS_DIR)/$(RTL_TOP).$$corner.spef \
 	    VIEWS_LIBERTY=$(VIEWS_DIR)/$(RTL_TOP).$$corner.lib); \
 	done; \
-	$(call views_session,$(VIEWS_SLOW),abstract,VIEWS_DB=$(FLOW_DIR)/6_final.odb VIEWS_LEF=$(VIEWS_WORK)/full.lef \
+	$(call views_session,$(VIEWS_SLOW),abstract,VIEWS_DB=$(VIEWS_FLOW)/6_final.odb VIEWS_LEF=$(VIEWS_WORK)/full.lef \
 	  VIEWS_TRACKS=$(VIEWS_WORK)/full.lef.tracks VIEWS_NETLIST=$(VIEWS_DIR)/$(RTL_TOP).v \
 	  VIEWS_NETLIST_POWER=$(VIEWS_DIR)/$(RTL_TOP).pg.v VIEWS_PINS=$(VIEWS_DIR)/$(RTL_TOP).pins.txt); \
 	python3 flow/lef_abstract.py --lef $(VIEWS_WORK)/full.lef --tracks $(VIEWS_WORK)/full.lef.tracks \
@@ -390,8 +396,9 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Sign-off of the routed design
 # Everything is rebuilt from the checkout as far as it is out of date, then the sign-off
-# command and the project's own checks all run on the final layout, and the target fails
-# if any of them fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# command and the project's own checks all run on the final layout, then on the layout of
+# each ECO, and the target fails if any of them fails. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/canceller
 SIGNOFF_ARGS ?=
 signoff:
@@ -406,11 +413,16 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLISTS="$(SYNTH_NETLIST) $(FLOW_DIR)/final.v" || status=1; \
 	$(MAKE) --no-print-directory equiv-chain || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	echo "make signoff: exit $$status"; \
 	exit $$status
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+# The ECO's patched copy against its own configuration
+ci-eco1: eco1-source
+	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco1-function
 
 # The last netlist of the placement flow, with scan stitched, against the RTL
 ci-equiv: $(FLOW_DIR)/3_detail_place.odb
@@ -483,7 +495,7 @@ ci-early: $(FLOW_DIR)/3_detail_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/3_detail_place.def --out build/signoff/early
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS ?= ci-function ci-flow ci-equiv ci-early check-targets-selftest scan-shift four-state
+CI_STEPS ?= ci-function ci-flow ci-equiv ci-early check-targets-selftest scan-shift four-state ci-eco1
 
 ci:
 	@passed=0; failed=0; \
@@ -694,3 +706,6 @@ compliance-selftest: $(COMPLIANCE_INPUTS) flow/compliance_faults.tcl | $(COMPLIA
 	      | grep -F "$${second#*;}";; \
 	  esac; \
 	done < $(COMPLIANCE_DIR)/selftest/faults.txt
+
+# Functional ECOs on the signed-off database
+include eco/eco1/eco1.mk

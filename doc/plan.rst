@@ -650,3 +650,57 @@ The trunk rule doubles only the spacing that the router keeps from trunk wire wr
 The route stage and each round of the routed repair end with spacing rounds. Each round measures the trunk spacing as the report does. For each pair that is too close, the trunk shape gets a keep-out of special wiring of its own net, the shape widened by 0.3 um (the rest of the double spacing), and the other net's wire is taken away; a net that then keeps the default 0.3 um from the keep-out keeps at least 0.6 um from the trunk metal under it. Of two trunks, the one whose name sorts later is routed again. Beside metal that cannot move (supply, macro pins and obstructions, ports) the trunk itself would be routed again with an obstruction over the window of that metal near the trunk shape, widened the same way, and a keep-out that would come within spacing of supply metal is left out; neither case has arisen. After the last allowed round the layout is measured again, so the stage's log gives what is left. The nets are routed again, the keep-outs go, and one more route mends what they leave. Rounds end at zero, when a round gains nothing, or after six. As rerouting a signal now and then moves a trunk's access off its pin, the access rounds and the spacing rounds take turns, up to three times, until both leave nothing; an access round that gains nothing is tried once more with every net that has met1 to met3 within 3 um of the runs routed again.
 
 The repair stage on the routed design loads the slow and fast corners and extracts each with the kit's maximum and minimum rules. It balances the clock taps once more on the extracted wires, gives each load of a tie cell a tie cell of its own beside it (the ties of SRAM pins keep theirs), and runs two rounds of design and timing repair (20% slew and 20% capacitance margins, 0.05 ns hold margin), each followed by routing of the changed nets. The timing repair there resizes only cells of failing paths, since sizing every cell for area gave back 0.28 ns of slack. The slew margin is 20% because the sign-off extraction read up to 13% above the flow's on nets left at a 10% margin. Synthesis shares a few tie cells across the die, and repair merged and buffered their nets, one of them over 1.3 mm. The flow's timing takes a constant net to carry no slew, but sign-off times it and read 0.758 ns at four flop inputs on that net, against the limit of 0.75 ns, which is why each load gets its own tie cell before the repair rounds. Fill cells go in last.
+
+Functional ECO 1
+----------------
+
+Release 1.7 adds one function to the signed-off Release 1.6 database: a write of ``ALIGN`` restarts the warm-up of the update rules, as a rise of the aligned transmit-on flag does (interface specification, Alignment change). In the RTL the change is one flop and a mux. The control registers give the error unit a pulse in the cycle in which they take a write of ``ALIGN``. The error unit holds it in a new flop, ``align_restart_reg``, until the next warm-up count in cycle 13, and that count starts from zero instead of from ``rise_count_reg``. The count then needs 32 more samples with transmit-on before ``warm_reg`` rises, which covers the 4L = 12 slots in which the tap window still holds samples of the old D.
+
+The frozen design stays as it is. rtl/, tb/, model/, constraints/ and flow/ of Release 1.6 do not change, and ``make`` still builds the Release 1.6 database with its final DEF. The change is a set of patches in eco/eco1/ that ``make eco1-source`` applies to a copy under ``build/eco1/src``, whose model also writes the copy's test cases. The ECO is a stage of its own on the routed Release 1.6 database, with its own sign-off configuration, ``signoff/canceller_eco1.toml``, which includes the same limits.
+
+Cells
+~~~~~
+
+The block has no spare cells, so this is a base-layer ECO: new cells take free sites, and every layer may change where the new nets run. Synthesis of the patched RTL restructures the whole netlist (35,298 cells against 35,646), so the ECO does not take the new netlist. It takes only the fan-in cones of the registers whose next state changed: the six bits of ``rise_count_reg``, ``warm_reg`` and the new ``align_restart_reg``. Each cone runs back from the register's D pin through combinational cells to register outputs, which the database has under the same names. The estimate below comes from the two synthesized netlists, before the ECO stage ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - goal in the configuration
+   * - cells added
+     - 48 cone cells (counter, compare with 33 and 256, write decode, hold mux), the new scan flop, and up to about 10 repair buffers for cone nets that cross from the register bridge to the error unit
+     - at most 60
+   * - cells removed
+     - at most the 42 cells of the same registers' cones in the Release 1.6 netlist, less those shared with registers that did not change
+     - at most 42
+   * - cells moved
+     - none
+     - 0
+   * - cells resized
+     - none planned, a few if timing repair needs them
+     - at most 10
+   * - nets routed again
+     - about 100 nets of the new cells and the cone inputs, and the neighbours that the router moves
+     - at most 200
+
+The RTL change alone would be about one flop and a few gates. The cone copy costs more, because the counter's increment and compares are copied whole where the old gates could have been reused, and that copy is what keeps the step mechanical and provable.
+
+Steps
+~~~~~
+
+The ECO stage (``make eco1``, eco/eco1/eco.tcl) runs on the final database of Release 1.6 and writes only under ``build/eco1``.
+
+1. The cones are read from the patched netlist by eco/eco1/cone.py, from the list of changed registers in eco/eco1/registers.txt. A cone input must be a register output, so no port or constant is wired by guesswork.
+2. The fill cells are taken out, and an incremental global route starts, so that the router later sees only the nets that change.
+3. The new flop is created as the scan twin of its synthesized master (``sdfrtp_1``), with the clock leaf net, reset net and scan enable net of ``rise_count_reg[0]``. It joins the same clock leaf, so the clock tree gains one sink and no cell.
+4. The cone cells and their inner nets are created, cone inputs are joined to the register outputs of the database, and each changed register's D pin moves to its new cone.
+5. Gates whose outputs no longer reach any load are removed, back from the old D nets, and so are their nets. Registers, macros and clock gates are never removed.
+6. New cells start at the mean position of the cells that they connect to. Every cell of the start database is locked, and legalization puts the new cells on the nearest free sites with the clear sites of the manufacturability rules, so no start cell moves.
+7. Design repair runs with every start cell and net kept from it, so that it buffers and sizes the new nets alone. The cones were sized for the synthesized netlist's short wires, and without this step the write decode drove the wire to the error unit at 2.5 ns slew.
+8. The new flop goes into the scan chain just ahead of the nearest chain flop on its own clock leaf that is fed straight from another flop. The ECO writes its own chain table with that chain one flop longer, and the scan shift check holds the netlist to it.
+9. Every net that gained or lost a pin loses its wires, the incremental global route ends, and its overflow is reported against the plan's zero. Detailed routing, antenna repair, the trunk pin access and the trunk spacing rounds run as in the route stage, with the start cells still locked.
+10. The layout is extracted at both corners and its timing and limits reported. Timing repair would run only where sign-off needs it. Fill goes back in, supplies are connected and the database, DEF and netlist are written.
+
+``make signoff`` builds Release 1.6 and signs it off, then runs ``make eco1-signoff``: the patched copy, its synthesis, the ECO stage, the GDS, the sign-off command with the ECO's configuration, and every project check on the ECO database. The proof of the ECO netlist runs in two steps, as for Release 1.6: the patched synthesized netlist against the patched RTL, then the ECO's final netlist against that netlist with registers paired by name, clock gates as enables and ``scan_en`` held at 0, since the synthesized netlist has no scan.
