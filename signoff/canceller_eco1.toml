@@ -62,3 +62,16 @@ max = 10
 [[goal]]
 figure = "nets_rerouted"
 max = 200
+
+# Faults in the logic that the ECO changed; each must fail the bench
+[[fault]]
+patch = "eco/eco1/faults/restart_never_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/eco1/faults/restart_not_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/eco1/faults/warm_misses_restart.patch"
+fails = "bench"
