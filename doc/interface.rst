@@ -177,7 +177,7 @@ The update of sample n is applied to the value of each coefficient read for samp
 
 The update of sample n is dropped, and no coefficient changes, unless all of these hold:
 
-* ``ENABLE`` and ``ADAPT`` were 1 when e(n) was formed, and no clear was running;
+* ``ENABLE`` and ``ADAPT`` were 1 as sample n took them (see Where requests meet), and no clear was running;
 * the aligned transmit-on flag of sample n is 1;
 * at sample n, more than 32 samples with transmit-on have come since the last rise of the aligned flag, the sample of the rise being the first (so samples 1 to 32 after a rise are dropped), and at least 256 samples with transmit-on, sample n included, have been averaged since the core reset. The flag before the first sample after a core reset counts as 0;
 * P ≥ 1;
@@ -189,7 +189,7 @@ The order of a coefficient read for sample n + 3 and the write of sample n's upd
 Alignment change
 ~~~~~~~~~~~~~~~~
 
-From Release 1.7 on, a write of ``ALIGN`` restarts the warm-up as a rise of the aligned transmit-on flag does, so that no update is formed while the tap window still holds samples aligned by the old D. Release 1.6 leaves this out, and there firmware must clear ``ADAPT`` for at least 4L slots around the write.
+From Release 1.7 on, a write of ``ALIGN`` restarts the warm-up as a rise of the aligned transmit-on flag does, so that no update is formed while the tap window still holds samples aligned by the old D. Release 1.6 leaves this out, and there firmware must keep ``ADAPT`` at 0 from before the write of ``ALIGN`` until 4L + 1 slots after its OKAY.
 
 The core takes a register write in one ``clk`` cycle, and the register holds the new value from the next cycle on. We say that the write reaches the core in that cycle. Sample n takes D in phase 2 of its slot, so a write that reaches the core in phase 0 or 1 of a slot is used by that slot's sample, and one that reaches it in phases 2 to 7 is used from the next slot's sample on.
 
@@ -215,7 +215,7 @@ The warm-up count of sample n is taken 13 cycles after its ``gnss_valid``, in ph
      - m
      - m + 32
 
-The last column assumes transmit-on stays 1 and every other condition of the update holds. In each row the first update comes at least 20 samples after the first sample with the new D, so its window of 4L = 12 samples holds only samples aligned by the new D. Other cases:
+The last column assumes transmit-on stays 1 and every other condition of the update holds. In each row the oldest sample in the first update's window of 4L = 12 samples comes 19 or more samples after the first sample with the new D, so the window holds only samples aligned by the new D. Other cases:
 
 * A write of the value that ``ALIGN`` already holds counts the same way.
 * Several writes before one count restart the warm-up once.
@@ -362,7 +362,7 @@ Where requests meet
    * - firmware coefficient read while the filter runs
      - Allowed with ``ADAPT`` = 0; port 0 reads while port 1 reads.
    * - ``ALIGN``, ``BASIS_SCALE``, ``STEP``, ``CONTROL`` written while running
-     - Used from the first slot that starts after the write reaches the core. The slot in which it lands may use either value, and all fields of ``CONTROL`` and ``BASIS_SCALE`` are taken together. ``STEP`` is taken by each coefficient's update, so in that slot each coefficient may use either value. ``ALIGN`` is taken exactly as the section Alignment change says, and its write holds the updates off for 32 samples with transmit-on.
+     - ``CONTROL`` and ``BASIS_SCALE`` are taken whole in cycle 12 of each sample, which is phase 4 of the next slot, so a write that reaches the core in phases 0 to 3 of the slot of sample m is used from sample m - 1 on, and one that reaches it in phases 4 to 7 from sample m on. ``STEP`` is taken by each coefficient's update, so in the slot in which it lands each coefficient may use either value. ``ALIGN`` is taken as the section Alignment change says, and its write holds the updates off for 32 samples with transmit-on.
    * - ``SEARCH_START`` while a search runs
      - The search restarts from pass 0.
    * - ``SEARCH_ABORT`` with no search running
