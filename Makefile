@@ -420,9 +420,11 @@ signoff:
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
-# The ECO's patched copy against its own configuration
+# The ECO's patched copy against its own configuration, and its unit benches with their self-test
 ci-eco1: eco1-source
 	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco1-function
+	$(MAKE) --no-print-directory eco1-unit
+	$(MAKE) --no-print-directory eco1-unit-selftest
 
 # The last netlist of the placement flow, with scan stitched, against the RTL
 ci-equiv: $(FLOW_DIR)/3_detail_place.odb

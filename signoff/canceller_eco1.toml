@@ -75,3 +75,14 @@ fails = "bench"
 [[fault]]
 patch = "eco/eco1/faults/warm_misses_restart.patch"
 fails = "bench"
+
+[[fault]]
+patch = "eco/eco1/faults/restart_dropped_early.patch"
+fails = "bench"
+
+# The sign-off bench cannot see the cycle in which a write reaches the core, so a restart taken
+# one count early looks like a legal earlier landing there; the unit bench drives that cycle.
+[[fault]]
+patch = "eco/eco1/faults/restart_same_cycle.patch"
+command = "make eco1-unit"
+says = "FAIL  write 0 cycles after a count"

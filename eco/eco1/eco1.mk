@@ -96,6 +96,7 @@ eco1-checks:
 	$(MAKE) --no-print-directory four-state DESIGN_JSON=$(ECO1_DESIGN) \
 	  FOUR_STATE_NETLISTS="$(ECO1_NETLIST) $(ECO1_FLOW)/final.v" FOUR_STATE_DIR=$(ECO1_CHECKS)/four_state || status=1; \
 	$(MAKE) --no-print-directory eco1-equiv-chain || status=1; \
+	$(MAKE) --no-print-directory eco1-unit || status=1; \
 	exit $$status
 
 # The ECO's incremental global route against the plan's zero
@@ -148,3 +149,5 @@ $(ECO1_DIR)/eco1_cells.png: $(ECO1_FLOW)/final.def eco/eco1/picture.tcl $(LAYOUT
 	  PICTURE=$@ PICTURE_WIDTH=640 $(OPENROAD) -exit eco/eco1/picture.tcl > $(ECO1_FLOW)/logs/eco1_picture.log 2>&1 \
 	  || { tail $(ECO1_FLOW)/logs/eco1_picture.log; exit 1; }
 	grep '^ECO cells' $(ECO1_FLOW)/logs/eco1_picture.log
+
+include eco/eco1/unit.mk

@@ -9,7 +9,7 @@ diff -ruN a/model/canceller_model.py b/model/canceller_model.py
  from collections import namedtuple
  
  LANES = 3
-@@ -42,11 +43,16 @@
+@@ -42,11 +43,15 @@
  KIND_WRITE_ERROR = 2
  KIND_READ_ERROR = 3
  KIND_RESULT = 4
@@ -22,13 +22,12 @@ diff -ruN a/model/canceller_model.py b/model/canceller_model.py
 -Access = namedtuple("Access", "op index address data")
 +# op is "write", "read" or "result" (a SEARCH_RESULT read compared on VALID and LAG only). An access
 +# without a cycle runs in a pause before record index. One with a cycle runs while the stream runs, and
-+# reaches the core in that cycle counted from the strobe of record index (phase 0 of its slot). With
-+# takes_slot, a CONTROL write is also used by the sample of the slot in which it lands.
-+Access = namedtuple("Access", "op index address data cycle takes_slot", defaults=(None, False))
++# reaches the core in that cycle counted from the strobe of record index (phase 0 of its slot).
++Access = namedtuple("Access", "op index address data cycle", defaults=(None,))
  
  Event = namedtuple("Event", "kind index address data")
  
-@@ -188,6 +194,7 @@
+@@ -188,6 +193,7 @@
          self.averaged = 0
          self.since_rise = 0
          self.previous_txon = 0
@@ -36,7 +35,7 @@ diff -ruN a/model/canceller_model.py b/model/canceller_model.py
          self.window = [((0, 0), (0, 0), (0, 0))] * (4 * lanes)
          self.pending = []
          self.samples = 0
-@@ -253,6 +260,7 @@
+@@ -253,6 +259,7 @@
                  self.abort_search()
          elif address == ALIGN:
              self.align = data & 0x7FF
@@ -44,7 +43,7 @@ diff -ruN a/model/canceller_model.py b/model/canceller_model.py
          elif address == BASIS_SCALE:
              self.basis_scale = data & 0x1F1F
          elif address == STEP:
-@@ -411,12 +419,14 @@
+@@ -411,12 +418,14 @@
              self.sat_count = min(self.sat_count + 1, 0xFFFF)
              self.irq_status |= OUTPUT_SAT
  
@@ -61,15 +60,16 @@ diff -ruN a/model/canceller_model.py b/model/canceller_model.py
          power = self.accumulator >> 8
          warm = self.since_rise >= 33 and self.averaged >= 256
          self.newest_warm = warm
-@@ -488,40 +498,133 @@
+@@ -488,40 +497,130 @@
  
      # Whole case
  
 +    # The case is a timeline of pauses, records and accesses in traffic, each keyed by the cycle at
 +    # which it acts. The model forms a sample at once, so an access in traffic is keyed against the
-+    # sample's phase 2, where it takes D: ALIGN's value acts from the first sample that takes D after
-+    # the write, its restart at the first warm-up count (13 cycles after a strobe) after it, CONTROL
-+    # from the first slot that starts after it, and a STATUS read sees the counts taken before it.
++    # sample's phase 2, where it takes D. A write that reaches the core in cycle L holds its new value
++    # from L + 1. ALIGN's value acts from the first sample that takes D after that, its restart at the
++    # first warm-up count (13 cycles after a strobe) later than L, and CONTROL from the first sample
++    # whose cycle 12 comes after L. A STATUS read sees the counts taken before it.
 +    PAUSE = 0
 +    TRAFFIC = 1
 +    RECORD = 2
@@ -124,7 +124,6 @@ diff -ruN a/model/canceller_model.py b/model/canceller_model.py
 +        self.events = {}
 +        self.timeline = [self.record_key(index) + ("record", index) for index in range(len(records))]
 +        self.cursor = 0
-+        self.control_key = float("-inf")
 +        for position, access in enumerate(accesses):
 +            if access.cycle is None:
 +                self.timeline.append(self.pause_key(access.index, position) + ("pause", access))
@@ -146,10 +145,7 @@ diff -ruN a/model/canceller_model.py b/model/canceller_model.py
 +            return [(landing + 1, self.TRAFFIC, position, "align", access),
 +                    (landing - 10, self.TRAFFIC, position, "restart", access)]
 +        if access.op == "write" and access.address == CONTROL:
-+            # A later write is never used before an earlier one, even where it may take its slot.
-+            key = max(landing - 5 if access.takes_slot else landing + 3, self.control_key)
-+            self.control_key = key
-+            return [(key, self.TRAFFIC, position, "control", access)]
++            return [(landing - 9, self.TRAFFIC, position, "control", access)]
 +        if access.op == "read" and access.address == STATUS:
 +            return [(landing - 11, self.TRAFFIC, position, "status", access)]
 +        raise ValueError("%s of %03X while the stream runs is not modelled" % (access.op, access.address))
@@ -278,7 +274,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
  
  def continuous_stream(count, channels, txon, ref_i, ref_q, gnss_i, gnss_q):
      return make_records(np.full(count, 8), channels, txon, ref_i, ref_q, gnss_i, gnss_q)
-@@ -513,8 +531,277 @@
+@@ -513,8 +531,305 @@
      return case, check
  
  
@@ -296,9 +292,9 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +
 +def case_align_restart():
 +    case = Case("align_restart", "ALIGN written while adapting, landing in every slot phase, once with the value it "
-+                                 "holds, and between ADAPT cleared and set again within 12 slots; hold-off seen in "
-+                                 "cleaned samples, STATUS.WARM and coefficients, with expectations for each way "
-+                                 "the writes can land")
++                                 "holds, between ADAPT cleared and set again within 12 slots, in a pause, and just "
++                                 "before a late strobe; hold-off seen in cleaned samples, STATUS.WARM and "
++                                 "coefficients, with expectations for each way the writes can land")
 +    rng = np.random.default_rng(808)
 +    lead = 300
 +    span = 64
@@ -308,7 +304,10 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +    first_align = 21
 +    sweep_align = [22, 20, 23, 21, 24, 19, 22, 25, 21, 18, 23, 20, 24, 22, 19, 21]
 +    sequence_align = [23, 20]
-+    groups = len(sweep_align) + 1 + len(sequence_align)
++    pause_align = 22
++    late_align = 19
++    late_gap = 24
++    groups = len(sweep_align) + 1 + len(sequence_align) + 2
 +    count = lead + groups * span
 +
 +    # A reference of one magnitude keeps p2, and so the power average and the step, the same
@@ -384,6 +383,26 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +    case.groups.append((start, start + span))
 +    start += span
 +
++    # ALIGN written in a pause while warm and adapting. WARM still reads 1 in the pause, and the
++    # first sample after it counts as the rise, however long the write was held.
++    restart(start)
++    case.write(start + 8, ALIGN, pause_align)
++    case.read(start + 8, STATUS)
++    case.read_in_traffic(start + 11, 0, 3, STATUS)
++    case.read_in_traffic(start + 44, 0, 3, STATUS)
++    case.groups.append((start, start + span))
++    start += span
++
++    # ALIGN issued 10 cycles after a strobe, with the next strobe 24 cycles late. A write that lands
++    # after that sample's count waits for the late sample's count, well over a slot later.
++    restart(start)
++    case.write_in_traffic(start + 8, 10, 4, ALIGN, late_align)
++    case.records[start + 9] = case.records[start + 9]._replace(gap=late_gap)
++    case.read_in_traffic(start + 13, 0, 3, STATUS)
++    case.read_in_traffic(start + 46, 0, 3, STATUS)
++    case.groups.append((start, start + span))
++    start += span
++
 +    case.write(count, CONTROL, 1)
 +    case.read_profile(count, profile)
 +    for address in (STATUS, POWER, SAT_COUNT, SLIP_COUNT):
@@ -399,17 +418,27 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +    def check(model, outcomes):
 +        kinds = set()
 +        for group in outcomes:
++            for outcome in group["outcomes"]:
++                assert [value & 8 for value in outcome["traffic_reads"]] == [0, 8], group["first_record"]
++            if not group["writes"]:
++                assert len(group["outcomes"]) == 1
++                continue
 +            # Every landing that changes what the specification asks for shows in the data, and only those.
 +            # The sample that first takes the new ADAPT is not among them: it lies in the hold-off.
 +            assert all(len({relevant(group, key) for key in outcome["keys"]}) == 1 for outcome in group["outcomes"])
 +            assert len(group["outcomes"]) == len({relevant(group, key) for outcome in group["outcomes"]
 +                                                  for key in outcome["keys"]}), group["first_record"]
-+            for outcome in group["outcomes"]:
-+                assert [value & 8 for value in outcome["traffic_reads"]] == [0, 8], group["first_record"]
 +        for group in outcomes[:len(sweep_align)]:
 +            for outcome in group["outcomes"]:
 +                kinds.add(outcome["label"]["align"] - outcome["label"]["rise"])
 +        assert kinds == {1, 2}, kinds
++
++        # Across the late strobe, every landing gives a rise, and those that come after the count of
++        # the sample before the gap are taken by the late sample's count.
++        late = outcomes[-1]
++        late_first = late["first_record"] + 8
++        assert {outcome["label"]["rise"] for outcome in late["outcomes"]} == {late_first, late_first + 1,
++                                                                              late_first + 2}
 +        assert model.sat_count == 0
 +        case.notes.append("%d sub-cases with %s outcomes; WARM reads 0 after each write and 1 after the "
 +                          "hold-off in every outcome" % (len(outcomes), ", ".join(
@@ -428,18 +457,20 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +def landing_options(timing, access, slots):
 +    """Landing cycles of an access in traffic, from its issue to the end of its window."""
 +    issue = timing.strobe_times[access.index] + access.cycle
-+    both = access.op == "write" and access.address == CONTROL
-+    return [(landing, takes_slot) for landing in range(issue, issue + 8 * slots + 1)
-+            for takes_slot in ((False, True) if both else (False,))]
++    return list(range(issue, issue + 8 * slots + 1))
 +
 +
-+def landing_effect(first_after, access, landing, takes_slot):
-+    """The samples at which a write in traffic acts, as the interface specification places them."""
++def landing_effect(first_after, access, landing):
++    """The samples at which a write in traffic acts, as the interface specification places them.
++
++    D is taken in phase 2, the warm-up count in cycle 13 and CONTROL in cycle 12 of each sample, and a
++    write that reaches the core in cycle L is new from L + 1.
++    """
 +    if access.address == ALIGN:
 +        return (("align", first_after(landing - 2)), ("rise", first_after(landing - 13)))
 +    if access.data & 2:
-+        return (("adapt_on", first_after(landing - 8 if takes_slot else landing)),)
-+    return (("adapt_off", first_after(landing - 8 if takes_slot else landing)),)
++        return (("adapt_on", first_after(landing - 12)),)
++    return (("adapt_off", first_after(landing - 12)),)
 +
 +
 +def build_in_traffic(case):
@@ -481,34 +512,27 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +                < timing.strobe_times[stop - 1], position
 +
 +        # Landings in order, each write after the one before
-+        options = [[(option, landing_effect(first_after, access, *option))
-+                    for option in landing_options(timing, access, case.windows[position])]
++        options = [[(landing, landing_effect(first_after, access, landing))
++                    for landing in landing_options(timing, access, case.windows[position])]
 +                   for position, access in writes]
 +        runs = {}
 +
-+        # A CONTROL write acts no earlier than the one before it.
-+        def extend(number, earliest, control, combination, key):
++        def extend(number, earliest, combination, key):
 +            if number == len(options):
 +                runs.setdefault(key, []).append(combination)
 +                return
-+            for option, effect in options[number]:
-+                if option[0] < earliest:
-+                    continue
-+                following = control
-+                if effect[0][0].startswith("adapt"):
-+                    following = max(effect[0][1], control)
-+                    effect = ((effect[0][0], following),)
-+                extend(number + 1, option[0] + 1, following, combination + (option,), key + effect)
++            for landing, effect in options[number]:
++                if landing >= earliest:
++                    extend(number + 1, landing + 1, combination + (landing,), key + effect)
 +
-+        extend(0, 0, 0, (), ())
++        extend(0, 0, (), ())
 +
 +        first_line = len(model.outputs)
 +        results = []
 +        for key in sorted(runs, key=repr):
 +            run = model.fork()
-+            for (position, access), (landing, takes_slot) in zip(writes, runs[key][0]):
-+                cycle = landing - timing.strobe_times[access.index]
-+                run.schedule(position, access._replace(cycle=cycle, takes_slot=takes_slot))
++            for (position, access), landing in zip(writes, runs[key][0]):
++                run.schedule(position, access._replace(cycle=landing - timing.strobe_times[access.index]))
 +            for position, access in reads:
 +                run.schedule(position, access)
 +                late = access._replace(cycle=access.cycle + 8 * case.windows[position])
@@ -536,7 +560,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +                "keys": [], "masks": [0] * len(writes)})
 +            outcome["keys"].append(key)
 +            for combination in runs[key]:
-+                for number, (landing, _) in enumerate(combination):
++                for number, landing in enumerate(combination):
 +                    outcome["masks"][number] |= 1 << (landing - issues[number])
 +
 +        ordered = sorted(outcomes.values(), key=lambda outcome: min(repr(key) for key in outcome["keys"]))
@@ -557,7 +581,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
  
  
  # Files
-@@ -523,7 +810,7 @@
+@@ -523,7 +838,7 @@
      return "// generated by model/generate_cases.py %s; do not edit\n" % case_name
  
  
@@ -566,7 +590,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
      folder = os.path.join(CASES, case.name)
      os.makedirs(folder, exist_ok=True)
      with open(os.path.join(folder, "stim.hex"), "w") as stim:
-@@ -537,10 +824,14 @@
+@@ -537,10 +852,14 @@
          stim.write("FFFFFFFFFFFFFFFF\n")
      with open(os.path.join(folder, "events.hex"), "w") as out:
          out.write(header(case.name))
@@ -582,7 +606,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
      with open(os.path.join(folder, "expect.hex"), "w") as out:
          out.write(header(case.name))
          for value_i, value_q in outputs:
-@@ -548,22 +839,56 @@
+@@ -548,22 +867,56 @@
          out.write("FFFFFFFF\n")
  
  
@@ -644,7 +668,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
               ".. list-table::", "   :header-rows: 1", "",
               "   * - case", "     - records", "     - samples", "     - events", "     - checks"]
      for case, model, outputs, events in summaries:
-@@ -588,8 +913,8 @@
+@@ -588,8 +941,8 @@
      builders = [b for b in CASE_BUILDERS if not arguments.cases or b.__name__[5:] in arguments.cases]
      summaries = []
      for builder in builders:
