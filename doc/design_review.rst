@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. Release 1.2 made the turned floorplan the design, and its changes beyond T1 to T10 (macro pins on met3 tracks, the north channel, the bank columns' placement, the column widths and pins, the clock budget, the buffers at shared SRAM pins and the grid's feeds) had one more review by a reviewer who read only the requirements and the plan, which added T11 to T19. Release 1.3's hold on the clock trunks' pin access had one review by a reviewer who read the requirements, the plan and the scripts of the change, which added T20 to T28. Release 1.4's measure of the trunks' double spacing as drawn, and the routing rounds that clear it, had one review the same way, which added T29 to T40. Release 1.5's placement in the placer's routability mode, with the judgement of the placed design and the overflow map, had one review by a reviewer who read only the requirements, the plan and the changed scripts, which added T41 to T50. Release 1.6's floorplan change (lane 2's channel, the bank columns and the strap pitch, with the track count, the space report and the repairs' hold on SRAM pin buffers and tie cells) had one review by a reviewer who read only the requirements, the plan and the changed scripts, and worked cases through the layout databases, which added T51 to T59, and one more weakness found while the integration notes were brought up to the release, T60. Rows T22 to T40 give the figures of the Release 1.5 layout. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. Release 1.2 made the turned floorplan the design, and its changes beyond T1 to T10 (macro pins on met3 tracks, the north channel, the bank columns' placement, the column widths and pins, the clock budget, the buffers at shared SRAM pins and the grid's feeds) had one more review by a reviewer who read only the requirements and the plan, which added T11 to T19. Release 1.3's hold on the clock trunks' pin access had one review by a reviewer who read the requirements, the plan and the scripts of the change, which added T20 to T28. Release 1.4's measure of the trunks' double spacing as drawn, and the routing rounds that clear it, had one review the same way, which added T29 to T40. Release 1.5's placement in the placer's routability mode, with the judgement of the placed design and the overflow map, had one review by a reviewer who read only the requirements, the plan and the changed scripts, which added T41 to T50. Release 1.6's floorplan change (lane 2's channel, the bank columns and the strap pitch, with the track count, the space report and the repairs' hold on SRAM pin buffers and tie cells) had one review by a reviewer who read only the requirements, the plan and the changed scripts, and worked cases through the layout databases, which added T51 to T59, and one more weakness found while the integration notes were brought up to the release, T60. Release 1.7's functional ECO 1 (the specification of a write of ``ALIGN`` that restarts the warm-up, the RTL patch, the model and testbench patches, and the ECO plan) had one review by a reviewer who read only the requirements, the plan, the specification and the patches, and worked cases through the RTL in simulation and through the ECO's reports, which added T61 to T65. T66 to T70 are weaknesses that the test writers and the ECO's record list. Rows T22 to T40 give the figures of the Release 1.5 layout. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -437,3 +437,53 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - low
      - Open. The integration notes give 8 and say why the log reads 7.
      - ``make views`` log against the integration notes
+   * - T61
+     - A restart dropped 8 cycles after the write passed every test: the new case wrote ``ALIGN`` only in continuous traffic, where a write always lands within 8 cycles of a warm-up count, and the older cases write it only before their first sample.
+     - medium
+     - ``align_restart`` gains a write in a pause while warm and adapting, and one followed by a late strobe; the fault patch ``restart_dropped_early`` is a sign-off fault entry.
+     - ``test=hops_txoff`` with ``then=align_restart`` (sub-cases 19 and 20), sign-off faults check
+   * - T62
+     - The sign-off bench cannot see the cycle in which a write reaches the core, so a restart taken by a count in the write's own cycle looks like a legal earlier landing and passed every run.
+     - medium
+     - Unit benches on the patched RTL: the error unit driven cycle by cycle with writes at every offset from a count, and the canceller with probes that find each write's landing cycle and check the D, rise, ``ENABLE`` and ``ADAPT`` boundaries in all 8 phases. The sign-off bench still cannot tell these faults from a legal landing.
+     - ``make eco1-unit`` (87 checks), ``make eco1-unit-selftest``, the fault ``restart_same_cycle``
+   * - T63
+     - The RTL takes ``CONTROL`` and ``BASIS_SCALE`` in cycle 12 of each sample, so a write that reaches the core in phases 0 to 3 of sample m's slot is used from sample m - 1 on. The specification said the first slot that starts after the write, and the model let sample m + 1 be the first, which the RTL never does. Present in Release 1.6 too.
+     - medium
+     - The specification gives cycle 12, the model takes ``CONTROL`` there exactly, and the landing bench checks the ``ENABLE`` and ``ADAPT`` boundaries.
+     - ``make eco1-unit`` (canceller_landing_tb), ``align_restart`` sub-cases 17 and 18
+   * - T64
+     - The Release 1.6 workaround of clearing ``ADAPT`` for 4L slots is one slot short: with ``ALIGN`` landing in phase 2 of slot m and ``ADAPT`` set again 96 cycles later, sample m + 11 adapts on a window that still holds sample m.
+     - low
+     - The specification asks Release 1.6 firmware to keep ``ADAPT`` at 0 until 4L + 1 slots after the write's OKAY.
+     - worked by cycles; Release 1.6 is not changed
+   * - T65
+     - The specification said that the first update comes at least 20 samples after the first sample with the new D; in phases 2 to 4 the oldest sample of its window is 19 samples after it.
+     - low
+     - The text gives the window's margin, 19 or more samples.
+     - ``make eco1-unit`` (error_step_restart_tb checks the restart count at every offset)
+   * - T66
+     - No test writes ``ALIGN`` during the boot clear (ERROR), with ``COMMAND.CLEAR`` running while a write is held, or with ``hresetn`` dropping the request.
+     - low
+     - Open. The write decode excludes the boot clear, the clear does not touch the held write, and the bridge is that of Release 1.6; the review read each case in the RTL.
+     - none yet
+   * - T67
+     - The unit benches run on the RTL alone, and the landing bench finds each landing through internal signal names.
+     - low
+     - Open. A renamed signal stops the bench rather than passing it; the netlists run the sign-off bench at gate level and are proved against the patched RTL.
+     - sign-off gate-level runs, ``make eco1-equiv-chain``
+   * - T68
+     - A core reset with a write held, and a count with transmit-on 0 that takes a held write, look the same at the error unit's outputs whether the write is dropped or kept, since the next count starts from zero anyway.
+     - low
+     - Open. The specification states both, and neither can show at the block's ports.
+     - ``make eco1-unit`` (warm timing in both cases)
+   * - T69
+     - The ECO's chain table keeps Release 1.6's scan wire length for chain 3, which grew by one flop.
+     - low
+     - Open. The scan shift check reads only the lengths. The new flop stands 10 um from ``rise_count_reg[0]``, whose clock leaf it shares, and 18 um from ``capture_address_reg[5]`` of lane 2, which adds about 15 um (measured between cell origins) to the chain's 13,222 um.
+     - ``make scan-shift`` on the ECO netlist
+   * - T70
+     - The late-strobe sub-case and the landing bench's phase coverage rest on today's bridge latency and on the drift between ``clk`` and ``hclk``; a faster bridge would move the late-strobe write before the gap.
+     - low
+     - Open. A change of latency fails the sub-case's windows or the landing bench's phase count rather than passing silently.
+     - ``test=hops_txoff`` with ``then=align_restart``, ``make eco1-unit``

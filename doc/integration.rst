@@ -3,7 +3,14 @@ Canceller integration notes
 
 The canceller is delivered as a hard block of 1,918.20 x 1,474.24 um (the level ``canceller``), flat sky130 HD logic around seven SRAM macros, routed on met1 to met4 with its power grid on met4 and met5. Every SRAM stands turned by 90 degrees. The four history banks lie along the south edge (banks 0 to 3 from west to east, in MYR90, R270, MYR90 and R270), and the coefficient macros of lanes 0 to 2 along the north edge (MYR90, MYR90 and R90). Lanes 0 and 1 leave a channel of 28.03 um, about one mesh pitch, between their top edges and the core's north edge. Lane 2 stands one mesh pitch lower, and the rows over it are cut, so the channel of 55.91 um over it holds wires only. The block runs on the core clock ``clk`` at 81.84 MHz and the AHB fabric clock ``hclk`` at 50 MHz, and has a scan shift mode at 20 MHz. These notes tell the chip team what the block needs at its edge and what its views hold. What the ports and registers do is in the Canceller interface document.
 
-Every figure below names the run that made it. All of them come from the release run, a clean checkout of commit 7ac327d (``make signoff``, ``make views``, ``make views-compare``), which is described in the README under "Release 1.6". It built the layout on the specified outline from nothing, ran the sign-off command and the project's own checks on it, and wrote and compared the views. The positions, latencies and drop figures hold for this layout only.
+Release 1.7
+-----------
+
+The handed-off database is that of Release 1.7, the Release 1.6 layout with functional ECO 1. The ECO added 55 cells and removed 26 inside the block, with every other cell, the pins, the outline, the power grid on met5 and the clock tree frozen, and the clock tree gained one sink. For firmware, a write of ``ALIGN`` now holds the coefficient updates off for 32 samples with transmit-on and clears ``STATUS.WARM`` until then, so ``ADAPT`` need not be cleared around the write (Canceller interface document, Alignment change). The register map, the ports and their timing are unchanged.
+
+``make views`` now writes the views from the ECO's database and its sign-off run. In the release run of Release 1.7 (commit 3e05a07, described in the README under "Release 1.7"), the abstract and the pin list came out byte for byte as those of Release 1.6, which the same run wrote from the Release 1.6 database, and ``make views-compare`` gave the table under Timing views within 1 ps (two entries of the slow corner differ by 1 ps). That run also gave the clock report, the power and the drop of the ECO database, which equal the figures below (6,156 ``clk`` sinks in place of 6,155). The other figures were measured on Release 1.6 and hold for both databases, since the ECO moved nothing that they depend on.
+
+Every figure below names the run that made it. Unless it says otherwise, it comes from the release run of Release 1.6, a clean checkout of commit 7ac327d (``make signoff``, ``make views``, ``make views-compare``), which is described in the README under "Release 1.6". It built the layout on the specified outline from nothing, ran the sign-off command and the project's own checks on it, and wrote and compared the views. The positions, latencies and drop figures hold for these layouts only.
 
 Views
 -----
@@ -402,7 +409,7 @@ The views leave out the following, and the chip's constraints must cover them:
 Open items and estimates
 ------------------------
 
-The sign-off command and every one of the project's own checks pass on this layout, so the design is signed off, and no item stands in the sign-off pending list. The last item to close was the global routing overflow, which the floorplan of this release brought to zero.
+The sign-off command and every one of the project's own checks pass on the Release 1.6 layout and on the ECO's, so both are signed off, and no item stands in the sign-off pending list. The last item to close was the global routing overflow, which the floorplan of this release brought to zero.
 
 .. list-table::
    :header-rows: 1

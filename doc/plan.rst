@@ -661,7 +661,7 @@ The frozen design stays as it is. rtl/, tb/, model/, constraints/ and flow/ of R
 Cells
 ~~~~~
 
-The block has no spare cells, so this is a base-layer ECO: new cells take free sites, and every layer may change where the new nets run. Synthesis of the patched RTL restructures the whole netlist (35,298 cells against 35,646), so the ECO does not take the new netlist. It takes only the fan-in cones of the registers whose next state changed: the six bits of ``rise_count_reg``, ``warm_reg`` and the new ``align_restart_reg``. Each cone runs back from the register's D pin through combinational cells to register outputs, which the database has under the same names. The estimate below comes from the two synthesized netlists, before the ECO stage ran.
+The block has no spare cells, so this is a base-layer ECO: new cells take free sites, and every layer may change where the new nets run. Synthesis of the patched RTL restructures the whole netlist (35,298 cells against 35,646), so the ECO does not take the new netlist. It takes only the fan-in cones of the registers whose next state changed: the six bits of ``rise_count_reg``, ``warm_reg`` and the new ``align_restart_reg``. Each cone runs back from the register's D pin through combinational cells to register outputs, which the database has under the same names. The estimate below counts cones in the two synthesized netlists alone, without the ECO stage; the repair buffers are a margin for the cone nets that cross the die.
 
 .. list-table::
    :header-rows: 1
@@ -703,4 +703,9 @@ The ECO stage (``make eco1``, eco/eco1/eco.tcl) runs on the final database of Re
 9. Every net that gained or lost a pin loses its wires, the incremental global route ends, and its overflow is reported against the plan's zero. Detailed routing, antenna repair, the trunk pin access and the trunk spacing rounds run as in the route stage, with the start cells still locked.
 10. The layout is extracted at both corners and its timing and limits reported. Timing repair would run only where sign-off needs it. Fill goes back in, supplies are connected and the database, DEF and netlist are written.
 
-``make signoff`` builds Release 1.6 and signs it off, then runs ``make eco1-signoff``: the patched copy, its synthesis, the ECO stage, the GDS, the sign-off command with the ECO's configuration, and every project check on the ECO database. The proof of the ECO netlist runs in two steps, as for Release 1.6: the patched synthesized netlist against the patched RTL, then the ECO's final netlist against that netlist with registers paired by name, clock gates as enables and ``scan_en`` held at 0, since the synthesized netlist has no scan.
+``make signoff`` builds Release 1.6 and signs it off, then runs ``make eco1-signoff``: the patched copy, its synthesis, the ECO stage, the GDS, the sign-off command with the ECO's configuration, and every project check on the ECO database. The proof of the ECO netlist runs in two steps, as for Release 1.6: the patched synthesized netlist against the patched RTL, then the ECO's final netlist against that netlist with registers paired by name, clock gates as enables and ``scan_en`` held at 0, since the synthesized netlist has no scan. Under that pairing a register of either netlist that finds no partner of its name leaves the proof undecided, which fails the step, so the second step also shows that the cone copy kept every register's name.
+
+Tests
+~~~~~
+
+The sign-off bench of the patched copy keeps its twelve runs. The run of ``hops_txoff`` plays the new case ``align_restart`` after both resets: 21 sub-cases that write ``ALIGN`` in traffic at successive cycles of the slot, with the value it holds, in a pause, before a late strobe, and in the firmware sequence that clears ``ADAPT``, writes ``ALIGN`` and sets ``ADAPT`` again within 12 slots. The bench cannot see the cycle in which a write reaches the core, so the case carries every outcome that the landing windows allow, and the bench keeps those that agree with every cleaned sample, ``STATUS.WARM`` read and coefficient read. The table's phase boundaries are checked by two unit benches on the patched RTL (``make eco1-unit``): one drives the error unit cycle by cycle, and one finds each AHB write's landing cycle in the canceller through probes. ``make eco1-unit-selftest`` plants five fault patches of the changed logic, each of which must fail them, and the sign-off configuration lists the same five as faults.

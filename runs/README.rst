@@ -276,5 +276,23 @@ come from the router's own check, and from the sign-off DRC where that ran.
      - 0; 0 after the repairs (reserve 0.1, 0.2, 0.0, 0.1)
      - 0
      - 495,403, 45,732 cells
+   * - `ECO 1 trials on the Release 1.6 database <release_1_7.rst>`_
+     - patched synthesis, 35,298 cells; 48 cone cells copied
+     - ECO stage trials: the first without the repair of the new nets (the stage's own report only), then with it to GDS and a sign-off run without the function checks, whose figures these are
+     - 0.237
+     - 0.000
+     - 0.073
+     - 0 (incremental route)
+     - 0; 12 pins over the slew limit in the stage's own report before the repair step
+     - 495,582, 45,761 cells
+   * - `Release 1.7, clean checkout of commit 3e05a07 <release_1_7.rst>`_
+     - Release 1.6 netlist with ECO 1 (55 cells added, 26 removed)
+     - GDS and views from the ECO database; SIGNOFF PASS with both configurations; every own check passes on both databases; signed off
+     - 0.237
+     - 0.000
+     - 0.073
+     - 0 (incremental route)
+     - 0
+     - 495,582, 45,761 cells
 
 The synthesized and placed cell counts, and the choice of three lanes, are in `Size and lane count <size.rst>`_.

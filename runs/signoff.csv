@@ -14,3 +14,18 @@ canceller,setup_slack_ns,0.236805
 canceller,synth_cells,35646
 canceller,timed_endpoints,31563
 canceller,wire_length_um,2.35554e+06
+canceller_eco1,bench_cycles,97903
+canceller_eco1,bench_cycles_per_sample,8
+canceller_eco1,cell_area_um2,495582
+canceller_eco1,core_area_um2,2.75675e+06
+canceller_eco1,die_area_um2,2.82789e+06
+canceller_eco1,excepted_endpoints,3810
+canceller_eco1,exceptions,12
+canceller_eco1,hold_slack_ns,0.07257
+canceller_eco1,max_delays_ns,76.218
+canceller_eco1,period_ns,12.218
+canceller_eco1,power_mw,140.434
+canceller_eco1,setup_slack_ns,0.236805
+canceller_eco1,synth_cells,35298
+canceller_eco1,timed_endpoints,31569
+canceller_eco1,wire_length_um,2.35942e+06
