@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. Release 1.2 made the turned floorplan the design, and its changes beyond T1 to T10 (macro pins on met3 tracks, the north channel, the bank columns' placement, the column widths and pins, the clock budget, the buffers at shared SRAM pins and the grid's feeds) had one more review by a reviewer who read only the requirements and the plan, which added T11 to T19. Release 1.3's hold on the clock trunks' pin access had one review by a reviewer who read the requirements, the plan and the scripts of the change, which added T20 to T28. Release 1.4's measure of the trunks' double spacing as drawn, and the routing rounds that clear it, had one review the same way, which added T29 to T40. Release 1.5's placement in the placer's routability mode, with the judgement of the placed design and the overflow map, had one review by a reviewer who read only the requirements, the plan and the changed scripts, which added T41 to T50. Release 1.6's floorplan change (lane 2's channel, the bank columns and the strap pitch, with the track count, the space report and the repairs' hold on SRAM pin buffers and tie cells) had one review by a reviewer who read only the requirements, the plan and the changed scripts, and worked cases through the layout databases, which added T51 to T59, and one more weakness found while the integration notes were brought up to the release, T60. Release 1.7's functional ECO 1 (the specification of a write of ``ALIGN`` that restarts the warm-up, the RTL patch, the model and testbench patches, and the ECO plan) had one review by a reviewer who read only the requirements, the plan, the specification and the patches, and worked cases through the RTL in simulation and through the ECO's reports, which added T61 to T65. T66 to T70 are weaknesses that the test writers and the ECO's record list. Rows T22 to T40 give the figures of the Release 1.5 layout. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. Release 1.2 made the turned floorplan the design, and its changes beyond T1 to T10 (macro pins on met3 tracks, the north channel, the bank columns' placement, the column widths and pins, the clock budget, the buffers at shared SRAM pins and the grid's feeds) had one more review by a reviewer who read only the requirements and the plan, which added T11 to T19. Release 1.3's hold on the clock trunks' pin access had one review by a reviewer who read the requirements, the plan and the scripts of the change, which added T20 to T28. Release 1.4's measure of the trunks' double spacing as drawn, and the routing rounds that clear it, had one review the same way, which added T29 to T40. Release 1.5's placement in the placer's routability mode, with the judgement of the placed design and the overflow map, had one review by a reviewer who read only the requirements, the plan and the changed scripts, which added T41 to T50. Release 1.6's floorplan change (lane 2's channel, the bank columns and the strap pitch, with the track count, the space report and the repairs' hold on SRAM pin buffers and tie cells) had one review by a reviewer who read only the requirements, the plan and the changed scripts, and worked cases through the layout databases, which added T51 to T59, and one more weakness found while the integration notes were brought up to the release, T60. Release 1.7's functional ECO 1 (the specification of a write of ``ALIGN`` that restarts the warm-up, the RTL patch, the model and testbench patches, and the ECO plan) had one review by a reviewer who read only the requirements, the plan, the specification and the patches, and worked cases through the RTL in simulation and through the ECO's reports, which added T61 to T65. T66 to T70 are weaknesses of the tests and of the ECO that its run record lists. Rows T22 to T40 give the figures of the Release 1.5 layout. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
 
 .. list-table::
    :header-rows: 1
