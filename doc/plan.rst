@@ -613,6 +613,41 @@ A turned SRAM has the met4 pieces of its ring along its bottom and top edges, pa
 
 Every met5 strap runs from the west to the east die edge, and its ends are the supply pins: 52 of each net on the west edge and 52 on the east edge (49 regular and 3 reversed straps each). The stage stops on a supply pin off met5 or away from those edges, or on a net not fed from both edges.
 
+Clock channel feed and the halo strap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.8 changes two pieces of the grid on the routed Release 1.7 database (see Metal-only ECO 2); the grid generator's script stays as it is, so this is what the ECO draws.
+
+The clock channel's rows run from x 925.52 to 943.00 um, between the halos of banks 1 and 2, and hold the clock root ``clk_root`` and four clock gates (``u_history_ring.gen_bank[1].u_capture_gate.u_cell_copy_6`` and ``u_history_ring.u_bypass_gate.u_cell_copy_2``, ``_3`` and ``_4``). The regular straps of the phase stand in the halos (VPWR at 913.56 um, VGND at 954.96 um) and reach no channel row below the strip, so the rows are fed by the two 0.8 um repair straps alone, VPWR centred at 926.90 um (y 13.36 to 712.88) and VGND at 928.74 um (y 10.64 to 712.88). A via4 cut is 0.8 um with 0.19 um of met4 and 0.31 um of met5 around it (technology LEF, layer via4), so a strap needs 1.18 um of met4 and 1.42 um of met5 to take one, and a 0.8 um strap takes none. The repair straps therefore reach met5 nowhere: the rows hang on about 700 um of 0.8 um met4 (about 41 ohm end to end at 0.047 ohm a square) from where the channel's rows meet the strip rails. In the Release 1.7 sign-off run the clock root read 8.71 mV of drop on VPWR and 9.17 mV on VGND, and the channel's cells 7.33 and 7.78 mV on average, against 3.6 to 3.9 mV on average (5.2 mV at most) for the cells of the columns between banks 0 and 1 and between banks 2 and 3 at the same height, which the mesh feeds through regular straps.
+
+Both repair straps become 1.18 um wide, the least width that takes a via4 with its enclosures, and get a via4 at every crossing with a met5 strap of their own net. Their places follow from the reserved tracks at x 925.06 and 929.66 um (wires 924.91 to 925.21 and 929.51 to 929.81 um), which keep the met4 spacing of 0.3 um from all supply metal, so both straps must lie between 925.51 and 929.21 um, 3.70 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - strap
+     - Release 1.7
+     - Release 1.8
+     - spacing kept
+   * - VPWR
+     - 926.50 to 927.30 um (centre 926.90)
+     - 926.31 to 927.49 um (centre 926.90)
+     - 1.10 um to the reserved wire at 925.06
+   * - VGND
+     - 928.34 to 929.14 um (centre 928.74)
+     - 928.03 to 929.21 um (centre 928.62)
+     - 0.30 um to the reserved wire at 929.66, 0.54 um to VPWR
+
+The VPWR strap keeps its centre, and the VGND strap widens against the reserved track's spacing, which moves its centre 0.12 um west. Both still cover the via stacks that join them to every row's rail (129 on VPWR, 130 on VGND, whose met4 pads are 0.8 um wide on the old centres), so no stack changes. Each crossing gets the generator's kind of cut array on the overlap: two cuts at a 1.6 um pitch under a 3.2 um regular strap (met4 pad 1.18 x 2.78 um, met5 pad 1.42 x 3.2 um) and one cut under a 1.6 um reversed strap (met4 1.18 x 1.18 um, met5 1.42 x 1.6 um). Every met5 pad lies inside its strap, so met5 keeps its shapes. The clock trunks in the channel keep their twice-minimum spacing: no trunk runs on met4 within 0.6 um of either new edge, and the clock pin at x 934.03 um is on met2 at the die edge, below the straps' ends.
+
+Two met4 tracks of the channel are lost between y 10.6 and 712.9 um: 925.98 um (the new VPWR edge stands 0.18 um from a wire there) and 927.82 um (0.18 um from VPWR and 0.06 um from VGND). The 0.8 um straps left them free. Three signal nets have met4 on the 927.82 um track there and are displaced: ``net8309`` (y 117.83 to 346.61 um), ``net3973`` (y 698.55 to 702.25 um) and ``net5437`` (y 707.39 to 709.73 um). The 925.98 um track holds no wire in the channel; ``net6798`` runs off the track at 925.60 to 925.90 um and keeps 0.41 um from the new VPWR edge. No other layer changes shape.
+
+By estimate the rows are then fed from met5 every 27.78 um, with about 1 ohm of met4 between two crossings and well under a milliamp in the channel (the repair straps' largest segment carried 0.07 mA in the Release 1.7 run), so the clock root should read about what the mesh reads at the same place, 3 to 5 mV on each net like the columns beside the banks, against 8.71 and 9.17 mV. The block's worst drop (12.4 mV, under lane 1) does not change.
+
+The VPWR strap at x 1,741.56 um (1.6 um, y 709.68 to 1,430.50 um) runs up lane 2's east halo. Its last row of its own net is the VPWR rail at y 911.20 um, where its top via stack stands, and above the halo's foot at 912.67 um it only joins met5 straps (19 of its 27 via4 arrays). It is cut to y 709.68 to 911.44 um, the rail's top edge, as the strap at 1,575.96 um already ends, and the via4 arrays above that go with it. That frees met4 from 1,740.76 to 1,742.36 um (and its spacing) along the halo, which the track count read as two tracks of the second gcell edge of lane 2's north-east corner (14 of 16). The strap keeps its 8 crossings with met5 below the cut and all 38 of its rows. The other straps that run past their rows in halos (VPWR at 913.56 um and VGND at 954.96 um beside the clock channel, VPWR at 1,907.16 um beside bank 3) are not changed.
+
+The ECO stage ends with a check of every met4 strap of both nets (eco/eco2/strap_check.tcl): each must have a via to met5 of its own net and a via stack to a row of its own net, and neither end may run more than 30 um past its last via. Straps that join met5 straps through rows-free halos pass, since their vias are met5 vias; the report gives each strap's length outside its rows beside the verdict.
+
 Manufacturability rules
 -----------------------
 
@@ -709,3 +744,33 @@ Tests
 ~~~~~
 
 The sign-off bench of the patched copy keeps its twelve runs. The run of ``hops_txoff`` plays the new case ``align_restart`` after both resets: 21 sub-cases that write ``ALIGN`` in traffic at successive cycles of the slot, with the value it holds, in a pause, before a late strobe, and in the firmware sequence that clears ``ADAPT``, writes ``ALIGN`` and sets ``ADAPT`` again within 12 slots. The bench cannot see the cycle in which a write reaches the core, so the case carries every outcome that the landing windows allow, and the bench keeps those that agree with every cleaned sample, ``STATUS.WARM`` read and coefficient read. The table's phase boundaries are checked by two unit benches on the patched RTL (``make eco1-unit``): one drives the error unit cycle by cycle, and one finds each AHB write's landing cycle in the canceller through probes. ``make eco1-unit-selftest`` plants five fault patches of the changed logic, each of which must fail them, and the sign-off configuration lists the same five as faults.
+
+Metal-only ECO 2
+----------------
+
+Release 1.8 mends the two grid weaknesses of the Release 1.7 database that the design review lists as T51 and T55 (see Power grid, Clock channel feed and the halo strap) as a metal-only ECO: no cell is added, removed, resized or moved, the base layers stay, and only supply metal on met4 and via4 and the signal wires that it displaces change. rtl/, tb/, model/, constraints/, flow/ and eco/eco1/ stay as they are, and ``make`` still builds Release 1.6 and Release 1.7 with their final DEFs. The ECO is a stage of its own on the routed Release 1.7 database (``make eco2``, eco/eco2/eco.tcl), which writes only under ``build/eco2``, with its own sign-off configuration, ``signoff/canceller_eco2.toml``. That configuration includes the same limits and the common include, and uses the patched RTL and bench of ECO 1, since ECO 2 changes no logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - goal in the configuration
+   * - cells added, removed, resized, moved
+     - none
+     - 0 each
+   * - nets routed again
+     - the 3 displaced nets and the neighbours that the router moves to make way for them; ECO 1 cut 96 nets and changed 141, so up to about 10 neighbours for 3 nets in the channel
+     - at most 20
+
+Steps
+~~~~~
+
+1. The strap check runs on the start database and writes its report (``eco2.start_straps.rpt``); on Release 1.7 it fails on the two repair straps, which the stage expects and records, and it stops on any other start.
+2. The two repair straps are redrawn at 1.18 um where the Power grid section puts them, and each gets a via4 array at every crossing with a met5 strap of its own net, made from the technology LEF's via4 rule as two cuts under a 3.2 um strap and one under a 1.6 um strap. The strap at x 1,741.56 um is cut at its last row, and its via4 arrays above the cut are removed.
+3. Every signal net with met4 (wire, via pad or patch) closer to the new metal than the met4 spacing, or a clock trunk closer than twice it, loses its wires. The stage stops if such a net has a pin under the new metal.
+4. The incremental global route gives those nets guides and reports its overflow against the plan's zero, and the detailed router routes them with every other wire loaded and the antenna cure held to metal bridges, which adds no cell. The router may move neighbours to make way; the frozen check counts them.
+5. Every cell keeps its place and status; the stage stops if any instance differs from the start in master, place or orientation, or if a cell was added or removed. The fill cells stay in, and supplies are connected again.
+6. The layout is extracted at both corners and its timing and limits reported, then the strap check runs on the result and stops the stage unless every strap passes.
+
+``make signoff`` builds and signs off Release 1.6 and Release 1.7 as before, then runs ``make eco2-signoff``: the ECO stage, the GDS, the sign-off command with the ECO 2 configuration, and the project's checks on the ECO 2 database (clock report, compliance, scan shift, four-state run, the ECO route's overflow, and the ECO 2 netlist compared with the Release 1.7 netlist, which must be the same file byte for byte, since no cell or connection changes). The configuration's [frozen] table starts from the Release 1.7 final DEF and keeps ports, pins, pin order, outline, placement, base layers, netlist and clock tree, and every layer that the change does not touch.
