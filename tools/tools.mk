@@ -15,6 +15,9 @@ export TRUNK_LAYERS_HOOK := tools/trunk_layers.tcl
 # Router hook that judges a placed design for routes
 export ROUTABILITY_HOOK := tools/routability.tcl
 
+# Router hook with the options of a metal-only ECO's route
+export METAL_ONLY_ROUTE_HOOK := tools/metal_only_route.tcl
+
 # Design description
 design_field = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; \
     print(*([f"{name}={setting}" for name, setting in value.items()] if isinstance(value, dict) else value if isinstance(value, list) else [value]))' \
