@@ -145,11 +145,12 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds_merge.py $(LAYER_TECH) $(T
 	grep -E '^(cells merged|pin shapes|via cuts|wrote)' $(FLOW_DIR)/logs/gds.log
 
 # The hand-off views come from the database of the last ECO and its sign-off run. Those of
-# Release 1.6 stay buildable with VIEWS_FLOW=$(FLOW_DIR) VIEWS_SIGNOFF=$(SIGNOFF_OUT) and
-# folders of their own.
+# the earlier releases stay buildable with VIEWS_FLOW and VIEWS_SIGNOFF set to their database
+# and sign-off run, and folders of their own.
 ECO1_DIR ?= build/eco1
-VIEWS_FLOW ?= $(ECO1_DIR)/flow
-VIEWS_SIGNOFF ?= build/signoff/canceller_eco1
+ECO2_DIR ?= build/eco2
+VIEWS_FLOW ?= $(ECO2_DIR)/flow
+VIEWS_SIGNOFF ?= build/signoff/canceller_eco2
 VIEWS_DIR ?= build/views
 VIEWS_WORK ?= build/views-work
 VIEWS_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -414,6 +415,7 @@ signoff:
 	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLISTS="$(SYNTH_NETLIST) $(FLOW_DIR)/final.v" || status=1; \
 	$(MAKE) --no-print-directory equiv-chain || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	echo "make signoff: exit $$status"; \
 	exit $$status
 
@@ -425,6 +427,10 @@ ci-eco1: eco1-source
 	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco1-function
 	$(MAKE) --no-print-directory eco1-unit
 	$(MAKE) --no-print-directory eco1-unit-selftest
+
+# The metal-only ECO's configuration: the lock and the design description
+ci-eco2: eco1-source
+	$(SIGNOFF) run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/eco2-design
 
 # The last netlist of the placement flow, with scan stitched, against the RTL
 ci-equiv: $(FLOW_DIR)/3_detail_place.odb
@@ -497,7 +503,7 @@ ci-early: $(FLOW_DIR)/3_detail_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/3_detail_place.def --out build/signoff/early
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS ?= ci-function ci-flow ci-equiv ci-early check-targets-selftest scan-shift four-state ci-eco1
+CI_STEPS ?= ci-function ci-flow ci-equiv ci-early check-targets-selftest scan-shift four-state ci-eco1 ci-eco2
 
 ci:
 	@passed=0; failed=0; \
@@ -709,5 +715,6 @@ compliance-selftest: $(COMPLIANCE_INPUTS) flow/compliance_faults.tcl | $(COMPLIA
 	  esac; \
 	done < $(COMPLIANCE_DIR)/selftest/faults.txt
 
-# Functional ECOs on the signed-off database
+# ECOs on the signed-off databases
 include eco/eco1/eco1.mk
+include eco/eco2/eco2.mk

@@ -29,3 +29,18 @@ canceller_eco1,setup_slack_ns,0.236805
 canceller_eco1,synth_cells,35298
 canceller_eco1,timed_endpoints,31569
 canceller_eco1,wire_length_um,2.35942e+06
+canceller_eco2,bench_cycles,97903
+canceller_eco2,bench_cycles_per_sample,8
+canceller_eco2,cell_area_um2,495582
+canceller_eco2,core_area_um2,2.75675e+06
+canceller_eco2,die_area_um2,2.82789e+06
+canceller_eco2,excepted_endpoints,3810
+canceller_eco2,exceptions,12
+canceller_eco2,hold_slack_ns,0.07257
+canceller_eco2,max_delays_ns,76.218
+canceller_eco2,period_ns,12.218
+canceller_eco2,power_mw,140.435
+canceller_eco2,setup_slack_ns,0.236148
+canceller_eco2,synth_cells,35298
+canceller_eco2,timed_endpoints,31569
+canceller_eco2,wire_length_um,2.35946e+06
