@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. Release 1.2 made the turned floorplan the design, and its changes beyond T1 to T10 (macro pins on met3 tracks, the north channel, the bank columns' placement, the column widths and pins, the clock budget, the buffers at shared SRAM pins and the grid's feeds) had one more review by a reviewer who read only the requirements and the plan, which added T11 to T19. Release 1.3's hold on the clock trunks' pin access had one review by a reviewer who read the requirements, the plan and the scripts of the change, which added T20 to T28. Release 1.4's measure of the trunks' double spacing as drawn, and the routing rounds that clear it, had one review the same way, which added T29 to T40. Release 1.5's placement in the placer's routability mode, with the judgement of the placed design and the overflow map, had one review by a reviewer who read only the requirements, the plan and the changed scripts, which added T41 to T50. Release 1.6's floorplan change (lane 2's channel, the bank columns and the strap pitch, with the track count, the space report and the repairs' hold on SRAM pin buffers and tie cells) had one review by a reviewer who read only the requirements, the plan and the changed scripts, and worked cases through the layout databases, which added T51 to T59, and one more weakness found while the integration notes were brought up to the release, T60. Release 1.7's functional ECO 1 (the specification of a write of ``ALIGN`` that restarts the warm-up, the RTL patch, the model and testbench patches, and the ECO plan) had one review by a reviewer who read only the requirements, the plan, the specification and the patches, and worked cases through the RTL in simulation and through the ECO's reports, which added T61 to T65. T66 to T70 are weaknesses of the tests and of the ECO that its run record lists. Rows T22 to T40 give the figures of the Release 1.5 layout. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. Release 1.2 made the turned floorplan the design, and its changes beyond T1 to T10 (macro pins on met3 tracks, the north channel, the bank columns' placement, the column widths and pins, the clock budget, the buffers at shared SRAM pins and the grid's feeds) had one more review by a reviewer who read only the requirements and the plan, which added T11 to T19. Release 1.3's hold on the clock trunks' pin access had one review by a reviewer who read the requirements, the plan and the scripts of the change, which added T20 to T28. Release 1.4's measure of the trunks' double spacing as drawn, and the routing rounds that clear it, had one review the same way, which added T29 to T40. Release 1.5's placement in the placer's routability mode, with the judgement of the placed design and the overflow map, had one review by a reviewer who read only the requirements, the plan and the changed scripts, which added T41 to T50. Release 1.6's floorplan change (lane 2's channel, the bank columns and the strap pitch, with the track count, the space report and the repairs' hold on SRAM pin buffers and tie cells) had one review by a reviewer who read only the requirements, the plan and the changed scripts, and worked cases through the layout databases, which added T51 to T59, and one more weakness found while the integration notes were brought up to the release, T60. Release 1.7's functional ECO 1 (the specification of a write of ``ALIGN`` that restarts the warm-up, the RTL patch, the model and testbench patches, and the ECO plan) had one review by a reviewer who read only the requirements, the plan, the specification and the patches, and worked cases through the RTL in simulation and through the ECO's reports, which added T61 to T65. T66 to T70 are weaknesses of the tests and of the ECO that its run record lists. Release 1.8's metal-only ECO 2 (the grid change in the plan's Power grid section and the ECO script with its strap check) had one review by a reviewer who read only the requirements, the plan and the script, and worked cases through both layout databases, which added T71 to T77 and closed T51 and T55. Rows T22 to T40 give the figures of the Release 1.5 layout. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -390,8 +390,8 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - T51
      - The clock channel's rows, where the clock root and four clock gates stand, reach only the grid generator's 0.8 um repair straps (x 926.90 and 928.74 um), which get no via to met5 at any crossing; the regular pair stands in the banks' halos. Their supply runs about 700 um up 0.8 um met4 to the first strip rail, about 9 mV more at the clock root by estimate. It was so in Release 1.5 as well.
      - medium
-     - Open. The plan's Power grid section says where these straps stand; no pair phase puts both nets on the channel's 18 um of rows with the 41.4 um pair gap.
-     - sign-off IR drop (release run); no check yet that every strap reaches met5
+     - Closed in Release 1.8 by metal-only ECO 2: both straps are 1.18 um wide, the least that takes a via4, and each has a via4 array at every one of its 26 crossings with a met5 strap of its own net. The strap check of the ECO stage stops unless every met4 strap has a via to met5 of its own net, and it failed on both straps of the Release 1.7 database.
+     - run record "Release 1.8" (strap check before and after, clock root drop before and after)
    * - T52
      - The space report took the strip's top at the lowest lane's bottom edge for every line, so under lanes 0 and 1 it left out the 27.88 um band below them (400 against 468 nets up the clock channel's line).
      - medium
@@ -410,8 +410,8 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - T55
      - A VPWR strap at x 1,741.56 um stands in lane 2's east halo, reaches no row above y 912.67 um, and takes two tracks from the corner's second edge (16 to 14, full at the first route).
      - medium
-     - Open.
-     - track count after a change that stops straps at halos without rows
+     - Closed in Release 1.8 by metal-only ECO 2: the strap stops at its last row's rail (y 911.44 um) with its via stack there, and its 19 via4 arrays above go. The track count gives the corner's second edge 16 tracks again. The strap check stops on a strap that runs more than 30 um past its outermost row; the three halo straps that stay are listed in it (T71).
+     - run record "Release 1.8" (track count at the corner before and after)
    * - T56
      - The plan said two corner edges stayed full; four of the five are full at the first route.
      - low
@@ -487,3 +487,38 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - low
      - Open. A change of latency fails the sub-case's windows or the landing bench's phase count rather than passing silently.
      - ``test=hops_txoff`` with ``then=align_restart``, ``make eco1-unit``
+   * - T71
+     - The strap check as first written measured a strap's overrun against any via, and met5 straps cross every 27.78 um, so it passed the halo strap that the ECO cuts; it skipped horizontal and short met4 pieces, counted a via on the edge of two pieces for both, did not ask that a stack reach a rail or that a via4 land on its own net's met5, and the stage compared only the number of start failures.
+     - medium
+     - Straps are connected pieces of met4 in any direction; a via counts only where its cut lies on the piece; a row needs a full stack on a met1 rail and a via4 needs its net's met5; every crossing with a met5 strap that can hold a via4 must have one; the overrun is measured past the outermost row, with the three halo straps that stay (VPWR 913.56 and 1,907.16 um, VGND 954.96 um) listed as kept; the stage stops unless the start's failing straps are exactly those it changes. Open: those three straps still run about 700 um past their rows.
+     - the strap check on both databases, run record "Release 1.8"
+   * - T72
+     - The search for displaced nets read a wire's bounding box through a call whose result differs between the router used here and OpenROAD, so the script stopped under OpenROAD.
+     - medium
+     - The search reads every routed net's shapes directly, as the flow's queries do.
+     - ``make eco2`` (18 s)
+   * - T73
+     - The VGND strap, widened about its centre and then pushed off the reserved track, stood at exactly the met4 spacing (0.30 um) from the reserved wire at 929.66 um over 702 um, where Release 1.7 kept 0.37 um.
+     - low
+     - It keeps its east edge and widens west (927.96 to 929.14 um), 0.37 um from the reserved wire and 0.47 um from VPWR.
+     - design plan, Power grid; ``make eco2``
+   * - T74
+     - The plan gave the new via4 arrays' met5 pads as 1.42 x 3.2 and 1.42 x 1.6 um; they are 1.42 x 3.02 and 1.42 x 1.42 um.
+     - low
+     - The plan gives the drawn sizes.
+     - design plan, Power grid
+   * - T75
+     - The plan said the channel's rows hold the clock root and four clock gates; they hold 63 cells, among them scan flops, tie cells and large inverters.
+     - low
+     - The plan lists them.
+     - design plan, Power grid
+   * - T76
+     - The plan's step 3 said the stage stops on a displaced net with a pin under the new metal, which the script did not check.
+     - low
+     - The stage stops if a port or macro pin on met4 stands within twice the met4 spacing of the new metal (cell pins are on li1 and met1).
+     - ``make eco2``
+   * - T77
+     - The plan gave no figure for lane 2's drop after the cut of its halo strap, whose 19 via4 arrays joined the VPWR met5 straps over lane 2.
+     - low
+     - The sign-off drop run is the measure, and the run record gives lane 2's macro and the cells east of it before and after.
+     - run record "Release 1.8"

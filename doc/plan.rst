@@ -618,7 +618,7 @@ Clock channel feed and the halo strap
 
 Release 1.8 changes two pieces of the grid on the routed Release 1.7 database (see Metal-only ECO 2); the grid generator's script stays as it is, so this is what the ECO draws.
 
-The clock channel's rows run from x 925.52 to 943.00 um, between the halos of banks 1 and 2, and hold the clock root ``clk_root`` and four clock gates (``u_history_ring.gen_bank[1].u_capture_gate.u_cell_copy_6`` and ``u_history_ring.u_bypass_gate.u_cell_copy_2``, ``_3`` and ``_4``). The regular straps of the phase stand in the halos (VPWR at 913.56 um, VGND at 954.96 um) and reach no channel row below the strip, so the rows are fed by the two 0.8 um repair straps alone, VPWR centred at 926.90 um (y 13.36 to 712.88) and VGND at 928.74 um (y 10.64 to 712.88). A via4 cut is 0.8 um with 0.19 um of met4 and 0.31 um of met5 around it (technology LEF, layer via4), so a strap needs 1.18 um of met4 and 1.42 um of met5 to take one, and a 0.8 um strap takes none. The repair straps therefore reach met5 nowhere: the rows hang on about 700 um of 0.8 um met4 (about 41 ohm end to end at 0.047 ohm a square) from where the channel's rows meet the strip rails. In the Release 1.7 sign-off run the clock root read 8.71 mV of drop on VPWR and 9.17 mV on VGND, and the channel's cells 7.33 and 7.78 mV on average, against 3.6 to 3.9 mV on average (5.2 mV at most) for the cells of the columns between banks 0 and 1 and between banks 2 and 3 at the same height, which the mesh feeds through regular straps.
+The clock channel's rows run from x 925.52 to 943.00 um, between the halos of banks 1 and 2, and hold 63 cells below the strip, among them the clock root ``clk_root`` and four clock gates (``u_history_ring.gen_bank[1].u_capture_gate.u_cell_copy_6`` and ``u_history_ring.u_bypass_gate.u_cell_copy_2``, ``_3`` and ``_4``), four scan flops, eight tie cells and a few large inverters and gates. The regular straps of the phase stand in the halos (VPWR at 913.56 um, VGND at 954.96 um) and reach no channel row below the strip, so the rows are fed by the two 0.8 um repair straps alone, VPWR centred at 926.90 um (y 13.36 to 712.88) and VGND at 928.74 um (y 10.64 to 712.88). A via4 cut is 0.8 um with 0.19 um of met4 and 0.31 um of met5 around it (technology LEF, layer via4), so a strap needs 1.18 um of met4 and 1.42 um of met5 to take one, and a 0.8 um strap takes none. The repair straps therefore reach met5 nowhere: the rows hang on about 700 um of 0.8 um met4 (about 41 ohm end to end at 0.047 ohm a square) from where the channel's rows meet the strip rails. In the Release 1.7 sign-off run the clock root read 8.71 mV of drop on VPWR and 9.17 mV on VGND, and the channel's cells 7.33 and 7.78 mV on average, against 3.6 to 3.9 mV on average (5.2 mV at most) for the cells of the columns between banks 0 and 1 and between banks 2 and 3 at the same height, which the mesh feeds through regular straps.
 
 Both repair straps become 1.18 um wide, the least width that takes a via4 with its enclosures, and get a via4 at every crossing with a met5 strap of their own net. Their places follow from the reserved tracks at x 925.06 and 929.66 um (wires 924.91 to 925.21 and 929.51 to 929.81 um), which keep the met4 spacing of 0.3 um from all supply metal, so both straps must lie between 925.51 and 929.21 um, 3.70 um:
 
@@ -635,18 +635,18 @@ Both repair straps become 1.18 um wide, the least width that takes a via4 with i
      - 1.10 um to the reserved wire at 925.06
    * - VGND
      - 928.34 to 929.14 um (centre 928.74)
-     - 928.03 to 929.21 um (centre 928.62)
-     - 0.30 um to the reserved wire at 929.66, 0.54 um to VPWR
+     - 927.96 to 929.14 um (centre 928.55)
+     - 0.37 um to the reserved wire at 929.66, as before, and 0.47 um to VPWR
 
-The VPWR strap keeps its centre, and the VGND strap widens against the reserved track's spacing, which moves its centre 0.12 um west. Both still cover the via stacks that join them to every row's rail (129 on VPWR, 130 on VGND, whose met4 pads are 0.8 um wide on the old centres), so no stack changes. Each crossing gets the generator's kind of cut array on the overlap: two cuts at a 1.6 um pitch under a 3.2 um regular strap (met4 pad 1.18 x 2.78 um, met5 pad 1.42 x 3.2 um) and one cut under a 1.6 um reversed strap (met4 1.18 x 1.18 um, met5 1.42 x 1.6 um). Every met5 pad lies inside its strap, so met5 keeps its shapes. The clock trunks in the channel keep their twice-minimum spacing: no trunk runs on met4 within 0.6 um of either new edge, and the clock pin at x 934.03 um is on met2 at the die edge, below the straps' ends.
+The VPWR strap keeps its centre. Widened about its centre, the VGND strap would come 0.18 um from the reserved wire at 929.66 um, so it keeps its east edge and widens west, which moves its centre 0.19 um west. Both still cover the via stacks that join them to every row's rail (129 on VPWR, 130 on VGND, whose met4 pads are 0.8 um wide on the old centres), so no stack changes. Each crossing gets a column of cuts on the overlap, as many as fit with the met5 enclosure: two cuts at a 1.6 um pitch under a 3.2 um regular strap (met4 pad 1.18 x 2.78 um, met5 pad 1.42 x 3.02 um) and one cut under a 1.6 um reversed strap (met4 and met5 pads 1.18 and 1.42 um square). The VPWR met5 strap at y 712.06 um runs past the VPWR strap's end at 712.88 um, and its overlap of 2.42 um takes one cut. That gives 26 arrays on each strap. Every met5 pad lies inside its strap, so the met5 mask keeps its shapes, although sign-off's frozen check counts each via4 as a change on met4, via4 and met5. The clock trunks in the channel keep their twice-minimum spacing: no trunk runs on met4 within 0.6 um of either new edge, and the clock pin at x 934.03 um is on met2 at the die edge, below the straps' ends.
 
-Two met4 tracks of the channel are lost between y 10.6 and 712.9 um: 925.98 um (the new VPWR edge stands 0.18 um from a wire there) and 927.82 um (0.18 um from VPWR and 0.06 um from VGND). The 0.8 um straps left them free. Three signal nets have met4 on the 927.82 um track there and are displaced: ``net8309`` (y 117.83 to 346.61 um), ``net3973`` (y 698.55 to 702.25 um) and ``net5437`` (y 707.39 to 709.73 um). The 925.98 um track holds no wire in the channel; ``net6798`` runs off the track at 925.60 to 925.90 um and keeps 0.41 um from the new VPWR edge. No other layer changes shape.
+Two met4 tracks of the channel are lost between y 10.6 and 712.9 um: 925.98 um (the new VPWR edge stands 0.18 um from a wire there) and 927.82 um (0.18 um from VPWR, and under the new VGND metal). The 0.8 um straps left them free. Three signal nets have met4 on the 927.82 um track there and are displaced: ``net8309`` (y 117.83 to 346.61 um), ``net3973`` (y 698.55 to 702.25 um) and ``net5437`` (y 707.39 to 709.73 um). The 925.98 um track holds no wire in the channel; ``net6798`` runs off the track at 925.60 to 925.90 um and keeps 0.41 um from the new VPWR edge. The supply's other layers keep their shapes, and the displaced nets are routed again on li1 to met4.
 
-By estimate the rows are then fed from met5 every 27.78 um, with about 1 ohm of met4 between two crossings and well under a milliamp in the channel (the repair straps' largest segment carried 0.07 mA in the Release 1.7 run), so the clock root should read about what the mesh reads at the same place, 3 to 5 mV on each net like the columns beside the banks, against 8.71 and 9.17 mV. The block's worst drop (12.4 mV, under lane 1) does not change.
+By estimate the rows are then fed from met5 every 27.78 um, with about 1 ohm of met4 between two crossings and well under a milliamp in the channel (the repair straps' largest segment carried 0.07 mA in the Release 1.7 run, so the old strap itself accounts for at most about 3 mV and the rest came from the strip's feed). The clock root should then read about what the mesh reads at the same place, 3 to 5 mV on each net like the columns beside the banks, against 8.71 and 9.17 mV. The block's worst drop (12.4 mV, under lane 1) does not change.
 
-The VPWR strap at x 1,741.56 um (1.6 um, y 709.68 to 1,430.50 um) runs up lane 2's east halo. Its last row of its own net is the VPWR rail at y 911.20 um, where its top via stack stands, and above the halo's foot at 912.67 um it only joins met5 straps (19 of its 27 via4 arrays). It is cut to y 709.68 to 911.44 um, the rail's top edge, as the strap at 1,575.96 um already ends, and the via4 arrays above that go with it. That frees met4 from 1,740.76 to 1,742.36 um (and its spacing) along the halo, which the track count read as two tracks of the second gcell edge of lane 2's north-east corner (14 of 16). The strap keeps its 8 crossings with met5 below the cut and all 38 of its rows. The other straps that run past their rows in halos (VPWR at 913.56 um and VGND at 954.96 um beside the clock channel, VPWR at 1,907.16 um beside bank 3) are not changed.
+The VPWR strap at x 1,741.56 um (1.6 um, y 709.68 to 1,430.50 um) runs up lane 2's east halo. Its last row of its own net is the VPWR rail at y 911.20 um, where its top via stack stands, and above the halo's foot at 912.67 um it only joins met5 straps (19 of its 27 via4 arrays). It is cut to y 709.68 to 911.44 um, the rail's top edge, as the strap at 1,575.96 um already ends, and the via4 arrays above that go with it. That frees met4 from 1,740.76 to 1,742.36 um (and its spacing) along the halo, which the track count read as two tracks of the second gcell edge of lane 2's north-east corner (14 of 16). The strap keeps its 8 crossings with met5 below the cut and all 38 of its rows. The 19 arrays above the cut joined the VPWR met5 straps over lane 2 to the strap, so east of lane 2 the nearest upright VPWR tie between met5 straps is then the strap at 1,907.16 um. No row or macro ring loses its feed, since the met5 straps still run to the east edge, and the sign-off drop run is the measure of the change for lane 2 and its east column. The other straps that run past their rows in halos (VPWR at 913.56 um and VGND at 954.96 um beside the clock channel, VPWR at 1,907.16 um beside bank 3) are not changed.
 
-The ECO stage ends with a check of every met4 strap of both nets (eco/eco2/strap_check.tcl): each must have a via to met5 of its own net and a via stack to a row of its own net, and neither end may run more than 30 um past its last via. Straps that join met5 straps through rows-free halos pass, since their vias are met5 vias; the report gives each strap's length outside its rows beside the verdict.
+The ECO stage starts and ends with a check of every met4 strap of both nets (eco/eco2/strap_check.tcl), which takes a strap as a connected piece of the net's met4. Each strap must have a via4 of its own net whose cut lies on it and whose met5 pad lies on a met5 strap of the net. It must feed a row of its own net through a full via stack standing on a met1 rail. Every crossing with a met5 strap of its own net whose overlap holds a via4 must have one. Neither end may run more than 30 um past its outermost row, which is about one met5 pitch, since a strap that stops under a macro ends up to 19.9 um past it. The three straps that the paragraph above keeps are listed as exceptions to the last rule. On Release 1.7 the check fails on the two repair straps (no via to met5) and on the strap at 1,741.56 um (519.30 um past its rows), and on the ECO 2 database it passes.
 
 Manufacturability rules
 -----------------------
@@ -766,11 +766,11 @@ Release 1.8 mends the two grid weaknesses of the Release 1.7 database that the d
 Steps
 ~~~~~
 
-1. The strap check runs on the start database and writes its report (``eco2.start_straps.rpt``); on Release 1.7 it fails on the two repair straps, which the stage expects and records, and it stops on any other start.
-2. The two repair straps are redrawn at 1.18 um where the Power grid section puts them, and each gets a via4 array at every crossing with a met5 strap of its own net, made from the technology LEF's via4 rule as two cuts under a 3.2 um strap and one under a 1.6 um strap. The strap at x 1,741.56 um is cut at its last row, and its via4 arrays above the cut are removed.
-3. Every signal net with met4 (wire, via pad or patch) closer to the new metal than the met4 spacing, or a clock trunk closer than twice it, loses its wires. The stage stops if such a net has a pin under the new metal.
+1. The strap check runs on the start database and writes its report (``eco2.start_straps.rpt``). On Release 1.7 it fails on the two repair straps and the halo strap, which the stage records, and the stage stops unless the failing straps are exactly those that it changes.
+2. The two repair straps are redrawn at 1.18 um where the Power grid section puts them, and each gets a via4 array at every crossing with a met5 strap of its own net, made from the technology LEF's via4 rule as a column of as many cuts as the overlap holds. The strap at x 1,741.56 um is cut at its last row, and its via4 arrays above the cut are removed.
+3. Every signal net with met4 (wire, via pad or patch) closer to the new metal than the met4 spacing, or a clock trunk closer than twice it, loses its wires. The stage stops if a port or macro pin on met4 stands that close, since it could not move.
 4. The incremental global route gives those nets guides and reports its overflow against the plan's zero, and the detailed router routes them with every other wire loaded and the antenna cure held to metal bridges, which adds no cell. The router may move neighbours to make way; the frozen check counts them.
 5. Every cell keeps its place and status; the stage stops if any instance differs from the start in master, place or orientation, or if a cell was added or removed. The fill cells stay in, and supplies are connected again.
 6. The layout is extracted at both corners and its timing and limits reported, then the strap check runs on the result and stops the stage unless every strap passes.
 
-``make signoff`` builds and signs off Release 1.6 and Release 1.7 as before, then runs ``make eco2-signoff``: the ECO stage, the GDS, the sign-off command with the ECO 2 configuration, and the project's checks on the ECO 2 database (clock report, compliance, scan shift, four-state run, the ECO route's overflow, and the ECO 2 netlist compared with the Release 1.7 netlist, which must be the same file byte for byte, since no cell or connection changes). The configuration's [frozen] table starts from the Release 1.7 final DEF and keeps ports, pins, pin order, outline, placement, base layers, netlist and clock tree, and every layer that the change does not touch.
+``make signoff`` builds and signs off Release 1.6 and Release 1.7 as before, then runs ``make eco2-signoff``: the ECO stage, the GDS, the sign-off command with the ECO 2 configuration, and the project's checks on the ECO 2 database (clock report, compliance, scan shift, four-state run, the ECO route's overflow, the ECO 2 netlist compared with the Release 1.7 netlist, which must be the same file byte for byte, since no cell or connection changes, the mask layers of both GDS files compared by XOR, in which met5 must be the same, and the router's tracks at lane 2's north-east corner on both databases). ``make eco2-figures`` sets the drop, strap currents and slack of both sign-off runs side by side. The configuration's [frozen] table starts from the Release 1.7 final DEF and keeps ports, pins, pin order, outline, placement, base layers, netlist and clock tree. It holds no layer: sign-off's frozen check counts a via on every layer that it joins, so each new via4 is a change on met4, via4 and met5, and the three rerouted nets reach li1 with their pin vias. The met5 mask stays the same by the project's XOR of the two GDS files.
