@@ -21,7 +21,9 @@ $(ECO2_FLOW)/6_final.odb: $(ECO2_FLOW)/6_final.md5
 	echo "6_eco2 $$(( $$(date +%s) - start )) s" >> $(ECO2_FLOW)/logs/stage_times.log; \
 	test $$status -eq 0 && test -s $@
 
-$(ECO2_FLOW)/final.def $(ECO2_FLOW)/final.v: $(ECO2_FLOW)/6_final.odb ;
+# The netlist gets no rule of its own: a check that names it with another design description
+# would otherwise trace it back to the synthesis of that description.
+$(ECO2_FLOW)/final.def: $(ECO2_FLOW)/6_final.odb ;
 
 # The strap check's stop on the Release 1.7 database, kept for the run record
 eco2-start-straps: | $(ECO2_FLOW)/6_final.odb
