@@ -3,6 +3,13 @@ Canceller integration notes
 
 The canceller is delivered as a hard block of 1,918.20 x 1,474.24 um (the level ``canceller``), flat sky130 HD logic around seven SRAM macros, routed on met1 to met4 with its power grid on met4 and met5. Every SRAM stands turned by 90 degrees. The four history banks lie along the south edge (banks 0 to 3 from west to east, in MYR90, R270, MYR90 and R270), and the coefficient macros of lanes 0 to 2 along the north edge (MYR90, MYR90 and R90). Lanes 0 and 1 leave a channel of 28.03 um, about one mesh pitch, between their top edges and the core's north edge. Lane 2 stands one mesh pitch lower, and the rows over it are cut, so the channel of 55.91 um over it holds wires only. The block runs on the core clock ``clk`` at 81.84 MHz and the AHB fabric clock ``hclk`` at 50 MHz, and has a scan shift mode at 20 MHz. These notes tell the chip team what the block needs at its edge and what its views hold. What the ports and registers do is in the Canceller interface document.
 
+Release 1.8
+-----------
+
+The handed-off database is that of Release 1.8, the Release 1.7 layout with metal-only ECO 2. The ECO changed supply metal on met4 and via4 inside the block and the wires of three signal nets, and nothing else: every cell, the netlist, the pins, the outline and the met5 mask with the supply pins are those of Release 1.7. The clock channel's rows, where the clock root and four clock gates stand, are now fed from met5 at every crossing, and the clock root reads 5.30 mV of drop on ``VPWR`` and 5.61 mV on ``VGND`` in place of 8.71 and 9.17 mV. The ``VPWR`` strap in lane 2's east halo stops at its last row. For the chip team nothing at the block's edge changes.
+
+``make views`` now writes the views from the ECO 2 database and its sign-off run. In the release run of Release 1.8 (commit 09cd99d, described in the README under "Release 1.8"), the abstract and the pin list came out byte for byte as those of Release 1.7, which the same run wrote from its own database, and ``make views-compare`` gave the table under Timing views within 1 ps. That run also gave the clock report, the power and the drop of the ECO 2 database, which the figures below give where they differ from Release 1.6's.
+
 Release 1.7
 -----------
 
@@ -273,7 +280,7 @@ Minimum delays are 0. The boundary is a ``sky130_fd_sc_hd__buf_4`` driving each 
 Power
 -----
 
-The grid is fed at the ends of its met5 straps on the west and east edges, the supply pins in the table of pins, 52 for each rail on each edge. The regular straps run in pairs, VGND below VPWR, at a 27.78 um pitch, and each of their ends is 1.6 x 3.2 um. Over the top ring pieces of the bank row, of lanes 0 and 1 and of lane 2, where the turned SRAMs have VPWR below VGND, a narrower pair takes the place of a regular one, with ends of 1.6 x 1.6 um (``VPWR`` at 688.50, 1,401.82 and 1,429.70, ``VGND`` at 691.90, 1,405.22 and 1,433.10). The pair over lane 2 stands one mesh pitch below the one over lanes 0 and 1, as the macro does, and 49 regular pairs remain. Every SRAM's ring is thus fed from met5 at both ends, by a regular pair over its bottom ring pieces and a narrower pair over its top ones, and the power grid stage found met4 to met5 vias of both rails on both ends of all seven rings. The chip's ring should join all 208 strap ends, because the drop figures below take each one as an ideal source. The block draws 140.4 mW at the typical corner on the workload run in functional mode, which is about 78 mA on each rail at 1.8 V. The largest current in any one segment of the grid is 4.0 mA.
+The grid is fed at the ends of its met5 straps on the west and east edges, the supply pins in the table of pins, 52 for each rail on each edge. The regular straps run in pairs, VGND below VPWR, at a 27.78 um pitch, and each of their ends is 1.6 x 3.2 um. Over the top ring pieces of the bank row, of lanes 0 and 1 and of lane 2, where the turned SRAMs have VPWR below VGND, a narrower pair takes the place of a regular one, with ends of 1.6 x 1.6 um (``VPWR`` at 688.50, 1,401.82 and 1,429.70, ``VGND`` at 691.90, 1,405.22 and 1,433.10). The pair over lane 2 stands one mesh pitch below the one over lanes 0 and 1, as the macro does, and 49 regular pairs remain. Every SRAM's ring is thus fed from met5 at both ends, by a regular pair over its bottom ring pieces and a narrower pair over its top ones, and the power grid stage found met4 to met5 vias of both rails on both ends of all seven rings. The chip's ring should join all 208 strap ends, because the drop figures below take each one as an ideal source. The block draws 140.4 mW at the typical corner on the workload run in functional mode, which is about 78 mA on each rail at 1.8 V. The largest current in any one segment of the grid is 4.0 mA. Since Release 1.8 the two met4 straps of the clock channel (1.18 um, at x 926.90 and 928.55 um) have a via4 at each of their 26 crossings with their net's met5, and carry up to 1.49 mA.
 
 .. list-table::
    :header-rows: 1
@@ -282,13 +289,13 @@ The grid is fed at the ends of its met5 straps on the west and east edges, the s
      - static drop
      - worst point
    * - ``VPWR``
-     - 0.67% (12.07 mV)
+     - 0.67% (12.12 mV)
      - coefficient macro of lane 1, at (927.36, 1,195.44)
    * - ``VGND``
-     - 0.69% (12.35 mV)
+     - 0.69% (12.33 mV)
      - coefficient macro of lane 1, at (927.36, 1,195.44)
 
-The figures are from the power and drop checks of the sign-off command in the release run. The specification allows 3% per rail, and the chip's drop up to the strap ends adds to the block's. The SRAMs' power is known only from their typical Liberty view, so each of the seven is counted at the specification's 9 mW on top of the 2.3 to 3.2 mW that this view gives for the workload. That puts 81.6 mW of the 140.4 mW in the macros, and 17.2 mW in the clock network, and makes the power, the current and the drop estimates.
+The figures are from the power and drop checks of the sign-off command in the release run of Release 1.8 (Release 1.6: 12.07 and 12.35 mV at the same point). The specification allows 3% per rail, and the chip's drop up to the strap ends adds to the block's. The SRAMs' power is known only from their typical Liberty view, so each of the seven is counted at the specification's 9 mW on top of the 2.3 to 3.2 mW that this view gives for the workload. That puts 81.6 mW of the 140.4 mW in the macros, and 17.2 mW in the clock network, and makes the power, the current and the drop estimates.
 
 Reserved met4 tracks
 --------------------

@@ -294,5 +294,23 @@ come from the router's own check, and from the sign-off DRC where that ran.
      - 0 (incremental route)
      - 0
      - 495,582, 45,761 cells
+   * - `ECO 2 trials on the Release 1.7 database <release_1_8.rst>`_
+     - Release 1.7 netlist, unchanged
+     - ECO stage to GDS and sign-off runs: the first with the VGND strap at the reserved track's spacing (every check but the record passed), then the reviewed stage with ``--record``, whose figures these are
+     - 0.236
+     - 0.000
+     - 0.073
+     - 0 (incremental route)
+     - 0
+     - 495,582, 45,761 cells
+   * - `Release 1.8, clean checkout of commit 09cd99d <release_1_8.rst>`_
+     - Release 1.7 netlist, unchanged (metal-only ECO 2)
+     - GDS and views from the ECO 2 database; SIGNOFF PASS with all three configurations; every own check passes on every database; signed off
+     - 0.236
+     - 0.000
+     - 0.073
+     - 0 (incremental route)
+     - 0
+     - 495,582, 45,761 cells
 
 The synthesized and placed cell counts, and the choice of three lanes, are in `Size and lane count <size.rst>`_.
