@@ -149,8 +149,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds_merge.py $(LAYER_TECH) $(T
 # and sign-off run, and folders of their own.
 ECO1_DIR ?= build/eco1
 ECO2_DIR ?= build/eco2
-VIEWS_FLOW ?= $(ECO2_DIR)/flow
-VIEWS_SIGNOFF ?= build/signoff/canceller_eco2
+ECO3_DIR ?= build/eco3
+VIEWS_FLOW ?= $(ECO3_DIR)/flow
+VIEWS_SIGNOFF ?= build/signoff/canceller_eco3
 VIEWS_DIR ?= build/views
 VIEWS_WORK ?= build/views-work
 VIEWS_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -416,6 +417,7 @@ signoff:
 	$(MAKE) --no-print-directory equiv-chain || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
+	$(MAKE) --no-print-directory eco3-signoff || status=1; \
 	echo "make signoff: exit $$status"; \
 	exit $$status
 
@@ -431,6 +433,10 @@ ci-eco1: eco1-source
 # The metal-only ECO's configuration: the lock and the design description
 ci-eco2: eco1-source
 	$(SIGNOFF) run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/eco2-design
+
+# The power recovery ECO's configuration: the lock and the design description
+ci-eco3: eco1-source
+	$(SIGNOFF) run $(ECO3_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/eco3-design
 
 # The last netlist of the placement flow, with scan stitched, against the RTL
 ci-equiv: $(FLOW_DIR)/3_detail_place.odb
@@ -503,7 +509,7 @@ ci-early: $(FLOW_DIR)/3_detail_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/3_detail_place.def --out build/signoff/early
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS ?= ci-function ci-flow ci-equiv ci-early check-targets-selftest scan-shift four-state ci-eco1 ci-eco2
+CI_STEPS ?= ci-function ci-flow ci-equiv ci-early check-targets-selftest scan-shift four-state ci-eco1 ci-eco2 ci-eco3
 
 ci:
 	@passed=0; failed=0; \
@@ -718,3 +724,4 @@ compliance-selftest: $(COMPLIANCE_INPUTS) flow/compliance_faults.tcl | $(COMPLIA
 # ECOs on the signed-off databases
 include eco/eco1/eco1.mk
 include eco/eco2/eco2.mk
+include eco/eco3/eco3.mk

@@ -774,3 +774,131 @@ Steps
 6. The layout is extracted at both corners and its timing and limits reported, then the strap check runs on the result and stops the stage unless every strap passes.
 
 ``make signoff`` builds and signs off Release 1.6 and Release 1.7 as before, then runs ``make eco2-signoff``: the ECO stage, the GDS, the sign-off command with the ECO 2 configuration, and the project's checks on the ECO 2 database (clock report, compliance, scan shift, four-state run, the ECO route's overflow, the ECO 2 netlist compared with the Release 1.7 netlist, which must be the same file byte for byte, since no cell or connection changes, the mask layers of both GDS files compared by XOR, in which met5 must be the same, and the router's tracks at lane 2's north-east corner on both databases). ``make eco2-figures`` sets the drop, strap currents and slack of both sign-off runs side by side. The configuration's [frozen] table starts from the Release 1.7 final DEF and keeps ports, pins, pin order, outline, placement, base layers, netlist and clock tree. It holds no layer: sign-off's frozen check counts a via on every layer that it joins, so each new via4 is a change on met4, via4 and met5, and the three rerouted nets reach li1 with their pin vias. The met5 mask stays the same by the project's XOR of the two GDS files.
+
+Power recovery ECO 3
+--------------------
+
+Release 1.9 recovers power that the routed Release 1.8 database spends without need, as ECO 3 on that database, with every target held. The function does not change: rtl/, tb/, model/, constraints/, flow/, eco/eco1/ and eco/eco2/ stay as they are, and ``make`` still builds the Release 1.6, 1.7 and 1.8 final DEFs. The ECO is a stage of its own (``make eco3``, eco/eco3/eco.tcl) on ``build/eco2/flow/6_final.odb``, which writes only under ``build/eco3``, with its own sign-off configuration, ``signoff/canceller_eco3.toml``. That configuration includes the same limits and the common include, and uses ECO 1's design description.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco3-breakdown`` (eco/eco3/breakdown.tcl and breakdown.py) reads sign-off's per-instance power table of the Release 1.8 run, its activity and parasitics, and the database. Sign-off gave 140.43 mW at the typical corner on the workload. That is the table's 77.43 mW and the macros' assumed 9 mW each on top. The table gives the macros 18.55 mW from their typical views, and the standard cells 58.88 mW, which split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - cells
+     - internal (mW)
+     - switching (mW)
+   * - root and taps (``clkbuf_16``, ``clkbuf_8``)
+     - 149
+     - 1.46
+     - 4.29
+   * - balancing buffers (``clkbuf_8``, 10 fF each on average)
+     - 211
+     - 1.46
+     - 0.51
+   * - leaf buffers (``clkbuf_8``)
+     - 164
+     - 1.17
+     - 1.15
+   * - gates and their copies (``sdlclkp_4``)
+     - 30 and 1,152
+     - 0.10 and 5.07
+     - 0.03 and 1.86
+   * - ``hclk`` tree
+     - 5
+     - 0.05
+     - 0.06
+   * - flops (``sdfxtp``, ``sdfrtp`` and ``sdfstp``), clock pin and data together
+     - 6,234
+     - 13.54
+     - 2.07
+   * - other data cells
+     - 37,781
+     - 8.27
+     - 17.71
+
+The clock network is 17.20 mW, as sign-off's clock power. The table counts a net's switching with the cell that drives it, so the registers' clock pins switch in the leaf drivers' figures, and their internal power lies in the flops' own figures. The gate copies draw 4.4 uW each, almost all of it in the clock pin, which takes a full clock edge in every cycle whatever the enable. Their output nets switch at the enable's duty, about 1 for the lanes' datapath gates and the basis pipeline, 0.12 for most others and 0 for the delay search in the workload. The gate copies are cut by load, not count, and drive 4.2 registers on average, with loads from 2 to 33 fF. The balancing buffers are ``clkbuf_8`` cells that drive one tap's input and about 20 um of wire, so most of their power is their own internal power. Most of the data side's combinational cells have 0.5 to 2 ns of setup slack at the slow corner, and 11,500 of them 2 ns or more.
+
+Measures
+~~~~~~~~
+
+Each measure is a step of the ECO stage, routed, extracted and timed before the next. The estimates take each cell's internal power from the power table and scale it by the ratio of the two masters' internal energy per transition in the typical Liberty, summed over its arcs at the middle input slew and the table's smallest load (eco/eco3/cell_energy.py). The ratio leaves out the smaller input pins that the cell's driver then sees, which makes a buffer's estimate low. It weighs every arc alike, though, whatever its activity: for a gate copy whose enable never rises (the delay search's) it over-states the saving, since only the clock pin draws power there and that pin's energy is the same in both sizes, and for an enabled copy it under-states it. In a trial sign-off of all three measures below, the estimate of 2.23 mW met a measured 2.78 mW.
+
+1. Merging copies of one gate. Copies with the same enable, test enable and tap net are grouped, since those are what makes them copies of one gate on one branch of the tree. Within a group, the two whose joint cluster has the least estimated load merge first, while that load stays within the gate's aim of 30 fF (the flow's leaf load model of 2 fF a pin and 0.25 fF a micron of wire). The copy with more registers stays and the other's registers move to it. A copy whose registers lie within 0.2 ns of a setup miss or 0.1 ns of a hold miss stays as it is. Each removed copy saves its own internal power and its clock pin on the tap's net, 4.3 fF switching every cycle (1.1 uW). The stage finds 63 merges (13 copies stay for their registers' slack), for 0.38 mW; 138 registers move.
+2. Smaller clock cells. Every balancing buffer, leaf buffer and gate copy, found by what its net drives, steps down to the smallest of ``clkbuf_2`` and ``clkbuf_4``, or ``sdlclkp_1`` and ``sdlclkp_2``, that keeps the arrival at the pins that it drives within 0.02 ns at both corners and its output slew under the leaf aim less 0.02 ns at the slow corner, or at its old slew. Where its registers hold the tree's earliest or latest arrival, within 0.05 ns, the step may not move them outwards. A light load is what allows it: a balancing buffer drives about 10 fF, where a ``clkbuf_2`` mostly keeps the arrival within the window, and a ``clkbuf_2`` takes 30% of a ``clkbuf_8``'s internal energy. The stage steps down 194 balancing buffers, 26 leaf buffers and 593 gate copies, for 0.90, 0.11 and 0.49 mW.
+3. Smaller data cells. A data cell steps one drive size down within its family where every pin of it has 1.0 ns of setup slack or more at the slow corner, largest estimate first. The smaller cells step down together, and those that end below 0.6 ns of slack, or above 0.6 ns of output slew (the design's 0.75 ns limit less the repair's 20% margin), go back, round by round. Cells on clock nets or at macro pins, clock cells, ties, fill, taps and diodes stay. The smaller cell keeps the old origin, so it may not be wider, and it may not be ``and2_0``, which needs a clear site of its own against npc.2. Of 10,542 cells with a smaller size, 5,371 have the slack, 3,679 keep the smaller size, and they are estimated at 0.35 mW, most of it in inverters, buffers, full adders and 249 flops. This measure is weighed and left out of the release, for its route. Its 3,679 cells touch 9,026 nets, and their incremental global route left 23 to 28 tracks of overflow in each of four trials, over the plan's zero, in gcells that the Release 1.8 route had filled. Its detours also took two ``buf_1`` in place of ``buf_2`` to 0.815 and 0.752 ns of slew at sign-off, over the 0.75 ns limit, which a round that returns such cells to their old size after the route now catches. In the trial sign-off the resized cells' own power fell by 0.41 mW. Only 359 of the cells keep every pin's via landing inside their new pin, so a route of the nets whose pins move would still take some 6,000 nets; that, or steps in small batches away from the full gcells, is for a later ECO. The stage keeps the measure, which ``ECO3_MEASURES`` can name.
+
+The estimate of the two measures in the release is 1.88 mW (0.38 and 1.49), so the goal is a sign-off power of at most 138.55 mW (140.43 less 1.88).
+
+Measures left out, each under 0.3 mW:
+
+* Removing balancing buffers that changed loads no longer need. A buffer is needed while its tap would otherwise come 0.15 ns early, and the merges move the tree's arrivals by about 0.015 ns (the stage's latest sink moves from 2.970 to 2.985 ns), so none becomes free: 0 mW. A removed buffer would save 9.3 uW.
+* Smaller taps. The taps drive 100 to 300 fF of long trunk, and the tree builder already stepped the last taps under 150 fF down to ``clkbuf_8``. A step of the 42 ``clkbuf_16`` taps to ``clkbuf_8`` would save about 0.3 mW but moves the arrival of 40 to 1,500 registers each by more than the balancing window, so it is a new tree, not an ECO.
+* The ``hclk`` tree, 0.10 mW in all.
+* The gate copies of the delay search, which never enables in the workload, draw 0.58 mW in their clock pins. Only fewer copies cut that, which measure 1 does where loads allow.
+
+Risks and how the stage holds them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage reads its own extraction at both corners after each measure and stops when a limit that the measure puts at risk breaks. On the start database the stage reads setup 0.21 ns below sign-off's figure and the skew 0.026 ns below the clock report's, so its bounds allow for those gaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - put at risk by
+     - start (sign-off, Release 1.8)
+     - the stage's bound
+   * - leaf slew at the slow corner (aim 0.22 ns), and 150 ps at every register clock pin at the typical corner (the clock cells' ratio of typical to slow slew is about 0.6)
+     - larger merged clusters, smaller gates and leaf buffers
+     - 0.196 ns at ss, 0.118 ns at tt (breakdown)
+     - no new register or macro clock pin over 0.22 ns at ss; the other pins of the tree, on the taps' long nets (up to 0.48 ns already), under 0.6 ns
+   * - insertion, 3.5 ns at every flop and macro clock pin
+     - later merged clusters, slower clock cells
+     - 2.920 ns at ss
+     - 3.5 ns, derated
+   * - skew, 0.6 ns (the plan's budget 0.5 ns)
+     - both measures
+     - 0.420 ns at ss
+     - 0.43 ns in the stage's extraction, which read 0.027 ns below the clock report on the start and 0.057 ns below it after the trial
+   * - hold at the fast corner
+     - later capture clocks of moved registers and smaller clock cells
+     - +0.073 ns
+     - 0.01 ns, since the stage reads hold about 6 ps above sign-off; the merges skip registers under 0.1 ns of hold slack
+   * - setup at the slow corner
+     - moved clock arrivals
+     - +0.236 ns
+     - at most 0.1 ns below the start, in the stage's extraction
+   * - slew, load and fanout limits of the data cells
+     - rerouted nets
+     - none over
+     - no pin over a limit that was not over at the start
+   * - clear sites, reserved met4 tracks, trunk rule
+     - resized cells, rerouted nets
+     - 0 violations
+     - resized cells keep their place and never widen; each route holds trunk nets to met3 and met4 with their rule and runs the flow's trunk access and spacing rounds; the compliance report on the result
+   * - the ECO routes' congestion
+     - about 1,670 nets routed again
+     - overflow 0
+     - each incremental global route's overflow held to the plan's zero before detailed routing
+
+The goals in the configuration follow from the estimate: at most 20 cells added (antenna repair's diodes and repeaters on the rerouted nets; sign-off counts the repeaters), 63 removed, 813 resized, 0 moved, 1,800 nets routed again (1,673 nets that touch a changed cell, and the neighbours that the trunk spacing rounds move), and at most 138.55 mW.
+
+Steps
+~~~~~
+
+1. The power table and the Liberty energies are read, and the stage stops if a cell of the database is missing from the table. The fill cells are taken out, the start database is extracted at both corners and its timing state recorded.
+2. For each measure in turn: an incremental global route starts, the measure edits the database and prints each change with its estimate, every net that gained or lost a pin or whose cell changed master loses its wires, and the global route ends. The stage stops on any overflow. The detailed route, antenna repair, trunk pin access and trunk spacing rounds run as in the route stage with every start cell locked. The layout is extracted again and held to the limits above.
+3. A smaller cell keeps the lower left corner of its place, which the database would otherwise move for a mirrored cell. A removed copy's sites, and the sites that smaller cells free, take fill as the flow fills them, and new cells (antenna diodes) take free sites found by legalization with every start cell locked.
+4. The stage counts cells added, removed, resized and moved against the start, stops if a start cell moved, and writes the database, DEF and netlist.
+
+``make signoff`` runs ``make eco3-signoff`` last: the ECO stage, the GDS, the sign-off command with the ECO 3 configuration, and the project's checks on the ECO 3 database. Those are the clock report at every corner and mode, the compliance report, the scan shift of the eight chains, the four-state run, the ECO routes' overflow, the breakdown of the ECO 3 run, the power and drop figures of both runs side by side (``make eco3-figures``), and the proof of the ECO 3 netlist against the Release 1.8 netlist with registers paired by name and every clock gate taken as its registers' load enable, as the second step of the flow's proof does. A merged copy then leaves its registers on another copy with the same enable, which the proof accepts, and a copy moved to another enable fails it.
+
+A new leaf level
+~~~~~~~~~~~~~~~~
+
+The leaf level itself spends most of what the gates draw. A later revision could put the gates above the last taps: each gate once for each last tap that serves its registers, about 360 cells in place of 1,182, driving a gated tap and ``clkbuf`` leaf buffers behind it, which switch only at the enable's duty. The tree keeps its five levels, since the gate takes the last tap's place. By the breakdown, the gate cells would fall from 5.2 to about 1.6 mW, the taps' nets would lose about 3.5 pF of gate clock pins (0.9 mW), and the gated buffers would draw about 1.3 mW at the sinks' mean enable duty of 0.44, for a saving of about 3 mW. The wire from the last taps to today's copies would then switch at the enables' duty too, which that figure leaves out. It is a figure for a later revision and is built nowhere in this release. Its risks are a new balance of gated against free branches, and the gating check at each gate, whose clock then arrives one level earlier.
