@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. Release 1.2 made the turned floorplan the design, and its changes beyond T1 to T10 (macro pins on met3 tracks, the north channel, the bank columns' placement, the column widths and pins, the clock budget, the buffers at shared SRAM pins and the grid's feeds) had one more review by a reviewer who read only the requirements and the plan, which added T11 to T19. Release 1.3's hold on the clock trunks' pin access had one review by a reviewer who read the requirements, the plan and the scripts of the change, which added T20 to T28. Release 1.4's measure of the trunks' double spacing as drawn, and the routing rounds that clear it, had one review the same way, which added T29 to T40. Release 1.5's placement in the placer's routability mode, with the judgement of the placed design and the overflow map, had one review by a reviewer who read only the requirements, the plan and the changed scripts, which added T41 to T50. Release 1.6's floorplan change (lane 2's channel, the bank columns and the strap pitch, with the track count, the space report and the repairs' hold on SRAM pin buffers and tie cells) had one review by a reviewer who read only the requirements, the plan and the changed scripts, and worked cases through the layout databases, which added T51 to T59, and one more weakness found while the integration notes were brought up to the release, T60. Release 1.7's functional ECO 1 (the specification of a write of ``ALIGN`` that restarts the warm-up, the RTL patch, the model and testbench patches, and the ECO plan) had one review by a reviewer who read only the requirements, the plan, the specification and the patches, and worked cases through the RTL in simulation and through the ECO's reports, which added T61 to T65. T66 to T70 are weaknesses of the tests and of the ECO that its run record lists. Release 1.8's metal-only ECO 2 (the grid change in the plan's Power grid section and the ECO script with its strap check) had one review by a reviewer who read only the requirements, the plan and the script, and worked cases through both layout databases, which added T71 to T77 and closed T51 and T55. Rows T22 to T40 give the figures of the Release 1.5 layout. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. Release 1.2 made the turned floorplan the design, and its changes beyond T1 to T10 (macro pins on met3 tracks, the north channel, the bank columns' placement, the column widths and pins, the clock budget, the buffers at shared SRAM pins and the grid's feeds) had one more review by a reviewer who read only the requirements and the plan, which added T11 to T19. Release 1.3's hold on the clock trunks' pin access had one review by a reviewer who read the requirements, the plan and the scripts of the change, which added T20 to T28. Release 1.4's measure of the trunks' double spacing as drawn, and the routing rounds that clear it, had one review the same way, which added T29 to T40. Release 1.5's placement in the placer's routability mode, with the judgement of the placed design and the overflow map, had one review by a reviewer who read only the requirements, the plan and the changed scripts, which added T41 to T50. Release 1.6's floorplan change (lane 2's channel, the bank columns and the strap pitch, with the track count, the space report and the repairs' hold on SRAM pin buffers and tie cells) had one review by a reviewer who read only the requirements, the plan and the changed scripts, and worked cases through the layout databases, which added T51 to T59, and one more weakness found while the integration notes were brought up to the release, T60. Release 1.7's functional ECO 1 (the specification of a write of ``ALIGN`` that restarts the warm-up, the RTL patch, the model and testbench patches, and the ECO plan) had one review by a reviewer who read only the requirements, the plan, the specification and the patches, and worked cases through the RTL in simulation and through the ECO's reports, which added T61 to T65. T66 to T70 are weaknesses of the tests and of the ECO that its run record lists. Release 1.8's metal-only ECO 2 (the grid change in the plan's Power grid section and the ECO script with its strap check) had one review by a reviewer who read only the requirements, the plan and the script, and worked cases through both layout databases, which added T71 to T77 and closed T51 and T55. Release 1.9's power recovery ECO 3 (the plan's section Power recovery ECO 3, the ECO script and its sign-off configuration) had one review by a reviewer who read only the requirements, the plan and the script, and worked cases through both layout databases and a trial sign-off run of all three measures, which added T78 to T84. T85 is a weakness of the ECO that its run record lists. Rows T22 to T40 give the figures of the Release 1.5 layout. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -522,3 +522,43 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - low
      - The sign-off drop run is the measure, and the run record gives lane 2's macro and the cells east of it before and after.
      - run record "Release 1.8"
+   * - T78
+     - Smaller data cells were held to the 0.6 ns slew bound on the wires from before their route only. The route took ``net2413`` from 28.6 to 42.1 fF, and its driver ``load_slew2413``, now a ``buf_1`` in place of a ``buf_2``, reached 0.815 ns of slew at sign-off, over the 0.75 ns limit (6 pins over in all). The stage wrote them into its limits report and did not stop.
+     - high
+     - After each route the stage holds every pin to the slew, load and fanout limits and stops on a pin that was not over at the start; smaller data cells that the route takes over their bounds go back to their old size and are routed again. The data cells' measure is left out of the release (T79).
+     - ``make eco3``, its report ``eco3.rpt``; sign-off's electrical check on the ECO 3 database
+   * - T79
+     - The data cells' route of 9,026 nets ended with 24 tracks of global overflow (met1 4, met2 18, met3 1, met4 1; the fullest gcells at 1,352 to 1,380 um, 607 to 635 um, at 102%), in every trial (28, 23, 24 and 24), and the stage went on to detailed routing.
+     - high
+     - The stage stops on any overflow before detailed routing. The data cells' measure is weighed and left out of the release, with its figures in the plan.
+     - ``make eco3-route-overflow``, every line 0
+   * - T80
+     - The stage read the skew 0.027 ns below the clock report on the start database and 0.057 ns below it after the trial (0.423 against 0.480 ns), so its bound of 0.47 ns would allow about 0.53 ns at sign-off, over the plan's budget of 0.5 ns.
+     - medium
+     - The stage holds its skew at 0.43 ns, 0.07 ns under the budget, and the plan gives both gaps.
+     - ``make clock-report`` on the ECO 3 database, against 0.5 ns
+   * - T81
+     - The stage read hold at the fast corner as +0.079 ns where sign-off read +0.073 ns, so its floor of 0 would allow about -0.006 ns at sign-off.
+     - low
+     - The floor is 0.01 ns.
+     - sign-off's hold slack at the fast corner on the ECO 3 database
+   * - T82
+     - The plan called its estimates low rather than high. For the 249 flops of the trial the energy ratio gave 70.7 uW against 18.8 uW measured, since a flop's clock pin takes the same energy in both sizes, and for the 162 delay-search gate copies, whose enable never rises, 71.2 uW against 2.6 uW.
+     - low
+     - The plan says where the estimate is high and where low, and gives the trial's total (2.23 mW estimated, 2.78 mW measured). The flops belong to the data cells' measure, which the release leaves out.
+     - run record "Release 1.9", measured saving by element
+   * - T83
+     - The plan called the power table's 77.4 mW the logic's, though 18.55 mW of it are the macros' typical views; the table's rows for the standard cells add up to 58.9 mW.
+     - low
+     - The plan gives the table, the macros' share and the standard cells' 58.88 mW apart.
+     - design plan, Power recovery ECO 3
+   * - T84
+     - The goal for added cells counted antenna diodes, which sign-off's frozen figures leave out; of the trial's 7 added cells sign-off counted the one repeater that antenna repair put on a net. The plan gave 248 resized flops where the trial had 249.
+     - low
+     - The plan states what the goal counts and the trial's figures.
+     - sign-off's frozen figures on the ECO 3 database
+   * - T85
+     - In the route after the clock cells step down, 388 trunk pins get no access plate (1,621 plates for 2,009 pins), because the smaller cells' pins leave no room for one. The stage has no stop of its own on a trunk's pin access.
+     - low
+     - Open. The flow's trunk access and spacing rounds run after the route and end at zero runs over the allowance and zero pairs under the double spacing, and the compliance report measures both on the result.
+     - ``make compliance`` on the ECO 3 database

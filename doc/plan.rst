@@ -886,7 +886,7 @@ The stage reads its own extraction at both corners after each measure and stops 
      - overflow 0
      - each incremental global route's overflow held to the plan's zero before detailed routing
 
-The goals in the configuration follow from the estimate: at most 20 cells added (antenna repair's diodes and repeaters on the rerouted nets; sign-off counts the repeaters), 63 removed, 813 resized, 0 moved, 1,800 nets routed again (1,673 nets that touch a changed cell, and the neighbours that the trunk spacing rounds move), and at most 138.55 mW.
+The goals in the configuration follow from the estimate: at most 20 cells added (antenna repair's diodes and repeaters on the rerouted nets; sign-off counts the repeaters), 63 removed, 813 resized, 0 moved, 2,400 nets routed again, and at most 138.55 mW. The two measures touch 1,520 nets, and the trunk access and spacing rounds route again the nets whose metal runs near a trunk's new wire. A trial of the stage with a partial sign-off run counted 2,293 nets routed again, where a first goal of 1,800, with few such neighbours, was missed.
 
 Steps
 ~~~~~

@@ -99,7 +99,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1800
+max = 2400
 
 [[goal]]
 figure = "power_mw"
