@@ -20,10 +20,10 @@ proc note {text} {
 # 0.057 ns below it after a trial of the clock measures, so it holds the skew 0.07 ns under
 # the plan's budget. Its extraction reads the worst setup path about 0.2 ns below sign-off's
 # figure, so setup may fall by a set amount from its start, and hold about 6 ps above it, so
-# hold keeps 0.01 ns. The slew aim of the leaf drivers at the
-# slow corner holds at the register and macro clock pins, and stands for the 150 ps limit at
-# the typical corner (flow settings, Clock tree); the other pins of the tree, on the taps'
-# long nets, keep the data cells' slew bound.
+# hold keeps 0.01 ns. The slew aim of the leaf drivers at the slow corner holds at the
+# register and macro clock pins, and stands for the 150 ps limit at the typical corner (flow
+# settings, Clock tree); the other pins of the tree, on the taps' long nets, keep the data
+# cells' slew bound.
 set insertion_limit 3.5
 set skew_budget 0.5
 set skew_stage_gap 0.07
@@ -51,8 +51,8 @@ set data_slack_kept 0.6
 set data_slew_most [expr {0.75 * (100 - $eco_slew_margin) / 100.0}]
 set data_excluded {^sky130_fd_sc_hd__(clk|sdlclkp|dlclkp|dlygate|clkdly|fill|decap|tap|diode|conb|lpflow)}
 
-# The data cells' measure is left out of the release: its route of about 9,000 nets left 24
-# tracks of global overflow in every trial. ECO3_MEASURES can still name it.
+# The data cells' measure is left out of the release: its route of about 9,000 nets left 23
+# to 28 tracks of global overflow in every trial. ECO3_MEASURES can still name it.
 set measures {merge clock_cells}
 if {[info exists ::env(ECO3_MEASURES)]} {
   set measures $::env(ECO3_MEASURES)
@@ -87,6 +87,7 @@ while {[gets $table line] >= 0} {
   dict set energy $master $value
 }
 close $table
+
 # The table names cells without the escapes of the database's names.
 proc table_name {inst} {
   return [string map {\\ {}} [$inst getName]]

@@ -154,16 +154,27 @@ eco3-figures:
 	python3 eco/eco3/figures.py --before $(ECO2_SIGNOFF_OUT) --after $(ECO3_SIGNOFF_OUT) > $(ECO3_CHECKS)/figures.txt; \
 	  status=$$?; cat $(ECO3_CHECKS)/figures.txt; exit $$status
 
-# Views of ECO 3 against Release 1.8's: a change inside the block keeps its abstract and pin
-# list, and the timing views are compared arc by arc
+# Views of ECO 3 against Release 1.8's
+# The ECO routes signal nets again, and the abstract keeps the block's own met4 shapes that
+# reach into a reserved track's clearance, so its obstructions may differ. Its pins, size and
+# the pin list must not, and the timing views are compared arc by arc.
 ECO3_BASE_VIEWS ?= build/views-1.8
+lef_without_obstructions = sed '/^  OBS$$/,/^  END$$/d' $(1)
+lef_obstructions = sed -n '/^  OBS$$/,/^  END$$/p' $(1)
 .PHONY: eco3-views-compare
 eco3-views-compare:
 	status=0; \
-	for file in $(RTL_TOP).lef $(RTL_TOP).pins.txt; do \
-	  if cmp -s $(ECO3_BASE_VIEWS)/$$file $(VIEWS_DIR)/$$file; then echo "pass  $(VIEWS_DIR)/$$file is $(ECO3_BASE_VIEWS)/$$file"; \
-	  else echo "FAIL  $(VIEWS_DIR)/$$file differs from $(ECO3_BASE_VIEWS)/$$file, or one is missing"; status=1; fi; \
-	done; \
+	if cmp -s $(ECO3_BASE_VIEWS)/$(RTL_TOP).pins.txt $(VIEWS_DIR)/$(RTL_TOP).pins.txt; then \
+	  echo "pass  $(VIEWS_DIR)/$(RTL_TOP).pins.txt is $(ECO3_BASE_VIEWS)/$(RTL_TOP).pins.txt"; \
+	else echo "FAIL  $(VIEWS_DIR)/$(RTL_TOP).pins.txt differs from $(ECO3_BASE_VIEWS)/$(RTL_TOP).pins.txt, or one is missing"; status=1; fi; \
+	test -s $(ECO3_BASE_VIEWS)/$(RTL_TOP).lef && test -s $(VIEWS_DIR)/$(RTL_TOP).lef || { echo "FAIL  an abstract is missing"; exit 1; }; \
+	if cmp -s <($(call lef_without_obstructions,$(ECO3_BASE_VIEWS)/$(RTL_TOP).lef)) \
+	    <($(call lef_without_obstructions,$(VIEWS_DIR)/$(RTL_TOP).lef)); then \
+	  echo "pass  $(VIEWS_DIR)/$(RTL_TOP).lef has the size, pins and layers of $(ECO3_BASE_VIEWS)/$(RTL_TOP).lef"; \
+	else echo "FAIL  $(VIEWS_DIR)/$(RTL_TOP).lef differs from $(ECO3_BASE_VIEWS)/$(RTL_TOP).lef outside its obstructions"; status=1; fi; \
+	gone=$$(diff <($(call lef_obstructions,$(ECO3_BASE_VIEWS)/$(RTL_TOP).lef)) <($(call lef_obstructions,$(VIEWS_DIR)/$(RTL_TOP).lef)) | grep -c '^<' || true); \
+	new=$$(diff <($(call lef_obstructions,$(ECO3_BASE_VIEWS)/$(RTL_TOP).lef)) <($(call lef_obstructions,$(VIEWS_DIR)/$(RTL_TOP).lef)) | grep -c '^>' || true); \
+	echo "      obstructions: $$gone rectangles of $(ECO3_BASE_VIEWS)/$(RTL_TOP).lef gone, $$new new"; \
 	python3 eco/eco3/liberty_diff.py --before $(ECO3_BASE_VIEWS) --after $(VIEWS_DIR) --top $(RTL_TOP) \
 	  --corners $(VIEWS_CORNERS) || status=1; \
 	exit $$status

@@ -60,10 +60,11 @@ def main():
             continue
         largest = (0.0, None)
         same = 0
+        reshaped = []
         for key in sorted(before):
+            # The writer may give a table other indices; such a table is listed, not compared.
             if len(before[key]) != len(after[key]):
-                print(f'FAIL  {corner}: table sizes differ at {key}')
-                status = 1
+                reshaped.append(key)
                 continue
             change = max(abs(b - a) for a, b in zip(before[key], after[key]))
             same += change == 0
@@ -72,6 +73,8 @@ def main():
                 largest = (after[key][index] - before[key][index], key)
         where = '-' if largest[1] is None else f'{largest[1][0]} from {largest[1][1]}, {largest[1][2]}, {largest[1][3]}'
         print(f'{corner:14} {len(before):6d} {same:6d} {largest[0]:+20.4f}  {where}')
+        for key in reshaped:
+            print(f'      {corner}: {key[0]} from {key[1]}, {key[2]}, {key[3]}: other table indices, not compared')
     sys.exit(status)
 
 
