@@ -3,10 +3,17 @@ Canceller integration notes
 
 The canceller is delivered as a hard block of 1,918.20 x 1,474.24 um (the level ``canceller``), flat sky130 HD logic around seven SRAM macros, routed on met1 to met4 with its power grid on met4 and met5. Every SRAM stands turned by 90 degrees. The four history banks lie along the south edge (banks 0 to 3 from west to east, in MYR90, R270, MYR90 and R270), and the coefficient macros of lanes 0 to 2 along the north edge (MYR90, MYR90 and R90). Lanes 0 and 1 leave a channel of 28.03 um, about one mesh pitch, between their top edges and the core's north edge. Lane 2 stands one mesh pitch lower, and the rows over it are cut, so the channel of 55.91 um over it holds wires only. The block runs on the core clock ``clk`` at 81.84 MHz and the AHB fabric clock ``hclk`` at 50 MHz, and has a scan shift mode at 20 MHz. These notes tell the chip team what the block needs at its edge and what its views hold. What the ports and registers do is in the Canceller interface document.
 
+Release 1.9
+-----------
+
+The handed-off database is that of Release 1.9, the Release 1.8 layout with power recovery ECO 3. The ECO removed 63 copies of clock gates, whose registers now hang on another copy of the same gate, and gave 813 clock cells a smaller size in their places: 194 balancing buffers, 26 leaf buffers and 593 gate copies. Only the nets of the changed cells were routed again. The function, the register map, the pins, the outline and the met5 and via4 masks with the supply pins are those of Release 1.8, and the block draws 138.29 mW at the typical corner on the workload, 2.14 mW less. The clock tree's latency moved by a few tens of picoseconds, and the table under Clocks gives the new figures.
+
+``make views`` now writes the views from the ECO 3 database and its sign-off run. In the release run of Release 1.9 (commit 2698a6b, described in the README under "Release 1.9"), the pin list came out byte for byte as that of Release 1.8, which the same run wrote from its own database, and the abstract with the same size, pins and layers. Its obstructions differ in 9 rectangles: rerouted met4 of the block that reaches into a reserved track's clearance, which the abstract keeps, so 6 such shapes are gone and 3 are new, and the reserved tracks stay open over 40.5% of their length. Use the new abstract. The timing views differ from Release 1.8's in 440 to 467 of their 711 arcs, by at most 65 ps, on the minimum pulse width at ``clk``, which the smaller gates' rise and fall delays move, and the table under Timing views is that run's: the port arcs moved by up to 20 ps against Release 1.8's (``clean_i[8]`` at the slow corner, 5.030 to 5.010 ns). That run also gave the clock report, the power and the drop of the ECO 3 database, which the figures below give where they differ from earlier releases'.
+
 Release 1.8
 -----------
 
-The handed-off database is that of Release 1.8, the Release 1.7 layout with metal-only ECO 2. The ECO changed supply metal on met4 and via4 inside the block and the wires of three signal nets, and nothing else: every cell, the netlist, the pins, the outline and the met5 mask with the supply pins are those of Release 1.7. The clock channel's rows, where the clock root and four clock gates stand, are now fed from met5 at every crossing, and the clock root reads 5.30 mV of drop on ``VPWR`` and 5.61 mV on ``VGND`` in place of 8.71 and 9.17 mV. The ``VPWR`` strap in lane 2's east halo stops at its last row. For the chip team nothing at the block's edge changes.
+The handed-off database was that of Release 1.8, the Release 1.7 layout with metal-only ECO 2. The ECO changed supply metal on met4 and via4 inside the block and the wires of three signal nets, and nothing else: every cell, the netlist, the pins, the outline and the met5 mask with the supply pins are those of Release 1.7. The clock channel's rows, where the clock root and four clock gates stand, are now fed from met5 at every crossing, and the clock root reads 5.30 mV of drop on ``VPWR`` and 5.61 mV on ``VGND`` in place of 8.71 and 9.17 mV. The ``VPWR`` strap in lane 2's east halo stops at its last row. For the chip team nothing at the block's edge changes.
 
 ``make views`` now writes the views from the ECO 2 database and its sign-off run. In the release run of Release 1.8 (commit 09cd99d, described in the README under "Release 1.8"), the abstract and the pin list came out byte for byte as those of Release 1.7, which the same run wrote from its own database, and ``make views-compare`` gave the table under Timing views within 1 ps. That run also gave the clock report, the power and the drop of the ECO 2 database, which the figures below give where they differ from Release 1.6's.
 
@@ -154,10 +161,10 @@ For the chip's tree balancing, the latency of each clock is given from the clock
    * - ss
      - ``clk``
      - 0.099
-     - 2.502 to 2.922
-     - 2.501 to 2.921
-     - 0.420
-     - 2.790
+     - 2.490 to 2.958
+     - 2.488 to 2.956
+     - 0.467
+     - 2.784
    * - ss
      - ``hclk``
      - 0.106
@@ -168,10 +175,10 @@ For the chip's tree balancing, the latency of each clock is given from the clock
    * - tt
      - ``clk``
      - 0.057
-     - 1.378 to 1.650
-     - 1.377 to 1.649
-     - 0.272
-     - 1.544
+     - 1.370 to 1.646
+     - 1.369 to 1.645
+     - 0.276
+     - 1.540
    * - tt
      - ``hclk``
      - 0.062
@@ -182,10 +189,10 @@ For the chip's tree balancing, the latency of each clock is given from the clock
    * - ff
      - ``clk``
      - 0.041
-     - 0.907 to 1.091
-     - 0.907 to 1.090
-     - 0.183
-     - 1.021
+     - 0.900 to 1.087
+     - 0.899 to 1.086
+     - 0.187
+     - 1.017
    * - ff
      - ``hclk``
      - 0.045
@@ -194,7 +201,7 @@ For the chip's tree balancing, the latency of each clock is given from the clock
      - 0.006
      - 0.266
 
-The slews come from the sign-off timing of ``make views-compare``, the sink range from the pin from the timing views read at those slews, the clock report range and skew from ``make clock-report`` with the sign-off parasitics, and the mean from the sign-off command's port skew check, all in the release run. Every corner is inside the specification's 3.5 ns of insertion and 0.6 ns of skew.
+The slews come from the sign-off timing of ``make views-compare``, the sink range from the pin from the timing views read at those slews, the clock report range and skew from ``make clock-report`` with the sign-off parasitics, and the mean from the sign-off command's port skew check. The ``clk`` rows are those of the ECO 3 database in the release run of Release 1.9, and the ``hclk`` rows, which ECO 3 did not touch, agree with that run within 1 ps. Every corner is inside the specification's 3.5 ns of insertion and 0.6 ns of skew. Release 1.8 had 2.501 to 2.921 ns at the slow corner, with a skew of 0.420 ns.
 
 Resets
 ------
@@ -280,7 +287,7 @@ Minimum delays are 0. The boundary is a ``sky130_fd_sc_hd__buf_4`` driving each 
 Power
 -----
 
-The grid is fed at the ends of its met5 straps on the west and east edges, the supply pins in the table of pins, 52 for each rail on each edge. The regular straps run in pairs, VGND below VPWR, at a 27.78 um pitch, and each of their ends is 1.6 x 3.2 um. Over the top ring pieces of the bank row, of lanes 0 and 1 and of lane 2, where the turned SRAMs have VPWR below VGND, a narrower pair takes the place of a regular one, with ends of 1.6 x 1.6 um (``VPWR`` at 688.50, 1,401.82 and 1,429.70, ``VGND`` at 691.90, 1,405.22 and 1,433.10). The pair over lane 2 stands one mesh pitch below the one over lanes 0 and 1, as the macro does, and 49 regular pairs remain. Every SRAM's ring is thus fed from met5 at both ends, by a regular pair over its bottom ring pieces and a narrower pair over its top ones, and the power grid stage found met4 to met5 vias of both rails on both ends of all seven rings. The chip's ring should join all 208 strap ends, because the drop figures below take each one as an ideal source. The block draws 140.4 mW at the typical corner on the workload run in functional mode, which is about 78 mA on each rail at 1.8 V. The largest current in any one segment of the grid is 4.0 mA. Since Release 1.8 the two met4 straps of the clock channel (1.18 um, at x 926.90 and 928.55 um) have a via4 at each of their 26 crossings with their net's met5, and carry up to 1.49 mA.
+The grid is fed at the ends of its met5 straps on the west and east edges, the supply pins in the table of pins, 52 for each rail on each edge. The regular straps run in pairs, VGND below VPWR, at a 27.78 um pitch, and each of their ends is 1.6 x 3.2 um. Over the top ring pieces of the bank row, of lanes 0 and 1 and of lane 2, where the turned SRAMs have VPWR below VGND, a narrower pair takes the place of a regular one, with ends of 1.6 x 1.6 um (``VPWR`` at 688.50, 1,401.82 and 1,429.70, ``VGND`` at 691.90, 1,405.22 and 1,433.10). The pair over lane 2 stands one mesh pitch below the one over lanes 0 and 1, as the macro does, and 49 regular pairs remain. Every SRAM's ring is thus fed from met5 at both ends, by a regular pair over its bottom ring pieces and a narrower pair over its top ones, and the power grid stage found met4 to met5 vias of both rails on both ends of all seven rings. The chip's ring should join all 208 strap ends, because the drop figures below take each one as an ideal source. The block draws 138.3 mW at the typical corner on the workload run in functional mode, which is about 77 mA on each rail at 1.8 V. The largest current in any one segment of the grid is 4.0 mA. Since Release 1.8 the two met4 straps of the clock channel (1.18 um, at x 926.90 and 928.55 um) have a via4 at each of their 26 crossings with their net's met5, and carry up to 1.49 mA.
 
 .. list-table::
    :header-rows: 1
@@ -289,13 +296,13 @@ The grid is fed at the ends of its met5 straps on the west and east edges, the s
      - static drop
      - worst point
    * - ``VPWR``
-     - 0.67% (12.12 mV)
+     - 0.67% (12.05 mV)
      - coefficient macro of lane 1, at (927.36, 1,195.44)
    * - ``VGND``
-     - 0.69% (12.33 mV)
+     - 0.68% (12.25 mV)
      - coefficient macro of lane 1, at (927.36, 1,195.44)
 
-The figures are from the power and drop checks of the sign-off command in the release run of Release 1.8 (Release 1.6: 12.07 and 12.35 mV at the same point). The specification allows 3% per rail, and the chip's drop up to the strap ends adds to the block's. The SRAMs' power is known only from their typical Liberty view, so each of the seven is counted at the specification's 9 mW on top of the 2.3 to 3.2 mW that this view gives for the workload. That puts 81.6 mW of the 140.4 mW in the macros, and 17.2 mW in the clock network, and makes the power, the current and the drop estimates.
+The figures are from the power and drop checks of the sign-off command on the ECO 3 database in the release run of Release 1.9 (Release 1.8: 12.12 and 12.33 mV at the same point). The specification allows 3% per rail, and the chip's drop up to the strap ends adds to the block's. The SRAMs' power is known only from their typical Liberty view, so each of the seven is counted at the specification's 9 mW on top of the 2.3 to 3.2 mW that this view gives for the workload. That puts 81.6 mW of the 138.3 mW in the macros, and 15.1 mW in the clock network, and makes the power, the current and the drop estimates.
 
 Reserved met4 tracks
 --------------------
@@ -307,7 +314,7 @@ No SRAM pin escape lies on a reserved track any more. On the final layout the co
 Timing views
 ------------
 
-Each timing view is one Liberty cell with setup and hold arcs at the inputs, clock-to-output arcs at the outputs, the clock tree delays, pin loads and limits, all from the signed-off parasitics of its corner. ``make views-compare`` times the netlist view with each corner's SPEF view and the functional constraints, as sign-off does, takes the worst port of four arcs, and looks the same arcs up in the view at the slews and the load that sign-off saw at those pins. Setup is counted before the clock's edge at the clock pin without the uncertainty, and an output arc runs from that edge to the output pin. The derated column sets the block's 5% OCV derate on the view's delay arcs. The table is ``liberty_compare.txt`` of ``make views-compare`` in the release run.
+Each timing view is one Liberty cell with setup and hold arcs at the inputs, clock-to-output arcs at the outputs, the clock tree delays, pin loads and limits, all from the signed-off parasitics of its corner. ``make views-compare`` times the netlist view with each corner's SPEF view and the functional constraints, as sign-off does, takes the worst port of four arcs, and looks the same arcs up in the view at the slews and the load that sign-off saw at those pins. Setup is counted before the clock's edge at the clock pin without the uncertainty, and an output arc runs from that edge to the output pin. The derated column sets the block's 5% OCV derate on the view's delay arcs. The table is ``liberty_compare.txt`` of ``make views-compare`` on the ECO 3 database in the release run of Release 1.9.
 
 .. list-table::
    :header-rows: 1
@@ -322,45 +329,45 @@ Each timing view is one Liberty cell with setup and hold arcs at the inputs, clo
    * - ss
      - GNSS input setup
      - ``gnss_i[8]``
-     - -0.969
-     - -0.971
-     - -0.971
-     - 4.434
+     - -0.970
+     - -0.972
+     - -0.972
+     - 4.440
    * - ss
      - cleaned output
      - ``clean_i[8]``
-     - 5.031
-     - 4.793
-     - 5.033
+     - 5.010
      - 4.774
+     - 5.013
+     - 4.790
    * - ss
      - AHB input setup
      - ``ahb_hsize[2]``
      - 2.336
      - 2.336
      - 2.336
-     - 6.632
+     - 6.631
    * - ss
      - AHB output
      - ``ahb_hresp``
      - 2.644
-     - 2.522
+     - 2.523
      - 2.649
      - 8.620
    * - tt
      - GNSS input setup
      - ``gnss_i[8]``
-     - -0.644
-     - -0.644
-     - -0.644
+     - -0.640
+     - -0.640
+     - -0.640
      - 5.397
    * - tt
      - cleaned output
      - ``clean_i[8]``
-     - 2.709
-     - 2.582
-     - 2.711
-     - 5.818
+     - 2.693
+     - 2.566
+     - 2.694
+     - 5.831
    * - tt
      - AHB input setup
      - ``ahb_hsize[2]``
@@ -378,17 +385,17 @@ Each timing view is one Liberty cell with setup and hold arcs at the inputs, clo
    * - ff
      - GNSS input setup
      - ``gnss_i[8]``
-     - -0.490
-     - -0.491
-     - -0.491
-     - 5.785
+     - -0.486
+     - -0.486
+     - -0.486
+     - 5.784
    * - ff
      - cleaned output
      - ``clean_i[8]``
-     - 1.754
-     - 1.671
-     - 1.755
-     - 6.237
+     - 1.741
+     - 1.659
+     - 1.742
+     - 6.247
    * - ff
      - AHB input setup
      - ``ahb_hsize[2]``

@@ -312,5 +312,23 @@ come from the router's own check, and from the sign-off DRC where that ran.
      - 0 (incremental route)
      - 0
      - 495,582, 45,761 cells
+   * - `ECO 3 trials on the Release 1.8 database <release_1_9.rst>`_
+     - Release 1.8 netlist with gates merged and cells resized
+     - ECO stage trials, each stop listed in the record; with the data cells' measure a working-tree sign-off gave SIGNOFF FAIL (6 slew violations up to 0.815 ns) and the ECO route 24 tracks of overflow; the two measures of the release passed a partial sign-off run but for the goal on nets routed again
+     - 0.252 (with the data cells), 0.232
+     - 0.000
+     - 0.073
+     - 24 (data cells' route), 0
+     - 0
+     - 490,634, 45,698 cells
+   * - `Release 1.9, clean checkout of commit 2698a6b <release_1_9.rst>`_
+     - Release 1.8 netlist with 63 gate copies merged and 813 clock cells resized (power recovery ECO 3)
+     - GDS and views from the ECO 3 database; SIGNOFF PASS with all four configurations; every own check passes on every database; 138.29 mW against 140.43 mW; signed off
+     - 0.232
+     - 0.000
+     - 0.073
+     - 0 (incremental routes)
+     - 0
+     - 490,634, 45,698 cells
 
 The synthesized and placed cell counts, and the choice of three lanes, are in `Size and lane count <size.rst>`_.

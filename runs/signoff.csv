@@ -44,3 +44,18 @@ canceller_eco2,setup_slack_ns,0.236148
 canceller_eco2,synth_cells,35298
 canceller_eco2,timed_endpoints,31569
 canceller_eco2,wire_length_um,2.35946e+06
+canceller_eco3,bench_cycles,97903
+canceller_eco3,bench_cycles_per_sample,8
+canceller_eco3,cell_area_um2,490634
+canceller_eco3,core_area_um2,2.75675e+06
+canceller_eco3,die_area_um2,2.82789e+06
+canceller_eco3,excepted_endpoints,3810
+canceller_eco3,exceptions,12
+canceller_eco3,hold_slack_ns,0.072614
+canceller_eco3,max_delays_ns,76.218
+canceller_eco3,period_ns,12.218
+canceller_eco3,power_mw,138.292
+canceller_eco3,setup_slack_ns,0.232305
+canceller_eco3,synth_cells,35298
+canceller_eco3,timed_endpoints,31443
+canceller_eco3,wire_length_um,2.36101e+06
