@@ -99,6 +99,7 @@ eco3-checks:
 	status=0; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO3_FLOW)/final.def CLOCK_PARASITICS=spef \
 	  CLOCK_SPEF=$(ECO3_SIGNOFF_OUT)/parasitics/%CORNER%.spef CLOCK_DIR=$(ECO3_CHECKS)/clock || status=1; \
+	$(MAKE) --no-print-directory eco3-tree-slew || status=1; \
 	$(MAKE) --no-print-directory eco3-route-overflow || status=1; \
 	$(MAKE) --no-print-directory compliance COMPLIANCE_DEF=$(ECO3_FLOW)/final.def \
 	  COMPLIANCE_DIR=$(ECO3_CHECKS)/compliance || status=1; \
@@ -111,6 +112,44 @@ eco3-checks:
 	$(MAKE) --no-print-directory eco3-breakdown BREAKDOWN_SIGNOFF=$(ECO3_SIGNOFF_OUT) BREAKDOWN_DB=$(ECO3_FLOW)/6_final.odb \
 	  BREAKDOWN_DIR=$(ECO3_CHECKS)/breakdown > /dev/null || status=1; \
 	exit $$status
+
+# Slew at every pin of both clock trees, at every corner and mode, with sign-off's parasitics
+ECO3_SLEW_SPEF ?= $(ECO3_SIGNOFF_OUT)/parasitics/%CORNER%.spef
+ECO3_SLEW_DIR ?= $(ECO3_CHECKS)/tree_slew
+ECO3_SLEW_DEF ?= $(ECO3_FLOW)/final.def
+.PHONY: eco3-tree-slew
+eco3-tree-slew: eco/eco3/tree_slew.tcl $(LAYOUT_QUERIES) $(MACRO_LEFS) $(SRAM_LIBS)
+	test -s $(ECO3_SLEW_DEF) || { echo "FAIL  no layout $(ECO3_SLEW_DEF)"; exit 1; }
+	mkdir -p $(ECO3_SLEW_DIR)
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  for mode in $(CLOCK_MODES); do \
+	    rm -f $(ECO3_SLEW_DIR)/$$corner.$$mode.rpt; \
+	    SLEW_CORNER=$$corner SLEW_MODE=$$mode SLEW_SDC=constraints/$$mode.sdc SLEW_DEF=$(ECO3_SLEW_DEF) \
+	    SLEW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
+	    SLEW_SPEF="$$(echo '$(ECO3_SLEW_SPEF)' | sed "s/%CORNER%/$$corner/g")" SLEW_REPORT=$(ECO3_SLEW_DIR)/$$corner.$$mode.rpt \
+	      $(PNR) eco/eco3/tree_slew.tcl > $(ECO3_SLEW_DIR)/$$corner.$$mode.log 2>&1 || status=1; \
+	    if [ -s $(ECO3_SLEW_DIR)/$$corner.$$mode.rpt ]; then cat $(ECO3_SLEW_DIR)/$$corner.$$mode.rpt; \
+	    else echo "FAIL  $$corner $$mode gave no figures"; tail -5 $(ECO3_SLEW_DIR)/$$corner.$$mode.log; status=1; fi; \
+	  done; \
+	done; \
+	grep -h '^  over:' $(ECO3_SLEW_DIR)/*.log | sort -u | head -20 || true; \
+	exit $$status
+
+# The check must fail where the first tap drives its net from a clkbuf_1
+.PHONY: eco3-tree-slew-selftest
+eco3-tree-slew-selftest: eco/eco3/tree_slew.tcl
+	mkdir -p $(ECO3_SLEW_DIR)-selftest
+	sed 's/- clk_tap_0 sky130_fd_sc_hd__clkbuf_16 /- clk_tap_0 sky130_fd_sc_hd__clkbuf_1 /' $(ECO3_SLEW_DEF) \
+	  > $(ECO3_SLEW_DIR)-selftest/final.def
+	if cmp -s $(ECO3_SLEW_DEF) $(ECO3_SLEW_DIR)-selftest/final.def; then echo "FAIL  no tap was changed"; exit 1; fi
+	if $(MAKE) --no-print-directory eco3-tree-slew ECO3_SLEW_DEF=$(ECO3_SLEW_DIR)-selftest/final.def CLOCK_CORNERS=tt_025C_1v80 \
+	    CLOCK_MODES=func ECO3_SLEW_DIR=$(ECO3_SLEW_DIR)-selftest/out > $(ECO3_SLEW_DIR)-selftest/make.log 2>&1; then \
+	  echo "FAIL  the slew check passed a clkbuf_1 at the first tap"; exit 1; \
+	fi
+	grep -q '^tt_025C_1v80  func  clk .* FAIL [0-9]* pins over$$' $(ECO3_SLEW_DIR)-selftest/make.log || \
+	  { echo "FAIL  the slew check failed without naming the pins"; exit 1; }
+	echo "pass  the slew check failed on the clkbuf_1 at the first tap"
 
 # The ECO's incremental global routes against the plan's zero, one line a route
 eco3-route-overflow: | $(ECO3_FLOW)/6_final.odb
