@@ -896,7 +896,7 @@ Steps
 3. A smaller cell keeps the lower left corner of its place, which the database would otherwise move for a mirrored cell. A removed copy's sites, and the sites that smaller cells free, take fill as the flow fills them, and new cells (antenna diodes) take free sites found by legalization with every start cell locked.
 4. The stage counts cells added, removed, resized and moved against the start, stops if a start cell moved, and writes the database, DEF and netlist.
 
-``make signoff`` runs ``make eco3-signoff`` last: the ECO stage, the GDS, the sign-off command with the ECO 3 configuration, and the project's checks on the ECO 3 database. Those are the clock report at every corner and mode, the compliance report, the scan shift of the eight chains, the four-state run, the ECO routes' overflow, the breakdown of the ECO 3 run, the power and drop figures of both runs side by side (``make eco3-figures``), and the proof of the ECO 3 netlist against the Release 1.8 netlist with registers paired by name and every clock gate taken as its registers' load enable, as the second step of the flow's proof does. A merged copy then leaves its registers on another copy with the same enable, which the proof accepts, and a copy moved to another enable fails it.
+``make signoff`` runs ``make eco3-signoff`` last: the ECO stage, the GDS, the sign-off command with the ECO 3 configuration, and the project's checks on the ECO 3 database. Those are the clock report at every corner and mode, the slew at every pin of both clock trees at every corner and mode (``make eco3-tree-slew``, which holds every pin to 0.75 ns and the register and macro clock pins to 150 ps at the typical corner), the compliance report, the scan shift of the eight chains, the four-state run, the ECO routes' overflow, the breakdown of the ECO 3 run, the power and drop figures of both runs side by side (``make eco3-figures``), and the proof of the ECO 3 netlist against the Release 1.8 netlist with registers paired by name and every clock gate taken as its registers' load enable, as the second step of the flow's proof does. A merged copy then leaves its registers on another copy with the same enable, which the proof accepts, and a copy moved to another enable fails it.
 
 A new leaf level
 ~~~~~~~~~~~~~~~~

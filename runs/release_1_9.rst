@@ -307,6 +307,32 @@ Each measure's estimate against what it saved, from the two sign-off runs' power
 
 The estimate came in low by 0.26 mW, as the plan expected of the buffers (their smaller input pins on the taps' nets were left out) and of the enabled gate copies. For the delay search's copies, which never enable, it was high: there the clock pin draws the same in both sizes. The saving is 1.5% of the block and 3.6% of its standard cells' 58.9 mW, 12.5% of the clock network, and short of what the leaf level spends: the 1,089 copies still draw 6.04 mW. The plan's estimate for gates above the last taps, a new leaf level for a later revision, is about 3 mW more.
 
+Slew at every pin of both clock trees, at every corner and mode (``make eco3-tree-slew``, with sign-off's parasitics of each run). The check was written after the release run, and ran in the working tree on that run's final DEFs (the same files) and parasitics. It holds every pin of the trees to the design's 0.75 ns and the register and macro clock pins to 150 ps at the typical corner, and fails on a layout whose first tap is a ``clkbuf_1`` (``make eco3-tree-slew-selftest``). Shift mode gives the same figures as functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, 9,442 pins: worst pin, Release 1.8
+     - worst pin, ECO 3
+     - worst register or macro clock pin, Release 1.8 and ECO 3
+     - ``hclk``, 98 pins
+   * - ss
+     - 0.499 ns (``clk_tap_3/A``)
+     - 0.509 ns (a lane 0 datapath gate copy's clock pin on its tap's net)
+     - 0.195 and 0.196 ns
+     - 0.148 ns
+   * - tt
+     - 0.313 ns
+     - 0.329 ns
+     - 0.120 and 0.123 ns
+     - 0.096 ns
+   * - ff
+     - 0.226 ns
+     - 0.240 ns
+     - 0.091 and 0.092 ns
+     - 0.073 ns
+
 The skew rose from 0.420 to 0.467 ns at the slow corner, inside the plan's budget of 0.5 ns and the specification's 0.6 ns. The stage read 0.421 ns, 0.046 ns under the clock report, within the 0.07 ns that its bound allows for. The earliest sink moved 12 ps earlier and the latest 36 ps later. In the stage's extraction the latest moved 16 ps, 15 of them with the merges. The clock slew at the typical corner rose by 13.5 ps at the register clock pins, to 123.3 ps, behind the smaller gate copies and leaf buffers.
 
 Views
@@ -319,6 +345,7 @@ What failed on the way
 
 * The trials' stops above, each a stop of the stage or a check on its result.
 * ``make eco3-views-compare`` as first written held the abstract to Release 1.8's byte for byte, as ECO 2's comparison did. It failed in the release run on the three met4 obstruction shapes, and on two transition tables of ``ahb_hrdata[4]`` that the view's writer gave other indices. The check now holds the abstract outside its obstructions and the pin list to Release 1.8's, counts the obstruction rectangles that differ, and lists a table with other indices instead of comparing it. It passed on the release run's views, and fails on an abstract with a pin shape added. Its Liberty comparison fails on a cut-short view.
+* The slew at every pin of the tree was first left to the clock report, which reads only the register and macro clock pins, and to the breakdown, which reads the tree cells' outputs at two corners. ``make eco3-tree-slew`` now reads every pin at every corner and mode, and ``make eco3-checks`` runs it; the release run did not.
 * ``eco/eco3/figures.py`` failed, as it must, on the partial sign-off run, whose report has no drop, placement or wire figures.
 * A make call with four threads during the work rebuilt every stage in place, since the stages' stamps hold the thread count, and gave the same final DEFs. The stage itself, run by hand on four threads, gave the same ECO 3 DEF as on eight.
 
