@@ -117,12 +117,12 @@ Strobe spacing
 
 A GNSS strobe that comes exactly 8 cycles after the last accepted one continues the stream. Other cases:
 
-* Late (more than 8 cycles) or missing strobe: the next strobe is accepted and starts a new slot. Its sample is not continuous with the one before, and the slip is counted.
+* Late (more than 8 cycles) or missing strobe: the next strobe is accepted and starts a new slot. Its sample is not continuous with the one before, and the slip is counted. The slip is counted once, with that next strobe, however long the gap. The first strobe after a core reset is no slip.
 * Early (fewer than 8 cycles after the last accepted strobe): the strobe is ignored. It gives no cleaned sample and is counted as a slip.
 
 A sample's coefficient update (see the adaptation rules below) needs the two samples after it to be continuous. Any slip therefore drops the updates of up to two samples and never corrupts a coefficient.
 
-Each ``ref_valid`` writes one reference word (I, Q, transmit-on, channel) into the history ring at the next sample count. The write takes place in the first cycle after the strobe in which port 0 of the ring is not read (slot phases 4 and 6 are reads, phase 0 being the ``gnss_valid`` cycle). Reference strobes must be at least 2 cycles apart. A strobe that comes sooner overwrites the word still waiting, and the sample count advances only once.
+Each ``ref_valid`` writes one reference word (I, Q, transmit-on, channel) into the history ring at the next sample count. The write takes place in the first cycle after the strobe in which port 0 of the ring is not read (slot phases 4 and 6 are reads, phase 0 being the ``gnss_valid`` cycle). Reference strobes must be at least 2 cycles apart. A strobe 1 cycle after another replaces the data of the first one's word, written or not. The sample count advances only once, and every read that would return the first word returns the second's data.
 
 Alignment and history
 ~~~~~~~~~~~~~~~~~~~~~
@@ -154,7 +154,7 @@ Filter and error
 * yq = rshift(y, 17) on each part.
 * e(n) = sat(4·d(n) - yq, 12) on each part, and this is the cleaned sample.
 
-With ``ENABLE`` = 0, or while the coefficient clear runs, y(n) = 0 and the cleaned sample is 4·d(n). A coefficient of 32,767 on a linear tap therefore subtracts about one GNSS LSB per reference LSB.
+y(n) = 0 with ``ENABLE`` = 0, and for every sample in whose cycles 13 to 28 ``STATUS.CLEAR_BUSY`` is 1. The cleaned sample is then 4·d(n). A coefficient of 32,767 on a linear tap therefore subtracts about one GNSS LSB per reference LSB.
 
 Power and step
 ~~~~~~~~~~~~~~
@@ -177,7 +177,7 @@ The update of sample n is applied to the value of each coefficient read for samp
 
 The update of sample n is dropped, and no coefficient changes, unless all of these hold:
 
-* ``ENABLE`` and ``ADAPT`` were 1 as sample n took them (see Where requests meet), and no clear was running;
+* ``ENABLE`` and ``ADAPT`` were 1 as sample n took them (see Where requests meet), and ``STATUS.CLEAR_BUSY`` was 0 in each of its cycles 13 to 32;
 * the aligned transmit-on flag of sample n is 1;
 * at sample n, more than 32 samples with transmit-on have come since the last rise of the aligned flag, the sample of the rise being the first (so samples 1 to 32 after a rise are dropped), and at least 256 samples with transmit-on, sample n included, have been averaged since the core reset. The flag before the first sample after a core reset counts as 0;
 * P ≥ 1;
@@ -230,14 +230,14 @@ Delay search
 
 A search is started by writing 1 to ``COMMAND.SEARCH_START``. It runs 64 passes; pass p covers lags 32p to 32p + 31. A search shift register holds, for 32 positions, the sign of I, the sign of Q and the transmit-on flag of ring words. In every slot it reads x(c - 32p) at phase 6 and shifts it into position 0, so position i holds x(c - 32p - i). The sign of a value is +1 for values ≥ 0 and -1 otherwise.
 
-Each pass first shifts for 31 slots without accumulating. From the 32nd slot on, in each slot in which all 32 transmit-on flags are 1, correlator i adds sgn(d(n))·conj(sgn(x(c - 32p - i))) to its complex accumulator: real part sI·rI + sQ·rQ and imaginary part sQ·rI - sI·rQ. A pass ends once N samples have been accumulated, N being ``SEARCH_LENGTH`` (0 counts as 1). Its 32 magnitudes |I| + |Q| are compared, in order of i, with the peak so far, and a magnitude strictly greater replaces the peak and its lag 32p + i. Ties therefore keep the lower lag. The next pass then starts its fill.
+Each pass first shifts for 31 slots without accumulating. From the 32nd slot on, in each slot in which all 32 transmit-on flags are 1, correlator i adds sgn(d(n))·conj(sgn(x(c - 32p - i))) to its complex accumulator: real part sI·rI + sQ·rQ and imaginary part sQ·rI - sI·rQ. A pass ends once N samples have been accumulated, N being ``SEARCH_LENGTH`` (0 counts as 1). N is read at each accumulated sample, so a write during a search changes the pass that runs. Its 32 magnitudes |I| + |Q| are compared, in order of i, with the peak so far, and a magnitude strictly greater replaces the peak and its lag 32p + i. Ties therefore keep the lower lag. The next pass then starts its fill.
 
-After pass 63 the search sets ``SEARCH_RESULT.VALID``, the peak lag and magnitude, and ``IRQ_STATUS.SEARCH_DONE``. A start while a search runs restarts it from pass 0 with the peak cleared. ``COMMAND.SEARCH_ABORT`` stops it at once with ``VALID`` = 0 and no interrupt. A search whose transmitter stays off never ends, and firmware aborts it.
+After pass 63 the search sets ``SEARCH_RESULT.VALID``, the peak lag and magnitude, and ``IRQ_STATUS.SEARCH_DONE``. It sets them in cycle 50 after the GNSS strobe of the last accumulated sample of pass 63, when ``SEARCH_BUSY`` falls, and ``SEARCH_DONE`` in cycle 51. A ``SEARCH_ABORT`` or ``SEARCH_START`` that reaches the core in cycle 48 or earlier comes first. Every start clears ``VALID``, ``LAG`` and the peak, and a start while a search runs restarts it from pass 0. While a search runs, and after an abort, ``LAG`` and ``SEARCH_PEAK`` show the peak so far with ``VALID`` = 0. ``COMMAND.SEARCH_ABORT`` stops it at once with ``VALID`` = 0 and no interrupt. A search whose transmitter stays off never ends, and firmware aborts it.
 
 AHB slave
 ---------
 
-The slave decodes 13 address bits. A transfer is accepted in an address phase with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` all high. IDLE and BUSY transfers complete at once with OKAY. Every accepted transfer inserts wait states while it crosses to the core and back, and ends with OKAY or with the two-cycle AHB ERROR response. Write data is taken in the data phase.
+The slave decodes 13 address bits. A transfer is accepted in an address phase with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` all high. IDLE and BUSY transfers complete at once with OKAY. Every accepted transfer inserts wait states, at most 16, while it crosses to the core and back, and ends with OKAY or with the two-cycle AHB ERROR response. Write data is taken in the data phase.
 
 A transfer ends with ERROR when:
 
@@ -340,7 +340,7 @@ Registers
      - 0
      - lane = haddr[11:10], word = haddr[9:2]
 
-``STATUS.DRAINED`` is 1 when no coefficient update is in flight. ``STATUS.WARM`` is 1 when the warm-up conditions of the update rules hold for the newest sample. ``ahb_irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, a few ``hclk`` cycles after the event. ``OUTPUT_SAT`` is set when either part of a cleaned sample saturates, ``COEF_SAT`` when an applied update saturates a coefficient.
+``STATUS.DRAINED`` is 0 in cycles 14 to 45 of every sample that took ``ENABLE`` = ``ADAPT`` = 1, whether or not its update is applied and whether or not more strobes come, and 1 otherwise. ``STATUS.WARM`` is 1 when the warm-up conditions of the update rules hold for the newest sample. It is 0 while the newest sample's aligned transmit-on flag is 0. ``ahb_irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, within 5 ``hclk`` cycles of the change in the core. ``OUTPUT_SAT`` is set when either part of a cleaned sample saturates, ``COEF_SAT`` when an applied update saturates a coefficient.
 
 Coefficient clear
 ~~~~~~~~~~~~~~~~~
@@ -367,6 +367,8 @@ Where requests meet
      - The search restarts from pass 0.
    * - ``SEARCH_ABORT`` with no search running
      - No effect.
+   * - ``SEARCH_START`` and ``SEARCH_ABORT`` in one write
+     - They act as ``SEARCH_ABORT`` alone.
    * - channel tag changes between samples
      - Each sample uses its own profile. An update is applied only where the profile two samples on is the same.
    * - transmit-on low
@@ -390,7 +392,7 @@ Resets
      - core (clk)
      - AHB side (hclk)
    * - ``rst_n`` alone
-     - Everything returns to its reset value, the ring reads as empty, and the clear runs after release. No strobe is accepted while it is low, nor in the first 3 cycles after it rises.
+     - Everything returns to its reset value, the ring reads as empty, and the clear runs after release. No strobe is accepted while it is low, nor in the first 3 cycles after it rises. A strobe in the 4th cycle is accepted, the first cycle being the one whose rising ``clk`` edge first samples ``rst_n`` high.
      - A transfer waiting for the core ends with ERROR. Every transfer ends with ERROR until the core is out of reset and its clear has finished. The first transfer after that completes normally.
    * - ``hresetn`` alone
      - Cancellation, search, registers and coefficients carry on. A request that the core has already taken completes whole, and its response is dropped. A request still crossing is dropped. No register or coefficient changes without a request.

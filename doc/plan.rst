@@ -233,14 +233,14 @@ The specification's limits are 3.5 ns of insertion and 0.6 ns of skew. The route
 Bridge and crossings
 --------------------
 
-One request bundle (address, write data, write flag, error flags from the decode) crosses from ``hclk`` to ``clk`` and one response bundle (read data, error flag) crosses back. Each bundle is held in its source domain's registers, which have no reset, and a toggle crosses through a three-stage synchronizer. The receiving side detects the toggle's change and takes the bundle. Every crossing bound is one period of the receiving clock (``set_max_delay -ignore_clock_latency``), which keeps the bundle stable for at least two receiving cycles before the toggle is seen. The interrupt level crosses into ``hclk`` through a two-stage synchronizer.
+One request bundle (address, write data, write flag, error flags from the decode) crosses from ``hclk`` to ``clk`` and one response bundle (read data, error flag) crosses back. Each bundle is held in its source domain's registers, which have no reset, and a toggle crosses through a three-stage synchronizer. The receiving side detects the toggle's change and takes the bundle. The constraints bound both directions at the ``clk`` period, 12.218 ns (``set_max_delay -ignore_clock_latency``), which is less than one ``hclk`` period and keeps the bundle stable for at least two receiving cycles before the toggle is seen. The interrupt level crosses into ``hclk`` through a two-stage synchronizer.
 
 Resets
 ------
 
 ``rst_n`` asserts the core's registers at once and is released through ``reset_sync``, a two-stage synchronizer. ``hresetn`` drives the AHB slave's registers directly, because the fabric releases it on an ``hclk`` edge, and so a transfer in the first cycle after release is accepted. Its recovery and removal are timed at the AHB input delay.
 
-Each domain takes the other domain's reset through a plain two-stage synchronizer (``sync_bit``) and applies it as a synchronous clear of its end of the bridge: toggles, their synchronizers, the edge detectors and the busy flags. The incoming toggle has three stages, one more than that clear, so a toggle that falls because the other side was reset reaches the edge detector only after the clear has acted. Bundle data is not reset.
+Each domain takes the other domain's reset through a plain two-stage synchronizer (``sync_bit``) and applies it as a synchronous clear of its end of the bridge: toggles, their synchronizers and the edge detectors. The core end's busy flag is not cleared. It stays up until the response of a request that the core has already taken, and that response is dropped. The incoming toggle has three stages, one more than that clear, so a toggle that falls because the other side was reset reaches the edge detector only after the clear has acted. Bundle data is not reset.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
