@@ -418,6 +418,7 @@ signoff:
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	$(MAKE) --no-print-directory eco3-signoff || status=1; \
+	$(MAKE) --no-print-directory eco4-signoff || status=1; \
 	echo "make signoff: exit $$status"; \
 	exit $$status
 
@@ -437,6 +438,11 @@ ci-eco2: eco1-source
 # The power recovery ECO's configuration: the lock and the design description
 ci-eco3: eco1-source
 	$(SIGNOFF) run $(ECO3_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/eco3-design
+
+# The functional ECO's copy against its own configuration: the lock, the design description
+# and the bench with the ECO's case
+ci-eco4: eco4-source
+	$(SIGNOFF) run $(ECO4_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco4-function
 
 # The last netlist of the placement flow, with scan stitched, against the RTL
 ci-equiv: $(FLOW_DIR)/3_detail_place.odb
@@ -509,7 +515,7 @@ ci-early: $(FLOW_DIR)/3_detail_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/3_detail_place.def --out build/signoff/early
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS ?= ci-function ci-flow ci-equiv ci-early check-targets-selftest scan-shift four-state ci-eco1 ci-eco2 ci-eco3
+CI_STEPS ?= ci-function ci-flow ci-equiv ci-early check-targets-selftest scan-shift four-state ci-eco1 ci-eco2 ci-eco3 ci-eco4
 
 ci:
 	@passed=0; failed=0; \
@@ -725,3 +731,4 @@ compliance-selftest: $(COMPLIANCE_INPUTS) flow/compliance_faults.tcl | $(COMPLIA
 include eco/eco1/eco1.mk
 include eco/eco2/eco2.mk
 include eco/eco3/eco3.mk
+include eco/eco4/eco4.mk

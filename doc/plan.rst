@@ -106,7 +106,7 @@ The reciprocal has from cycle 13 to cycle 31 to settle, so it is computed over s
 The adaptation loop
 ~~~~~~~~~~~~~~~~~~~
 
-The error of sample n updates the coefficients used for sample n + 3, with at most 16 cycles from sample n's last filter product to its updated coefficient being read back. Each coefficient is read once per sample on port 1. That read serves the MAC of the current sample and gives the old value for the update of the sample two slots earlier. The new value is written on port 0. Cycles count from the read of coefficient 7 of sample n.
+The error of sample n updates the coefficients used for sample n + 3, with at most 16 cycles from sample n's last filter product to its updated coefficient being read back. Each coefficient is read once per sample on port 1. That read serves the MAC of the current sample and gives the old value for the update of the sample two slots earlier. A lane therefore runs a sample's reads when that sample or the one two before it took ``ENABLE`` = 1, so that an update gets its read whatever ``ENABLE`` the two samples after its own took. The new value is written on port 0. Cycles count from the read of coefficient 7 of sample n.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +152,7 @@ Clocks
 Clock gates (``sdlclkp``, test enable from ``scan_en``) switch off:
 
 * the search bank while no search runs;
-* each lane's MAC and update datapath while ``ENABLE`` is 0;
+* each lane's MAC and update datapath from 63 cycles after ``ENABLE`` falls, which lets the last samples that took ``ENABLE`` = 1 finish their updates (a sample's last write comes in its cycle 44);
 * the sample-rate input registers between strobes.
 
 The macro clock pins and both port interfaces of every macro stay on the ungated clock, so the clear and firmware access work with the canceller off.
@@ -902,3 +902,53 @@ A new leaf level
 ~~~~~~~~~~~~~~~~
 
 The leaf level itself spends most of what the gates draw. A later revision could put the gates above the last taps: each gate once for each last tap that serves its registers, about 360 cells in place of 1,182, driving a gated tap and ``clkbuf`` leaf buffers behind it, which switch only at the enable's duty. The tree keeps its five levels, since the gate takes the last tap's place. By the breakdown, the gate cells would fall from 5.2 to about 1.6 mW, the taps' nets would lose about 3.5 pF of gate clock pins (0.9 mW), and the gated buffers would draw about 1.3 mW at the sinks' mean enable duty of 0.44, for a saving of about 3 mW. The wire from the last taps to today's copies would then switch at the enables' duty too, which that figure leaves out. It is a figure for a later revision and is built nowhere in this release. Its risks are a new balance of gated against free branches, and the gating check at each gate, whose clock then arrives one level earlier.
+
+Functional ECO 4
+----------------
+
+Release 1.10 mends the update rule on the signed-off Release 1.9 database. A lane used to start a sample's reads only when that sample took ``ENABLE`` = 1, and the update of sample n rides on the reads of sample n + 2. When firmware cleared ``ENABLE`` while adapting, the two samples after the last one with ``ENABLE`` = 1 ran no reads, and the updates of the last two samples that took ``ENABLE`` = ``ADAPT`` = 1 were dropped, although the interface specification (Update) applies them. The 63-cycle hold of the lane's datapath clock gate already covers those updates, whose last write comes in cycle 44 of their sample, and the error unit already counts them in ``STATUS.DRAINED``. Only the read schedule missed them.
+
+In the RTL each lane keeps the ``ENABLE`` of the last two samples in ``enable_history_reg``, loaded at the window move, and the read schedule starts when ``lane_enable`` or its bit 1 is set. The samples with ``ENABLE`` = 0 whose reads now run still give y(n) = 0, since the error unit zeroes their lane sums, and the firmware write rule of Where requests meet holds, because port 1 reads as it does with ``ENABLE`` = 1 and a firmware write waits for a read of its word as before. The read assertions follow the new start, and a new one checks that no read starts when neither sample took ``ENABLE`` = 1. No other place lets a later sample's ``ENABLE`` stop an earlier update: the error unit takes ``ENABLE`` and ``ADAPT`` once per sample, the tap window's clock runs at every window move, and the datapath gate stays open for 63 cycles after ``ENABLE`` falls, which is past cycle 75 of the last sample that took ``ENABLE`` = 1 and well past its last write in cycle 44.
+
+The history runs on the ungated clock with a load enable, although synthesis could have put it on the window's gated clock. The window clock's copies sit with the tap window in the strip, several hundred um from the read schedule at the coefficient macro, and a flop there would have hung a long wire on a leaf net of the clock tree. On the ungated clock the flops share the clock leaf, reset and scan enable of the lane's ``read_active_reg``.
+
+The frozen sources and ECO 1's patches stay as they are. ECO 4 is a set of patches in eco/eco4/ that ``make eco4-source`` applies after ECO 1's to a copy under ``build/eco4/src``: the RTL change, the model's new case and the bench's report of the CONTROL writes. The ECO is a stage of its own on ``build/eco3/flow/6_final.odb`` (``make eco4``, eco/eco4/eco.tcl), which writes only under ``build/eco4``, with its own sign-off configuration, ``signoff/canceller_eco4.toml``, which includes the same limits.
+
+Cells
+~~~~~
+
+Synthesis of the patched RTL builds the read schedule's next-state logic anew, so the stage does not copy cones as ECO 1 did. It inserts the change by hand and lets the proof show that the result is the patched netlist's function. In each lane the history is two scan flops (``sdfrtp_1``, named as synthesis names them) with a ``mux2_1`` each that holds the flop between window moves, and an ``or2_1`` takes the place of ``lane_enable`` at its only load in the read schedule, beside the flop's scan output, which stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - goal in the configuration
+   * - cells added
+     - 6 flops, 6 muxes and 3 OR gates, and a few repair buffers if the new nets need them
+     - at most 20
+   * - cells removed, moved, resized
+     - none
+     - 0 each
+   * - nets routed again
+     - about 32 nets of the new cells, their clock leaves, reset and scan enable nets and scan stitches, and as many neighbours as the router moves
+     - at most 100
+
+Steps
+~~~~~
+
+1. The fill cells are taken out and an incremental global route starts.
+2. For each lane the stage finds the ``lane_enable`` flop and its loads other than scan inputs, and stops if a load is a repeater. The new cells start at the middle of that flop and its load. The hold muxes take the window move from the copy of ``window_shift_reg`` (the net itself or a repeater's) with a load nearest to that point.
+3. The flops take the clock leaf, reset and scan enable nets of the lane's ``read_active_reg``, so the clock tree gains sinks and no cell. Legalization puts the new cells on the nearest free sites with every start cell locked.
+4. Each lane's two flops form one scan segment, the second flop's scan input being the first's output. The segment goes into a chain ahead of a flop on the same clock leaf where it adds the least scan wire, among places whose feeding flop has 1 ns of setup slack or more, since the scan wire loads that flop's output. The ECO writes its chain table with each chain two flops longer.
+5. Design repair and hold repair run with every start cell and net held, so they act on the new nets alone.
+6. Every net that gained or lost a pin loses its wires, the global route ends and its overflow is reported against the plan's zero, and detailed routing with antenna repair, trunk pin access and trunk spacing follows with the start cells locked.
+7. The layout is extracted at both corners and its timing, limits and clock tree reported. Fill goes back in, the stage stops if a start cell moved or was removed, and the database, DEF and netlist are written.
+
+``make signoff`` runs ``make eco4-signoff`` last: the patched copy and its synthesis, the ECO stage, the GDS, the sign-off command with the ECO 4 configuration, and the project's checks on the ECO 4 database (clock report, slew at every pin of both clock trees, compliance, scan shift, four-state runs, the ECO route's overflow). The proof runs in two steps, as for ECO 1: the synthesized netlist of the copy patched by both ECOs against that copy's RTL, and the ECO 4 netlist against it with registers paired by name, clock gates as enables and ``scan_en`` held at 0.
+
+Tests
+~~~~~
+
+The bench keeps its twelve runs. The run of ``strobes`` plays the new case ``enable_clear`` after both resets. It writes ``CONTROL`` = 2 and ``CONTROL`` = 0 in traffic while adapting, each issued at every cycle of a slot, then reads the coefficients of every lane after ten slots and checks the cleaned samples after ``ENABLE`` returns, and ends with clears and sets of ``ENABLE`` at random cycles in another profile. The model applies every update two samples on whatever ``ENABLE`` those samples took, and the case's generator checks that in each outcome every update that a later ``ENABLE`` = 0 puts at risk changes words in all three lanes. The sign-off configuration lists five faults in the changed logic, each of which the bench must fail: the reads following the sample's own ``ENABLE`` as before, the history taken one sample back, never loaded, loaded every cycle, and ANDed in place of ORed.
