@@ -150,8 +150,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds_merge.py $(LAYER_TECH) $(T
 ECO1_DIR ?= build/eco1
 ECO2_DIR ?= build/eco2
 ECO3_DIR ?= build/eco3
-VIEWS_FLOW ?= $(ECO3_DIR)/flow
-VIEWS_SIGNOFF ?= build/signoff/canceller_eco3
+ECO4_DIR ?= build/eco4
+VIEWS_FLOW ?= $(ECO4_DIR)/flow
+VIEWS_SIGNOFF ?= build/signoff/canceller_eco4
 VIEWS_DIR ?= build/views
 VIEWS_WORK ?= build/views-work
 VIEWS_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95

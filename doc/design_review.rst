@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. Release 1.2 made the turned floorplan the design, and its changes beyond T1 to T10 (macro pins on met3 tracks, the north channel, the bank columns' placement, the column widths and pins, the clock budget, the buffers at shared SRAM pins and the grid's feeds) had one more review by a reviewer who read only the requirements and the plan, which added T11 to T19. Release 1.3's hold on the clock trunks' pin access had one review by a reviewer who read the requirements, the plan and the scripts of the change, which added T20 to T28. Release 1.4's measure of the trunks' double spacing as drawn, and the routing rounds that clear it, had one review the same way, which added T29 to T40. Release 1.5's placement in the placer's routability mode, with the judgement of the placed design and the overflow map, had one review by a reviewer who read only the requirements, the plan and the changed scripts, which added T41 to T50. Release 1.6's floorplan change (lane 2's channel, the bank columns and the strap pitch, with the track count, the space report and the repairs' hold on SRAM pin buffers and tie cells) had one review by a reviewer who read only the requirements, the plan and the changed scripts, and worked cases through the layout databases, which added T51 to T59, and one more weakness found while the integration notes were brought up to the release, T60. Release 1.7's functional ECO 1 (the specification of a write of ``ALIGN`` that restarts the warm-up, the RTL patch, the model and testbench patches, and the ECO plan) had one review by a reviewer who read only the requirements, the plan, the specification and the patches, and worked cases through the RTL in simulation and through the ECO's reports, which added T61 to T65. T66 to T70 are weaknesses of the tests and of the ECO that its run record lists. Release 1.8's metal-only ECO 2 (the grid change in the plan's Power grid section and the ECO script with its strap check) had one review by a reviewer who read only the requirements, the plan and the script, and worked cases through both layout databases, which added T71 to T77 and closed T51 and T55. Release 1.9's power recovery ECO 3 (the plan's section Power recovery ECO 3, the ECO script and its sign-off configuration) had one review by a reviewer who read only the requirements, the plan and the script, and worked cases through both layout databases and a trial sign-off run of all three measures, which added T78 to T84. T85 is a weakness of the ECO that its run record lists. Rows T22 to T40 give the figures of the Release 1.5 layout. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second review of the plan against the requirements added S1 to S3. The floorplan at the specified outline had a review of its own, by a reviewer who read only the requirements and the plan, which added F1 to F9. The proposal to turn every SRAM by 90 degrees, so that its met4 pins stand clear of the reserved tracks, was reviewed the same way before its first run, which added T1 to T10. Release 1.2 made the turned floorplan the design, and its changes beyond T1 to T10 (macro pins on met3 tracks, the north channel, the bank columns' placement, the column widths and pins, the clock budget, the buffers at shared SRAM pins and the grid's feeds) had one more review by a reviewer who read only the requirements and the plan, which added T11 to T19. Release 1.3's hold on the clock trunks' pin access had one review by a reviewer who read the requirements, the plan and the scripts of the change, which added T20 to T28. Release 1.4's measure of the trunks' double spacing as drawn, and the routing rounds that clear it, had one review the same way, which added T29 to T40. Release 1.5's placement in the placer's routability mode, with the judgement of the placed design and the overflow map, had one review by a reviewer who read only the requirements, the plan and the changed scripts, which added T41 to T50. Release 1.6's floorplan change (lane 2's channel, the bank columns and the strap pitch, with the track count, the space report and the repairs' hold on SRAM pin buffers and tie cells) had one review by a reviewer who read only the requirements, the plan and the changed scripts, and worked cases through the layout databases, which added T51 to T59, and one more weakness found while the integration notes were brought up to the release, T60. Release 1.7's functional ECO 1 (the specification of a write of ``ALIGN`` that restarts the warm-up, the RTL patch, the model and testbench patches, and the ECO plan) had one review by a reviewer who read only the requirements, the plan, the specification and the patches, and worked cases through the RTL in simulation and through the ECO's reports, which added T61 to T65. T66 to T70 are weaknesses of the tests and of the ECO that its run record lists. Release 1.8's metal-only ECO 2 (the grid change in the plan's Power grid section and the ECO script with its strap check) had one review by a reviewer who read only the requirements, the plan and the script, and worked cases through both layout databases, which added T71 to T77 and closed T51 and T55. Release 1.9's power recovery ECO 3 (the plan's section Power recovery ECO 3, the ECO script and its sign-off configuration) had one review by a reviewer who read only the requirements, the plan and the script, and worked cases through both layout databases and a trial sign-off run of all three measures, which added T78 to T84. T85 is a weakness of the ECO that its run record lists. Release 1.10's functional ECO 4 (the RTL patch, the model and testbench patches, the plan's section Functional ECO 4 and the ECO script with its sign-off configuration) had one review by a reviewer who read only the requirements, the plan, the specification and the change, and worked cases through the RTL in simulation and through a run of the ECO stage on the Release 1.9 database, which added T87 to T89. T86 is the defect that the ECO mends, and T90 to T92 are weaknesses of the tests that the run record lists. Rows T22 to T40 give the figures of the Release 1.5 layout. Each row gives the failing case, its severity, the fix now in the design, and the test or run that shows the fault is gone. Tests are runs of the testbench (``test=NAME``), and runs are records in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -562,3 +562,38 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - low
      - Open. The flow's trunk access and spacing rounds run after the route and end at zero runs over the allowance and zero pairs under the double spacing, and the compliance report measures both on the result.
      - ``make compliance`` on the ECO 3 database
+   * - T86
+     - Firmware that cleared ``ENABLE`` while adapting lost the updates of the last two samples that took ``ENABLE`` = ``ADAPT`` = 1. A lane ran a sample's reads only when that sample took ``ENABLE`` = 1, and the update of sample n is formed behind the read for sample n + 2, so with samples m and m + 1 at ``ENABLE`` = 0 the updates of m - 2 and m - 1 were dropped, although the interface specification applies them and the error unit counted them in ``STATUS.DRAINED``. Word 0 of profile 0 in lane 0 read 0x007a019c where the specification gives 0x007a01a1.
+     - high
+     - ECO 4: each lane keeps the ``ENABLE`` of the last two samples and runs a sample's reads when it or the sample two before took ``ENABLE`` = 1. The read assertions follow.
+     - ``test=strobes +then=enable_clear``; the faults of ``signoff/canceller_eco4.toml``
+   * - T87
+     - The configuration's frozen table named the six new flops ``$_DFF_PP0_``, as synthesis named them on the window's gated clock, where the stage names them ``$_DFFE_PP0P_`` after synthesis of the flops with a load enable on the ungated clock, and its reason put them on a window gate copy. The frozen check failed on 6 added clock sinks and 6 names that matched no change.
+     - medium
+     - The table names the flops as the stage makes them, on the leaf of the lane's ``read_active_reg``.
+     - sign-off's frozen check on the ECO 4 database
+   * - T88
+     - The stage's repair held only the nets that touch no new cell, so it could have buffered start nets on a new cell's pins: ``lane_enable``, the copy of ``window_shift_reg`` that also drives window gate enables, and the feeding flops' outputs at the scan stitches. No count of the frozen figures would have shown it. The release run's repair added no cell.
+     - low
+     - The repair holds every start net, acts on the nets that the stage made, and the stage stops if a repair cell lands on a start net.
+     - ``make eco4``, its report ``eco4.rpt``
+   * - T89
+     - The specification's advice for Release 1.9 and earlier gave a wait of 16 cycles after an OKAY without naming the clock, and firmware counts ``hclk``.
+     - low
+     - Firmware clears ``ENABLE`` only once ``STATUS.DRAINED`` reads 1, which comes after the last update's write.
+     - interface specification, Update
+   * - T90
+     - The bench cannot see the cycle in which a write reaches the core. It pins only the first sample that takes each ``CONTROL`` write, so the sweep of ``enable_clear`` shows that writes took effect from the slot of their issue and from the next, not which phase each landed in. Back-to-back writes land about 16 cycles apart, so ``ENABLE`` was never seen off for a single sample.
+     - low
+     - Open. The sweep issues each value at every cycle of a slot, and the bench fails when eight or more writes of one value all take effect at the same distance from their issue.
+     - ``test=strobes +then=enable_clear``, the bench's report of each ``CONTROL`` write
+   * - T91
+     - ``STATUS.DRAINED`` is read only in pauses of ``enable_clear``, where it is 1, so its 0 in cycles 14 to 45 of a sample with ``ENABLE`` = ``ADAPT`` = 1 is not checked by that case.
+     - low
+     - Open.
+     - none
+   * - T92
+     - Three mutants of the sign-off's mutant check survive on every configuration from Release 1.6 on: the bus-done input inverted in the AHB slave's response hand-off (``ahb_slave.sv``), the bridge's busy flag stuck at 0 (``register_bridge.sv``), and lane 2's ``clear_busy_reg`` stuck at 0 in the read-select logic (``filter_lane.sv``). The mutant check passes (29 of 30 and 18 of 20), and the survivors were not listed before.
+     - low
+     - Open. Each needs a test of its own: a response taken in the cycle that the AHB side leaves its wait state, an ``hresetn`` that falls while the core runs a request, and a ``COMMAND.CLEAR`` with ``ENABLE`` = 1 whose sweep meets a sample's reads on the same word.
+     - sign-off's mutant check, its survivor notes

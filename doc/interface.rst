@@ -184,7 +184,7 @@ The update of sample n is dropped, and no coefficient changes, unless all of the
 * profile(n + 2) equals profile(n);
 * samples n + 1 and n + 2 are both continuous.
 
-The ``ENABLE`` that samples n + 1 and n + 2 take does not matter. Release 1.9 and earlier drop the updates of the last two samples that took ``ENABLE`` = ``ADAPT`` = 1 when ``ENABLE`` is cleared, so there firmware clears ``ADAPT`` first and ``ENABLE`` with a write issued at least 16 cycles after the first one's OKAY.
+The ``ENABLE`` that samples n + 1 and n + 2 take does not matter. Release 1.9 and earlier drop the updates of the last two samples that took ``ENABLE`` = ``ADAPT`` = 1 when ``ENABLE`` is cleared, so there firmware clears ``ADAPT`` first and ``ENABLE`` only once ``STATUS.DRAINED`` reads 1.
 
 The order of a coefficient read for sample n + 3 and the write of sample n's update is fixed: the read always returns the updated value.
 

@@ -942,7 +942,7 @@ Steps
 2. For each lane the stage finds the ``lane_enable`` flop and its loads other than scan inputs, and stops if a load is a repeater. The new cells start at the middle of that flop and its load. The hold muxes take the window move from the copy of ``window_shift_reg`` (the net itself or a repeater's) with a load nearest to that point.
 3. The flops take the clock leaf, reset and scan enable nets of the lane's ``read_active_reg``, so the clock tree gains sinks and no cell. Legalization puts the new cells on the nearest free sites with every start cell locked.
 4. Each lane's two flops form one scan segment, the second flop's scan input being the first's output. The segment goes into a chain ahead of a flop on the same clock leaf where it adds the least scan wire, among places whose feeding flop has 1 ns of setup slack or more, since the scan wire loads that flop's output. The ECO writes its chain table with each chain two flops longer.
-5. Design repair and hold repair run with every start cell and net held, so they act on the new nets alone.
+5. Design repair and hold repair run with every start cell and net held, so they act on the nets that the stage made alone, and the stage stops if a repair cell lands on a start net.
 6. Every net that gained or lost a pin loses its wires, the global route ends and its overflow is reported against the plan's zero, and detailed routing with antenna repair, trunk pin access and trunk spacing follows with the start cells locked.
 7. The layout is extracted at both corners and its timing, limits and clock tree reported. Fill goes back in, the stage stops if a start cell moved or was removed, and the database, DEF and netlist are written.
 

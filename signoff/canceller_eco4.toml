@@ -12,14 +12,14 @@ start = "build/eco3/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["met5", "via4"]
 except = [
-  "gen_lane[0].u_lane.enable_history_reg[0]$_DFF_PP0_",
-  "gen_lane[0].u_lane.enable_history_reg[1]$_DFF_PP0_",
-  "gen_lane[1].u_lane.enable_history_reg[0]$_DFF_PP0_",
-  "gen_lane[1].u_lane.enable_history_reg[1]$_DFF_PP0_",
-  "gen_lane[2].u_lane.enable_history_reg[0]$_DFF_PP0_",
-  "gen_lane[2].u_lane.enable_history_reg[1]$_DFF_PP0_",
+  "gen_lane[0].u_lane.enable_history_reg[0]$_DFFE_PP0P_",
+  "gen_lane[0].u_lane.enable_history_reg[1]$_DFFE_PP0P_",
+  "gen_lane[1].u_lane.enable_history_reg[0]$_DFFE_PP0P_",
+  "gen_lane[1].u_lane.enable_history_reg[1]$_DFFE_PP0P_",
+  "gen_lane[2].u_lane.enable_history_reg[0]$_DFFE_PP0P_",
+  "gen_lane[2].u_lane.enable_history_reg[1]$_DFFE_PP0P_",
 ]
-reason = "ECO 4 adds two flops to each lane, which hold the ENABLE of the last two samples on the lane's window clock, so each is a new sink of a window gate copy. No start cell moves or is removed. Signal wires stay on met1 to met4, so met5 and via4, which only the power grid uses, keep every shape."
+reason = "ECO 4 adds two flops to each lane, which hold the ENABLE of the last two samples, on the ungated clock leaf of the lane's read_active_reg, so each is a new sink of that leaf buffer. No start cell moves or is removed. Signal wires stay on met1 to met4, so met5 and via4, which only the power grid uses, keep every shape."
 
 # The ECO's size, from the estimate in the design plan (section Functional ECO 4)
 [[goal]]

@@ -83,6 +83,10 @@ proc nearest_copy {net x y} {
 }
 
 # Start
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
 set start_insts [dict create]
 foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
@@ -316,21 +320,12 @@ foreach {first second} $new_flops {
 }
 
 # Repair of the new nets
-# Every start cell and net is kept from the repair, so it buffers and sizes the new nets alone.
-# The history flops take the ENABLE flop's output on a gated clock, so hold is repaired on
-# them as well.
-set new_nets [dict create]
-foreach inst $placed_new {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] ni {CLK RESET_B SCE}} {
-      dict set new_nets [$net getName] 1
-    }
-  }
-}
+# Every start cell and net is kept from the repair, so it buffers and sizes the nets that the
+# stage made alone, and hold is repaired on them too. The stage stops if a repair cell lands
+# on a start net.
 set held_nets {}
 foreach net [$block getNets] {
-  if {![$net isDoNotTouch] && ![dict exists $new_nets [$net getName]]} {
+  if {![$net isDoNotTouch] && [dict exists $start_nets [$net getName]]} {
     $net setDoNotTouch 1
     lappend held_nets $net
   }
@@ -356,7 +351,11 @@ set repair_cells [lmap inst [$block getInsts] {
 }]
 foreach inst $repair_cells {
   foreach iterm [$inst getITerms] {
-    touch [$iterm getNet]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [dict exists $start_nets [$net getName]]} {
+      error "repair cell [$inst getName] landed on the start net [$net getName]"
+    }
+    touch $net
   }
 }
 note "[llength $repair_cells] cells added by the repair of the new nets"
