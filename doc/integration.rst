@@ -3,12 +3,19 @@ Canceller integration notes
 
 The canceller is delivered as a hard block of 1,918.20 x 1,474.24 um (the level ``canceller``), flat sky130 HD logic around seven SRAM macros, routed on met1 to met4 with its power grid on met4 and met5. Every SRAM stands turned by 90 degrees. The four history banks lie along the south edge (banks 0 to 3 from west to east, in MYR90, R270, MYR90 and R270), and the coefficient macros of lanes 0 to 2 along the north edge (MYR90, MYR90 and R90). Lanes 0 and 1 leave a channel of 28.03 um, about one mesh pitch, between their top edges and the core's north edge. Lane 2 stands one mesh pitch lower, and the rows over it are cut, so the channel of 55.91 um over it holds wires only. The block runs on the core clock ``clk`` at 81.84 MHz and the AHB fabric clock ``hclk`` at 50 MHz, and has a scan shift mode at 20 MHz. These notes tell the chip team what the block needs at its edge and what its views hold. What the ports and registers do is in the Canceller interface document.
 
+Release 1.10
+------------
+
+The handed-off database is that of Release 1.10, the Release 1.9 layout with functional ECO 4. The ECO added 15 cells inside the block, two flops, two muxes and an OR gate at each lane's coefficient macro, on free sites, with every other cell, the pins, the outline and the met5 and via4 masks with the supply pins frozen. The clock tree gained six sinks on three leaves and no cell. For firmware, clearing ``ENABLE`` while adapting now keeps the updates of the last two samples that took ``ENABLE`` = ``ADAPT`` = 1 (Canceller interface document, Update). With Release 1.9 and earlier, firmware clears ``ADAPT`` first and ``ENABLE`` only once ``STATUS.DRAINED`` reads 1. The register map, the ports and their timing are unchanged, the clock report gives the ranges of Release 1.9 to the picosecond, and the block draws 138.33 mW at the typical corner on the workload, 0.04 mW more.
+
+``make views`` now writes the views from the ECO 4 database and its sign-off run. In the release run of Release 1.10 (commit 78d9650, described in the README under "Release 1.10"), the pin list and the abstract came out byte for byte as those of Release 1.9, which the same run wrote from its own database, obstructions included, since the ECO's wires stay clear of the reserved tracks' clearance. The timing views differ from Release 1.9's in one arc of 711 at each corner, the setup of ``rst_n`` from ``clk``, by 0.1 ps, and the table under Timing views holds. That run gave the clock report and the drop of the ECO 4 database within 1 ps and 0.01 mV of Release 1.9's, so the figures below stand for both.
+
 Release 1.9
 -----------
 
-The handed-off database is that of Release 1.9, the Release 1.8 layout with power recovery ECO 3. The ECO removed 63 copies of clock gates, whose registers now hang on another copy of the same gate, and gave 813 clock cells a smaller size in their places: 194 balancing buffers, 26 leaf buffers and 593 gate copies. Only the nets of the changed cells were routed again. The function, the register map, the pins, the outline and the met5 and via4 masks with the supply pins are those of Release 1.8, and the block draws 138.29 mW at the typical corner on the workload, 2.14 mW less. The clock tree's latency moved by a few tens of picoseconds, and the table under Clocks gives the new figures.
+The handed-off database was that of Release 1.9, the Release 1.8 layout with power recovery ECO 3. The ECO removed 63 copies of clock gates, whose registers now hang on another copy of the same gate, and gave 813 clock cells a smaller size in their places: 194 balancing buffers, 26 leaf buffers and 593 gate copies. Only the nets of the changed cells were routed again. The function, the register map, the pins, the outline and the met5 and via4 masks with the supply pins are those of Release 1.8, and the block draws 138.29 mW at the typical corner on the workload, 2.14 mW less. The clock tree's latency moved by a few tens of picoseconds, and the table under Clocks gives the new figures.
 
-``make views`` now writes the views from the ECO 3 database and its sign-off run. In the release run of Release 1.9 (commit 2698a6b, described in the README under "Release 1.9"), the pin list came out byte for byte as that of Release 1.8, which the same run wrote from its own database, and the abstract with the same size, pins and layers. Its obstructions differ in 9 rectangles: rerouted met4 of the block that reaches into a reserved track's clearance, which the abstract keeps, so 6 such shapes are gone and 3 are new, and the reserved tracks stay open over 40.5% of their length. Use the new abstract. The timing views differ from Release 1.8's in 440 to 467 of their 711 arcs, by at most 65 ps, on the minimum pulse width at ``clk``, which the smaller gates' rise and fall delays move, and the table under Timing views is that run's: the port arcs moved by up to 20 ps against Release 1.8's (``clean_i[8]`` at the slow corner, 5.030 to 5.010 ns). That run also gave the clock report, the power and the drop of the ECO 3 database, which the figures below give where they differ from earlier releases'.
+``make views`` then wrote the views from the ECO 3 database and its sign-off run. In the release run of Release 1.9 (commit 2698a6b, described in the README under "Release 1.9"), the pin list came out byte for byte as that of Release 1.8, which the same run wrote from its own database, and the abstract with the same size, pins and layers. Its obstructions differ in 9 rectangles: rerouted met4 of the block that reaches into a reserved track's clearance, which the abstract keeps, so 6 such shapes are gone and 3 are new, and the reserved tracks stay open over 40.5% of their length. Use the new abstract. The timing views differ from Release 1.8's in 440 to 467 of their 711 arcs, by at most 65 ps, on the minimum pulse width at ``clk``, which the smaller gates' rise and fall delays move, and the table under Timing views is that run's: the port arcs moved by up to 20 ps against Release 1.8's (``clean_i[8]`` at the slow corner, 5.030 to 5.010 ns). That run also gave the clock report, the power and the drop of the ECO 3 database, which the figures below give where they differ from earlier releases'.
 
 Release 1.8
 -----------
@@ -302,7 +309,7 @@ The grid is fed at the ends of its met5 straps on the west and east edges, the s
      - 0.68% (12.25 mV)
      - coefficient macro of lane 1, at (927.36, 1,195.44)
 
-The figures are from the power and drop checks of the sign-off command on the ECO 3 database in the release run of Release 1.9 (Release 1.8: 12.12 and 12.33 mV at the same point). The specification allows 3% per rail, and the chip's drop up to the strap ends adds to the block's. The SRAMs' power is known only from their typical Liberty view, so each of the seven is counted at the specification's 9 mW on top of the 2.3 to 3.2 mW that this view gives for the workload. That puts 81.6 mW of the 138.3 mW in the macros, and 15.1 mW in the clock network, and makes the power, the current and the drop estimates.
+The figures are from the power and drop checks of the sign-off command on the ECO 3 database in the release run of Release 1.9 (Release 1.8: 12.12 and 12.33 mV at the same point), and the ECO 4 database gave the same in the release run of Release 1.10. The specification allows 3% per rail, and the chip's drop up to the strap ends adds to the block's. The SRAMs' power is known only from their typical Liberty view, so each of the seven is counted at the specification's 9 mW on top of the 2.3 to 3.2 mW that this view gives for the workload. That puts 81.6 mW of the 138.3 mW in the macros, and 15.1 mW in the clock network, and makes the power, the current and the drop estimates.
 
 Reserved met4 tracks
 --------------------

@@ -330,5 +330,23 @@ come from the router's own check, and from the sign-off DRC where that ran.
      - 0 (incremental routes)
      - 0
      - 490,634, 45,698 cells
+   * - `ECO 4 trials on the Release 1.6 database <release_1_10.rst>`_
+     - Release 1.6 netlist with the ENABLE history, the hold muxes and the OR gates
+     - ECO stage trials while the release chain was rebuilt: with the history on the window's gated clock the flops landed some 730 um from their gate copy's sinks, and the nearest-flop scan stitch put -0.105 ns on a multiplier path; with the history on the ungated clock and the stitch at the least added scan wire behind 1 ns of slack, 0 repair cells
+     - -0.105, +0.022 (the stage's extraction)
+     - -0.199, 0.000
+     - 0.033, 0.079
+     - 0
+     - 0
+     - not signed off
+   * - `Release 1.10, clean checkout of commit 78d9650 <release_1_10.rst>`_
+     - Release 1.9 netlist with two history flops, two hold muxes and an OR gate in each lane (functional ECO 4)
+     - GDS and views from the ECO 4 database; SIGNOFF PASS with all five configurations; every own check passes on every database; 138.33 mW; signed off
+     - 0.232
+     - 0.000
+     - 0.073
+     - 0 (incremental route)
+     - 0
+     - 490,908, 45,713 cells
 
 The synthesized and placed cell counts, and the choice of three lanes, are in `Size and lane count <size.rst>`_.

@@ -59,3 +59,18 @@ canceller_eco3,setup_slack_ns,0.232305
 canceller_eco3,synth_cells,35298
 canceller_eco3,timed_endpoints,31443
 canceller_eco3,wire_length_um,2.36101e+06
+canceller_eco4,bench_cycles,97903
+canceller_eco4,bench_cycles_per_sample,8
+canceller_eco4,cell_area_um2,490908
+canceller_eco4,core_area_um2,2.75675e+06
+canceller_eco4,die_area_um2,2.82789e+06
+canceller_eco4,excepted_endpoints,3822
+canceller_eco4,exceptions,12
+canceller_eco4,hold_slack_ns,0.072614
+canceller_eco4,max_delays_ns,76.218
+canceller_eco4,period_ns,12.218
+canceller_eco4,power_mw,138.329
+canceller_eco4,setup_slack_ns,0.232305
+canceller_eco4,synth_cells,35527
+canceller_eco4,timed_endpoints,31479
+canceller_eco4,wire_length_um,2.36213e+06
